@@ -1,0 +1,587 @@
+Petrolina-DBA interface
+=======================
+
+Petrolina-DBA sits between the feed decoder and the trigger engines. It takes
+provider level updates on the update stream, keeps every provider's ladder,
+rebuilds the consolidated book of each pair-side, and publishes books with
+their VWAPs and eight synthetic cross books on the publish stream. Software
+configures it over AHB-Lite on the fabric clock. This page gives everything
+that can be seen at the ports and registers, and is the reference for the
+testbench and the model (``model/dba_model.py``).
+
+``DEPTH`` is the number of consolidated levels kept per book. It is a build
+parameter of the RTL (even, 12 to 16), and this release builds it at the value
+given in ``doc/plan.rst``. Formats below are written for any ``DEPTH``.
+
+Ports
+-----
+
+All ports except ``hclk`` and the AHB ports are in the ``clk`` domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - north
+     - compute clock, 1.06 GHz (0.943 ns)
+   * - ``rst_n``
+     - in
+     - 1
+     - north
+     - compute reset, active low, asynchronous at the pin
+   * - ``hclk``
+     - in
+     - 1
+     - north
+     - fabric clock, 400 MHz, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - north
+     - fabric reset, active low, synchronous to ``hclk``
+   * - ``upd_valid``, ``upd_ready``
+     - in, out
+     - 1, 1
+     - west
+     - update stream handshake
+   * - ``upd_data``
+     - in
+     - 128
+     - west
+     - update beat
+   * - ``pass_in_data``, ``pass_in_sb``
+     - in
+     - 256, 32
+     - west
+     - pass-through bus from the decoder
+   * - ``pub_valid``, ``pub_ready``
+     - out, in
+     - 1, 1
+     - east
+     - publish stream handshake
+   * - ``pub_data``
+     - out
+     - 128
+     - east
+     - publish beat
+   * - ``pass_out_data``, ``pass_out_sb``
+     - out
+     - 256, 32
+     - east
+     - pass-through bus to the trigger engines
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``,
+       ``ahb_hsize[2:0]``, ``ahb_hready``, ``ahb_hwdata[31:0]``
+     - in
+     -
+     - north
+     - AHB-Lite slave inputs, ``hclk`` domain
+   * - ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     -
+     - north
+     - AHB-Lite slave outputs, ``hclk`` domain
+   * - ``scan_en``
+     - in
+     - 1
+     - north
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - north
+     - scan chain ends; ``scan_out`` reads 0 in the RTL, the chains are stitched in the layout
+
+Streams use the usual valid/ready rule: a beat moves on a rising ``clk`` edge
+where both are high. A source keeps ``valid`` and its data steady until the beat
+moves. The block never waits for ``upd_valid`` before raising ``upd_ready``, and
+never waits for ``pub_ready`` before raising ``pub_valid``.
+
+Pass-through bus
+----------------
+
+``pass_out_data`` and ``pass_out_sb`` equal ``pass_in_data`` and ``pass_in_sb``
+two ``clk`` edges earlier, in every cycle, with no reset and no handshake. The
+two stages keep running through both resets.
+
+Update stream
+-------------
+
+One beat carries one provider level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 3:0
+     - type
+     - 1 is a level update; every other value is unknown
+   * - 7:4
+     - pair
+     - currency pair, 0 to 15
+   * - 8
+     - side
+     - 0 bid, 1 ask
+   * - 11:9
+     - provider
+     - 0 to 7
+   * - 14:12
+     - level
+     - provider's level, 0 (its best) to 7
+   * - 31:15
+     - reserved
+     - must be zero
+   * - 63:32
+     - price
+     - unsigned, units of 1e-7
+   * - 95:64
+     - size
+     - unsigned whole units; 0 empties the level
+   * - 127:96
+     - reserved
+     - must be zero
+
+A beat of type 1 with every reserved bit zero is *accepted*: it replaces the
+price and size of that provider level, and counts in ``CNT_ACCEPTED``. Any
+other beat is *dropped*: it changes nothing but ``CNT_DROPPED``. Both kinds are
+taken with the handshake.
+
+A provider's level order is its own business. The block treats the 64 provider
+levels of a pair-side as a set, and a level with size 0 as absent, whatever its
+price.
+
+``upd_ready`` is low while the compute domain is in reset and while it clears
+its memories after reset (see *Resets*). Otherwise it falls only when the
+ladder memory that the beat's word lives in has no free slot yet. A burst to
+one ladder memory is taken at 24 beats in 64 cycles, and traffic spread over
+the four at up to one beat a cycle. A provider level lives in memory
+``(provider + level/2) mod 4``.
+
+Consolidated book
+-----------------
+
+The book of a pair-side is built from its 64 provider levels:
+
+1. Levels with size 0 are left out.
+2. Levels at one price merge into one consolidated level, whose size is the
+   sum of their sizes, saturated at 2^32 - 1.
+3. Consolidated levels are ordered best first: highest price first on the bid
+   side, lowest first on the ask side.
+4. The first ``DEPTH`` are kept; the rest are dropped.
+
+The *level count* ``n`` is the number of levels kept (0 to ``DEPTH``). For each
+kept level ``k`` (0 is best), with price ``p_k`` and size ``s_k``:
+
+- notional ``v_k = p_k * s_k``, exact in 64 bits;
+- cumulative notional ``N_k = sat64(v_0 + ... + v_k)``, saturated at 2^64 - 1;
+- cumulative size ``S_k = s_0 + ... + s_k``, exact (36 bits).
+
+``S_-1 = 0`` and ``N_-1 = 0``.
+
+VWAP
+~~~~
+
+Each book carries four VWAPs, one for each configured size ``Q_q``
+(``VWAP_SIZE[q]``) with its reciprocal ``R_q`` and shift ``t_q``:
+
+- If ``Q_q = 0`` or ``Q_q > S_(n-1)`` (the book is thinner than ``Q_q``), the
+  VWAP is 0 and its valid flag is clear.
+- Otherwise take the first level ``k`` with ``S_k >= Q_q``. The notional to
+  fill ``Q_q`` is ``F = sat64(N_(k-1) + p_k * (Q_q - S_(k-1)))``, and the VWAP
+  is ``min(2^32 - 1, floor(F * R_q / 2^t_q))``, with its valid flag set.
+  ``F * R_q`` is exact (96 bits).
+
+Software chooses ``R_q`` with its top bit set and ``t_q`` from 31 to 63 so that
+``R_q / 2^t_q`` is within 2^-31 of ``1 / Q_q``. The block uses the fields as
+written, whatever their values.
+
+The VWAPs of one book use one configuration: the live set at the moment the
+sweep of that book starts.
+
+Example, bid side, ``DEPTH`` 16: providers quote 1.1000000 x 5, 1.0999000 x 3
+and 1.1000000 x 2. The book is level 0 at price 11000000 size 7, level 1 at
+10999000 size 3, ``n = 2``. For ``Q = 8``, ``k = 1``,
+``F = 77000000 + 10999000 * 1 = 87999000``. With ``R = 2^34`` and ``t = 37``
+(exactly 1/8) the VWAP is 10999875.
+
+Cross books
+-----------
+
+Cross ``c`` (0 to 7) has leg A (pair X/Y), leg B (pair Y/Z) and an enable,
+set in ``CROSS[c]``. Its bid is made from the bid books of both legs, its ask
+from their ask books. For one side, let leg A's book have ``nA`` levels with
+prices ``pA_i`` and cumulative notionals ``NA_i`` (units of 1e-7 of Y), and
+leg B's book ``nB`` levels with prices ``pB_j`` and cumulative sizes ``SB_j``
+(whole units of Y). The breakpoints are ``a_i = NA_i`` and
+``b_j = SB_j * 10^7``, both in 1e-7 of Y. The walk is::
+
+    i = 0; j = 0; prev = 0; levels = []
+    while i < nA and j < nB:
+        cut = min(a_i, b_j)
+        size = sat32(floor(cut / 10^7) - floor(prev / 10^7))
+        if size > 0 and len(levels) < 32:
+            raw = floor((pA_i * pB_j + 5000000) / 10^7)     # round half up
+            levels.append((min(raw, 2^32 - 1), size, raw >= 2^32 - 1))
+        prev = cut
+        step_a = a_i <= b_j
+        step_b = b_j <= a_i
+        if step_a: i += 1
+        if step_b: j += 1
+
+Each entry of ``levels`` is (price, size, overflow flag). ``sat32`` saturates
+at 2^32 - 1. The overflow flag is set when the rounded price is 2^32 - 1 or
+more, so it reads exactly as "price is 2^32 - 1". We keep it that way because a
+synthetic memory word holds only price and size. Segments of size 0 are not emitted, and at most 32 levels are
+kept; with ``DEPTH`` at most 16 there are at most 31 segments. A cross with
+either leg empty has no levels. Leg A may equal leg B.
+
+A disabled cross is neither computed nor published.
+
+Publish stream
+--------------
+
+A message is one header beat followed by its body and trailer beats, sent
+back to back: once a header has moved, ``pub_valid`` stays high until the last
+beat of the message has moved. Unused bits are zero.
+
+Header:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 3:0
+     - type: 1 book, 2 cross
+   * - 7:4
+     - pair (book) or cross index (cross)
+   * - 8
+     - side: 0 bid, 1 ask
+   * - 31:16
+     - sequence number
+   * - 39:32
+     - beats that follow the header
+
+The sequence number counts every message, books and crosses together, from 0
+after a compute reset, and wraps at 2^16.
+
+Book message, ``DEPTH / 2 + 3`` beats (11 at ``DEPTH`` 16):
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - bits
+     - content
+   * - body ``j`` (0 to ``DEPTH/2 - 1``)
+     - 31:0, 63:32
+     - price and size of level ``2j``
+   * -
+     - 95:64, 127:96
+     - price and size of level ``2j + 1``
+   * - trailer 0
+     - 32q+31:32q
+     - VWAP ``q``, for ``q`` 0 to 3
+   * - trailer 1
+     - 4:0
+     - level count ``n``
+   * -
+     - 11:8
+     - VWAP valid flags, bit ``8 + q`` for VWAP ``q``
+
+Levels from ``n`` to ``DEPTH - 1`` are sent as price 0, size 0.
+
+Cross message, ``m + 2`` beats for ``m`` levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - bits
+     - content
+   * - body ``k`` (0 to ``m - 1``)
+     - 31:0
+     - price
+   * -
+     - 63:32
+     - size
+   * -
+     - 68:64
+     - level index ``k``
+   * -
+     - 72
+     - overflow flag
+   * - trailer
+     - 5:0
+     - level count ``m``
+
+Message order
+~~~~~~~~~~~~~
+
+Book messages leave in the order in which their sweeps finish, so the books of
+one pair-side leave in the order of their rebuilds. A cross message that is
+ready at a message boundary waits behind at most two book messages. Between
+a book message and a cross message that uses the same book the order is free.
+
+``CONTROL.PUBLISH_BOOKS`` and ``CONTROL.PUBLISH_CROSSES`` suppress the
+messages of their kind. Books and cross books are still computed, and crosses
+still follow their legs.
+
+What a message reflects
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The block coalesces updates. An accepted beat marks its pair-side dirty. A
+rebuild takes a dirty pair-side, clears its mark, and reads the 64 provider
+levels over 64 cycles. A level written while the rebuild runs may be read
+before or after the write, and the write marks the pair-side dirty again, so a
+further rebuild follows. So:
+
+- Every book message is the consolidated book of 64 provider levels, each of
+  which that level held at some moment between the rebuild's start and end.
+  Its level count, VWAPs and flags follow from its own levels and one
+  configuration, as given above.
+- Each accepted beat is followed by a book message of its pair-side that
+  reads it or a later value of the same level.
+- Once updates stop, the last book message of each pair-side that was
+  updated is the book of its final ladders.
+- A cross message is the cross book of two leg books as the book memory held
+  them when its walk started, with the cross's legs and enable as they were
+  live then. Each leg book is one that its pair-side published, or will
+  publish, as a book message (with ``PUBLISH_BOOKS`` set).
+- An enabled cross-side is walked again whenever one of its legs' books has
+  been rewritten, and when an APPLY changes its definition. Once updates stop,
+  its last message is the cross book of its legs' final books.
+- When an APPLY completes, every pair-side is marked dirty, so every book is
+  republished with the new VWAP settings, and the crosses follow.
+
+How many messages a pair-side or cross-side gets is free, as long as these
+rules hold.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each side's array starts a new rebuild every 64 cycles while dirty pair-sides
+of its side wait and ``pub_ready`` is high. With every pair-side dirty, the
+bid books of successive rebuilds leave 64 cycles apart on average. From the
+cycle in which an update moves on an idle block to the cycle in which the
+header of its pair-side's book moves, with ``pub_ready`` high, is at most 96
+cycles.
+
+A low ``pub_ready`` stalls the sweep, then the rebuilds. Nothing is lost:
+updates keep landing in the ladders and marking pair-sides dirty.
+
+Registers
+---------
+
+The registers sit on AHB-Lite, ``hclk`` domain, 32-bit words at byte addresses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x0DBA0001
+     - block identity
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0x3
+     - [0] ``PUBLISH_BOOKS``, [1] ``PUBLISH_CROSSES``
+   * - 0x008
+     - ``APPLY``
+     - RW
+     - 0
+     - write 1 to [0]: apply the shadow set; read [0]: busy
+   * - 0x00C
+     - ``SNAPSHOT``
+     - RW
+     - 0
+     - write 1 to [0]: snapshot the counters; read [0]: busy
+   * - 0x010 + 4q
+     - ``VWAP_SIZE[q]``
+     - RW
+     - 0
+     - [31:0] ``Q_q``
+   * - 0x020 + 4q
+     - ``VWAP_RECIP[q]``
+     - RW
+     - 0
+     - [31:0] ``R_q``
+   * - 0x030 + 4q
+     - ``VWAP_SHIFT[q]``
+     - RW
+     - 0
+     - [5:0] ``t_q``
+   * - 0x040 + 4c
+     - ``CROSS[c]``
+     - RW
+     - 0
+     - [3:0] leg A pair, [11:8] leg B pair, [16] enable
+   * - 0x080
+     - ``CNT_ACCEPTED``
+     - RO
+     - 0
+     - accepted update beats
+   * - 0x084
+     - ``CNT_DROPPED``
+     - RO
+     - 0
+     - dropped update beats
+   * - 0x088
+     - ``CNT_BOOKS``
+     - RO
+     - 0
+     - book messages sent
+   * - 0x08C
+     - ``CNT_CROSSES``
+     - RO
+     - 0
+     - cross messages sent
+
+``CONTROL``, ``VWAP_*`` and ``CROSS`` are the *shadow set*. Reads return what
+was written, and unused bits read 0. Nothing in the compute domain sees a
+shadow register until APPLY. The counters count in the compute domain, wrap at
+2^32, and clear with a compute reset; the four registers show the values of the
+last snapshot, all taken on one ``clk`` edge.
+
+Transfers
+~~~~~~~~~
+
+The slave takes a transfer when ``ahb_hsel``, ``ahb_hready`` and
+``ahb_htrans[1]`` are high. A good transfer completes with no wait state and an
+OKAY response. A transfer is answered with the two-cycle ERROR response, and
+changes nothing, when:
+
+- ``ahb_hsize`` is not 2 (32 bits), or the address is not a register above, or
+  is not word aligned;
+- it writes ``ID`` or a counter;
+- it writes a shadow register or ``APPLY`` while ``APPLY`` reads busy;
+- it writes ``SNAPSHOT`` while ``SNAPSHOT`` reads busy.
+
+Writing 0 to ``APPLY`` or ``SNAPSHOT`` does nothing and is OKAY.
+
+APPLY
+~~~~~
+
+Writing 1 to ``APPLY`` copies the shadow set, on that ``hclk`` edge, into
+holding registers, and starts a four-phase handshake into the compute domain.
+The compute domain copies the held set into its live registers on one ``clk``
+edge, and from then on every new book sweep and cross walk uses it. ``APPLY``
+reads busy from the write until the handshake has fully returned, 4 to 8
+``hclk`` cycles later, depending on the clock ratio. An APPLY that changes a
+cross's legs or enable marks that cross's two sides dirty, and every APPLY
+marks all 32 pair-sides dirty.
+
+SNAPSHOT works the same way in the other direction: the compute domain copies
+its four counters on one ``clk`` edge into holding registers, and the fabric
+side copies those into the counter registers before busy falls.
+
+Resets
+------
+
+``rst_n`` (compute) is asynchronous at the pin and passes a two-flop
+synchronizer, so it acts two ``clk`` edges after the pin and ends two edges after
+the pin rises. Its minimum length is 3 ``clk`` cycles. ``hresetn`` (fabric) is
+synchronous to ``hclk`` and acts on the first ``hclk`` edge at which it is low.
+Its minimum length is 4 ``hclk`` cycles, which covers the compute domain's copy
+of an APPLY in flight and the fall of its acknowledge.
+
+Compute reset alone
+~~~~~~~~~~~~~~~~~~~
+
+- ``upd_ready`` and ``pub_valid`` fall and stay low while the reset lasts and
+  for 256 ``clk`` cycles after it ends, while every ladder and book memory
+  word is cleared. A message in progress is cut off; the trigger engines drop
+  a message that has not reached its last beat.
+- Dirty marks, arrays, result banks, queues and the cross unit empty. All
+  ladders and books are empty, and every cross book has no levels.
+- The sequence number and the counters return to 0.
+- The live configuration returns to its reset values (``CONTROL`` 0x3, all
+  sizes, reciprocals and shifts 0, every cross disabled). The last applied set
+  is out of reach until the next APPLY completes.
+- The fabric side, the shadow set and the counter registers keep their
+  values, and AHB transfers go on. An APPLY written while the compute domain
+  is in reset completes after the reset. If ``rst_n`` falls while ``APPLY``
+  reads busy, the compute domain ends either on the reset values or on the set
+  being applied; software applies again after a compute reset. A SNAPSHOT in
+  flight completes once the compute domain is out of reset, with the counters
+  as they then are.
+- The pass-through bus carries on.
+
+Fabric reset alone
+~~~~~~~~~~~~~~~~~~
+
+- The shadow set, the busy flags and the counter registers return to their
+  reset values. ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY while
+  ``hresetn`` is low, and no transfer is taken. The first transfer whose
+  address phase is on the first ``hclk`` edge after ``hresetn`` rises is taken.
+- The compute domain keeps its live configuration and goes on. If an APPLY was
+  in flight, the compute domain ends on either the old or the new set, never a
+  mix of the two.
+
+Both resets
+~~~~~~~~~~~
+
+Each domain behaves as under its own reset. The compute domain ends on its
+reset values.
+
+Shared resources
+----------------
+
+Where requests meet on one resource, this is the outcome.
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - requests
+     - outcome
+   * - one provider level
+     - two beats for it in a row
+     - the later one wins; both are applied in arrival order
+   * - one ladder word (levels ``2k`` and ``2k + 1`` of a provider)
+     - beats for both levels in consecutive cycles
+     - both land; the read-modify-write of the first is complete before the
+       second reads the word
+   * - one ladder memory
+     - rebuild reads of both arrays and read-modify-writes
+     - the rebuild reads have fixed slots and never wait; updates take the
+       other 48 slots of each 64 cycles, two each, in arrival order
+   * - one pair-side
+     - an update during its rebuild
+     - the rebuild may see either value; the pair-side is rebuilt again
+   * - one result bank
+     - a new rebuild and an unread earlier result
+     - the rebuild waits until the bank has been read
+   * - one book memory (bid or ask)
+     - sweep writes and cross walk reads
+     - the sweep never waits; a walk reads in the other cycles, and starts
+       only when neither leg's pair-side has a rebuild or sweep in flight, so
+       it never reads a half-written book
+   * - one synthetic memory (bid or ask)
+     - a cross walk and the publisher
+     - no walk starts on a side while a cross message of that side waits or
+       is being sent, and no cross message of a side is taken while a walk of
+       that side runs
+   * - live configuration
+     - APPLY during traffic
+     - each book sweep and each cross walk uses one whole set, the one live
+       when it starts
+   * - publish stream
+     - a book and a cross message ready together
+     - the book goes first, but a waiting cross message goes after at most
+       two books
