@@ -195,9 +195,10 @@ Each book carries four VWAPs, one for each configured size ``Q_q``
 - If ``Q_q = 0`` or ``Q_q > S_(n-1)`` (the book is thinner than ``Q_q``), the
   VWAP is 0 and its valid flag is clear.
 - Otherwise take the first level ``k`` with ``S_k >= Q_q``. The notional to
-  fill ``Q_q`` is ``F = sat64(N_(k-1) + p_k * (Q_q - S_(k-1)))``, and the VWAP
-  is ``min(2^32 - 1, floor(F * R_q / 2^t_q))``, with its valid flag set.
-  ``F * R_q`` is exact (96 bits).
+  fill ``Q_q`` is ``F = N_(k-1) + p_k * (Q_q - S_(k-1))``, and the VWAP is
+  ``min(2^32 - 1, floor(F * R_q / 2^t_q))``, with its valid flag set.
+  ``F * R_q`` is exact (96 bits). ``F`` needs no saturation: it is at most
+  ``Q_q`` times the highest price, so it stays below 2^64.
 
 Software chooses ``R_q`` with its top bit set and ``t_q`` from 31 to 63 so that
 ``R_q / 2^t_q`` is within 2^-31 of ``1 / Q_q``. The block uses the fields as
@@ -209,7 +210,7 @@ sweep of that book starts.
 Example, bid side, ``DEPTH`` 16: providers quote 1.1000000 x 5, 1.0999000 x 3
 and 1.1000000 x 2. The book is level 0 at price 11000000 size 7, level 1 at
 10999000 size 3, ``n = 2``. For ``Q = 8``, ``k = 1``,
-``F = 77000000 + 10999000 * 1 = 87999000``. With ``R = 2^34`` and ``t = 37``
+``F = 77000000 + 10999000 * 1 = 87999000``. With ``R = 2^31`` and ``t = 34``
 (exactly 1/8) the VWAP is 10999875.
 
 Cross books
@@ -226,7 +227,7 @@ leg B's book ``nB`` levels with prices ``pB_j`` and cumulative sizes ``SB_j``
     i = 0; j = 0; prev = 0; levels = []
     while i < nA and j < nB:
         cut = min(a_i, b_j)
-        size = sat32(floor(cut / 10^7) - floor(prev / 10^7))
+        size = floor(cut / 10^7) - floor(prev / 10^7)
         if size > 0 and len(levels) < 32:
             raw = floor((pA_i * pB_j + 5000000) / 10^7)     # round half up
             levels.append((min(raw, 2^32 - 1), size, raw >= 2^32 - 1))
@@ -236,8 +237,9 @@ leg B's book ``nB`` levels with prices ``pB_j`` and cumulative sizes ``SB_j``
         if step_a: i += 1
         if step_b: j += 1
 
-Each entry of ``levels`` is (price, size, overflow flag). ``sat32`` saturates
-at 2^32 - 1. The overflow flag is set when the rounded price is 2^32 - 1 or
+Each entry of ``levels`` is (price, size, overflow flag). A segment lies
+within one level of leg B, so its size is at most that level's size and fits
+32 bits. The overflow flag is set when the rounded price is 2^32 - 1 or
 more, so it reads exactly as "price is 2^32 - 1". We keep it that way because a
 synthetic memory word holds only price and size. Segments of size 0 are not emitted, and at most 32 levels are
 kept; with ``DEPTH`` at most 16 there are at most 31 segments. A cross with
@@ -472,7 +474,9 @@ changes nothing, when:
 - it writes a shadow register or ``APPLY`` while ``APPLY`` reads busy;
 - it writes ``SNAPSHOT`` while ``SNAPSHOT`` reads busy.
 
-Writing 0 to ``APPLY`` or ``SNAPSHOT`` does nothing and is OKAY.
+Writing 0 to ``APPLY`` or ``SNAPSHOT`` while it is not busy does nothing and
+is OKAY. The busy rules above apply whatever the data, and a ``SNAPSHOT``
+write does not depend on ``APPLY`` being busy.
 
 APPLY
 ~~~~~

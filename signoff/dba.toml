@@ -1,0 +1,35 @@
+include = "signoff/dba.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/dba/synth/dba.v"
+def = "build/dba/final/dba.def"
+gds = "build/dba/final/dba.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dba_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dba_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and the 16 chains are stitched by location after global placement"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the compute reset pin is asynchronous and enters a two-flop synchronizer"
