@@ -7,11 +7,11 @@ rebuilds the consolidated book of each pair-side, and publishes books with
 their VWAPs and eight synthetic cross books on the publish stream. Software
 configures it over AHB-Lite on the fabric clock. This page gives everything
 that can be seen at the ports and registers, and is the reference for the
-testbench and the model (``model/dba_model.py``).
+testbench and the reference model.
 
 ``DEPTH`` is the number of consolidated levels kept per book. It is a build
 parameter of the RTL (even, 12 to 16), and this release builds it at the value
-given in ``doc/plan.rst``. Formats below are written for any ``DEPTH``.
+that the plan gives under *Sizing*. Formats below are written for any ``DEPTH``.
 
 Ports
 -----

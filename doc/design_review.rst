@@ -1,0 +1,169 @@
+Petrolina-DBA design review
+===========================
+
+The plan was reviewed against the requirements before design work started,
+by reviewers who had no part in it. Each row gives a failing case that was
+worked through the plan, the fix that is now in the plan, and the testbench
+run or layout check that covers it. DR-1 to DR-17 come from that review. SR-1
+to SR-3 come from a second review of the revised plan.
+
+The testbench runs named below are those of the top-level testbench. In every
+run an assertion checks on every cycle that the pass-through bus takes exactly
+two cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A flush token after the 64th level took a cycle of its own, and the
+       fixed ladder read slots then slipped, so a side took 65 to 66 cycles
+       against the goal of 64.
+     - serious
+     - The last flag travels with the 64th level. The cell that sees it stores
+       its result and empties itself in the same cycle.
+     - workload (``side_rebuild_cycles`` at most 64)
+   * - DR-2
+     - The next rebuild starts before the results of the previous one exist.
+       With ``pub_ready`` low for 200 cycles, its flag overwrote unread
+       results, which were then published and written under the older book's
+       header.
+     - serious
+     - Two result banks per array. A rebuild starts only when the bank that it
+       will fill has been released.
+     - backpressure
+   * - DR-3
+     - Four 32-bit VWAPs fill a beat, and the level count and four valid flags
+       did not fit in the one trailer beat.
+     - serious
+     - Two trailer beats, 11 beats a book at ``DEPTH`` 16.
+     - books, vectors
+   * - DR-4
+     - A walk rewrote a cross-side's synthetic ladder while the publisher was
+       sending its previous ladder, giving a message with prices out of order.
+     - serious
+     - Walk and publisher exclude each other, now for a whole side (SR-1).
+     - crosses (throttled stream)
+   * - DR-5
+     - An APPLY during a walk mixed the old and new legs in one cross ladder,
+       ``R`` could change between a book's levels and its VWAP, and a cross
+       enabled at idle was never computed.
+     - serious
+     - A walk takes its legs and enable, and the sweep ``Q``, ``R`` and ``t``,
+       when they start. An APPLY marks every cross that it changes dirty.
+     - crosses (APPLY at random cycles)
+   * - DR-6
+     - With toggle synchronization, a fabric reset alone after an odd number
+       of APPLYs looked like a new request and loaded the default shadow set.
+     - serious
+     - Four-phase request and acknowledge, each side reset in its own domain.
+     - reset_fabric, reset_compute, reset_both (each cycle of APPLY and
+       SNAPSHOT)
+   * - DR-7
+     - With ``hresetn`` synchronized inside, the slave left reset two cycles
+       after its master, and a write in the first address phase was answered
+       OKAY and lost.
+     - serious
+     - ``hresetn`` is synchronous to ``hclk`` and used directly.
+     - reset_fabric, reset_both (access in the first cycle after reset)
+   * - DR-8
+     - The macros kept their power-up contents, so the first rebuild of a
+       pair-side picked up 63 random levels and walks read books never swept.
+     - serious
+     - A compute reset clears the ladder and book macros in 256 cycles with
+       ``upd_ready`` low.
+     - reset_compute, reset_both, and the four-state run
+   * - DR-9
+     - Updates to levels 0 and 1 of one provider on consecutive beats share a
+       word, and the second read came before the first write, losing it.
+     - serious
+     - The read-modify-write reads and writes on adjacent edges of the
+       macro's slots, so the next read always sees the write and no
+       forwarding path is needed.
+     - malformed (bursts to one word), vectors
+   * - DR-10
+     - A walk that waited on each compare took about 1.1 ns a step, and with
+       the sweep waiting for it a side's book period grew to about 80 cycles.
+     - serious
+     - The sweep never waits. A walk reads ahead two words per leg and starts
+       only when neither leg has a book write due within its length.
+     - workload (all crosses on the busiest legs)
+   * - DR-11
+     - Placed at a third of the width, the first pass-bus stage overlapped
+       the ask array and a ladder pin channel, and 576 wires dropped through
+       the array tracks.
+     - serious
+     - Stage groups placed by the floorplan, stage 1 over two macros back to
+       back between the arrays and the sweep, stage 2 east of the synthetic
+       column.
+     - global-route overflow over the arrays and the pass bus in each run
+       record
+   * - DR-12
+     - The latency table left out the trailer, which the header must wait for
+       to send the message without gaps, so about 85 cycles rather than 76.
+     - minor
+     - The table has the row.
+     - latency
+   * - DR-13
+     - With the first word map, every top-of-book update went to the same
+       ladder macro.
+     - minor
+     - Word at macro ``(provider + k) mod 4``, address ``pair-side * 8 +
+       provider``.
+     - workload
+   * - DR-14
+     - Cross messages needed a read-ahead buffer or could starve behind
+       books.
+     - minor
+     - One level a beat straight from the macro, at most 34 beats, and a
+       waiting cross goes after at most two books.
+     - crosses
+   * - DR-15
+     - ``scan_en`` was timed in neither mode.
+     - minor
+     - Buffer tree, timed input in ``shift``.
+     - shift-mode timing at sign-off
+   * - DR-16
+     - A synthetic price could exceed 32 bits (1.2700000 x 370.0000000 gives
+       470).
+     - minor
+     - Saturate at 2^32 - 1 with an overflow flag.
+     - crosses, vectors
+   * - DR-17
+     - The reciprocal could not represent ``Q`` = 1, and its error grew with
+       ``Q``, to 13 pips at ``Q`` = 10,000,000 on a flat book at 1.1.
+     - minor
+     - A programmed shift ``t`` from 31 to 63 with each ``R``.
+     - books, vectors
+   * - SR-1
+     - The publisher read cross 1 bid's 31 levels from the bid synthetic
+       memory while a walk of cross 2 bid needed up to 31 writes to the same
+       single port, and no rule said which yields.
+     - serious
+     - No walk starts on a side while any cross message of that side waits or
+       is being sent, and no cross message of a side is taken while a walk of
+       that side runs.
+     - crosses (throttled stream), workload
+   * - SR-2
+     - A fabric reset during an APPLY reset the shadow registers while the
+       compute domain copied them, so the live set could take a mix of bits
+       or go metastable.
+     - serious
+     - APPLY copies the shadow set into hold registers without reset that
+       hold until the handshake ends. The minimum ``hresetn`` of 4 ``hclk``
+       cycles covers the compute side's copy and acknowledge. SNAPSHOT works
+       the same way in the other direction.
+     - reset_fabric, reset_compute (a reset in each cycle of both
+       handshakes)
+   * - SR-3
+     - An APPLY marked only changed crosses dirty, so quiet pairs kept VWAPs
+       of the old sizes, or invalid ones, indefinitely.
+     - serious
+     - Every APPLY marks all 32 pair-sides dirty. Every book is republished
+       with the new settings and the crosses follow.
+     - crosses (APPLY at random cycles), vectors

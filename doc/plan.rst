@@ -1,0 +1,779 @@
+Petrolina-DBA plan
+==================
+
+Petrolina-DBA is the depth-of-book aggregator of the FX trading ASIC. It sits
+between the feed decoder in the west and the trigger engines in the east.
+Provider level updates arrive on the update stream, every provider's ladder is
+kept in SRAM, and each pair-side's consolidated book is rebuilt by one of two
+systolic insertion arrays. A sweep derives cumulative notionals and four VWAPs
+per book, a cross unit builds eight synthetic cross books from pairs of leg
+books, and a publisher sends both kinds of message on the publish stream. The
+decoder's raw feed also crosses the block on the pass-through bus, in exactly
+two register stages.
+
+The block is one level, ``dba``, closed flat on ASAP7 at 1.06 GHz with about
+50,000 placed standard cells and eight SRAM macros. What is seen at the ports
+and registers is given in the interface specification. This document is the
+design behind it, with its clocking and floorplan.
+
+Eight providers quote eight levels a side on 16 pairs, which gives 32
+pair-sides (``ps = pair * 2 + side``, side 0 bid and 1 ask) of 64 provider
+levels each. The number of consolidated levels kept per book is the build
+parameter ``DEPTH`` (even, 12 to 16). The figures below are worked at
+``DEPTH`` 16 unless they say otherwise.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period (func)
+     - period (shift)
+     - drives
+   * - ``clk``
+     - 0.943 ns (1.06 GHz)
+     - 10 ns
+     - everything except the AHB slave and its registers
+   * - ``hclk``
+     - 2.5 ns (400 MHz), asynchronous to ``clk``
+     - 10 ns
+     - ``dba_csr``
+
+The block is timed in two modes. In ``func`` the scan enable is held at 0 by
+case analysis. In ``shift`` the tester drives the shift clock on both clock
+ports, the constraints create ``clk`` and ``hclk`` on them at 10 ns, and
+``scan_en`` is a timed input. There is no capture mode.
+
+Setup uncertainty is 28 ps and hold uncertainty 8 ps in both modes, with 5%
+OCV derates on cells and nets. The SRAM models are typical-only, so the macros
+get a 10% derate and every figure that rests on them is an estimate. A
+``clk`` cycle leaves 943 - 28 = 915 ps for clock-to-output, logic and setup.
+Around a macro the clock-to-output is 218 ps (240 ps derated) and the setup
+50 ps (55 ps derated). A path from a macro's output back to a macro input
+keeps about 915 - 240 - 55 = 620 ps for logic and wire. Elsewhere we plan 12
+to 14 gate levels (about 450 ps of logic) between flops.
+
+Resets
+------
+
+``rst_n`` resets the compute domain. It is asynchronous at the pin and enters
+through a two-flop synchronizer (``dba_reset_sync``), whose output is the
+synchronous reset of every ``clk`` register that has one. All registers reset
+synchronously or not at all, because the ASAP7 scan flops have no asynchronous
+reset. Data-path registers that need no reset have none, for example the
+pass-bus stages and the configuration hold registers.
+
+The minimum length of ``rst_n`` is 3 ``clk`` cycles. A low pin of that length
+is sampled low on at least two edges whatever its phase, so the internal reset
+is asserted for at least two edges.
+
+While the internal reset is asserted and for 256 cycles after it ends,
+``dba_init`` holds ``clearing`` high and counts ``clear_addr`` from 0 to 255.
+The four ladder and two book memories write zero at ``clear_addr`` in every
+one of those cycles, so no macro keeps its power-up contents (DR-8).
+``upd_ready`` and ``pub_valid`` stay low until the clear is done. The
+synthetic memories are not cleared, because each cross-side's level count is a
+register that resets to 0 and nothing past the count is ever read.
+
+``hresetn`` resets the fabric domain. It is synchronous to ``hclk``, as AMBA
+has the system give it, and is used directly without a synchronizer. The AHB
+slave therefore leaves reset on the same edge as its master and takes the
+first transfer (DR-7). Its minimum length is 4 ``hclk`` cycles. The
+derivation is in `Clock crossings`_, because the length is set by the APPLY
+handshake.
+
+A reset of one domain alone leaves the other running. A compute reset empties
+the dirty bits, arrays, result banks, queues and the cross unit, clears the
+memories and returns the live configuration to its reset values. A fabric
+reset returns the shadow set, busy flags and counter registers to their reset
+values and leaves the compute domain on its last applied configuration.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - clock
+     - job
+   * - ingress
+     - ``dba_ingress``
+     - clk
+     - checks beats and read-modify-writes the ladder words
+   * - ladder memory
+     - ``dba_ladder_mem``
+     - clk
+     - four ``fakeram_256x128`` holding every provider's ladder
+   * - scheduler
+     - ``dba_sched``
+     - clk
+     - dirty bits and the rebuild reads
+   * - insertion arrays
+     - ``dba_insert_array`` (x2), ``dba_insert_cell``
+     - clk
+     - sort and merge 64 levels into ``DEPTH``, with the result banks
+   * - sweep
+     - ``dba_sweep``
+     - clk
+     - notionals, VWAPs and the book memory writes
+   * - book memory
+     - ``dba_book_mem``
+     - clk
+     - two ``fakeram_256x128``, bid and ask
+   * - cross unit
+     - ``dba_cross``
+     - clk
+     - cross walks into the synthetic ladders
+   * - synthetic memory
+     - ``dba_syn_mem``
+     - clk
+     - two ``fakeram_256x64``, bid and ask
+   * - publisher
+     - ``dba_publish``
+     - clk
+     - book and cross messages on the publish stream
+   * - configuration
+     - ``dba_csr``, ``dba_cfg``
+     - hclk, clk
+     - AHB-Lite registers, live configuration, counters
+   * - pass-through
+     - ``dba_pass``
+     - clk
+     - two stages of the pass-through bus
+
+``dba_front`` holds the ingress, the ladder memory, the scheduler and the two
+arrays. Every macro is reached through ``dba_sram_256x128`` or
+``dba_sram_256x64``, every clock gate through ``dba_clock_gate`` and every
+synchronizer through ``dba_sync``. A macro's read data is registered inside it
+and valid in the cycle after a cycle with ``ce`` high.
+
+Ingress
+~~~~~~~
+
+The ingress takes a beat when it has room for it and checks it. A beat of an
+unknown type or with a reserved bit set is dropped and counted
+(``cnt_drop_inc``). An accepted beat is counted (``cnt_accept_inc``) and held
+for the ladder macro that its word lives in. One pending beat per macro is
+enough to take 24 beats in 64 cycles on a burst to one macro, so ``upd_ready``
+falls only when the beat at the input has no room yet. Beats for one macro keep
+their arrival order. After its write edge, a beat marks its pair-side dirty.
+
+The beat's word is found as in `Ladder memory`_. For example, a beat for pair
+5 ask (``ps`` 11), provider 6, level 3 has ``k = 1``. It goes to macro
+(6 + 1) mod 4 = 3 at address 11 * 8 + 6 = 94, in the upper half of the word.
+
+Ladder memory
+~~~~~~~~~~~~~
+
+A ladder word holds two adjacent levels of one provider of one pair-side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - word
+     - macro
+     - address
+     - bits
+   * - ladder, 4 x ``fakeram_256x128``
+     - provider ``p``, levels ``2k`` and ``2k + 1`` of pair-side ``ps``
+     - ``(p + k) mod 4``
+     - ``ps * 8 + p``
+     - [31:0] price of ``2k``, [63:32] its size, [95:64] price of ``2k + 1``,
+       [127:96] its size
+
+Each pair-side has 8 providers of 4 words, one word in each macro, so each
+macro holds 32 x 8 = 256 words and is exactly full. Rotating the macro with
+``k`` spreads top-of-book updates, which mostly hit level 0 and 1, over all
+four macros (DR-13).
+
+The ports are shared by fixed slots. A free-running 3-bit frame counter ``f``
+(reset 0) gives macro ``m`` the slot ``s = (f - 2m) mod 8`` on the clock edge
+at the end of each cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot ``s``
+     - use
+   * - 0
+     - bid rebuild read
+   * - 1
+     - ask rebuild read
+   * - 2, 4, 6
+     - ingress read
+   * - 3, 5, 7
+     - ingress write of the word read on the edge before
+
+The offsets put exactly one rebuild read on each edge. B is a bid read, A an
+ask read, R and W the two halves of a read-modify-write:
+
+=====  =====  =====  =====  =====
+``f``  m 0    m 1    m 2    m 3
+=====  =====  =====  =====  =====
+0      B      R      R      R
+1      A      W      W      W
+2      R      B      R      R
+3      W      A      W      W
+4      R      R      B      R
+5      W      W      A      W
+6      R      R      R      B
+7      W      W      W      A
+=====  =====  =====  =====  =====
+
+In 64 cycles each macro gives 8 bid reads, 8 ask reads and 24
+read-modify-writes. A rebuild reads its pair-side's 32 words one every two
+cycles, rotating over the macros, and each word carries two levels. So each
+array gets one level a cycle and a pair-side takes 64 cycles. The rebuild
+reads never wait. Updates get 24 slots a macro in 64 cycles, 96 over the four or
+1.5 a cycle, which is more than the one beat a cycle that the stream can bring.
+
+A read-modify-write reads on one edge and writes on the next. The write data
+is the macro's read data merged with the beat's level, formed combinationally
+in the cycle between. The next access of that macro is two edges after the
+read, so every later read of the macro sees the write. Two beats for levels
+``2k`` and ``2k + 1`` in consecutive cycles go to the same word, and the second
+one's read comes after the first one's write. This replaces the forwarding
+from the in-flight read-modify-write of the earlier plan (DR-9). There the
+read and write of one update sat in separate slots, another read of the same
+word could fall between them, and a compare and forwarding mux were needed to
+give it the pending value. The cost is the macro-to-macro path through the
+merge, which has the 620 ps given in `Clocks and modes`_. Its buffers and
+muxes sit in the pin channels, next to both ends.
+
+During ``clearing`` all four macros write zero at ``clear_addr``.
+
+Scheduler
+~~~~~~~~~
+
+The scheduler keeps 32 dirty bits, one per pair-side. The bid array takes
+dirty bid pair-sides round-robin and the ask array dirty ask pair-sides. A
+dirty bit clears when its rebuild starts, and a set in the same cycle wins, so
+an update during a rebuild causes one more rebuild.
+
+A rebuild starts when the array's input is free, its target result bank has
+been released and the memories are not clearing. Back-to-back rebuilds of one
+array start 64 cycles apart with no gap. A rebuild may begin with whichever
+macro's slot comes first, because the order of levels into the array does not
+matter.
+
+``side_busy[ps]`` is high from the start of a rebuild of ``ps`` until the
+cycle after its book is written (``book_done``). The first book write of a
+rebuild comes at least 66 cycles after its start, which the cross unit relies
+on (see `Book memory`_).
+
+When an APPLY completes (``cfg_applied``), the scheduler marks all 32
+pair-sides dirty. Every book is then republished with the new VWAP settings
+and every cross follows its legs (SR-3). A full republish takes 16 rebuilds of
+64 cycles per side, about 0.97 us.
+
+Insertion arrays
+~~~~~~~~~~~~~~~~
+
+Each array is a chain of ``DEPTH`` cells (``dba_insert_cell``), one for bid and
+one for ask. One level enters cell 0 each cycle with its valid bit (size not
+0), price, size, last flag and bank. Each cell compares the arriving level
+with the one it holds, keeps the better (bid the higher price, ask the lower),
+adds the sizes with 32-bit saturation when the prices are equal, and passes
+the other level on, all in one cycle. The neighbor link from one cell to the
+next is the critical path of the array, so each array's cells are placed as a
+chain in a region of their own.
+
+The last flag travels with the 64th level, or with the bubble in its place.
+The cell that sees it stores its updated level into its own entry of the
+flag's result bank and empties itself in the same cycle, so the next
+pair-side's first level follows with no gap (DR-1). From the first ladder read
+to cell 0 takes 2 cycles.
+
+For example, a bid array receives 1.1000000 x 5, then 1.0999000 x 3, then
+1.1000000 x 2. Cell 0 takes the first level. On the second it keeps
+1.1000000 x 5 and passes 1.0999000 x 3 to cell 1. On the third the prices are
+equal, cell 0 merges to 1.1000000 x 7 and passes a bubble. Cell 1 ends with
+1.0999000 x 3.
+
+The held and result registers sit behind clock gates.
+
+Result banks
+~~~~~~~~~~~~
+
+Each array has two result banks, used alternately, of ``DEPTH`` entries of
+price and size. The rebuild of a pair-side must start before the previous
+one's results exist, so with one bank a publish stall could let the next flag
+overwrite results that had not been read (DR-2). With two, the scheduler never
+starts a rebuild whose last flag would fill a bank that has not been released
+since its previous fill.
+
+``fill_start`` marks cycle ``T``, in which the rebuild reaches the result
+stage. Entry ``k`` (0 is best) is written at the end of cycle ``T + k`` and
+readable from ``T + 1 + k``. All ``DEPTH`` entries are written, empty levels as
+price 0 and size 0. The sweep reads one entry a cycle and the publisher reads
+two entries as one body beat, both combinationally. The publisher releases a
+bank after its last body beat has moved, or at once if the book is not to be
+published.
+
+The banks hold 2 arrays x 2 banks x 16 entries x 64 bits = 4,096 flops.
+
+Sweep
+~~~~~
+
+One sweep serves both arrays, one bank at a time. It follows the fill, reading
+entry 0 from ``T + 1``, best level first, one level a cycle. For each level it
+computes the notional (price times size, exact in 64 bits), the cumulative
+notional (saturating at 64 bits) and the cumulative size (exact, 36 bits), and
+writes the book word. The sweep's write never waits. It uses ``DEPTH`` of every
+64 cycles per array, so 32 of 64 cycles at ``DEPTH`` 16.
+
+The sweep takes ``Q``, ``R``, ``t`` and ``PUBLISH_BOOKS`` from the live
+configuration when a book starts (DR-5) and computes the four VWAPs, their
+valid flags and the level count as the interface specification gives them. The
+32 x 32 bit notional and the 64 x 32 bit VWAP product do not fit one cycle at
+this clock, so both are split into registered partial products.
+
+``header_valid`` is pulsed when the sweep has read all ``DEPTH`` levels of a
+bank, and ``book_done`` when it writes the last book word. The trailer beats
+of that bank are valid no later than cycle ``H + DEPTH/2 + 2`` (``H`` is the
+cycle of ``header_valid``) and stay valid until the bank is refilled.
+
+Book memory
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - word
+     - address
+     - bits
+   * - book, 2 x ``fakeram_256x128`` (bid, ask)
+     - level ``k`` of the book of ``pair``
+     - ``pair * 16 + k``
+     - [31:0] price, [63:32] size, [127:64] cumulative notional
+
+16 pairs of 16 levels fill the 256 words exactly. At a smaller ``DEPTH`` the
+top words of each pair are unused. Empty levels are written as zero.
+
+The sweep's write always wins the port. A walk's read is granted when the
+memory is not clearing and the sweep is not writing that side in the same
+cycle, and its data is valid in the next cycle.
+
+The budget per side and 64 cycles is one book of ``DEPTH`` sweep writes. A
+walk reads at most 2 x ``DEPTH`` words and loses at most ``DEPTH + 2`` cycles
+to sweep writes of its side, so it finishes its reads within
+3 x 16 + 2 = 50 cycles, 14 inside the 64-cycle limit. A walk starts only when
+neither leg's ``side_busy`` is high, and the next book write of either leg is
+then at least 66 cycles away. So a walk never reads a half-written book and
+never delays the sweep (DR-10).
+
+Cross unit
+~~~~~~~~~~
+
+The cross unit keeps 16 dirty bits, one per cross-side (``s * 8 + c``). On
+``book_done`` it sets the bit of every cross on that side whose leg A or leg
+B is the book's pair. On ``cfg_applied`` it sets both sides of each cross whose
+legs or enable changed (DR-5).
+
+It takes a dirty cross-side round-robin, when neither leg is ``side_busy`` and
+its side is free of the publisher (see `Synthetic memory`_). The dirty bit
+clears when the walk starts, and the walk takes leg A, leg B, the enable and
+``PUBLISH_CROSSES`` at that moment. A disabled cross has its bit cleared and
+gets no walk and no message, and its count stays as it was.
+
+A walk reads both legs' words from the side's book memory with two words of
+read-ahead per leg, so the merge never waits on the memory. It merges the legs
+as the interface specification's walk gives it. The price is
+round-half-up(pA x pB / 10^7), saturated at 2^32 - 1, and the size is
+floor(cut / 10^7) - floor(prev / 10^7), saturated at 32 bits. Segments of size
+0 are skipped and at most 32 levels are kept. Each division by 10^7 of a
+64-bit value is an exact multiply by a reciprocal, pipelined
+(floor(x / 10^7) = (x * 0xD6BF94D5E57A42BD) >> 87 for every 64-bit ``x``).
+The walk writes the synthetic memory, then the level count register, and then
+sets ``cross_pending`` if ``PUBLISH_CROSSES`` was set.
+
+With ``DEPTH`` at most 16 a walk has at most 2 x 16 - 1 = 31 segments. A
+price that reaches 2^32 - 1 (1.2700000 x 370.0000000 gives 470) is saturated
+and flagged as overflow (DR-16).
+
+The cross unit's registers sit behind clock gates.
+
+Synthetic memory
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - word
+     - address
+     - bits
+   * - synthetic, 2 x ``fakeram_256x64`` (bid, ask)
+     - level ``k`` of cross ``c``
+     - ``c * 32 + k``
+     - [31:0] price, [63:32] size
+
+8 crosses of 32 levels fill the 256 words exactly. The overflow flag is not
+stored, because it is set exactly when the price reads 2^32 - 1. The level
+counts (``syn_count``, 0 to 32) are registers in the cross unit.
+
+A walk writes at most 31 words and the publisher reads one level a cycle. The
+two may act in one cycle on different sides. Each side's memory has one port,
+and it is shared by all eight crosses of that side. So the exclusion between
+walk and publisher holds for the whole side (SR-1):
+
+- No walk starts on a side while any cross message of that side is pending
+  (``cross_pending``) or being sent (``cross_busy_side``).
+- No cross message of a side is taken while a walk of that side runs.
+
+The second rule holds by construction, because a walk sets its pending bit
+only after its last write. The earlier rule excluded only the same
+cross-side, which let the publisher read cross 1 bid while a walk of cross 2
+bid wrote the same macro. The wider rule costs cross refresh time under load,
+and the rebuild rate is not affected.
+
+Publisher
+~~~~~~~~~
+
+The publisher queues the sweep's ``header_valid`` events in arrival order, at
+most four, one per bank. Book messages go first, but a cross message that
+waits at a message boundary goes after at most two books (DR-14). Once a
+header has moved, ``pub_valid`` stays high until the message's last beat has
+moved.
+
+A book message is read from its result bank (body) and from the sweep
+(trailer). A cross message is read from the synthetic memory with read-ahead,
+so that back-pressure on ``pub_ready`` never leaves a gap. The publisher
+pulses ``cross_take`` when it commits to a cross message, and the cross unit
+clears that pending bit in the next cycle. One 16-bit sequence number counts
+all messages from 0 after a compute reset. The book and cross counters are
+pulsed when a header beat of their kind moves.
+
+Configuration
+~~~~~~~~~~~~~
+
+``dba_csr`` is the AHB-Lite slave on ``hclk``. It holds the shadow set
+(``CONTROL``, four ``VWAP_SIZE``, ``VWAP_RECIP`` and ``VWAP_SHIFT``, eight
+``CROSS``), the APPLY and SNAPSHOT handshakes and the counter registers.
+``dba_cfg`` on ``clk`` holds the live set and the four counters.
+
+The shadow set is 2 + 4 x (32 + 32 + 6) + 8 x 9 = 354 bits. It exists three
+times: shadow (``hclk``, reset), hold (``hclk``, no reset) and live (``clk``,
+reset). The counter snapshot is 4 x 32 = 128 bits, held in ``dba_cfg`` without
+reset and copied into the counter registers in ``dba_csr``. Shadow and live
+registers sit behind clock gates. The register map is in the interface
+specification.
+
+Pass-through bus
+~~~~~~~~~~~~~~~~
+
+``dba_pass`` registers ``pass_in_data`` and ``pass_in_sb`` (288 bits) twice on
+``clk`` and drives ``pass_out_data`` and ``pass_out_sb``. The stages have no
+reset and no clock gate, and take 576 flops. The path must stay at exactly two
+cycles, so no stage can be added for timing. The testbench asserts the
+two-cycle delay on every cycle.
+
+Message timing
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - message
+     - beats
+     - at ``DEPTH`` 16
+   * - book
+     - header, ``DEPTH / 2`` body, two trailer (DR-3)
+     - 11
+   * - cross with ``m`` levels
+     - header, ``m`` body, one trailer
+     - at most 34
+
+The header of a book waits until its trailer will be ready in time, so the
+message leaves without gaps. A header sent at ``H + 1`` needs trailer beat 0
+at ``H + 1 + DEPTH/2 + 1``, which is exactly when the sweep guarantees it.
+
+With ``pub_ready`` high, one bid book, one ask book and one cross message
+take 11 + 11 + 34 = 56 beats of each 64 cycles.
+
+Latency
+-------
+
+From the cycle in which an update beat moves to the cycle in which the header
+of its pair-side's book moves, with the array idle and the stream free:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - ingress, read-modify-write, dirty bit
+     - 4
+   * - scheduler
+     - 1
+   * - first ladder read to cell 0
+     - 2
+   * - 64 levels, the last flag with the 64th
+     - 64
+   * - last result, VWAP tail (at most 6) and trailer, sent without gaps
+     - about 14
+   * - total
+     - about 85, against the cap of 96
+
+The ingress row takes the beat's macro to have a free read-modify-write slot.
+Waiting for one adds at most 3 cycles (from slot 7 to the next slot 2), and
+the rebuild's first read waits at most 1 cycle for a slot of its side. The
+worst uncontended case is then about 89 cycles, 7 inside the cap. No unit may
+add a stage without this table being redone.
+
+Measured: see the run table in runs/.
+
+Throughput
+----------
+
+Each array starts a new pair-side every 64 cycles while dirty pair-sides of
+its side wait and ``pub_ready`` is high, whatever ``DEPTH`` is. All 16
+pair-sides of one side are rebuilt in 16 x 64 = 1,024 cycles, about 0.97 us.
+
+A low ``pub_ready`` holds the result banks unreleased, so the scheduler
+waits. Back-pressure delays rebuilds and loses nothing, because updates keep
+landing in the ladders and setting dirty bits. The cross unit shares the book
+memory ports and one unit serves both sides, so under full load cross refresh
+slows while the rebuild rate holds.
+
+Clock crossings
+---------------
+
+Configuration crosses from ``hclk`` to ``clk`` by a four-phase handshake.
+Writing 1 to ``APPLY`` copies the shadow set into the hold registers and
+raises ``apply_req``. The compute side takes the request through a two-flop
+synchronizer, copies the hold registers into the live set on one edge, pulses
+``cfg_applied`` and raises ``apply_ack``. The acknowledge crosses back, the
+request falls, and then the acknowledge falls. ``APPLY`` reads busy from the
+write until the acknowledge has fallen, and the shadow set cannot be written
+while busy. The counters cross the other way in the same manner on a snapshot
+request. ``dba_cfg`` copies its counters into ``snap_hold`` on one edge, and
+``dba_csr`` copies those into the counter registers before busy falls.
+
+The handshake flops of each side reset in their own domain, so a reset of
+either side alone neither replays nor loses an APPLY (DR-6). The hold
+registers have no reset and change only on an APPLY write. A fabric reset
+during an APPLY therefore cannot change the bits that the compute side is
+copying, and the live set ends on either the old or the new set, never a mix
+(SR-2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - from, to
+     - scheme
+   * - ``hold_control``, ``hold_size``, ``hold_recip``, ``hold_shift``,
+       ``hold_cross``
+     - ``dba_csr`` to ``dba_cfg``
+     - qualified by ``apply_req``
+   * - ``apply_req``, ``snap_req``
+     - ``dba_csr`` to ``dba_cfg``
+     - synchronizer
+   * - ``apply_ack``, ``snap_ack``
+     - ``dba_cfg`` to ``dba_csr``
+     - synchronizer
+   * - ``snap_hold``
+     - ``dba_cfg`` to ``dba_csr``
+     - qualified by ``snap_ack``
+   * - ``rst_n``
+     - pin to ``dba_reset_sync``
+     - reset synchronizer
+
+Every crossing path has ``set_max_delay`` of one compute period (0.943 ns)
+with the hold check removed. A qualified bus changes no later than its
+qualifier and is sampled at least two receiving edges after the qualifier
+reaches the first synchronizer flop. Bounding both paths to one ``clk``
+period keeps the bus settled with at least a full ``clk`` period to spare when
+it is sampled.
+
+The minimum ``hresetn`` length of 4 ``hclk`` cycles (10 ns) comes from this
+handshake. A fabric reset drops ``apply_req`` on its first edge. The compute
+side may be copying at that moment, and it finishes the copy from the hold
+registers, which the reset leaves alone. It sees the request low within about
+3 ``clk`` cycles and drops the acknowledge on the next edge, after at most
+4 x 0.943 = 3.8 ns. The fall then passes the two ``hclk`` synchronizer flops
+in 2 x 2.5 = 5 ns. The total of 8.8 ns is inside 10 ns, so the fabric side
+leaves reset with the acknowledge low in both domains, and the first APPLY
+after it starts a clean handshake. The snapshot works the same way in the
+other direction.
+
+Test structures
+---------------
+
+Every register except the synchronizer flops (``sync_first``,
+``sync_second``) is swapped to a scan flop (``SDFHx1``) after the floorplan
+and stitched by location after global placement. There are 16 chains. 15 are
+on ``clk`` and balanced within 10%, and one is on ``hclk``, so no chain
+crosses a domain and no lockup latch is needed. The ``hclk`` chain holds about
+354 + 354 + 128 flops of shadow, hold and counter registers plus the AHB
+slave's few dozen, roughly 900 in all, and is shorter than the ``clk`` chains.
+The chain lengths and shift time are given in the run records.
+
+``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]`` are ports of the RTL,
+with the outputs tied low there and rewired when the chains are stitched.
+``scan_en`` gets a buffer tree and is timed in ``shift`` (DR-15).
+
+Clock gates are ICG cells behind one wrapper, ``dba_clock_gate``, whose SE pin
+is ``scan_en`` so that every gated clock runs during shift. They gate the
+array cells' held and result registers, the sweep, the cross unit, the ladder
+read and write registers and every configuration register.
+
+Floorplan
+---------
+
+Sizes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - use
+     - count
+     - size (um)
+     - area (um²)
+   * - ``fakeram_256x128``
+     - ladder (4), book (2)
+     - 6
+     - 16.72 x 84.0
+     - 6 x 1,404.5 = 8,426.9
+   * - ``fakeram_256x64``
+     - synthetic (2)
+     - 2
+     - 16.72 x 42.0
+     - 2 x 702.2 = 1,404.5
+   * - total
+     -
+     - 8
+     -
+     - 9,831.4
+
+The core is a rectangle at 1.5:1, long side east-west, at 46% starting
+utilization of the synthesized area. With ``C`` the standard-cell area from
+synthesis (scan flops and hold buffers counted in), the core area is
+``A = (9,831 + C) / 0.46``, its width ``sqrt(1.5 A)`` and its height
+``width / 1.5``. The first estimate was 243 x 162 um (39,366 um²). It holds
+18,108 um² at 46%, so it assumed about 8,277 um² of standard cells, about
+50,000 cells at 0.166 um² each. The macros are then 54% of the placed area.
+
+The scan swap adds 0.0729 um² per flop (``SDFHx1`` is 0.3645 um² against
+0.2916 um² for ``DFFHQNx1``).
+
+Hold at the fast corner needs about five buffers on each macro input. Each
+256x128 macro has 8 address, 128 data, write enable and chip enable inputs,
+138 in all, and each 256x64 macro 8 + 64 + 2 = 74:
+
+  6 x 138 + 2 x 74 = 976 macro inputs, x 5 = about 4,900 hold buffers
+
+That is nearly a tenth of the 50,000-cell budget and 285 to 356 um² at
+0.058 to 0.073 um² a buffer, and it is counted in ``C``.
+
+Macro row
+~~~~~~~~~
+
+A 256x128 macro is 84 um tall, more than half the core height, and the macros
+are more than half the placed area. All eight macros therefore stand in one
+row along the south edge in data-flow order. The four ladder macros are in the
+west, the two book macros in the middle, and the two synthetic macros stacked
+in one column (2 x 42 = 84 um) in the east. The row is as tall as one 256x128
+macro, which leaves a logic band of 162 - 84 = 78 um north of it.
+
+All macro pins are on one edge, on M4. Every other macro is mirrored so that
+the pins of the ladder pairs (0, 1) and (2, 3) and of the book pair face each
+other across channels of 15 to 20 um, where the address, data and hold buffers
+sit. Ladder 1 and ladder 2, and ladder 3 and book 0, stand back to back. The
+synthetic column faces west into a channel of its own against the back of
+book 1. The row is then 7 x 16.72 = 117 um of macros and 4 channels of 60 to
+80 um, 177 to 197 um in all, which leaves 46 to 66 um east of the synthetic
+column.
+
+Logic band
+~~~~~~~~~~
+
+The logic band runs west to east in the data-flow order: ingress, scheduler,
+bid array above the ask array, sweep, cross unit, publisher. Each array has a
+region of its own, so every neighbor link is a few micrometres. The AHB slave,
+the configuration registers and the synchronizers sit at the north edge.
+
+Pass-bus route and stages
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pass bus runs straight east on M6 over the macro row, where no cell wants
+the tracks, with M4 and M7 for jogs. The macros block M1 to M4 only. 288 wires
+at the M6 pitch of 0.064 um take 18.4 um, about a fifth of the M6 tracks over
+the 84 um row.
+
+The two stages are compact groups placed by the floorplan (DR-11). Stage 1 is
+north of the row, between the array regions and the sweep, above the joint
+where ladder 3 and book 0 stand back to back, so that no pin channel comes up
+beneath it. Stage 2 is east of the synthetic column. Neither region overlaps
+an array region or a macro pin channel. The global-route overflow over the
+arrays and the pass bus must reach zero before detailed routing, and each run
+record reports it.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+   * - west
+     - ``upd_*``, ``pass_in_*``
+     - 130 + 288 = 418
+   * - east
+     - ``pub_*``, ``pass_out_*``
+     - 130 + 288 = 418
+   * - north
+     - ``ahb_*``, ``clk``, ``hclk``, ``rst_n``, ``hresetn``, ``scan_*``
+     - 86 + 4 + 33 = 123
+
+The pass-bus pins are on M6 level with the macro row, so the bus runs
+straight. At four M6 tracks (0.256 um) apart, 288 pins take 74 um of the row's
+84 um. The stream pins are on M4 or M6 in the logic band, next to the ingress
+in the west and the publisher in the east.
+
+Power and IR drop
+-----------------
+
+Power comes from bumps onto an M8 and M9 mesh. M5 straps over the macros
+reach their M4 supply pins, and the cell rails are fed by the fewest lower
+straps that the drop limit allows. Signals use M1 to M7.
+
+The static drop limit is 3% per rail, 18.9 mV at 0.63 V. The macros take
+4 mW per 256x128 macro and 2.5 mW per 256x64 macro at the slow corner:
+
+  6 x 4 + 2 x 2.5 = 29 mW, or 46 mA at 0.63 V
+
+That is 6.3 mA for each 256x128 macro and 4.0 mA for each 256x64 macro through
+its M5 straps. The logic's share is taken from the activity of the workload
+run and is given in the run records.
+
+Threshold voltage
+-----------------
+
+Flops and clock buffers are LVT, as is the logic by default. SLVT is kept for
+timing repair and must stay under 32% of cells, under 16,000 at 50,000 cells.
+
+Sizing
+------
+
+``DEPTH`` sets the size more than anything else. A cell holds one level and
+registers the one it passes on, about 130 flops, with a 32-bit compare and a
+saturating 32-bit adder. Each step of 2 adds two cells to each array and two
+entries of 64 bits to each of the four result banks, 4 x 130 + 8 x 64 = about
+1,000 flops. The throughput does not depend on ``DEPTH``, and a smaller
+``DEPTH`` shortens the latency by a cycle or two.
+
+We take the even ``DEPTH`` from 12 to 16 whose placed cell count, with scan
+flops and hold buffers, comes nearest to 50,000, and the larger on a tie.
+DEPTH is set in rtl/dba.sv; the counts that chose it are in runs/.
