@@ -6,7 +6,7 @@ import json
 import sys
 from dataclasses import dataclass
 
-DEPTH = 16
+DEPTH = 12
 PAIRS = 16
 SIDES = 2
 PROVIDERS = 8

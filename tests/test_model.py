@@ -394,7 +394,7 @@ def test_split_messages():
               + model.encode_cross_message(2, 1, [model.CrossLevel(5, 6, False)], 1)
               + model.encode_cross_message(3, 0, [], 2))
     messages = model.split_messages(stream)
-    assert [len(message) for message in messages] == [11, 3, 2]
+    assert [len(message) for message in messages] == [model.DEPTH // 2 + 3, 3, 2]
     assert [model.decode_header(message[0])["sequence"] for message in messages] == [0, 1, 2]
 
 
