@@ -1,0 +1,23 @@
+# Tool commands for the Makefile: synthesis, layout, equivalence and simulation
+
+SYNTH_TOOL    := gatesyn
+LAYOUT_TOOL   := laypnr
+EQUIV_TOOL    := eqcheck
+SIM_TOOL      := poppy
+
+# synthesis: OUT_DIR, then the RTL
+synth_cmd = $(SYNTH_TOOL) tools/synth.tcl $(1) $(THREADS) $(RTL)
+
+# One layout step: SCRIPT LOG. The run record makes the step fail when the
+# checks named in tools/hooks/checks.tcl fail, and --no-guess stops it at an
+# SDC object that matches nothing.
+layout_cmd = LAYOUT_HOOK=tools/hooks/checks.tcl $(LAYOUT_TOOL) -exit -threads $(THREADS) -no_splash \
+    --run-record $(2:.log=.record.json) --no-guess -log $(2) $(1)
+
+# Equivalence of the placed netlist with the RTL: reference, then the check.
+# The tool refuses paths through the build link, so it runs in the real folder.
+equiv_ref_cmd = $(SYNTH_TOOL) ref --top dba --remove-port scan_out \
+    --lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+    --lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib --lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+    -o $(1) $(RTL)
+equiv_cmd = cd $(1) && $(EQUIV_TOOL) --config job.yaml
