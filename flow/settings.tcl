@@ -1,0 +1,73 @@
+# Layout settings by stage, read by every flow script and by the floorplan check
+
+# Libraries
+if {[info exists ::env(PLATFORM_DIR)]} {
+    set platform_dir $::env(PLATFORM_DIR)
+} else {
+    set platform_dir $::env(FLOW_HOME)/platforms/asap7
+}
+set threads 8
+set site asap7sc7p5t
+set vt_flops LVT
+set vt_allowed {LVT RVT SLVT}
+set slvt_share_max 0.32
+
+# Floorplan
+set core_utilization 0.46
+set core_aspect 1.5
+set core_margin 2.7
+set macro_halo 1.0
+set macro_channel 17.0
+set hold_buffers_per_macro_input 5
+set hold_buffer_cell BUFx2_ASAP7_75t_L
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set row_min_beside_macro 14.0
+
+# Regions
+set array_bid {u_front.g_array\[0\].u_array.}
+set array_ask {u_front.g_array\[1\].u_array.}
+set array_density 0.60
+set array_west 20.0
+set stage_density 0.60
+set stage_gap 2.0
+
+# Pins
+set pass_pin_layer M6
+set stream_pin_layer M4
+set north_pin_layer M5
+set pin_sides {
+    upd_    west
+    pass_in_ west
+    pub_    east
+    pass_out_ east
+    ahb_    north
+    clk     north
+    hclk    north
+    rst_n   north
+    hresetn north
+    scan_   north
+}
+
+# Power
+set supply_top_layer M9
+set bump_pitch 50.0
+set rail_width 0.018
+set strap_m5 {width 0.12 pitch 10.8 offset 1.5}
+set strap_m6 {width 0.288 pitch 10.8 offset 1.5}
+set strap_m7 {width 0.544 pitch 21.6 offset 3.0}
+set strap_m8 {width 1.6 pitch 25.0 offset 5.0}
+set strap_m9 {width 1.6 pitch 25.0 offset 5.0}
+set macro_strap_m5 {width 0.12 pitch 4.32 offset 1.0}
+
+# Scan
+set scan_flop SDFHx1_ASAP7_75t_L
+set scan_chains_clk 15
+set scan_chains_hclk 1
+set scan_balance 0.10
+set scan_keep_plain {sync_first sync_second}
+
+# Placement
+set signal_layers M2-M7
+set place_density 0.70
+set place_seed 1
