@@ -63,10 +63,12 @@ early: place
 	@test -f signoff/dba.toml || { echo "early: signoff/dba.toml is missing"; exit 1; }
 	signoff run signoff/dba.toml --early $(BUILD)/place.def
 
-# Picture of the placed layout
+# Picture of the placed layout, cells coloured by unit
+PICTURE_LEFS = $(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_SL_1x_220121a \
+                 fakeram_256x128 fakeram_256x64,--lef $(PLATFORM_DIR)/lef/$(lef).lef)
 picture: place
-	$(RERUN) $(BUILD)/picture.sha --out $(BUILD)/place.png $(BUILD)/place.def flow/picture.tcl -- \
-	    "QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(LOGS)/picture.log 2>&1"
+	$(RERUN) $(BUILD)/picture.sha --out $(BUILD)/place.png $(BUILD)/place.def scripts/layout_picture.py -- \
+	    "$(PYTHON) scripts/layout_picture.py $(BUILD)/place.def $(BUILD)/place.png $(PICTURE_LEFS)"
 
 # Floorplan and scan targets
 check: place
@@ -76,3 +78,16 @@ flow-ci: synth floorplan place eqcheck early picture check
 
 clean:
 	rm -rf $(BUILD) $(LOGS)
+
+# Continuous integration: model and script tests, the bench with its mutants,
+# and the flow through placement with its checks
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: test ci signoff-ci
+test:
+	$(PYTHON) -m pytest -q tests
+
+signoff-ci:
+	signoff run signoff/dba.toml --only $(SIGNOFF_CI_CHECKS)
+
+ci: test signoff-ci flow-ci

@@ -33,3 +33,13 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "the compute reset pin is asynchronous and enters a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.apply_req*", "u_csr.snap_req*", "u_cfg.apply_ack*", "u_cfg.snap_ack*"]
+reason = "four-phase request and acknowledge of APPLY and SNAPSHOT, each taken by a two-flop synchronizer in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.hold_*", "u_cfg.snap_hold*"]
+reason = "the held configuration and the counter snapshot stay still from the request until the acknowledge returns; the other side loads them on its synchronized request or acknowledge"
