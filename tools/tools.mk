@@ -14,6 +14,16 @@ synth_cmd = $(SYNTH_TOOL) tools/synth.tcl $(1) $(THREADS) $(RTL)
 layout_cmd = LAYOUT_HOOK=tools/hooks/checks.tcl $(LAYOUT_TOOL) -exit -threads $(THREADS) -no_splash \
     --run-record $(2:.log=.record.json) --no-guess -log $(2) $(1)
 
+# A layout step with the slow and fast corners loaded. The fast RVT library
+# has an extra unconditional arc on XOR2 and XNOR2 that the slow one lacks,
+# and the timer passes it by (STA-1122); the conditional arcs time the cell.
+# The checks at the end of a step name no corner and take the slow one
+# (STA-1556); the scripts report both corners themselves. The technology
+# LEF's density rules on M5 and Pad belong to no step of the router
+# (DRT-9890), and the deck checks density.
+layout_corners_cmd = LAYOUT_HOOK=tools/hooks/checks.tcl $(LAYOUT_TOOL) -exit -threads $(THREADS) -no_splash \
+    --run-record $(2:.log=.record.json) --no-guess --allow STA-1122,STA-1556,DRT-9890 -log $(2) $(1)
+
 # Equivalence of the placed netlist with the RTL: reference, then the check.
 # The tool refuses paths through the build link, so it runs in the real folder.
 equiv_ref_cmd = $(SYNTH_TOOL) ref --top dba --remove-port scan_out \
@@ -21,3 +31,8 @@ equiv_ref_cmd = $(SYNTH_TOOL) ref --top dba --remove-port scan_out \
     --lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib --lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
     -o $(1) $(RTL)
 equiv_cmd = cd $(1) && $(EQUIV_TOOL) --config job.yaml
+
+# Simulation: FILE_LIST TOP PLUSARGS. It runs in four states, so every
+# register starts unknown.
+SIM_THREADS ?= 4
+sim_cmd = $(SIM_TOOL) sim -f $(1) --top $(2) --timescale 1ns/1ps --threads $(SIM_THREADS) $(3)
