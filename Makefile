@@ -1,10 +1,11 @@
-# Petrolina-DBA build: synthesis through placement, the equivalence check,
-# the early sign-off and the floorplan check
+# Petrolina-DBA build: synthesis through placement, clock trees, routing and
+# GDS, the equivalence check, the early sign-off and the floorplan check
 
 THREADS      ?= 8
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON       ?= python3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 export PLATFORM_DIR
 
 RTL    := $(sort $(wildcard rtl/*.sv))
@@ -12,11 +13,12 @@ BUILD  := build/dba
 LOGS   := build/logs
 RERUN  := $(PYTHON) scripts/rerun.py
 SETTINGS := flow/settings.tcl flow/read.tcl
+CORNERS  := $(SETTINGS) flow/corners.tcl constraints/dba_func.sdc /opt/signoff/sdc.tcl
 comma    := ,
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place eqcheck early picture check flow-ci clean
+.PHONY: synth floorplan place cts route finish gds eqcheck early picture check flow-ci clean
 
 # Synthesis
 synth:
@@ -41,6 +43,31 @@ place: floorplan
 	     $(call layout_cmd,flow/place.tcl,$(LOGS)/place.log) && \
 	     $(call layout_cmd,flow/scan_stitch.tcl,$(LOGS)/scan_stitch.log) && \
 	     $(call layout_cmd,flow/detail_place.tcl,$(LOGS)/detail_place.log)"
+
+# Clock trees, SRAM clocks on the register tree, repair at both corners
+cts: place
+	$(RERUN) $(BUILD)/cts.sha --out $(BUILD)/cts.odb --out $(BUILD)/cts.def $(BUILD)/place.odb $(CORNERS) \
+	    flow/cts.tcl tools/tools.mk tools/hooks/checks.tcl -- \
+	    "$(call layout_corners_cmd,flow/cts.tcl,$(LOGS)/cts.log)"
+
+# Global route with the overflow over the arrays and the pass bus, repair,
+# then detailed route
+route: cts
+	$(RERUN) $(BUILD)/route.sha --out $(BUILD)/route.odb --out $(BUILD)/route.def $(BUILD)/cts.odb $(CORNERS) \
+	    flow/route.tcl scripts/route_overflow.py tools/tools.mk tools/hooks/checks.tcl -- \
+	    "$(call layout_corners_cmd,flow/route.tcl,$(LOGS)/route.log)"
+
+# Fill, final database, DEF and netlist
+finish: route
+	$(RERUN) $(BUILD)/finish.sha --out $(BUILD)/final.odb --out $(BUILD)/final.def \
+	    --out $(BUILD)/final/dba.def --out $(BUILD)/final/dba.v $(BUILD)/route.odb $(CORNERS) \
+	    constraints/dba_shift.sdc flow/finish.tcl tools/tools.mk tools/hooks/checks.tcl -- \
+	    "$(call layout_corners_cmd,flow/finish.tcl,$(LOGS)/finish.log)"
+
+# GDS from the final DEF and the kit's cell layouts
+gds: finish
+	$(RERUN) $(BUILD)/gds.sha --out $(BUILD)/final/dba.gds $(BUILD)/final/dba.def flow/gds.py -- \
+	    "$(KLAYOUT_PYTHON) flow/gds.py $(BUILD)/final/dba.def $(BUILD)/final/dba.gds > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }"
 
 # Equivalence of the placed netlist with the RTL, in functional mode
 EQUIV_DIR = $(realpath build)/dba/eqcheck
@@ -75,6 +102,36 @@ check: place
 	$(PYTHON) scripts/check_floorplan.py $(BUILD)/place.def flow/settings.tcl
 
 flow-ci: synth floorplan place eqcheck early picture check
+
+.PHONY: scan-sim xcheck targets
+
+# Scan shift through every chain of a stitched netlist (NETLIST, the placed
+# one by default). CHAINS_FROM traces the chains from another netlist, which
+# lets a damaged copy be simulated against the chains of the intact one.
+SCAN_DIR     ?= build/scan
+scan_netlist  = $(or $(NETLIST),$(BUILD)/place.v)
+scan-sim:
+	@test -f $(scan_netlist) || { echo "scan-sim: $(scan_netlist) is missing"; exit 1; }
+	$(PYTHON) scripts/scan_shift.py models $(SCAN_DIR)/models --netlist $(scan_netlist)
+	$(PYTHON) scripts/scan_shift.py stimulus $(or $(CHAINS_FROM),$(scan_netlist)) $(SCAN_DIR)
+	printf '%s\n' "-f $(SCAN_DIR)/models/models.f" $(scan_netlist) tb/scan/dba_scan_tb.sv > $(SCAN_DIR)/files.f
+	$(call sim_cmd,$(SCAN_DIR)/files.f,dba_scan_tb,$$(cat $(SCAN_DIR)/plusargs)) > $(SCAN_DIR)/sim.log 2>&1; \
+	    $(PYTHON) scripts/scan_shift.py check $(SCAN_DIR) --status $$?
+
+# Four-state reset check of the RTL, or of NETLIST when it is given
+XCHECK_DIR ?= build/xcheck
+XCHECK_RTL ?= $(RTL)
+xcheck:
+	@mkdir -p $(XCHECK_DIR)
+	$(PYTHON) scripts/scan_shift.py models $(XCHECK_DIR)/models $(if $(NETLIST),--netlist $(NETLIST))
+	printf '%s\n' "-f $(XCHECK_DIR)/models/models.f" $(or $(NETLIST),$(XCHECK_RTL)) tb/xcheck/dba_xcheck_tb.sv > $(XCHECK_DIR)/files.f
+	$(call sim_cmd,$(XCHECK_DIR)/files.f,dba_xcheck_tb,) > $(XCHECK_DIR)/sim.log 2>&1; status=$$?; \
+	    grep -E '^(xcheck:|ERROR|FATAL)' $(XCHECK_DIR)/sim.log | head -40; \
+	    test $$status -eq 0 && grep -q 'XCHECK PASS' $(XCHECK_DIR)/sim.log || { echo "xcheck: fail, see $(XCHECK_DIR)/sim.log"; exit 1; }
+
+# Targets that the sign-off command does not measure, on the final layout
+targets:
+	$(PYTHON) scripts/check_targets.py --floorplan $(BUILD)/floorplan.def --cells $(BUILD)/final/dba.v
 
 clean:
 	rm -rf $(BUILD) $(LOGS)

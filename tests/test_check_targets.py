@@ -1,0 +1,154 @@
+"""The targets check passes a small set of good inputs and fails each target on a bad one."""
+import pathlib
+import subprocess
+import sys
+
+import pytest
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+SCRIPT = ROOT / "scripts" / "check_targets.py"
+SETTINGS = ROOT / "flow" / "settings.tcl"
+
+# A core of 555 sites by 74 rows (29.97 x 19.98 um, 1.5:1) and ten blocks of
+# 27.54 um2, which fill it to 46%
+SITES, ROWS = 555, 74
+BLOCK = (2.754, 10.0)
+
+LATENCY = """Clock {name}
+rise -> rise
+    min     max
+   0.00    0.00 source latency
+{early:7.2f}         network latency u_early/CLK
+        {late:7.2f} network latency u_late/CLK
+---------------
+{early:7.2f} {late:7.2f} latency
+        {skew:7.2f} skew
+
+"""
+
+
+def lef(blocks):
+    text = ""
+    for name, (width, height) in blocks.items():
+        text += f"MACRO {name}\n  CLASS CORE ;\n  SIZE {width} BY {height} ;\nEND {name}\n\n"
+    return text
+
+
+def floorplan(rows=ROWS, sites=SITES, blocks=10):
+    lines = ["VERSION 5.8 ;", "DESIGN small ;", "UNITS DISTANCE MICRONS 1000 ;",
+             f"DIEAREA ( 0 0 ) ( {sites * 54 + 5400} {rows * 270 + 5400} ) ;"]
+    for row in range(rows):
+        lines.append(f"ROW ROW_{row} asap7sc7p5t 2700 {2700 + 270 * row} N DO {sites} BY 1 STEP 54 0 ;")
+    lines.append(f"COMPONENTS {blocks + 1} ;")
+    lines += [f"    - block{index} BLOCKx1_ASAP7_75t_L ;" for index in range(blocks)]
+    lines += ["    - tap0 TAPCELL_ASAP7_75t_L ;", "END COMPONENTS", "END DESIGN"]
+    return "\n".join(lines) + "\n"
+
+
+def netlist(slvt, total=100):
+    lines = ["module small (a, y);", " input a;", " output y;"]
+    for index in range(total):
+        flavor = "SL" if index < slvt else "L"
+        lines.append(f" INVx1_ASAP7_75t_{flavor} u{index} (.A(a), .Y(n{index}));")
+    lines.append(" TAPCELL_ASAP7_75t_L tap0 ();")
+    lines.append("endmodule")
+    return "\n".join(lines) + "\n"
+
+
+def clock_report(clk=(250.0, 30.0), hclk=(140.0, 4.0)):
+    text = ""
+    for name, (late, skew) in (("clk", clk), ("hclk", hclk)):
+        if late is not None:
+            text += LATENCY.format(name=name, early=late - skew, late=late, skew=skew)
+    return text
+
+
+def overflow_report(arrays=0, pass_bus=0):
+    return (f"area          overflow  gcells\ndie                  {arrays + pass_bus}      12\n"
+            f"bid_array            0       3\nask_array     {arrays:>10}       3\n"
+            f"pass_bus      {pass_bus:>10}       4\n"
+            "pass bus band: y 40.12 to 80.50 um, with pass_stage1 and pass_stage2\n")
+
+
+@pytest.fixture
+def inputs(tmp_path):
+    platform = tmp_path / "platform"
+    (platform / "lef").mkdir(parents=True)
+    (platform / "lef" / "asap7sc7p5t_28_L_1x_small.lef").write_text(lef({
+        "BLOCKx1_ASAP7_75t_L": BLOCK, "TAPCELL_ASAP7_75t_L": (0.108, 0.27)}))
+    files = {
+        "floorplan": floorplan(),
+        "cells": netlist(slvt=20),
+        "clock": clock_report(),
+        "overflow": overflow_report(),
+    }
+    return tmp_path, platform, files
+
+
+def run(inputs, **changes):
+    folder, platform, files = inputs
+    files = dict(files, **changes)
+    paths = {}
+    for name, text in files.items():
+        if text is not None:
+            paths[name] = folder / f"{name}.txt"
+            paths[name].write_text(text)
+    command = [sys.executable, str(SCRIPT), "--platform", str(platform), "--settings", str(SETTINGS),
+               "--floorplan", str(paths.get("floorplan", folder / "absent.def")),
+               "--cells", str(paths.get("cells", folder / "absent.v"))]
+    if "clock" in paths:
+        command += ["--clock-report", str(paths["clock"])]
+    command += ["--overflow-report", str(paths.get("overflow", folder / "absent.rpt"))]
+    result = subprocess.run(command, capture_output=True, text=True, cwd=folder)
+    verdicts = {line.split()[0]: line.split()[-1] if "FAIL" not in line else "FAIL"
+                for line in result.stdout.splitlines() if not line.startswith("check_targets")}
+    return result, verdicts
+
+
+def test_good_inputs_pass(inputs):
+    result, verdicts = run(inputs)
+    assert result.returncode == 0, result.stdout
+    assert set(verdicts) == {"utilization", "aspect_ratio", "slvt_share", "clk_skew", "clk_insertion",
+                             "hclk_skew", "hclk_insertion", "overflow_arrays", "overflow_pass_bus"}
+    assert set(verdicts.values()) == {"PASS"}
+
+
+@pytest.mark.parametrize("target, changes", [
+    ("utilization", {"floorplan": floorplan(blocks=12)}),
+    ("aspect_ratio", {"floorplan": floorplan(rows=88, sites=470)}),
+    ("slvt_share", {"cells": netlist(slvt=33)}),
+    ("clk_skew", {"clock": clock_report(clk=(250.0, 45.0))}),
+    ("clk_insertion", {"clock": clock_report(clk=(400.0, 30.0))}),
+    ("hclk_skew", {"clock": clock_report(hclk=(140.0, 60.0))}),
+    ("hclk_insertion", {"clock": clock_report(hclk=(360.0, 4.0))}),
+    ("overflow_arrays", {"overflow": overflow_report(arrays=7)}),
+    ("overflow_pass_bus", {"overflow": overflow_report(pass_bus=2)}),
+    ("overflow_arrays", {"overflow": "region bid_array overflow 3 in 12 gcells\nregion pass_bus overflow 0\n"}),
+    ("overflow_pass_bus", {"overflow": "region bid_array overflow 0\n"}),
+])
+def test_bad_target_fails(inputs, target, changes):
+    result, verdicts = run(inputs, **changes)
+    assert result.returncode == 1, result.stdout
+    assert verdicts[target] == "FAIL", result.stdout
+    others = {name: verdict for name, verdict in verdicts.items() if name != target}
+    assert set(others.values()) == {"PASS"}, result.stdout
+
+
+@pytest.mark.parametrize("missing, line", [
+    ("floorplan", "outline"),
+    ("cells", "slvt_share"),
+    ("clock", "clocks"),
+    ("overflow", "overflow"),
+])
+def test_missing_input_fails(inputs, missing, line):
+    result, verdicts = run(inputs, **{missing: None})
+    assert result.returncode == 1, result.stdout
+    assert verdicts[line] == "FAIL", result.stdout
+    assert "missing" in result.stdout or "no " in result.stdout
+
+
+def test_clock_missing_from_report_fails(inputs):
+    result, verdicts = run(inputs, clock=clock_report(hclk=(None, None)))
+    assert result.returncode == 1, result.stdout
+    assert verdicts["hclk_skew"] == verdicts["hclk_insertion"] == "FAIL"
+    assert verdicts["clk_skew"] == verdicts["clk_insertion"] == "PASS"
