@@ -54,6 +54,7 @@
   "bench": {
     "top": "dba_tb",
     "files": [
+      "tb/dba_tb_pkg.sv",
       "tb/dba_tb.sv"
     ],
     "inc": [],
@@ -62,7 +63,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=backpressure",
+      "+test=books",
+      "+test=crosses",
+      "+test=reset_compute",
+      "+test=reset_fabric",
+      "+test=reset_both",
+      "+test=malformed",
+      "+test=registers",
+      "+test=vectors"
     ]
   },
   "spec": "doc/interface.rst",

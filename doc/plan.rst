@@ -776,4 +776,13 @@ entries of 64 bits to each of the four result banks, 4 x 130 + 8 x 64 = about
 
 We take the even ``DEPTH`` from 12 to 16 whose placed cell count, with scan
 flops and hold buffers, comes nearest to 50,000, and the larger on a tie.
-DEPTH is set in rtl/dba.sv; the counts that chose it are in runs/.
+
+The first synthesis gave 70,671 cells at ``DEPTH`` 16, 66,785 at 14 and
+63,291 at 12, so the block is built at ``DEPTH`` 12. Each array cell came out
+at about 890 cells (260 of them flops), so a step of 2 moves the total by
+about 3,600 cells. Even at 12 the placed design holds about 67,000 cells
+before hold repair, a third over the planned 50,000 and within the ceiling of
+100,000. Most of the excess is the arithmetic that the number formats need
+(two exact divisions by 10^7 and five wide products) and the second result
+bank of each array. The counts and the split by unit are in the run
+records (R01 and R02).
