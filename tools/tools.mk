@@ -20,9 +20,12 @@ layout_cmd = LAYOUT_HOOK=tools/hooks/checks.tcl $(LAYOUT_TOOL) -exit -threads $(
 # The checks at the end of a step name no corner and take the slow one
 # (STA-1556); the scripts report both corners themselves. The technology
 # LEF's density rules on M5 and Pad belong to no step of the router
-# (DRT-9890), and the deck checks density.
+# (DRT-9890), and the deck checks density. The shift SDC is read twice in a
+# session, before and behind the clock tree, and its second read of scan_en,
+# which has a delay on each clock, first replaces the one from the first
+# read (STA-9738).
 layout_corners_cmd = LAYOUT_HOOK=tools/hooks/checks.tcl $(LAYOUT_TOOL) -exit -threads $(THREADS) -no_splash \
-    --run-record $(2:.log=.record.json) --no-guess --allow STA-1122,STA-1556,DRT-9890 -log $(2) $(1)
+    --run-record $(2:.log=.record.json) --no-guess --allow STA-1122,STA-1556,DRT-9890,STA-9738 -log $(2) $(1)
 
 # Equivalence of the placed netlist with the RTL: reference, then the check.
 # The tool refuses paths through the build link, so it runs in the real folder.
