@@ -13,7 +13,7 @@ BUILD  := build/dba
 LOGS   := build/logs
 RERUN  := $(PYTHON) scripts/rerun.py
 SETTINGS := flow/settings.tcl flow/read.tcl
-CORNERS  := $(SETTINGS) flow/corners.tcl constraints/dba_func.sdc /opt/signoff/sdc.tcl
+CORNERS  := $(SETTINGS) flow/corners.tcl constraints/dba_func.sdc constraints/dba_shift.sdc /opt/signoff/sdc.tcl
 comma    := ,
 
 include tools/tools.mk
@@ -61,7 +61,7 @@ route: cts
 finish: route
 	$(RERUN) $(BUILD)/finish.sha --out $(BUILD)/final.odb --out $(BUILD)/final.def \
 	    --out $(BUILD)/final/dba.def --out $(BUILD)/final/dba.v $(BUILD)/route.odb $(CORNERS) \
-	    constraints/dba_shift.sdc flow/finish.tcl tools/tools.mk tools/hooks/checks.tcl -- \
+	    flow/finish.tcl tools/tools.mk tools/hooks/checks.tcl -- \
 	    "$(call layout_corners_cmd,flow/finish.tcl,$(LOGS)/finish.log)"
 
 # GDS from the final DEF and the kit's cell layouts
@@ -101,7 +101,7 @@ picture: place
 check: place
 	$(PYTHON) scripts/check_floorplan.py $(BUILD)/place.def flow/settings.tcl
 
-flow-ci: synth floorplan place eqcheck early picture check
+flow-ci: synth floorplan place eqcheck early picture check scan-sim xcheck
 
 .PHONY: scan-sim xcheck targets
 
