@@ -83,6 +83,14 @@ def cell_model(name, cell):
     return "\n".join(lines) + "\n"
 
 
+GATE_SIZE_MODEL = """module {name} (GCLK, ENA, SE, CLK);
+    output GCLK;
+    input ENA, SE, CLK;
+    {model} u_gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
+endmodule
+"""
+
+
 # A plain model of the two macros: a write stores the data, a read returns it
 # one edge later, and a cycle without chip enable leaves the output unknown.
 SRAM_MODEL = """module {name} (rd_out, addr_in, we_in, wd_in, clk, ce_in);
@@ -124,6 +132,10 @@ def write_models(out_dir, platform_dir, netlist, gate_model):
                 cell = cells.get(master)
                 if cell is None and master in unconnected:
                     handle.write(f"module {master} ();\nendmodule\n")
+                    continue
+                if master.startswith("ICG") and master not in known:
+                    # Other drive strengths of the clock gate share its model
+                    handle.write(GATE_SIZE_MODEL.format(name=master, model=min(known)))
                     continue
                 if cell is None or cell["other"]:
                     missing.append(master)

@@ -27,12 +27,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and the 16 chains are stitched by location after global placement"
 
+# Netlist structure
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "AHB-Lite HTRANS[0] tells SEQ from NONSEQ; this slave has no wait states or bursts of its own and treats both alike, so only HTRANS[1] is read"
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func"]
-reason = "the compute reset pin is asynchronous and enters a two-flop synchronizer"
+reason = "the compute reset pin is asynchronous and enters a two-flop synchronizer, which stays out of the scan chains in both modes"
 
 [[crossing]]
 scheme = "synchroniser"
