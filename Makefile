@@ -138,7 +138,7 @@ clean:
 
 # Continuous integration: model and script tests, the bench with its mutants,
 # and the flow through placement with its checks
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: test ci signoff-ci
 test:
