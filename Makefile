@@ -69,6 +69,23 @@ gds: finish
 	$(RERUN) $(BUILD)/gds.sha --out $(BUILD)/final/dba.gds $(BUILD)/final/dba.def flow/gds.py -- \
 	    "$(KLAYOUT_PYTHON) flow/gds.py $(BUILD)/final/dba.def $(BUILD)/final/dba.gds > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }"
 
+# Views for the chip from the final layout: abstract, netlist and SPEF in one
+# session, then the Liberty model of each corner in a session of its own
+HANDOFF       := $(BUILD)/handoff
+HANDOFF_FILES := dba.lef dba.v dba.spef dba_SS.lib dba_FF.lib dba_func.sdc dba_shift.sdc dba.gds dba_pins.csv
+.PHONY: handoff
+handoff: gds
+	@mkdir -p $(HANDOFF) $(LOGS)
+	$(RERUN) $(BUILD)/handoff.sha $(foreach file,$(HANDOFF_FILES),--out $(HANDOFF)/$(file)) \
+	    $(BUILD)/final.odb $(BUILD)/final/dba.def $(BUILD)/final/dba.gds flow/settings.tcl flow/handoff.tcl \
+	    constraints/dba_func.sdc constraints/dba_shift.sdc /opt/signoff/sdc.tcl scripts/pin_order.py \
+	    tools/tools.mk tools/hooks/checks.tcl -- \
+	    "HANDOFF_VIEW=abstract $(call layout_cmd,flow/handoff.tcl,$(LOGS)/handoff_abstract.log) && \
+	     HANDOFF_VIEW=SS $(call layout_cmd,flow/handoff.tcl,$(LOGS)/handoff_SS.log) && \
+	     HANDOFF_VIEW=FF $(call layout_cmd,flow/handoff.tcl,$(LOGS)/handoff_FF.log) && \
+	     cp constraints/dba_func.sdc constraints/dba_shift.sdc $(BUILD)/final/dba.gds $(HANDOFF)/ && \
+	     $(PYTHON) scripts/pin_order.py $(BUILD)/final/dba.def $(HANDOFF)/dba_pins.csv"
+
 # Equivalence of the placed netlist with the RTL, in functional mode
 EQUIV_DIR = $(realpath build)/dba/eqcheck
 LIBERTY   = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ SIMPLE AO OA INVBUF,\
@@ -148,3 +165,15 @@ signoff-ci:
 	signoff run signoff/dba.toml --only $(SIGNOFF_CI_CHECKS)
 
 ci: test signoff-ci flow-ci
+
+# The whole sign-off of the final layout, then the project's own scripts on
+# the final netlist. The sign-off command exits 0 on SIGNOFF OPEN; each miss
+# stays listed in signoff/pending.
+.PHONY: signoff
+signoff: gds
+	status=0; \
+	signoff run signoff/dba.toml || status=1; \
+	$(MAKE) --no-print-directory scan-sim NETLIST=$(BUILD)/final/dba.v SCAN_DIR=build/scan-final || status=1; \
+	$(MAKE) --no-print-directory xcheck NETLIST=$(BUILD)/final/dba.v XCHECK_DIR=build/xcheck-final || status=1; \
+	$(MAKE) --no-print-directory targets || status=1; \
+	exit $$status

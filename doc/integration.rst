@@ -22,8 +22,8 @@ The Makefile builds every view from a clean checkout of the block.
    * - GDS
      - the routed block
    * - LEF
-     - outline, pins, obstructions on M1 to M7, supply pins on the M8 and M9
-       mesh
+     - outline, signal pins, supply pins on the M9 straps, and obstructions
+       over the whole die on every layer up to M9
    * - netlist
      - Verilog of the routed block, with scan chains, clock tree and hold
        buffers
@@ -31,7 +31,7 @@ The Makefile builds every view from a clean checkout of the block.
      - timing model of the routed block at the slow corner (SS, 0.63 V,
        100 C) and the fast corner (FF, 0.77 V, 0 C)
    * - SPEF
-     - parasitics extracted from the routed block
+     - parasitics extracted from the routed block, one file for both corners
    * - SDC
      - one file per mode, ``func`` and ``shift``
    * - pin order
@@ -40,6 +40,74 @@ The Makefile builds every view from a clean checkout of the block.
 The SRAM macros of the kit are abstract views, with a LEF and a typical-only
 timing model and no layout of their own. Every timing figure at a macro is
 therefore an estimate, and the block was closed with a 10% derate on them.
+
+How the views are made
+----------------------
+
+``make handoff`` writes the views into ``build/dba/handoff/`` from the final
+database and the GDS. Like the layout steps, it runs again only when the
+content of one of its inputs changes (the final layout, the constraints or
+the scripts).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - how it is made
+   * - ``dba.gds``
+     - copy of the streamed layout
+   * - ``dba.lef``
+     - abstract of the final database, with every layer that the block uses
+       blocked over the whole die
+   * - ``dba.v``
+     - netlist of the final database, without the filler cells
+   * - ``dba.spef``
+     - extraction with the kit's rules, coupling capacitances included
+   * - ``dba_SS.lib``, ``dba_FF.lib``
+     - timing model of the functional mode at one corner (libraries
+       ``dba_SS`` and ``dba_FF``, cell ``dba``), timed on ``dba.spef``
+   * - ``dba_func.sdc``, ``dba_shift.sdc``
+     - copies of the block's constraints
+   * - ``dba_pins.csv``
+     - pin order, from the final DEF
+
+ASAP7 has one set of extraction rules, so a single SPEF serves both corners.
+The abstract, the netlist and the SPEF come from one session with the slow
+libraries loaded.
+
+Each timing model is written in a session of its own, with only the
+libraries of its corner loaded. With both corners in one session the fast
+model would get the slow clock-to-output and hide hold misses at the chip.
+The SRAMs have a typical model only, which both sessions read and which the
+SDC derates.
+
+The models are timed from a copy of ``dba_func.sdc`` without its
+``set_driving_cell`` line and its path exceptions. With a driving cell the
+model adds the buffer's delay to every arc from a port, the clock ports
+included, and the chip puts its own drivers on the pins. The model writer
+cannot keep exceptions with ``-to``, and without them the Liberty file came
+out the same. They bound the crossings inside the block and the path from
+``rst_n`` to its synchronizer. ``rst_n`` therefore has a setup and hold check
+against ``clk`` in the models, which the chip should set false, because the
+reset is synchronized inside the block. The models cover the functional mode
+only.
+
+Both SDC files source the sign-off helper ``sdc.tcl`` for
+``at_mean_arrival``, which places the port budgets on the mean clock arrival
+at the registers, so the chip needs that file at the same path.
+
+The pin order file has a row per signal pin with its edge, its order along
+that edge, direction, layer and the centre of the pin shape in um from the
+lower left corner of the die. The edges follow each other as north, east,
+south and west. Pins run from west to east along the north and south edges
+and from south to north along the east and west edges. The supply pins are
+straps across the whole die, so they are in the LEF only. For example:
+
+.. code-block:: text
+
+   edge,order,pin,direction,layer,x_um,y_um
+   north,1,scan_en,input,M5,14.124,177.560
+   west,1,pass_in_data[0],input,M6,0.100,4.816
 
 Pins
 ----
