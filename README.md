@@ -44,6 +44,23 @@ Figures come from the whole sign-off run R03 on the layout of commit
 The RTL is frozen at commit `3b15d38`. Later RTL changes need a reason from
 a report, a review or a failing test.
 
+## Known weaknesses
+
+- The block holds about 78,000 placed cells at `DEPTH` 12, well over the
+  planned 50,000 (R01 gives the split by unit).
+- Hold at the fast corner has little margin (+5.7 ps in R03).
+- A counter snapshot taken while the compute reset falls relies on the clock
+  ratio: about 0.6 ns separate the fabric side's copy from the next possible
+  reload of the held counters.
+- The cross walk's 64-cycle read window held with about nine cycles to spare
+  in the unit tests; it rests on the sweep taking at most `DEPTH` + 2 cycles
+  of the book memory in any window, which is argued in the plan, not proved.
+- The hand-off constraints source the sign-off's `sdc.tcl` for the mean clock
+  arrival of the port budgets, so the chip needs that file or the resolved
+  delays.
+- The bench's known gaps, including one surviving mutant, are listed in
+  `tb/README.rst`.
+
 ## Using the repository
 
 | command | what it does |
