@@ -685,6 +685,11 @@ west, the two book macros in the middle, and the two synthetic macros stacked
 in one column (2 x 42 = 84 um) in the east. The row is as tall as one 256x128
 macro, which leaves a logic band of 162 - 84 = 78 um north of it.
 
+The two synthetic macros stand 0.096 um (two M4 pitches) apart rather than
+abutting. The lowest pin of the upper macro is 0.048 um above its edge, and
+against the lower macro's M4 obstruction that breaks the 0.072 um M4 spacing.
+Two pitches keep the pins on their tracks.
+
 All macro pins are on one edge, on M4. Every other macro is mirrored so that
 the pins of the ladder pairs (0, 1) and (2, 3) and of the book pair face each
 other across channels of 15 to 20 um, where the address, data and hold buffers
@@ -749,14 +754,62 @@ Power comes from bumps onto an M8 and M9 mesh. M5 straps over the macros
 reach their M4 supply pins, and the cell rails are fed by the fewest lower
 straps that the drop limit allows. Signals use M1 to M7.
 
-The static drop limit is 3% per rail, 18.9 mV at 0.63 V. The macros take
-4 mW per 256x128 macro and 2.5 mW per 256x64 macro at the slow corner:
+The static drop limit is 3% per rail, 18.9 mV at 0.63 V, and we design for
+2.5%. The macros take 4 mW per 256x128 macro and 2.5 mW per 256x64 macro at
+the slow corner:
 
   6 x 4 + 2 x 2.5 = 29 mW, or 46 mA at 0.63 V
 
 That is 6.3 mA for each 256x128 macro and 4.0 mA for each 256x64 macro through
-its M5 straps. The logic's share is taken from the activity of the workload
-run and is given in the run records.
+its M5 straps. Their Liberty power comes on top, so a 256x128 macro draws up to
+13 mA. The first workload run gave 72.5 mW in all, 115 mA a rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width (um)
+     - pitch a net (um)
+   * - M1, M2
+     - cell rails
+     - 0.018
+     - 0.54
+   * - M5
+     - straps over the logic
+     - 0.12
+     - 5.4
+   * - M5
+     - straps over the macros
+     - 0.216
+     - 4.32
+   * - M6
+     - straps
+     - 0.288
+     - 5.4
+   * - M7
+     - straps
+     - 0.544
+     - 10.8
+   * - M8, M9
+     - mesh and supply pins
+     - 1.6
+     - 25
+
+The lower straps set the drop. The densest logic, the hold buffers at the top
+of the macro channels, draws about 8 uA/um² at the slow corner. An M5 strap
+(3.9 ohm/um) at pitch ``p5`` between M6 straps at pitch ``p6`` then drops
+``J * p5 * 3.9 * p6² / 8``, which is 4.9 mV with both at 10.8 um and 0.6 mV
+with both at 5.4 um. At 10.8 um a 15 um channel also had one strap of each
+net, so its rows were fed from one end only. The first grid, with M5 and M6
+at 10.8 um and M7 at 21.6 um, dropped 6.0% (VDD) and 3.8% (VSS), worst at the
+top of the ladder channels.
+
+The drop is judged with each rail fed along its M9 straps, which are the
+block's supply pins and which the bump layer above joins over their length.
+A bump touching a strap at one point only, every 50 um on each rail, drops
+about 3.6% (VDD) and 7% (VSS) on the same grid, so such a bump plan would need
+a denser M8 and M9 mesh.
 
 Threshold voltage
 -----------------

@@ -128,8 +128,45 @@ foreach sram $srams {
     }
     if {$best eq ""} { error "cts: no register leaf of $root for [$inst getName]" }
     $pin connect $best
+    # An SRAM clock pin is 25 fF, as much as forty register clock pins, and
+    # took its leaf to 63 ps of slew at the typical corner. That leaf's
+    # buffer becomes the strongest of the tree.
+    foreach iterm [$best getITerms] {
+        if {[$iterm isOutputSignal]} { [$iterm getInst] swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] }
+    }
     puts [format "cts: %s on %s, driver %.1f um away" [$inst getName] [$best getName] [expr {$best_distance / double($dbu)}]]
 }
+
+# Leaf buffers into the fences
+# Tree buffers join no group, so legalizing pushed the leaf buffers of pass
+# stage 2 out of its fence and their wires crossed it (83 ps of slew at the
+# typical corner). A leaf buffer whose registers all lie in one fence joins
+# that fence's group, at the middle of its registers.
+set fenced 0
+foreach root {clk hclk} {
+    foreach net [register_leaves $root] {
+        set groups {}
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                continue
+            }
+            lappend groups [[$iterm getInst] getGroup]
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set groups [lsort -unique $groups]
+        if {[llength $groups] != 1 || $groups eq "NULL"} continue
+        $groups addInst $driver
+        $driver setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+            [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+        incr fenced
+    }
+}
+puts "cts: $fenced leaf buffers in fences"
 
 # Fabric tree delayed to the compute tree
 # In scan shift the tester drives one clock on both ports, and scan_en is
@@ -158,7 +195,7 @@ report_corners cts_built
 # Repair
 repair_design
 repair_timing -setup -skip_pin_swap
-set hold_margin 10
+set hold_margin 15
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring

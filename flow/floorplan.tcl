@@ -62,6 +62,8 @@ source $platform_dir/openRoad/make_tracks.tcl
 # West to east in data-flow order: ladders, books, then the synthetic pair in
 # one column. Every other macro is mirrored (MY puts the pins on the east
 # edge), so pin edges face each other across a channel and pinless edges abut.
+# Stacked macros stand two M4 pitches apart. Abutted, the upper one's lowest
+# pin is 0.048 um from the lower one's M4 obstruction, under the 0.072 um rule.
 proc macros_of {master prefix} {
     global block
     set found {}
@@ -91,7 +93,7 @@ for {set column 0} {$column < [llength $columns]} {incr column} {
         set inst [$block findInst $name]
         place_macro -macro_name $name -location [list $x $row_y] -orientation [expr {$mirrored ? "MY" : "R0"}]
         $inst setPlacementStatus FIRM
-        set row_y [expr {$row_y + [[$inst getMaster] getHeight] / double($dbu)}]
+        set row_y [expr {$row_y + [[$inst getMaster] getHeight] / double($dbu) + $macro_stack_gap}]
     }
     set x [expr {$x + $macro_width}]
     if {$mirrored} {

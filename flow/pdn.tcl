@@ -1,5 +1,5 @@
-# Power grid: M1/M2 rails, sparse M5/M6/M7 straps, an M8/M9 mesh under the
-# bumps, and M5 straps over the macros for their M4 supply pins
+# Power grid: M1/M2 rails, M5/M6/M7 straps, an M8/M9 mesh under the bumps,
+# and M5 straps over the macros for their M4 supply pins
 
 source [file join [file dirname [info script]] read.tcl]
 read_stage io
@@ -42,6 +42,22 @@ pdngen
 
 foreach net {VDD VSS} {
     check_power_grid -net $net
+}
+
+# Straps by layer, from the database
+set block [ord::get_db_block]
+foreach net {VDD VSS} {
+    set shapes [dict create]
+    foreach wire [[$block findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia]} continue
+            dict incr shapes [[$box getTechLayer] getName]
+        }
+    }
+    foreach layer {M1 M2 M5 M6 M7 M8 M9} {
+        if {![dict exists $shapes $layer]} { error "pdn: $net has no straps on $layer" }
+    }
+    puts "pdn: $net shapes by layer: $shapes"
 }
 
 save_stage pdn

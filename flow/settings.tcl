@@ -18,6 +18,7 @@ set core_aspect 1.5
 set core_margin 2.7
 set macro_halo 1.0
 set macro_channel 17.0
+set macro_stack_gap 0.096
 set hold_buffers_per_macro_input 5
 set hold_buffer_cell BUFx2_ASAP7_75t_L
 set tap_cell TAPCELL_ASAP7_75t_L
@@ -51,14 +52,22 @@ set pin_sides {
 
 # Power
 set supply_top_layer M9
-set bump_pitch 50.0
 set rail_width 0.018
-set strap_m5 {width 0.12 pitch 10.8 offset 1.5}
-set strap_m6 {width 0.288 pitch 10.8 offset 1.5}
-set strap_m7 {width 0.544 pitch 21.6 offset 3.0}
+# The limit is 3% (18.9 mV) a rail, and we aim at 2.5% (15.8 mV). The densest
+# logic, the hold buffers at the top of the macro channels, draws about
+# 8 uA/um2 at the slow corner. An M5 strap at pitch p5 between M6 straps at
+# p6 drops J * p5 * (0.463 ohm/sq / 0.12 um) * p6^2 / 8: 4.9 mV at 10.8 by
+# 10.8, 0.6 mV at 5.4 by 5.4. Each rail then feeds 5.4 um of two half rows
+# through one via stack of about 63 ohm, about 2 mV with the rail's own
+# 28 ohm/um, and a 15 um macro channel gets two straps of each net, not one.
+set strap_m5 {width 0.12 pitch 5.4 offset 1.5}
+set strap_m6 {width 0.288 pitch 5.4 offset 1.5}
+set strap_m7 {width 0.544 pitch 10.8 offset 3.0}
 set strap_m8 {width 1.6 pitch 25.0 offset 5.0}
 set strap_m9 {width 1.6 pitch 25.0 offset 5.0}
-set macro_strap_m5 {width 0.12 pitch 4.32 offset 1.0}
+# A 256x128 macro draws up to 13 mA, Liberty's power and the macro budget
+# together, through its M4 pins and these straps.
+set macro_strap_m5 {width 0.216 pitch 4.32 offset 1.0}
 
 # Scan
 set scan_flop SDFHx1_ASAP7_75t_L

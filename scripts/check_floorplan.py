@@ -134,6 +134,7 @@ def check_macros(design, settings, fail):
         return
     south = design.die[1] + float(settings["core_margin"])
     channel = float(settings["macro_channel"])
+    stack_gap = float(settings["macro_stack_gap"])
     order = [m[0] for m in found]
     groups = ["u_front." if "u_front." in n else "u_book_mem." if "u_book_mem." in n else "u_syn_mem." for n in order]
     if groups != sorted(groups, key=["u_front.", "u_book_mem.", "u_syn_mem."].index):
@@ -148,8 +149,9 @@ def check_macros(design, settings, fail):
         if abs(column[0][3] - south) > 0.1:
             fail(f"macros: {column[0][0]} does not stand on the core's south edge")
         for lower, upper in zip(column, column[1:]):
-            if abs(upper[3] - lower[5]) > 0.1:
-                fail(f"macros: {upper[0]} is not stacked on {lower[0]}")
+            gap = upper[3] - lower[5]
+            if abs(gap - stack_gap) > 0.002:
+                fail(f"macros: {upper[0]} stands {gap:.3f} um above {lower[0]}, wanted {stack_gap}")
         if len({macro[6] for macro in column}) != 1:
             fail(f"macros: column at x {column[0][2]:.2f} mixes orientations")
     for west, east in zip(columns, columns[1:]):
@@ -164,7 +166,7 @@ def check_macros(design, settings, fail):
                 fail(f"macros: back-to-back {west[0][0]} and {east[0][0]} stand {gap:.2f} um apart")
         else:
             fail(f"macros: {west[0][0]} and {east[0][0]} do not pair their pin edges")
-    print(f"macros: {len(found)} in {len(columns)} columns, channel setting {channel} um")
+    print(f"macros: {len(found)} in {len(columns)} columns, channel setting {channel} um, stacked {stack_gap} um apart")
 
 
 def check_keepouts(design, settings, fail):
