@@ -147,8 +147,15 @@ xcheck:
 	    test $$status -eq 0 && grep -q 'XCHECK PASS' $(XCHECK_DIR)/sim.log || { echo "xcheck: fail, see $(XCHECK_DIR)/sim.log"; exit 1; }
 
 # Targets that the sign-off command does not measure, on the final layout
+# The clock figures come from the tree step's latency report, and the
+# overflow from the last table that the route step printed before detailed
+# routing.
 targets:
-	$(PYTHON) scripts/check_targets.py --floorplan $(BUILD)/floorplan.def --cells $(BUILD)/final/dba.v
+	@test -f $(LOGS)/route.log || { echo "targets: $(LOGS)/route.log is missing"; exit 1; }
+	awk '/^area +overflow +gcells/ {table = ""; keep = 1} keep {table = table $$0 "\n"} /^pass_bus / {keep = 0} END {printf "%s", table}' \
+	    $(LOGS)/route.log > $(LOGS)/route_overflow.rpt
+	$(PYTHON) scripts/check_targets.py --floorplan $(BUILD)/floorplan.def --cells $(BUILD)/final/dba.v \
+	    --clock-report $(LOGS)/cts.log --overflow-report $(LOGS)/route_overflow.rpt
 
 clean:
 	rm -rf $(BUILD) $(LOGS)
