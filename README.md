@@ -9,46 +9,55 @@ both to the trigger engines. The decoder's raw 288-bit feed crosses the block
 in exactly two register stages. It is one flat block, `dba`, on ASAP7 at
 1.06 GHz, with eight SRAM macros.
 
-![placed layout, cells coloured by unit](runs/r02-place.png)
+![routed layout, cells coloured by unit](runs/r04-final.png)
 
-**Status: not signed off.** The RTL, testbench, constraints and the flow
-through detailed placement are in place; see the table below and `runs/`.
+**Status: signed off by the sign-off command.** The whole `signoff run` of
+the layout of commit `4dee85e` (record R04) ends in SIGNOFF PASS with 28
+checks passed. Two of the project's own clock-tree targets are still missed
+and stand in `signoff/pending`; the scan shift simulation and the four-state
+reset check pass on the final netlist.
 
 ## Targets and results
 
-Figures come from the whole sign-off run R03 on the layout of commit
-`5b1b9b7` unless the row says otherwise; `runs/` holds the records.
+Figures come from the whole sign-off run R04 on the layout of commit
+`4dee85e` unless the row says otherwise; `runs/` holds the records and
+`runs/signoff.csv` the recorded figures.
 
 | target | limit | measured | source | status |
 |---|---|---|---|---|
-| compute clock `clk`, setup at SS with 5% OCV and 28 ps uncertainty | 0.943 ns, slack >= 0 | +31.3 ps | R03 | met |
-| hold at FF (and SS, TT), 8 ps uncertainty | slack >= 0 | +5.7 ps | R03 | met |
-| fabric clock `hclk` | 2.5 ns | timed in the same run, no failing path | R03 | met |
-| scan shift, both clocks | 10 ns | +5,459 ps setup, +5.7 ps hold | R03 | met |
-| port budgets (update 380 ps, publish 420 ps, pass bus 470 ps, AHB 1.25 ns, others 30%) | as the limits | sdc and constrained checks pass | R03 | met |
+| compute clock `clk`, setup at SS with 5% OCV and 28 ps uncertainty | 0.943 ns, slack >= 0 | +52.4 ps | R04 | met |
+| hold at FF (and SS, TT), 8 ps uncertainty | slack >= 0 | +11.8 ps | R04 | met |
+| fabric clock `hclk` | 2.5 ns | timed in the same run, no failing path | R04 | met |
+| scan shift, both clocks | 10 ns | +5,117 ps setup, +11.8 ps hold | R04 | met |
+| port budgets (update 380 ps, publish 420 ps, pass bus 470 ps, AHB 1.25 ns, others 30%) | as the limits | sdc and constrained checks pass, port skew 29.9 ps | R04 | met |
 | pass bus latency | exactly 2 cycles | assertion on every cycle of all 11 runs | bench | met |
-| throughput, `side_rebuild_cycles` | at most 64 | 64 | bench, R03 | met |
-| latency, `update_latency_cycles` | at most 96 | 90 | bench, R03 | met |
-| outline | 1.5:1 at 46% starting utilization | 1.500, 46.0% | R02 | met |
-| SLVT share | at most 32% | 7.9% | R03, `make targets` | met |
-| static IR drop per rail | at most 3% | VDD 6.05%, VSS 3.76% | R03 | **open** |
-| clock slew at register pins (TT) | at most 60 ps | 83 ps at 77 of 13,392 pins | R03 | **open** |
-| routing (router checker) | no marker | 1 M4 spacing marker | R03 | **open** |
-| DRC, LVS | clean | 0 markers beyond stock; LVS pass | R03 | met |
-| global-route overflow over the arrays and the pass bus | 0 before detailed routing | 0 and 0 | R03 | met |
-| signal layers | M1 to M7, supply on M8 and M9 | no signal wire above M7 | R03 | met |
-| placed cells | about 50,000 (ceiling 100,000) | 78,633 at `DEPTH` 12 | R01, R03 | over the plan, see R01 |
-| coverage | 90% lines and branches | 100% and 100% | R03 | met |
-| mutants caught | 85% of 30, 70% of 20 in control | 100% and 95% | R03 | met |
+| throughput, `side_rebuild_cycles` | at most 64 | 64 | bench, R04 | met |
+| latency, `update_latency_cycles` | at most 96 | 90 | bench, R04 | met |
+| outline | 1.5:1 at 46% starting utilization | 1.500, 46.0% (45.1% counted by `make targets`) | R02, R04 | met |
+| SLVT share | at most 32% | 12.9% | R04, `make targets` | met |
+| static IR drop per rail | at most 3% | 1.54% (9.7 mV), worst rail | R04 | met |
+| clock slew at register pins (TT) | at most 60 ps | 41.2 ps | R04 | met |
+| routing, DRC, LVS | clean | 0 router markers, 0 DRC markers beyond stock, LVS pass | R04 | met |
+| global-route overflow over the arrays and the pass bus | 0 before detailed routing | 0 and 0 | R04 | met |
+| signal layers | M1 to M7, supply on M8 and M9 | no signal wire above M7 | R04 | met |
+| clock-tree skew (project target, every sink) | 40 ps | 86.4 ps clk, 55.2 ps hclk | R04, `make targets` | **open** |
+| clock insertion (project target) | 314 ps | 325 ps clk, 331 ps hclk | R04, `make targets` | **open** |
+| placed cells | about 50,000 (ceiling 100,000) | 84,292 at `DEPTH` 12 | R01, R04 | over the plan, see R01 |
+| coverage | 90% lines and branches | 100% and 100% | R04 | met |
+| mutants caught | 85% of 30, 70% of 20 in control | 100% and 95% | R04 | met |
+| power on the workload at SS | reported | 73.2 mW, of which about 53 mW in the SRAMs | R04 | estimate (typical-only SRAM views) |
+
+Paths and power that touch the SRAMs rest on their typical-only views and
+are estimates.
 
 The RTL is frozen at commit `3b15d38`. Later RTL changes need a reason from
 a report, a review or a failing test.
 
 ## Known weaknesses
 
-- The block holds about 78,000 placed cells at `DEPTH` 12, well over the
+- The block holds about 84,000 placed cells at `DEPTH` 12, well over the
   planned 50,000 (R01 gives the split by unit).
-- Hold at the fast corner has little margin (+5.7 ps in R03).
+- Hold at the fast corner keeps +11.8 ps (R04), bought with about 4,400 hold buffers.
 - A counter snapshot taken while the compute reset falls relies on the clock
   ratio: about 0.6 ns separate the fabric side's copy from the next possible
   reload of the held counters.
