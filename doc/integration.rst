@@ -92,7 +92,7 @@ against ``clk`` in the models, which the chip should set false, because the
 reset is synchronized inside the block. The models cover the functional mode
 only.
 
-Both SDC files source the sign-off helper ``sdc.tcl`` for
+Both SDC files source the sign-off's ``sdc.tcl`` for
 ``at_mean_arrival``, which places the port budgets on the mean clock arrival
 at the registers, so the chip needs that file at the same path.
 
