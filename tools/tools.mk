@@ -34,6 +34,7 @@ equiv_ref_cmd = $(SYNTH_TOOL) ref --top dba --remove-port scan_out \
     --lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib --lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
     -o $(1) $(RTL)
 equiv_cmd = cd $(1) && $(EQUIV_TOOL) --config job.yaml
+EQUIV_JOB := tools/eqcheck.yaml.in
 
 # Simulation: FILE_LIST TOP PLUSARGS. It runs in four states, so every
 # register starts unknown.
