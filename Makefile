@@ -18,7 +18,7 @@ comma    := ,
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts route finish gds eqcheck early picture check flow-ci clean
+.PHONY: synth floorplan place cts route finish gds equivalence early picture check flow-ci clean
 
 # Synthesis
 synth:
@@ -87,20 +87,20 @@ handoff: gds
 	     $(PYTHON) scripts/pin_order.py $(BUILD)/final/dba.def $(HANDOFF)/dba_pins.csv"
 
 # Equivalence of the placed netlist with the RTL, in functional mode
-EQUIV_DIR = $(realpath build)/dba/eqcheck
+EQUIV_DIR = $(realpath build)/dba/equivalence
 LIBERTY   = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ SIMPLE AO OA INVBUF,\
               $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
             $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
-eqcheck: place
-	@mkdir -p $(BUILD)/eqcheck
-	$(RERUN) $(BUILD)/eqcheck.sha $(BUILD)/place.v $(RTL) tools/eqcheck.yaml.in tools/tools.mk scripts/strip_ports.py -- \
+equivalence: place
+	@mkdir -p $(BUILD)/equivalence
+	$(RERUN) $(BUILD)/equivalence.sha $(BUILD)/place.v $(RTL) $(EQUIV_JOB) tools/tools.mk scripts/strip_ports.py -- \
 	    "rm -rf $(EQUIV_DIR)/in && mkdir -p $(EQUIV_DIR)/in && \
-	     $(call equiv_ref_cmd,$(EQUIV_DIR)/in/ref.v) > $(LOGS)/eqcheck_ref.log 2>&1 && \
+	     $(call equiv_ref_cmd,$(EQUIV_DIR)/in/ref.v) > $(LOGS)/equivalence_ref.log 2>&1 && \
 	     cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages && \
 	     $(PYTHON) scripts/strip_ports.py $(BUILD)/place.v $(EQUIV_DIR)/in/net.v scan_out && \
 	     sed -e 's|@LIBERTY@|$(subst $(eval) ,$(comma) ,$(strip $(LIBERTY)))|' -e 's|@THREADS@|$(THREADS)|' \
-	         tools/eqcheck.yaml.in > $(EQUIV_DIR)/job.yaml && \
-	     ( $(call equiv_cmd,$(EQUIV_DIR)) ) > $(LOGS)/eqcheck.log 2>&1 || { tail -30 $(LOGS)/eqcheck.log; exit 1; }"
+	         $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml && \
+	     ( $(call equiv_cmd,$(EQUIV_DIR)) ) > $(LOGS)/equivalence.log 2>&1 || { tail -30 $(LOGS)/equivalence.log; exit 1; }"
 
 # Early sign-off on the placed design
 early: place
@@ -118,7 +118,7 @@ picture: place
 check: place
 	$(PYTHON) scripts/check_floorplan.py $(BUILD)/place.def flow/settings.tcl
 
-flow-ci: synth floorplan place eqcheck early picture check scan-sim xcheck
+flow-ci: synth floorplan place equivalence early picture check scan-sim xcheck
 
 .PHONY: scan-sim xcheck targets
 
