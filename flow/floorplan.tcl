@@ -17,18 +17,16 @@ proc master_area {name} {
 }
 
 # Area from the netlist
+# Placement starts from the synthesized cells with every register at its scan
+# size, and the macros. Buffers that the flow adds later get no budget.
 set cell_area 0.0
 set macro_area 0.0
 set flops 0
-set macro_inputs 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk"} { incr macro_inputs }
-        }
         continue
     }
     set cell_area [expr {$cell_area + $area}]
@@ -37,21 +35,28 @@ foreach inst [$block getInsts] {
     }
 }
 set scan_area [expr {$flops * ([master_area $scan_flop] - [master_area DFFHQNx1_ASAP7_75t_L])}]
-set hold_area [expr {$macro_inputs * $hold_buffers_per_macro_input * [master_area $hold_buffer_cell]}]
-set placed_area [expr {$cell_area + $scan_area + $hold_area + $macro_area}]
-puts [format "floorplan: cells %.1f um2, scan %.1f (%d flops), hold %.1f (%d macro inputs), macros %.1f" \
-    $cell_area $scan_area $flops $hold_area $macro_inputs $macro_area]
+set placed_area [expr {$cell_area + $scan_area + $macro_area}]
+puts [format "floorplan: cells %.1f um2, scan %.1f (%d flops), macros %.1f" \
+    $cell_area $scan_area $flops $macro_area]
 
-# Core at the aspect ratio, rounded out to rows and sites
+# Die at the aspect ratio, core inside its margin
+# The core holds the starting cells at the utilization. The die height
+# solves (aspect * h - 2m) (h - 2m) = core area, and the core is then rounded
+# down to whole rows and sites, so utilization comes out a little over.
 set row_height 0.27
 set site_width 0.054
 set core_area [expr {$placed_area / $core_utilization}]
-set core_height [expr {ceil(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_height * $core_aspect / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
-    $core_width $core_height $die_width $die_height [expr {100.0 * $placed_area / ($core_width * $core_height)}]]
+set m2 [expr {2.0 * $core_margin}]
+set quadratic_b [expr {-$m2 * ($die_aspect + 1.0)}]
+set quadratic_c [expr {$m2 * $m2 - $core_area}]
+set die_height [expr {(-$quadratic_b + sqrt($quadratic_b * $quadratic_b - 4.0 * $die_aspect * $quadratic_c)) / (2.0 * $die_aspect)}]
+set core_height [expr {round(($die_height - $m2) / $row_height) * $row_height}]
+set die_height [expr {$core_height + $m2}]
+set core_width [expr {round(($die_height * $die_aspect - $m2) / $site_width) * $site_width}]
+set die_width [expr {$core_width + $m2}]
+puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um (%.1f um2, aspect %.4f), utilization %.1f%%" \
+    $core_width $core_height $die_width $die_height [expr {$die_width * $die_height}] \
+    [expr {$die_width / $die_height}] [expr {100.0 * $placed_area / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

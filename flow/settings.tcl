@@ -14,13 +14,11 @@ set slvt_share_max 0.32
 
 # Floorplan
 set core_utilization 0.46
-set core_aspect 1.5
+set die_aspect 1.5
 set core_margin 2.7
 set macro_halo 1.0
 set macro_channel 17.0
 set macro_stack_gap 0.096
-set hold_buffers_per_macro_input 5
-set hold_buffer_cell BUFx2_ASAP7_75t_L
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set row_min_beside_macro 14.0

@@ -77,13 +77,15 @@ def macros(design):
 
 def check_outline(design, settings, fail):
     margin = float(settings["core_margin"])
-    width = design.die[2] - design.die[0] - 2 * margin
-    height = design.die[3] - design.die[1] - 2 * margin
-    aspect = width / height
-    wanted = float(settings["core_aspect"])
-    print(f"outline: core {width:.2f} x {height:.2f} um, aspect {aspect:.3f}")
+    die_width = design.die[2] - design.die[0]
+    die_height = design.die[3] - design.die[1]
+    width = die_width - 2 * margin
+    height = die_height - 2 * margin
+    aspect = die_width / die_height
+    wanted = float(settings["die_aspect"])
+    print(f"outline: die {die_width:.2f} x {die_height:.2f} um, aspect {aspect:.3f}, core {width:.2f} x {height:.2f} um")
     if abs(aspect - wanted) > 0.01 * wanted:
-        fail(f"outline: aspect {aspect:.3f}, wanted {wanted}")
+        fail(f"outline: die aspect {aspect:.3f}, wanted {wanted}")
     area = 0.0
     for master, x, y, orient in design.components.values():
         if master in MACRO_SIZE:

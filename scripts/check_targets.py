@@ -64,7 +64,7 @@ def netlist_components(text):
 
 
 def check_outline(path, settings, sizes, report):
-    """Core from the rows, cells from the components, with scan flops at their scan size."""
+    """Die aspect from DIEAREA, core from the rows, cells from the components, with scan flops at their scan size."""
     text = read(path, "floorplan DEF")
     dbu = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     rows = []
@@ -98,7 +98,11 @@ def check_outline(path, settings, sizes, report):
     report("utilization", f"{100 * utilization:.1f} %",
            f"{100 * (UTILIZATION - UTILIZATION_TOLERANCE):.0f} to {100 * (UTILIZATION + UTILIZATION_TOLERANCE):.0f} %",
            abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE + 1e-9)
-    aspect = (east - west) / (north - south)
+    die = re.search(r"^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M)
+    if not die:
+        raise Missing(f"{path} has no DIEAREA")
+    x0, y0, x1, y1 = (float(value) / dbu for value in die.groups())
+    aspect = (x1 - x0) / (y1 - y0)
     report("aspect_ratio", f"{aspect:.3f}", f"{ASPECT} within {100 * ASPECT_TOLERANCE:.0f}%",
            abs(aspect - ASPECT) <= ASPECT_TOLERANCE * ASPECT)
 

@@ -9,10 +9,10 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 SCRIPT = ROOT / "scripts" / "check_targets.py"
 SETTINGS = ROOT / "flow" / "settings.tcl"
 
-# A core of 555 sites by 74 rows (29.97 x 19.98 um, 1.5:1) and ten blocks of
-# 27.54 um2, which fill it to 46%
-SITES, ROWS = 555, 74
-BLOCK = (2.754, 10.0)
+# A die of 38.07 x 25.38 um (1.5:1) round a core of 605 sites by 74 rows
+# (32.67 x 19.98 um), and ten blocks of 30.03 um2, which fill the core to 46%
+SITES, ROWS = 605, 74
+BLOCK = (3.003, 10.0)
 
 LATENCY = """Clock {name}
 rise -> rise
@@ -115,7 +115,7 @@ def test_good_inputs_pass(inputs):
 
 @pytest.mark.parametrize("target, changes", [
     ("utilization", {"floorplan": floorplan(blocks=12)}),
-    ("aspect_ratio", {"floorplan": floorplan(rows=88, sites=470)}),
+    ("aspect_ratio", {"floorplan": floorplan(rows=100, sites=448)}),
     ("slvt_share", {"cells": netlist(slvt=33)}),
     ("clk_skew", {"clock": clock_report(clk=(250.0, 45.0))}),
     ("clk_insertion", {"clock": clock_report(clk=(400.0, 30.0))}),
