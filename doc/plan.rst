@@ -11,16 +11,20 @@ books, and a publisher sends both kinds of message on the publish stream. The
 decoder's raw feed also crosses the block on the pass-through bus, in exactly
 two register stages.
 
-The block is one level, ``dba``, closed flat on ASAP7 at 1.06 GHz with about
-50,000 placed standard cells and eight SRAM macros. What is seen at the ports
-and registers is given in the interface specification. This document is the
-design behind it, with its clocking and floorplan.
+The block is one level, ``dba``, closed flat on ASAP7 at 1.06 GHz with eight
+SRAM macros and about 63,000 synthesized standard cells (R01). The layout swaps
+in scan flops and adds clock trees and hold and repair buffers, and the record
+of the final run gives the placed count. What is seen at the ports and
+registers is given in the interface specification. This document is the design
+behind it, with its clocking and floorplan.
 
 Eight providers quote eight levels a side on 16 pairs, which gives 32
 pair-sides (``ps = pair * 2 + side``, side 0 bid and 1 ask) of 64 provider
 levels each. The number of consolidated levels kept per book is the build
-parameter ``DEPTH`` (even, 12 to 16). The figures below are worked at
-``DEPTH`` 16 unless they say otherwise.
+parameter ``DEPTH`` (even, 12 to 16), and the block is built at 12 (see
+`Sizing`_). The figures below are worked at ``DEPTH`` 12 unless they say
+otherwise. Where a limit must hold over the whole range, the figure at 16 is
+given as well.
 
 Clocks and modes
 ----------------
@@ -315,7 +319,8 @@ two entries as one body beat, both combinationally. The publisher releases a
 bank after its last body beat has moved, or at once if the book is not to be
 published.
 
-The banks hold 2 arrays x 2 banks x 16 entries x 64 bits = 4,096 flops.
+The banks hold 2 arrays x 2 banks x 12 entries x 64 bits = 3,072 flops (4,096
+at ``DEPTH`` 16).
 
 Sweep
 ~~~~~
@@ -324,8 +329,10 @@ One sweep serves both arrays, one bank at a time. It follows the fill, reading
 entry 0 from ``T + 1``, best level first, one level a cycle. For each level it
 computes the notional (price times size, exact in 64 bits), the cumulative
 notional (saturating at 64 bits) and the cumulative size (exact, 36 bits), and
-writes the book word. The sweep's write never waits. It uses ``DEPTH`` of every
-64 cycles per array, so 32 of 64 cycles at ``DEPTH`` 16.
+writes the book word. The sweep's write never waits. It writes ``DEPTH`` words
+in every 64 cycles for each array, 24 of 64 cycles in all at ``DEPTH`` 12 (32
+at 16). With its VWAP tail a book holds the sweep for ``DEPTH + 9`` cycles, so
+the books of both arrays keep it busy 42 of every 64 cycles (50 at 16).
 
 The sweep takes ``Q``, ``R``, ``t`` and ``PUBLISH_BOOKS`` from the live
 configuration when a book starts (DR-5) and computes the four VWAPs, their
@@ -333,10 +340,14 @@ valid flags and the level count as the interface specification gives them. The
 32 x 32 bit notional and the 64 x 32 bit VWAP product do not fit one cycle at
 this clock, so both are split into registered partial products.
 
-``header_valid`` is pulsed when the sweep has read all ``DEPTH`` levels of a
-bank, and ``book_done`` when it writes the last book word. The trailer beats
-of that bank are valid no later than cycle ``H + DEPTH/2 + 2`` (``H`` is the
-cycle of ``header_valid``) and stay valid until the bank is refilled.
+``header_valid`` is pulsed in step max(``DEPTH`` - 1, ``DEPTH``/2 + 7) of a
+bank's sweep, where step 0 is the read of entry 0. That is never before the
+last level is read, and late enough for the trailer to be ready when the body
+beats have gone. At ``DEPTH`` 12 it is step 13, set by the VWAP tail, and at 16
+step 15, set by the last read. ``book_done`` is pulsed when the sweep writes
+the last book word. The trailer beats of that bank are valid no later than
+cycle ``H + DEPTH/2 + 2`` (``H`` is the cycle of ``header_valid``) and stay
+valid until the bank is refilled.
 
 Book memory
 ~~~~~~~~~~~
@@ -353,8 +364,10 @@ Book memory
      - ``pair * 16 + k``
      - [31:0] price, [63:32] size, [127:64] cumulative notional
 
-16 pairs of 16 levels fill the 256 words exactly. At a smaller ``DEPTH`` the
-top words of each pair are unused. Empty levels are written as zero.
+Each pair has 16 words, enough for the largest ``DEPTH``, and 16 pairs fill
+the 256 words exactly. At ``DEPTH`` 12 words 12 to 15 of each pair keep the zero
+of the clear, so 192 of the 256 words are in use. Empty levels are written as
+zero.
 
 The sweep's write always wins the port. A walk's read is granted when the
 memory is not clearing and the sweep is not writing that side in the same
@@ -363,10 +376,10 @@ cycle, and its data is valid in the next cycle.
 The budget per side and 64 cycles is one book of ``DEPTH`` sweep writes. A
 walk reads at most 2 x ``DEPTH`` words and loses at most ``DEPTH + 2`` cycles
 to sweep writes of its side, so it finishes its reads within
-3 x 16 + 2 = 50 cycles, 14 inside the 64-cycle limit. A walk starts only when
-neither leg's ``side_busy`` is high, and the next book write of either leg is
-then at least 66 cycles away. So a walk never reads a half-written book and
-never delays the sweep (DR-10).
+3 x 12 + 2 = 38 cycles, 26 inside the 64-cycle limit (50 cycles at ``DEPTH``
+16). A walk starts only when neither leg's ``side_busy`` is high, and the next
+book write of either leg is then at least 66 cycles away. So a walk never reads
+a half-written book and never delays the sweep (DR-10).
 
 Cross unit
 ~~~~~~~~~~
@@ -393,9 +406,10 @@ floor(cut / 10^7) - floor(prev / 10^7), saturated at 32 bits. Segments of size
 The walk writes the synthetic memory, then the level count register, and then
 sets ``cross_pending`` if ``PUBLISH_CROSSES`` was set.
 
-With ``DEPTH`` at most 16 a walk has at most 2 x 16 - 1 = 31 segments. A
-price that reaches 2^32 - 1 (1.2700000 x 370.0000000 gives 470) is saturated
-and flagged as overflow (DR-16).
+A walk has at most 2 x ``DEPTH`` - 1 segments, 23 at ``DEPTH`` 12 and 31 at 16,
+so the cap of 32 levels is never reached in the allowed range. A price that
+reaches 2^32 - 1 (1.2700000 x 370.0000000 gives 470) is saturated and flagged
+as overflow (DR-16).
 
 The cross unit's registers sit behind clock gates.
 
@@ -414,14 +428,17 @@ Synthetic memory
      - ``c * 32 + k``
      - [31:0] price, [63:32] size
 
-8 crosses of 32 levels fill the 256 words exactly. The overflow flag is not
-stored, because it is set exactly when the price reads 2^32 - 1. The level
-counts (``syn_count``, 0 to 32) are registers in the cross unit.
+8 crosses of 32 words fill the 256 words exactly. A cross uses at most
+2 x ``DEPTH`` - 1 of its words, so at ``DEPTH`` 12 no more than 8 x 23 = 184
+words hold levels. The overflow flag is not stored, because it is set exactly
+when the price reads 2^32 - 1. The level counts (``syn_count``, 0 to 32) are
+registers in the cross unit.
 
-A walk writes at most 31 words and the publisher reads one level a cycle. The
-two may act in one cycle on different sides. Each side's memory has one port,
-and it is shared by all eight crosses of that side. So the exclusion between
-walk and publisher holds for the whole side (SR-1):
+A walk writes at most 23 words (31 at ``DEPTH`` 16) and the publisher reads
+one level a cycle. The two may act in one cycle on different sides. Each
+side's memory has one port, and it is shared by all eight crosses of that
+side. So the exclusion between walk and publisher holds for the whole side
+(SR-1):
 
 - No walk starts on a side while any cross message of that side is pending
   (``cross_pending``) or being sent (``cross_busy_side``).
@@ -482,20 +499,25 @@ Message timing
 
    * - message
      - beats
+     - at ``DEPTH`` 12
      - at ``DEPTH`` 16
    * - book
      - header, ``DEPTH / 2`` body, two trailer (DR-3)
+     - 9
      - 11
    * - cross with ``m`` levels
      - header, ``m`` body, one trailer
-     - at most 34
+     - at most 25
+     - at most 33
 
 The header of a book waits until its trailer will be ready in time, so the
-message leaves without gaps. A header sent at ``H + 1`` needs trailer beat 0
-at ``H + 1 + DEPTH/2 + 1``, which is exactly when the sweep guarantees it.
+message leaves without gaps. The publisher queues ``header_valid`` and sends
+the header two cycles later at the earliest, at ``H + 2``. Trailer beat 0 then
+goes at ``H + DEPTH/2 + 3``, one cycle after the sweep guarantees it.
 
 With ``pub_ready`` high, one bid book, one ask book and one cross message
-take 11 + 11 + 34 = 56 beats of each 64 cycles.
+take 9 + 9 + 25 = 43 beats of each 64 cycles, and 11 + 11 + 33 = 55 at
+``DEPTH`` 16.
 
 Latency
 -------
@@ -508,26 +530,28 @@ of its pair-side's book moves, with the array idle and the stream free:
 
    * - step
      - cycles
-   * - ingress, read-modify-write, dirty bit
-     - 4
-   * - scheduler
-     - 1
+   * - ingress and read-modify-write, to the dirty mark
+     - 2
+   * - dirty bit and scheduler, to the rebuild start
+     - 2
    * - first ladder read to cell 0
      - 2
    * - 64 levels, the last flag with the 64th
      - 64
-   * - last result, VWAP tail (at most 6) and trailer, sent without gaps
-     - about 14
+   * - sweep from ``fill_start`` to ``header_valid`` (step 13)
+     - 14
+   * - header queued and sent
+     - 2
    * - total
-     - about 85, against the cap of 96
+     - 86, against the cap of 96
 
-The ingress row takes the beat's macro to have a free read-modify-write slot.
+The first row takes the beat's macro to have a free read-modify-write slot.
 Waiting for one adds at most 3 cycles (from slot 7 to the next slot 2), and
 the rebuild's first read waits at most 1 cycle for a slot of its side. The
-worst uncontended case is then about 89 cycles, 7 inside the cap. No unit may
+worst uncontended case is then 90 cycles, 6 inside the cap, and the bench's
+latency run measures 90 cycles at worst (R04). At ``DEPTH`` 16 the header
+comes two sweep steps later, so the worst case would be 92 cycles. No unit may
 add a stage without this table being redone.
-
-Measured: see the run table in runs/.
 
 Throughput
 ----------
@@ -762,7 +786,7 @@ the slow corner:
 
 That is 6.3 mA for each 256x128 macro and 4.0 mA for each 256x64 macro through
 its M5 straps. Their Liberty power comes on top, so a 256x128 macro draws up to
-13 mA. The first workload run gave 72.5 mW in all, 115 mA a rail.
+13 mA. The first workload run gave 72.5 mW in all, 115 mA a rail (R03).
 
 .. list-table::
    :header-rows: 1
@@ -803,7 +827,7 @@ of the macro channels, draws about 8 uA/um² at the slow corner. An M5 strap
 with both at 5.4 um. At 10.8 um a 15 um channel also had one strap of each
 net, so its rows were fed from one end only. The first grid, with M5 and M6
 at 10.8 um and M7 at 21.6 um, dropped 6.0% (VDD) and 3.8% (VSS), worst at the
-top of the ladder channels.
+top of the ladder channels (R03).
 
 The drop is judged with each rail fed along its M9 straps, which are the
 block's supply pins and which the bump layer above joins over their length.
@@ -815,7 +839,8 @@ Threshold voltage
 -----------------
 
 Flops and clock buffers are LVT, as is the logic by default. SLVT is kept for
-timing repair and must stay under 32% of cells, under 16,000 at 50,000 cells.
+timing repair and must stay under 32% of the placed cells. In R04 it was
+12.9%.
 
 Sizing
 ------
@@ -824,18 +849,25 @@ Sizing
 registers the one it passes on, about 130 flops, with a 32-bit compare and a
 saturating 32-bit adder. Each step of 2 adds two cells to each array and two
 entries of 64 bits to each of the four result banks, 4 x 130 + 8 x 64 = about
-1,000 flops. The throughput does not depend on ``DEPTH``, and a smaller
-``DEPTH`` shortens the latency by a cycle or two.
+1,000 flops. The throughput does not depend on ``DEPTH``, and each step of 2
+moves the latency by one cycle, through the step of ``header_valid`` (see
+`Sweep`_).
 
 We take the even ``DEPTH`` from 12 to 16 whose placed cell count, with scan
 flops and hold buffers, comes nearest to 50,000, and the larger on a tie.
 
 The first synthesis gave 70,671 cells at ``DEPTH`` 16, 66,785 at 14 and
-63,291 at 12, so the block is built at ``DEPTH`` 12. Each array cell came out
-at about 890 cells (260 of them flops), so a step of 2 moves the total by
-about 3,600 cells. Even at 12 the placed design holds about 67,000 cells
-before hold repair, a third over the planned 50,000 and within the ceiling of
-100,000. Most of the excess is the arithmetic that the number formats need
-(two exact divisions by 10^7 and five wide products) and the second result
-bank of each array. The counts and the split by unit are in the run
-records (R01 and R02).
+63,291 at 12 (R01), so the block is built at ``DEPTH`` 12. Each array cell
+came out at about 890 cells (260 of them flops), so a step of 2 moves the
+total by about 3,600 cells. Even at 12 the count is well over the 50,000 of
+the first plan, and the planned size of the block is now about 63,000
+synthesized cells. Most of the excess is the arithmetic that the number
+formats need (two exact divisions by 10^7 and five wide products) and the
+second result bank of each array. R01 gives the split by unit, from a run at
+``DEPTH`` 16.
+
+The layout adds to the synthesized cells. Scan flops take the place of the
+plain ones, and the clock trees, hold buffers, repair buffers and port buffers
+come on top. After placement, before the clock trees and hold repair, the
+design held 67,281 cells (R02). The record of the final run gives the placed
+count and its split by origin, which must stay under the ceiling of 100,000.
