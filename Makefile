@@ -69,22 +69,52 @@ gds: finish
 	$(RERUN) $(BUILD)/gds.sha --out $(BUILD)/final/dba.gds $(BUILD)/final/dba.def flow/gds.py -- \
 	    "$(KLAYOUT_PYTHON) flow/gds.py $(BUILD)/final/dba.def $(BUILD)/final/dba.gds > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }"
 
-# Views for the chip from the final layout: abstract, netlist and SPEF in one
-# session, then the Liberty model of each corner in a session of its own
-HANDOFF       := $(BUILD)/handoff
-HANDOFF_FILES := dba.lef dba.v dba.spef dba_SS.lib dba_FF.lib dba_func.sdc dba_shift.sdc dba.gds dba_pins.csv
+# Views for the chip from the final layout, with their checks against it.
+# HANDOFF_FROM takes them from another copy of the final layout, which is then
+# not rebuilt.
+HANDOFF_FROM    ?= $(BUILD)
+HANDOFF         := $(HANDOFF_FROM)/handoff
+HANDOFF_WORK    := $(HANDOFF_FROM)/handoff_work
+HANDOFF_CORNERS := SS FF
+HANDOFF_MODES   := func shift
+HANDOFF_FILES   := dba.gds dba.lef dba.v dba.spef dba_SS.lib dba_FF.lib dba_pins.csv dba_figures.csv \
+                   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),dba_$(mode)_$(corner).sdc))
+HANDOFF_INPUTS  := $(HANDOFF_FROM)/final.odb $(HANDOFF_FROM)/final/dba.def $(HANDOFF_FROM)/final/dba.gds \
+                   constraints/dba_func.sdc constraints/dba_shift.sdc /opt/signoff/sdc.tcl \
+                   flow/settings.tcl flow/handoff.tcl flow/handoff_common.tcl flow/handoff_timing.tcl flow/handoff_chip.tcl \
+                   scripts/handoff_timing.py scripts/check_abstract.py scripts/pin_order.py scripts/scan_shift.py \
+                   tools/tools.mk tools/hooks/checks.tcl
+
+# One session: SCRIPT, its settings, LOG NAME
+handoff_session = HANDOFF_FROM=$(HANDOFF_FROM) $(2) $(call layout_cmd,flow/$(1).tcl,$(HANDOFF_WORK)/$(3).log) \
+    > /dev/null 2>&1 || { tail -20 $(HANDOFF_WORK)/$(3).log; exit 1; }
+handoff_sdc = $(PYTHON) scripts/handoff_timing.py sdc --constraints constraints/dba_$(1).sdc --mode $(1) --corner $(2) \
+    --clocks $(HANDOFF_WORK)/layout_$(1)_$(2).clocks.json --out $(HANDOFF)/dba_$(1)_$(2).sdc \
+    $(if $(filter func,$(1)),--model $(HANDOFF_WORK)/model_func_$(2).sdc --chip $(HANDOFF_WORK)/chip_func_$(2).sdc)
+each_corner = $(foreach corner,$(HANDOFF_CORNERS),$(call $(1),$(corner)) &&)
+each_mode_corner = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(call $(1),$(mode),$(corner)) &&))
+handoff_layout = $(call handoff_session,handoff_timing,HANDOFF_CORNER=$(2) HANDOFF_MODE=$(1) HANDOFF_TIMING=layout,layout_$(1)_$(2))
+handoff_alone  = $(call handoff_session,handoff_timing,HANDOFF_CORNER=$(2) HANDOFF_MODE=$(1) HANDOFF_TIMING=handoff,handoff_$(1)_$(2))
+handoff_model  = $(call handoff_session,handoff,HANDOFF_VIEW=model HANDOFF_CORNER=$(1),model_$(1))
+handoff_chip   = $(call handoff_session,handoff_chip,HANDOFF_CORNER=$(1),chip_$(1))
+
 .PHONY: handoff
-handoff: gds
-	@mkdir -p $(HANDOFF) $(LOGS)
-	$(RERUN) $(BUILD)/handoff.sha $(foreach file,$(HANDOFF_FILES),--out $(HANDOFF)/$(file)) \
-	    $(BUILD)/final.odb $(BUILD)/final/dba.def $(BUILD)/final/dba.gds flow/settings.tcl flow/handoff.tcl \
-	    constraints/dba_func.sdc constraints/dba_shift.sdc /opt/signoff/sdc.tcl scripts/pin_order.py \
-	    tools/tools.mk tools/hooks/checks.tcl -- \
-	    "HANDOFF_VIEW=abstract $(call layout_cmd,flow/handoff.tcl,$(LOGS)/handoff_abstract.log) && \
-	     HANDOFF_VIEW=SS $(call layout_cmd,flow/handoff.tcl,$(LOGS)/handoff_SS.log) && \
-	     HANDOFF_VIEW=FF $(call layout_cmd,flow/handoff.tcl,$(LOGS)/handoff_FF.log) && \
-	     cp constraints/dba_func.sdc constraints/dba_shift.sdc $(BUILD)/final/dba.gds $(HANDOFF)/ && \
-	     $(PYTHON) scripts/pin_order.py $(BUILD)/final/dba.def $(HANDOFF)/dba_pins.csv"
+handoff: $(if $(filter $(BUILD),$(HANDOFF_FROM)),gds)
+	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	$(RERUN) $(HANDOFF_WORK)/handoff.sha $(foreach file,$(HANDOFF_FILES),--out $(HANDOFF)/$(file)) $(HANDOFF_INPUTS) -- \
+	    "$(call handoff_session,handoff,HANDOFF_VIEW=abstract,abstract) && \
+	     $(call each_mode_corner,handoff_layout) $(call each_mode_corner,handoff_sdc) \
+	     $(call each_corner,handoff_model) $(call each_mode_corner,handoff_alone) \
+	     $(PYTHON) scripts/handoff_timing.py wrapper --netlist $(HANDOFF)/dba.v --out $(HANDOFF_WORK)/dba_chip.v && \
+	     $(call each_corner,handoff_chip) \
+	     cp $(HANDOFF_FROM)/final/dba.gds $(HANDOFF)/dba.gds && \
+	     $(PYTHON) scripts/pin_order.py $(HANDOFF_FROM)/final/dba.def $(HANDOFF)/dba_pins.csv && \
+	     $(KLAYOUT_PYTHON) scripts/check_abstract.py --lef $(HANDOFF)/dba.lef --gds $(HANDOFF)/dba.gds \
+	         --pins $(HANDOFF)/dba_pins.csv --def $(HANDOFF_FROM)/final/dba.def && \
+	     $(PYTHON) scripts/handoff_timing.py check --work $(HANDOFF_WORK) --def $(HANDOFF_FROM)/final/dba.def \
+	         --table $(HANDOFF_WORK)/model.rst && \
+	     $(PYTHON) scripts/handoff_timing.py figures --work $(HANDOFF_WORK) --netlist $(HANDOFF)/dba.v \
+	         --out $(HANDOFF)/dba_figures.csv"
 
 # Equivalence of the placed netlist with the RTL, in functional mode
 EQUIV_DIR = $(realpath build)/dba/equivalence

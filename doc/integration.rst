@@ -4,110 +4,76 @@ Petrolina-DBA integration notes
 Petrolina-DBA is delivered as one hard block, ``dba``, on ASAP7. It sits
 between the feed decoder, which abuts its west edge, and the trigger engines,
 one block to the east. It runs on the compute clock ``clk`` at 1.06 GHz and
-has an AHB-Lite configuration port on the fabric clock ``hclk``. Its behaviour
-at the ports and registers is given in the interface specification, and its
-design, floorplan and clocking in the plan. These notes cover what the chip
-must provide and what it gets.
+has an AHB-Lite configuration port on the fabric clock ``hclk`` at 400 MHz,
+asynchronous to ``clk``. Its behaviour at the ports and registers is given in
+the interface specification, and its design, floorplan and clocking in the
+plan. These notes give what the chip must provide and what it gets, for a
+team that has only the hand-off.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout of the block.
-
-.. list-table::
-   :header-rows: 1
-
-   * - view
-     - contents
-   * - GDS
-     - the routed block
-   * - LEF
-     - outline, signal pins, supply pins on the M9 straps, and obstructions
-       over the whole die on every layer up to M9
-   * - netlist
-     - Verilog of the routed block, with scan chains, clock tree and hold
-       buffers
-   * - Liberty
-     - timing model of the routed block at the slow corner (SS, 0.63 V,
-       100 C) and the fast corner (FF, 0.77 V, 0 C)
-   * - SPEF
-     - parasitics extracted from the routed block, one file for both corners
-   * - SDC
-     - one file per mode, ``func`` and ``shift``
-   * - pin order
-     - every port with its edge, layer and position, in order along each edge
-
-The SRAM macros of the kit are abstract views, with a LEF and a typical-only
-timing model and no layout of their own. Every timing figure at a macro is
-therefore an estimate, and the block was closed with a 10% derate on them.
-
-How the views are made
-----------------------
-
-``make handoff`` writes the views into ``build/dba/handoff/`` from the final
-database and the GDS. Like the layout steps, it runs again only when the
-content of one of its inputs changes (the final layout, the constraints or
-the scripts).
+The block is 263.844 x 177.66 um. Every view is built from the signed-off
+layout by ``make handoff`` into ``build/dba/handoff/``.
 
 .. list-table::
    :header-rows: 1
 
    * - file
-     - how it is made
+     - contents
    * - ``dba.gds``
-     - copy of the streamed layout
+     - the routed block with the kit's cell layouts. The SRAM macros are
+       abstracts in the kit and stay empty cells named ``fakeram_256x128``
+       and ``fakeram_256x64``.
    * - ``dba.lef``
-     - abstract of the final database, with every layer that the block uses
-       blocked over the whole die
+     - outline, signal pins, the supply pins on the M9 straps, and
+       obstructions over the whole die on M1 to M9
    * - ``dba.v``
-     - netlist of the final database, without the filler cells
+     - netlist of the routed block, with scan chains, clock trees and hold
+       buffers. Taps and fill are left out, because they have neither logic
+       nor a timing model.
    * - ``dba.spef``
-     - extraction with the kit's rules, coupling capacitances included
+     - parasitics of the routed block, coupling included, one file for both
+       corners because ASAP7 has one set of extraction rules
    * - ``dba_SS.lib``, ``dba_FF.lib``
-     - timing model of the functional mode at one corner (libraries
-       ``dba_SS`` and ``dba_FF``, cell ``dba``), timed on ``dba.spef``
-   * - ``dba_func.sdc``, ``dba_shift.sdc``
-     - copies of the block's constraints
+     - timing model of the functional mode at the slow corner (SS, 0.63 V,
+       100 C) and the fast corner (FF, 0.77 V, 0 C), libraries ``dba_SS``
+       and ``dba_FF`` with the cell ``dba``
+   * - ``dba_func_SS.sdc``, ``dba_func_FF.sdc``, ``dba_shift_SS.sdc``,
+       ``dba_shift_FF.sdc``
+     - constraints of each mode at each corner, with the port delays as
+       numbers
    * - ``dba_pins.csv``
-     - pin order, from the final DEF
+     - pin order: every signal pin with its edge, layer and position
+   * - ``dba_figures.csv``
+     - the figures of the layout that these notes refer to, such as clock
+       insertion and scan chain lengths
 
-ASAP7 has one set of extraction rules, so a single SPEF serves both corners.
-The abstract, the netlist and the SPEF come from one session with the slow
-libraries loaded.
+Each Liberty model is written in a session that has only its own corner's
+libraries loaded. With both corners in one session the fast model would get
+the slow clock-to-output and hide hold misses at the chip. The SRAMs have a
+typical model only, which both sessions read and which the constraints derate
+by 10%. No port path of the block passes an SRAM, so the port timing in the
+models and constraints does not rest on those views. Paths inside the block
+that do are estimates.
 
-Each timing model is written in a session of its own, with only the
-libraries of its corner loaded. With both corners in one session the fast
-model would get the slow clock-to-output and hide hold misses at the chip.
-The SRAMs have a typical model only, which both sessions read and which the
-SDC derates.
+``make handoff`` also checks the views, and fails if a check fails:
 
-The models are timed from a copy of ``dba_func.sdc`` without its
-``set_driving_cell`` line and its path exceptions. With a driving cell the
-model adds the buffer's delay to every arc from a port, the clock ports
-included, and the chip puts its own drivers on the pins. The model writer
-cannot keep exceptions with ``-to``, and without them the Liberty file came
-out the same. They bound the crossings inside the block and the path from
-``rst_n`` to its synchronizer. ``rst_n`` therefore has a setup and hold check
-against ``clk`` in the models, which the chip should set false, because the
-reset is synchronized inside the block. The models cover the functional mode
-only.
+- Each hand-off SDC is read in a fresh session with nothing but the hand-off
+  netlist, SPEF and SDC and the kit's libraries. Every port's setup and hold
+  slack must equal that of the block's own constraints on the same netlist,
+  as described under `Port budgets`_.
+- Each Liberty model is read with the LEF into a fresh session as one
+  instance in a chip-level wrapper and timed against the hand-off SDC of its
+  corner. Every port must meet its budget, and the model's setup, hold and
+  clock-to-output at every port must lie within 15 ps of the flat timing.
+- The abstract is held to the GDS and the DEF. The supply pins must be the
+  M9 straps of the GDS with the right use, every signal pin of the pin order
+  must sit on its edge and layer in the LEF and in the GDS, the pin order
+  must match the DEF, and the LEF size must be the GDS's die.
 
-Both SDC files source the sign-off's ``sdc.tcl`` for
-``at_mean_arrival``, which places the port budgets on the mean clock arrival
-at the registers, so the chip needs that file at the same path.
-
-The pin order file has a row per signal pin with its edge, its order along
-that edge, direction, layer and the centre of the pin shape in um from the
-lower left corner of the die. The edges follow each other as north, east,
-south and west. Pins run from west to east along the north and south edges
-and from south to north along the east and west edges. The supply pins are
-straps across the whole die, so they are in the LEF only. For example:
-
-.. code-block:: text
-
-   edge,order,pin,direction,layer,x_um,y_um
-   north,1,scan_en,input,M5,14.124,177.560
-   west,1,pass_in_data[0],input,M6,0.100,4.816
+The run record R05 gives the results on the layout of R04, with the model
+compared port by port.
 
 Pins
 ----
@@ -122,7 +88,7 @@ Pins
    * - west
      - update stream
      - ``upd_valid``, ``upd_ready``, ``upd_data[127:0]``
-     - M4 or M6
+     - M4
    * - west
      - pass bus in
      - ``pass_in_data[255:0]``, ``pass_in_sb[31:0]``
@@ -130,73 +96,151 @@ Pins
    * - east
      - publish stream
      - ``pub_valid``, ``pub_ready``, ``pub_data[127:0]``
-     - M4 or M6
+     - M4
    * - east
      - pass bus out
      - ``pass_out_data[255:0]``, ``pass_out_sb[31:0]``
      - M6
    * - north
-     - AHB-Lite
-     - ``ahb_*``
-     - M5 or M7
-   * - north
-     - clocks, resets, scan
-     - ``clk``, ``hclk``, ``rst_n``, ``hresetn``, ``scan_en``,
-       ``scan_in[15:0]``, ``scan_out[15:0]``
-     - M5 or M7
+     - scan, clocks and resets, AHB-Lite, from west to east
+     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``, ``rst_n``,
+       ``clk``, ``hclk``, ``hresetn``, ``ahb_*``
+     - M5
 
-The pass-bus pins sit level with the macro row at the south of the west and
-east edges, so the bus crosses the block in a straight line. The stream pins
-sit north of them, next to the ingress in the west and the publisher in the
-east. The exact positions are in the pin order file, and the decoder and the
-trigger engines should take their pins in the same order to avoid crossings
-in the abutment.
+Pins are 0.2 um deep and as wide as the layer's minimum width, on the layer's
+tracks. The pass-bus pins sit level with the macro row at the south of the
+west and east edges, so the bus crosses the block in a straight line. The
+stream pins sit north of them. The decoder and the trigger engines should take
+their pins in the same order to avoid crossings in the abutment.
 
-The block uses M1 to M7 for signals and M8 and M9 for its power mesh, so no
-chip signal can cross it. The pass bus is the route across it.
+The block uses M1 to M7 for signals and M8 and M9 for its power mesh. The LEF
+blocks every one of these layers over the whole die, pins included, so no
+chip wire can cross the block and every pin is reached from outside its edge.
+The pass bus is the route across it.
 
-Clocks and resets
------------------
+Pin order file
+~~~~~~~~~~~~~~
+
+``dba_pins.csv`` has one row per signal pin with these columns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - meaning
+   * - ``edge``
+     - ``north``, ``east``, ``south`` or ``west``, the die edge nearest the
+       pin's centre
+   * - ``order``
+     - place along that edge, from 1
+   * - ``pin``
+     - port name
+   * - ``direction``
+     - ``input`` or ``output``
+   * - ``layer``
+     - metal layer of the pin shape
+   * - ``x_um``, ``y_um``
+     - centre of the pin shape from the lower left corner of the die
+
+The edges follow each other as north, east, south and west. Pins run from
+west to east along the north and south edges and from south to north along
+the east and west edges. The south edge has no pins. The supply pins are not
+listed, because they are straps across the whole die (see `Power and IR
+drop`_). For example:
+
+.. code-block:: text
+
+   edge,order,pin,direction,layer,x_um,y_um
+   north,1,scan_en,input,M5,14.124,177.560
+   east,1,pass_out_data[0],output,M6,263.744,4.816
+   west,289,upd_valid,input,M4,0.100,90.012
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
    * - port
-     - what the chip provides
+     - function
+     - scan shift
    * - ``clk``
-     - 0.943 ns (1.06 GHz) in function, the 10 ns shift clock in scan shift
+     - 0.943 ns (1.06 GHz)
+     - 10 ns
    * - ``hclk``
-     - 2.5 ns (400 MHz), asynchronous to ``clk``, the 10 ns shift clock in
-       scan shift
+     - 2.5 ns (400 MHz), asynchronous to ``clk``
+     - 10 ns
+
+Each clock has its own tree inside the block, from its port to the registers.
+The port budgets count from the mean arrival of that tree at the registers,
+so the chip should balance its trees to the block's insertion. The figures
+file gives each tree's insertion at each corner, in ps from the clock's edge
+at the block's port, derates included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - meaning
+   * - ``clk_insertion_mean``, ``hclk_insertion_mean``
+     - mean arrival at the registers, midway between early and late. This is
+       what the budgets count from.
+   * - ``*_insertion_earliest``, ``*_insertion_latest``
+     - earliest early and latest late arrival at any register
+   * - ``*_reference_early``, ``*_reference_late``
+     - early and late arrival at the reference register of the hand-off
+       constraints (see `Port budgets`_)
+   * - ``*_registers``
+     - registers on the tree, the SRAMs not counted
+
+On the layout of R04 the mean insertion was 256 ps (``clk``) and 274 ps
+(``hclk``) at SS, and 156 ps and 157 ps at FF (R05). The Liberty models
+carry the insertion as clock-tree-path arcs, which a tree builder can balance
+against.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - kind
+     - minimum length
+     - clears
    * - ``rst_n``
-     - active low, asynchronous, at least 3 ``clk`` cycles
+     - active low, asynchronous at the pin, two-flop synchronizer inside
+     - as the interface specification gives under *Resets*
+     - the compute domain: dirty marks, arrays, result banks, queues, cross
+       unit, sequence number, counters and the live configuration. The
+       ladder and book memories are cleared in the 256 ``clk`` cycles after
+       it ends.
    * - ``hresetn``
      - active low, synchronous to ``hclk`` (asserted and released on ``hclk``
-       edges, as AMBA gives it), at least 4 ``hclk`` cycles
+       edges, as AMBA gives it), no synchronizer
+     - 4 ``hclk`` cycles
+     - the fabric domain: shadow set, busy flags and counter registers
 
 Both minimum lengths count edges of a running clock, so each clock must run
-while its reset is asserted. ``rst_n`` may fall and rise at any time, because
-it is synchronized inside the block. ``hresetn`` is used without a
-synchronizer, so it must meet the input budget below like any other ``hclk``
-input.
+while its reset is asserted. ``rst_n`` may fall and rise at any time. The
+block's constraints bound its path to the synchronizer to one compute period
+and set its hold false. ``hresetn`` is used directly, so it meets the input
+budget below like any other ``hclk`` input.
 
-After ``rst_n`` rises the block clears its memories for 256 ``clk`` cycles,
-with ``upd_ready`` and ``pub_valid`` low. The two resets are independent. They
-can be used alone or together, with the results that the interface
-specification gives.
-
-The port budgets count from the mean clock arrival at the block's registers.
-The chip's clock trees must therefore be balanced to the block's insertion
-delay, which is in its Liberty model. The insertion delay and skew of both
-clocks are to be measured in the first full layout run.
+While ``rst_n`` is low and for the 256 cycles of the memory clear,
+``upd_ready`` and ``pub_valid`` stay low. During ``hresetn``, ``ahb_hreadyout``
+is high and ``ahb_hresp`` OKAY. The two resets are independent, and the pass
+bus runs through both. The interface specification gives what each reset does
+alone and together.
 
 Port budgets
 ------------
 
 An input budget is the latest arrival at the pin after the clock edge, and an
 output budget is the time that the receiver needs after the pin before the
-next edge. The earliest arrival and requirement are 0 ns. Every input was
-timed driven by ``BUFx2_ASAP7_75t_L`` and every output into a 10 fF load.
+next edge. The earliest arrival and requirement are 0. Both count from the
+mean arrival of the block's clock at its registers. Every input is timed
+driven by ``BUFx2_ASAP7_75t_L`` and every output into a 10 fF load.
 
 .. list-table::
    :header-rows: 1
@@ -226,34 +270,96 @@ timed driven by ``BUFx2_ASAP7_75t_L`` and every output into a 10 fF load.
      - func
      - 1,250
      - 1,250
-   * - fabric reset
-     - ``hresetn``
+   * - compute reset, scan ports of chains 0 to 14, ``scan_en``
+     - ``rst_n``, ``scan_*``
+     - func
+     - 283 (30% of ``clk``)
+     - 283
+   * - fabric reset, scan ports of chain 15
+     - ``hresetn``, ``scan_in[15]``, ``scan_out[15]``
      - func
      - 750 (30% of ``hclk``)
-     -
-   * - scan enable
-     - ``scan_en``
-     - func
-     - held at 0
-     -
+     - 750
    * - every port
      - all
      - shift
      - 3,000 (30% of 10 ns)
      - 3,000
 
-The ready signals take their stream's budget in the other direction.
-``rst_n`` has no budget to meet, since its path inside the block is
-constrained to one compute period up to the synchronizer. No input reaches an
-output without passing a register.
+The ready signals take their stream's budget in the other direction. In the
+functional mode ``scan_en`` is held at 0 by case analysis, so its budget
+binds in scan shift only. No input reaches an output without passing a
+register.
+
+In the hand-off SDCs every port delay is a number against the clock's edge at
+its port. Each one is the budget moved by the clock's arrival at a reference
+register, the register whose arrival lies nearest the mean at that corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - delay
+     - number
+   * - input, ``-max``
+     - budget plus the reference register's late arrival
+   * - input, ``-min``
+     - 0 plus its early arrival
+   * - output, ``-max``
+     - budget less its early arrival
+   * - output, ``-min``
+     - 0 less its late arrival
+
+For example, on the layout of R04 the reference register of ``clk`` at SS
+sees the edge 235.0 ps (early) to 277.1 ps (late) after the port, so
+``upd_data`` has ``-max 657.1`` and ``-min 235.0`` and ``upd_ready`` has
+``-max 145.0`` and ``-min -277.1``. The head of each SDC names its reference
+registers and their arrivals.
+
+These numbers are the times that the block's own constraints reach through
+the sign-off's ``sdc.tcl``, whose ``at_mean_arrival`` places each delay on
+the clock's arrival at that register. Timed with the hand-off SDC, every
+input has exactly the slack that the block's own constraints give on the same
+netlist and SPEF. An output has less, by the reconvergence credit of the
+clock path that its launching register shares with the reference register,
+at most 26.6 ps at SS and 13.7 ps at FF (R05). We keep the smaller figure,
+because a receiver outside the block shares no part of the block's tree with
+the launching register.
+
+Timing models
+-------------
+
+The Liberty models cover the functional mode. Their inputs have setup and
+hold checks against ``clk`` or ``hclk`` that hold the block's own derates,
+and their outputs have clock-to-output arcs without derates. The chip therefore sets its own clock uncertainty and puts
+its usual 5% early and late derate on the ``dba`` instance as on any cell.
+The models were written without driving cells, because the model writer adds
+a port's driver to every arc from it, the clock ports included, and the
+chip puts its own drivers on the pins.
+
+The models cannot keep path exceptions. ``rst_n`` therefore has a setup and
+hold check against ``clk`` in them, where the block bounds the path to its
+synchronizer to one compute period. The chip should set the hold false from
+``rst_n`` at the block's pin. The setup check in the model is looser than the
+block's bound by about the clock insertion, and the block's own sign-off
+covers that bound.
+
+Timed so, the models follow the flat timing of the netlist with the SPEF to
+within 1.5 ps at the stream and AHB ports (R05). At the pass-bus inputs they
+differ by up to 8.9 ps. Those pins carry up to 19 fF of wire into the block,
+which the model gives as one lumped pin capacitance. The chip's driver then
+sees more load than it does through the wire's resistance in flat timing, so
+the model asks up to 8.2 ps more setup and up to 8.9 ps less hold there. For
+hold on ``pass_in_*`` the flat timing is the one to trust.
 
 Pass-through bus
 ----------------
 
 ``pass_out_data`` and ``pass_out_sb`` carry ``pass_in_data`` and
 ``pass_in_sb`` exactly two ``clk`` cycles later, in every cycle. The two
-stages have no reset and no clock gate. The bus carries on through either
-reset, and its output is unknown for the first two cycles after power-up.
+stages have no reset and no clock gate, so the bus carries on through either
+reset, and its output is unknown for the first two cycles after power-up. The
+first stage takes the bus at the west pins with the 470 ps input budget, and
+the second drives the east pins with the 470 ps output budget.
 
 The stage flops are on the scan chains, so during scan shift the outputs
 carry scan data. The trigger engines must ignore the bus while ``scan_en`` is
@@ -262,17 +368,21 @@ high.
 Scan
 ----
 
-The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. 15 are
-on ``clk`` and one is on ``hclk``, and no chain crosses a clock domain. In
-scan shift the tester drives the shift clock (10 ns) on both ``clk`` and
-``hclk`` and holds ``scan_en`` high. ``scan_en`` drives the scan enable of
-every scan flop and the SE pin of every clock gate, so every gated clock runs
-while shifting. In function ``scan_en`` must be held at 0.
+The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains
+0 to 14 are on ``clk`` and chain 15 is on ``hclk``, and no chain crosses a
+clock domain. In scan shift the tester drives the 10 ns shift clock (100 MHz)
+on both ``clk`` and ``hclk`` and holds ``scan_en`` high. ``scan_en`` drives
+the scan enable of every scan flop and the SE pin of every clock gate, so
+every gated clock runs while shifting. In function ``scan_en`` must be held at
+0. The block is timed in the ``func`` and ``shift`` modes and has no capture
+mode. The synchronizer flops are not on the chains.
 
-The block is timed in the ``func`` and ``shift`` modes and has no capture
-mode. The synchronizer flops are not on the chains. The length of each chain
-and which index carries ``hclk`` are to be measured in the first full layout
-run.
+The figures file gives each chain's length and clock (``scan_chain_N_length``,
+``scan_chain_N_clock``), the longest chain and the time to load it at the
+shift rate. On the layout of R04 chains 0 to 14 held 835 or 836 flops and
+chain 15 held 848, so one load took 848 cycles, 8.48 us (R05). The scan flops
+have an inverted output only, so a chain may deliver its data inverted at
+``scan_out``. ``scan_chain_N_inverted`` tells which chains do.
 
 Configuration
 -------------
@@ -329,38 +439,47 @@ the four counter registers. They were all taken on one ``clk`` edge.
 Power and IR drop
 -----------------
 
-The block is fed from bumps onto its M8 and M9 mesh. Its static IR-drop limit
-is 3% per rail, 18.9 mV at 0.63 V, from its M9 supply pins to the cell rails.
+The block has one supply, ``VDD`` and ``VSS`` at 0.63 V (SS) to 0.77 V (FF).
+Its supply pins are the M9 straps of its mesh, 1.6 um wide and running from
+y = 2.691 um to 174.969 um, 11 of ``VDD`` and 10 of ``VSS``. They alternate 12.5 um
+apart, so each net repeats every 25 um. The LEF and the GDS give their exact
+places. The chip must connect every strap, and along its length, because the
+block's drop analysis feeds each rail along all of its M9 straps. A bump that
+touches a strap at one point only, every 50 um, gave about 3.6% (``VDD``) and
+7% (``VSS``) on the block's first grid.
 
-In a hierarchy the static drops of the levels add, so the limit is shared out
-between them. This block takes its 3% from the chip's budget. The chip must
-hold the drop from its supply to the block's M9 supply pins, on each rail and
-at the block's current, within the chip's total budget less these 3%. With a
-chip budget of 5%, for example, 2% (12.6 mV) is left for the chip above the
-block. The block's analysis assumes supply at every M9 supply pin of its mesh,
-so the chip must connect every one of them.
+The chip's static drop limit is 3% per rail, 18.9 mV at 0.63 V, from its
+supply to every cell rail. The block's share of it is its own drop from its
+M9 supply pins to its cell rails: 1.54% (9.7 mV) on the worse rail in the
+sign-off of R04. The rest, 1.46% (9.2 mV), is left for the chip from its
+supply to the block's M9 pins, on each rail at the block's current. The
+block's sign-off holds its own drop to 3%, which does not bound its share, so
+the share must be taken again from the release's sign-off.
 
 The block's current is the sum of the macros and the logic. The macros are
 taken at 4 mW per 256x128 macro and 2.5 mW per 256x64 macro, 29 mW or 46 mA
-at 0.63 V.
+at 0.63 V. The whole block drew 73.2 mW at SS on the workload of R04, about
+116 mA per rail, of which about 53 mW in the SRAMs rests on their typical-only
+views and is an estimate.
 
 Figures still open
 ------------------
+
+The figures above that name R04 or R05 come from the layout that the whole
+sign-off passed in R04. The release is built later on a new layout, and
+these figures are then taken from its runs.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
-   * - outline (first estimate 243 x 162 um)
-     - to be measured in the first full layout run
-   * - logic power and total current
-     - to be measured in the first full layout run
-   * - worst static IR drop
-     - to be measured in the first full layout run
-   * - clock insertion delay and skew, ``clk`` and ``hclk``
-     - to be measured in the first full layout run
-   * - scan chain lengths
-     - to be measured in the first full layout run
-   * - worst setup and hold slack at both corners
-     - to be measured in the first full layout run
+     - taken from
+   * - clock insertion at SS and FF, chain lengths, port slack with the
+       hand-off SDCs
+     - ``dba_figures.csv`` of the release
+   * - model against flat timing, port by port
+     - ``build/dba/handoff_work/model.rst`` of the release's ``make handoff``
+   * - the block's share of the static drop, power and current
+     - the release's whole sign-off
+   * - worst setup and hold slack inside the block at both corners
+     - the release's whole sign-off
