@@ -57,8 +57,9 @@ puts "cts: [llength $port_buffers] port buffers"
 
 # SRAM clock pins off the tree
 # The tree builder gives macros a tree of their own, which clocks them well
-# before the registers that feed them. They come off the clock net here and
-# go onto a register leaf near their pin once the tree stands.
+# before the registers that feed them, by an amount that nobody chose. They
+# come off the clock net here and get a buffer of their own once the tree
+# stands.
 set srams {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -72,11 +73,13 @@ puts "cts: [llength $srams] SRAM clock pins taken off the tree"
 # The skew bound keeps the port registers inside sign-off's window round the
 # mean arrival. Sign-off limits clock slew at the typical corner to 60 ps,
 # and with an aim of 60 ps at the slow corner the routed leaves reached 72 ps
-# there, so the aim is 40 ps.
+# there, so the aim is 40 ps. The buffers are SLVT: against LVT ones the
+# latest register came 13 ps earlier and the registers' spread fell from 40
+# to 28 ps at the slow corner, without derates, on the placed design (R06).
 set clock_max_skew 40
 set clock_max_slew 40
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL \
     -max_skew $clock_max_skew -max_slew $clock_max_slew
 
 # Leaf nets of a clock: nets reached from its root through tree buffers that
@@ -100,41 +103,6 @@ proc register_leaves {root} {
         if {$registers} { lappend leaves $net }
     }
     return $leaves
-}
-
-proc driver_location {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [[$iterm getInst] getLocation] }
-    }
-    return {}
-}
-
-# SRAM clock pins onto the nearest register leaf
-foreach sram $srams {
-    lassign $sram inst root
-    set pin [$inst findITerm clk]
-    set box [$pin getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best ""
-    set best_distance 1e18
-    foreach net [register_leaves $root] {
-        lassign [driver_location $net] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} { error "cts: no register leaf of $root for [$inst getName]" }
-    $pin connect $best
-    # An SRAM clock pin is 25 fF, as much as forty register clock pins, and
-    # took its leaf to 63 ps of slew at the typical corner. That leaf's
-    # buffer becomes the strongest of the tree.
-    foreach iterm [$best getITerms] {
-        if {[$iterm isOutputSignal]} { [$iterm getInst] swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] }
-    }
-    puts [format "cts: %s on %s, driver %.1f um away" [$inst getName] [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 
 # Leaf buffers into the fences
@@ -168,6 +136,133 @@ foreach root {clk hclk} {
 }
 puts "cts: $fenced leaf buffers in fences"
 
+# Scan chains in leaf order
+# A chain link from one flop's QN to the next one's SI has no logic, so where
+# the two flops hang on different leaves the skew between the leaves decides
+# its hold. Stitched by location alone, 6,400 of 13,400 links needed a hold
+# buffer. Each chain keeps its flops and is reordered so that the flops of
+# one leaf follow each other, with the leaves in the order of the chain's
+# serpentine.
+# The next flop of a chain on a net, directly or behind the buffers and
+# inverter pairs of repair: the flop and the net on which its SI sits
+proc scan_sink {net} {
+    global link_buffers
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            return [list [$iterm getInst] $net]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+        set found [scan_sink [[$inst findITerm Y] getNet]]
+        if {[llength $found]} {
+            lappend link_buffers $inst
+            return $found
+        }
+    }
+    return {}
+}
+
+proc leads_to_scan_out {iterm} {
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { return 0 }
+    set net [[$inst findITerm Y] getNet]
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} { return 1 }
+    }
+    foreach next [$net getITerms] {
+        if {[$next isInputSignal] && [leads_to_scan_out $next]} { return 1 }
+    }
+    return 0
+}
+
+set leaf_changes_before 0
+set link_buffers_removed 0
+set leaf_changes_after 0
+foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} continue
+    set found [scan_sink [$bterm getNet]]
+    if {![llength $found]} { error "cts: no scan flop behind [$bterm getName]" }
+    set head [lindex $found 1]
+    set link_buffers {}
+    set members {}
+    while {[llength $found]} {
+        set inst [lindex $found 0]
+        lappend members $inst
+        set net [[$inst findITerm QN] getNet]
+        set found [scan_sink $net]
+    }
+    if {[llength $members] < 2} { error "cts: chain at [$bterm getName] has [llength $members] flops" }
+
+    # The chain's end is the scan_out port on the last net, or the first of
+    # the buffers that lead to it.
+    set tail {}
+    foreach item [$net getBTerms] {
+        if {[string match scan_out* [$item getName]]} { lappend tail $item }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [leads_to_scan_out $iterm]} { lappend tail $iterm }
+    }
+    if {[llength $tail] != 1} { error "cts: chain at [$bterm getName] ends on [llength $tail] scan outputs" }
+
+    # Leaves by the mean position of their flops in the chain
+    set position 0
+    set leaves [dict create]
+    set previous ""
+    foreach inst $members {
+        set leaf [[[$inst findITerm CLK] getNet] getName]
+        if {$previous ne "" && $leaf ne $previous} { incr leaf_changes_before }
+        set previous $leaf
+        dict lappend leaves $leaf [list $position $inst]
+        incr position
+    }
+    set ranked {}
+    dict for {leaf entries} $leaves {
+        set mean [expr {[tcl::mathop::+ {*}[lmap entry $entries { lindex $entry 0 }]] / double([llength $entries])}]
+        lappend ranked [list $mean $entries]
+    }
+    set order {}
+    foreach group [lsort -real -index 0 $ranked] {
+        foreach entry [lindex $group 1] { lappend order [lindex $entry 1] }
+    }
+
+    # Restitch. A port buffer at the chain's end is kept from the repairs, and
+    # is let go for the moment of its move.
+    set held ""
+    if {[$tail getTypeName] eq "dbITerm" && [[$tail getInst] isDoNotTouch]} {
+        set held [$tail getInst]
+        $held setDoNotTouch 0
+    }
+    foreach inst $order { [$inst findITerm SI] disconnect }
+    $tail disconnect
+    set net $head
+    set previous ""
+    foreach inst $order {
+        [$inst findITerm SI] connect $net
+        set net [[$inst findITerm QN] getNet]
+        set leaf [[[$inst findITerm CLK] getNet] getName]
+        if {$previous ne "" && $leaf ne $previous} { incr leaf_changes_after }
+        set previous $leaf
+    }
+    $tail connect $net
+    if {$held ne ""} { $held setDoNotTouch 1 }
+
+    # Repair buffers and inverters that served only old links go. Every old
+    # link held an even number of inverters, so the new direct links keep
+    # the chain's polarity.
+    foreach inst $link_buffers {
+        set output [[$inst findITerm Y] getNet]
+        if {[llength [$output getBTerms]] == 0 && [llength [$output getITerms]] == 1} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            incr link_buffers_removed
+        }
+    }
+}
+puts "cts: scan links between leaves $leaf_changes_before before reordering, $leaf_changes_after after;\
+    $link_buffers_removed buffers of old links removed"
+
 # Fabric tree delayed to the compute tree
 # In scan shift the tester drives one clock on both ports, and scan_en is
 # timed against both trees. The fabric tree is far shallower, so buffers at
@@ -188,14 +283,108 @@ while {$gap > $clock_max_skew / 4 && $delay_buffers < 16} {
 }
 puts [format "cts: %d buffers at the hclk root, hclk now %.1f ps before clk" $delay_buffers $gap]
 
+# SRAM clocks ahead of the registers
+# A macro input needs 50 ps of hold, which with the macros on register leaves
+# took 1,883 hold buffers (R04), while writes into the macros kept over
+# 100 ps of setup and their reads 150 ps. So each SRAM gets a buffer
+# of its own on the branch above its nearest register leaf, at the tap whose
+# arrival comes nearest the planned offset before the registers' mean.
+set sram_clock_offset 50.0
+set sram_clock_buffer BUFx6f_ASAP7_75t_SL
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+proc tree_ancestors {net} {
+    set nets [list $net]
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
+        lappend nets $net
+    }
+    return $nets
+}
+
+set register_mean [mean_clock_arrival clk ss]
+set sram_target [expr {$register_mean - $sram_clock_offset}]
+set index 0
+foreach sram $srams {
+    lassign $sram inst root
+    set name [$inst getName]
+    set pin [$inst findITerm clk]
+    set box [$pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set leaf ""
+    set best_distance 1e18
+    foreach net [register_leaves $root] {
+        lassign [[net_driver $net] getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set leaf $net
+            set best_distance $distance
+        }
+    }
+    if {$leaf eq ""} { error "cts: no register leaf of $root for $name" }
+
+    # The buffer stands just outside the macro's pin edge.
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clock_buffer_$index]
+    set sram_net [odb::dbNet_create $block sram_clock_net_$index]
+    $sram_net setSigType CLOCK
+    [$buffer findITerm Y] connect $sram_net
+    $pin connect $sram_net
+    set macro_box [$inst getBBox]
+    if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+        set buffer_x [expr {[$macro_box xMin] - 3 * $dbu}]
+    } else {
+        set buffer_x [expr {[$macro_box xMax] + 2 * $dbu}]
+    }
+    $buffer setLocation $buffer_x $pin_y
+    $buffer setPlacementStatus PLACED
+
+    set best ""
+    set best_error 1e18
+    foreach tap [lrange [tree_ancestors $leaf] 0 3] {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $tap
+        estimate_parasitics -placement
+        set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+        set error [expr {abs($arrival - $sram_target)}]
+        puts [format "cts: %s from %s arrives %.1f ps (target %.1f)" $name [$tap getName] $arrival $sram_target]
+        if {$error < $best_error} {
+            set best $tap
+            set best_error $error
+        }
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $best
+    puts [format "cts: %s on %s through %s, %.1f ps from the target" $name [$best getName] [$buffer getName] $best_error]
+    incr index
+}
+estimate_parasitics -placement
+puts [format "cts: register mean %.1f ps, SRAM target %.1f ps" $register_mean $sram_target]
+
 # Timing behind the tree
 read_modes_built {estimate_parasitics -placement}
 report_corners cts_built
 
 # Repair
 repair_design
-repair_timing -setup -skip_pin_swap
-set hold_margin 15
+# The global routes read setup 11 ps worse than this placement estimate
+# (R06), so the repair here keeps that much more in hand than the route
+# step's.
+set setup_margin 57
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+# The placement estimate here read hold at the fast corner up to 32 ps better
+# than the global routes did (R06), so a margin here buys nothing that the
+# route step can rely on. Only what is already missed is repaired, and the
+# route step repairs with its margin.
+set hold_margin 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring
