@@ -89,7 +89,7 @@ set chosen ""
 foreach junction $back_to_back {
     set array_east [expr {$junction - $stage1_side / 2 - $stage_gap}]
     set array_height [expr {$array_area / ($array_east - $core_west - $array_west)}]
-    if {$array_east > $core_west + $array_west && 2 * $array_height + $stage_gap <= $core_north - $band_south} {
+    if {$array_east > $core_west + $array_west && $array_gap + 2 * $array_height + $stage_gap <= $core_north - $band_south} {
         set chosen $junction
         break
     }
@@ -101,10 +101,15 @@ set stage1_west [expr {$chosen - $stage1_side / 2}]
 set stage1_north [snap_row [expr {$band_south + $stage1_side}]]
 make_region pass_stage1 $stage1 $stage1_west $band_south [expr {$stage1_west + $stage1_side}] $stage1_north
 
-set ask_north [snap_row [expr {$band_south + $array_height}]]
+# The ask array stands ten rows above the macro row, so that the wires that
+# leave the macro channels northward turn in rows of their own. Flush with
+# the row, a gcell at the mouth of a ladder channel stayed one track over
+# (R07, R08).
+set ask_south [snap_row [expr {$band_south + $array_gap}]]
+set ask_north [snap_row [expr {$ask_south + $array_height}]]
 set bid_south [snap_row [expr {$ask_north + $stage_gap}]]
 set bid_north [snap_row [expr {$bid_south + $array_height}]]
-make_region ask_array [dict get $arrays ask] [expr {$core_west + $array_west}] $band_south $array_east $ask_north
+make_region ask_array [dict get $arrays ask] [expr {$core_west + $array_west}] $ask_south $array_east $ask_north
 make_region bid_array [dict get $arrays bid] [expr {$core_west + $array_west}] $bid_south $array_east $bid_north
 
 # Stage 2 sits east of the synthetic column's pin channel, level with the

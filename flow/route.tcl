@@ -6,10 +6,13 @@ read_modes_built {estimate_parasitics -placement}
 set_routing_layers -signal $signal_layers
 
 # Layer adjustments
-# The lower layers keep a quarter of their tracks for pin access. M6 carries
-# the pass bus straight over the macro row, where no pin needs access, so it
-# keeps the least back.
-set_global_routing_layer_adjustment M2-M3 0.25
+# The lower layers keep a fifth of their tracks for pin access. A quarter
+# left two gcells above the macro row one track over (R07), with M2 at 14%
+# use over the die and detailed routing clean in every run; a fifth cleared
+# one of them (R08).
+# M6 carries the pass bus straight over the macro row, where no pin needs
+# access, so it keeps the least back.
+set_global_routing_layer_adjustment M2-M3 0.20
 set_global_routing_layer_adjustment M4-M7 0.15
 set_global_routing_layer_adjustment M6 0.10
 
@@ -22,18 +25,25 @@ estimate_parasitics -global_routing
 report_corners route_global
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_pin_swap
-# Legalizing and the fresh global route give back about 8 ps of this, which
-# leaves sign-off about 12 ps of hold at the fast corner.
-set hold_margin 20
+# The extracted layout read setup 6 ps better than these global routes in R04
+# and R06, and R04 signed off with 52 ps, so the repair keeps 46 ps in hand.
+set setup_margin 46
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+# From this repair to sign-off the worst hold at the fast corner fell by
+# 8.2 ps in R04 and 7.5 ps in R06 (legalizing, the fresh global route and
+# extraction). The margin is the larger loss and 4 ps, so sign-off should
+# read about 4 ps over the 8 ps of hold uncertainty. A round 20 ps took about
+# 7,500 more hold buffers (R06 against R09), 6,300 of them on scan links
+# between flops of one leaf.
+set hold_margin 12
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 
 # A fresh global route of every net, as detailed routing will take it.
 # Its report would also list the markers that the incremental update left in
-# the database, so those go first. Without -allow_congestion the router
-# stops the run on overflow left on any layer.
+# the database, so those go first. The first route's -allow_congestion holds
+# for this one too, so the overflow check below decides.
 set markers [[ord::get_db_block] findMarkerCategory "Global route"]
 if {$markers ne "NULL"} { odb::dbMarkerCategory_destroy $markers }
 file delete -force $congestion
