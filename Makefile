@@ -150,7 +150,7 @@ check: place
 
 flow-ci: synth floorplan place equivalence early picture check scan-sim xcheck
 
-.PHONY: scan-sim xcheck targets
+.PHONY: scan-sim xcheck targets clock-arrivals
 
 # Scan shift through every chain of a stitched netlist (NETLIST, the placed
 # one by default). CHAINS_FROM traces the chains from another netlist, which
@@ -177,15 +177,24 @@ xcheck:
 	    test $$status -eq 0 && grep -q 'XCHECK PASS' $(XCHECK_DIR)/sim.log || { echo "xcheck: fail, see $(XCHECK_DIR)/sim.log"; exit 1; }
 
 # Targets that the sign-off command does not measure, on the final layout
-# The clock figures come from the tree step's latency report, and the
-# overflow from the last table that the route step printed before detailed
-# routing.
-targets:
+# The clock figures come from the arrival at every sink on the extracted
+# final layout, one session a corner, and the overflow from the last table
+# that the route step printed before detailed routing.
+CLOCK_CORNERS := ss ff
+clock-arrivals: finish
+	$(RERUN) $(BUILD)/clock_arrivals.sha $(foreach corner,$(CLOCK_CORNERS),--out $(BUILD)/clock_final_$(corner).csv --out $(BUILD)/sram_timing_final_$(corner).rpt) \
+	    $(BUILD)/final.odb flow/settings.tcl flow/clock_report.tcl constraints/dba_func.sdc /opt/signoff/sdc.tcl tools/tools.mk -- \
+	    "$(foreach corner,$(CLOCK_CORNERS),CLOCK_STAGE=final CLOCK_CORNER=$(corner) \
+	        $(call layout_cmd,flow/clock_report.tcl,$(LOGS)/clock_final_$(corner).log) > /dev/null 2>&1 || \
+	        { tail -20 $(LOGS)/clock_final_$(corner).log; exit 1; } &&) true"
+
+targets: clock-arrivals
 	@test -f $(LOGS)/route.log || { echo "targets: $(LOGS)/route.log is missing"; exit 1; }
 	awk '/^area +overflow +gcells/ {table = ""; keep = 1} keep {table = table $$0 "\n"} /^pass_bus / {keep = 0} END {printf "%s", table}' \
 	    $(LOGS)/route.log > $(LOGS)/route_overflow.rpt
 	$(PYTHON) scripts/check_targets.py --floorplan $(BUILD)/floorplan.def --cells $(BUILD)/final/dba.v \
-	    --clock-report $(LOGS)/cts.log --overflow-report $(LOGS)/route_overflow.rpt
+	    $(foreach corner,$(CLOCK_CORNERS),--clock-arrivals $(BUILD)/clock_final_$(corner).csv) \
+	    --overflow-report $(LOGS)/route_overflow.rpt
 
 clean:
 	rm -rf $(BUILD) $(LOGS)

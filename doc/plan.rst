@@ -59,6 +59,62 @@ Around a macro the clock-to-output is 218 ps (240 ps derated) and the setup
 keeps about 915 - 240 - 55 = 620 ps for logic and wire. Elsewhere we plan 12
 to 14 gate levels (about 450 ps of logic) between flops.
 
+Clock trees
+-----------
+
+Each clock has one tree from its port on the north edge, built of SLVT
+buffers (``BUFx4`` to ``BUFx16f``) for a skew of at most 40 ps and a slew
+of 40 ps at the registers. Branches behind clock gates are balanced against
+the free ones by the tree builder. Three parts are placed by the flow rather
+than by the builder:
+
+- The SRAM clock pins. Each macro gets a buffer of its own, driven from the
+  branch above its nearest register leaf, at the tap that brings it closest
+  to 50 ps before the registers' mean arrival at SS.
+- The ``hclk`` root. In scan shift the tester drives one clock on both ports
+  and ``scan_en`` is timed against both trees, so a short chain of buffers
+  at the ``hclk`` root brings its mean arrival at SS up to that of ``clk``.
+  Without it ``scan_en`` would need hold buffers at every compute register.
+- The scan chains. Once the tree stands, each chain is reordered so that the
+  flops of one leaf follow each other, because a chain link has no logic and
+  its hold is set by the skew between the two flops' leaves.
+
+The macros are clocked ahead on purpose. A macro input needs 50 ps of hold
+(55 ps derated, plus 8 ps of uncertainty), while the writes into the macros
+had over 100 ps of setup and the reads from them over 150 ps. With the macros
+on register leaves, R04 needed 1,883 hold buffers at macro inputs. Clocked
+50 ps ahead, a write gives up 50 ps of its setup and a read gains them, and
+R09 needed 66.
+
+The project's clock targets are measured by ``make targets`` on the final
+layout, with extracted wires, at every clock sink, one corner at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - counted over
+   * - skew of each clock
+     - 40 ps at SS and FF
+     - register clock pins, behind gates or not
+   * - insertion of each clock
+     - 314 ps at SS
+     - every sink, the SRAM clock pins included
+   * - SRAM clock lead
+     - 20 to 70 ps at SS
+     - each SRAM clock pin against the mean of the ``clk`` registers
+
+The figures are arrivals without the 5% OCV derates. Every timing check of
+the sign-off applies those derates to the clock paths already, early on one
+side and late on the other, so on a tree of 250 ps a derated spread counts
+about 25 ps of OCV a second time. The skew limit is the one the tree is built
+to, which keeps every port register well inside the sign-off's window of 5%
+of the period round the mean. Insertion is held to a third of the ``clk``
+period, so that the OCV on the tree stays under 16 ps on each side. The SRAM
+lead is the planned 50 ps within the steps that the taps of the tree give,
+and the record of each run shows the setup and hold at the macro pins.
+
 Resets
 ------
 
@@ -679,25 +735,43 @@ Sizes
      -
      - 9,831.4
 
-The core is a rectangle at 1.5:1, long side east-west, at 46% starting
-utilization of the synthesized area. With ``C`` the standard-cell area from
-synthesis (scan flops and hold buffers counted in), the core area is
-``A = (9,831 + C) / 0.46``, its width ``sqrt(1.5 A)`` and its height
-``width / 1.5``. The first estimate was 243 x 162 um (39,366 um²). It holds
-18,108 um² at 46%, so it assumed about 8,277 um² of standard cells, about
-50,000 cells at 0.166 um² each. The macros are then 54% of the placed area.
+The die is a rectangle at 1.5:1, long side east-west, and the core inside its
+2.7 um margin holds the cells that placement starts from at 46%. Those are the
+synthesized cells with every register at its scan size, and the macros. The
+scan swap adds 0.0729 um² per flop (``SDFHx1`` is 0.3645 um² against
+0.2916 um² for ``DFFHQNx1``). Buffers that the layout adds later get no
+budget.
 
-The scan swap adds 0.0729 um² per flop (``SDFHx1`` is 0.3645 um² against
-0.2916 um² for ``DFFHQNx1``).
+.. list-table::
+   :header-rows: 1
 
-Hold at the fast corner needs about five buffers on each macro input. Each
-256x128 macro has 8 address, 128 data, write enable and chip enable inputs,
-138 in all, and each 256x64 macro 8 + 64 + 2 = 74:
+   * - item
+     - area (um²)
+   * - synthesized standard cells (R01 netlist)
+     - 9,280.9
+   * - scan swap, 13,382 flops
+     - 975.5
+   * - macros
+     - 9,831.4
+   * - starting cells
+     - 20,087.8
+   * - core at 46%
+     - 43,669
 
-  6 x 138 + 2 x 74 = 976 macro inputs, x 5 = about 4,900 hold buffers
+With the die height ``h`` and the margin ``m``, the core area is
+``(1.5 h - 2m) (h - 2m)``, which gives ``h`` = 175.2 um. Rounded to whole
+rows and sites, the core is 257.472 x 169.830 um (45.9%) and the die
+262.872 x 175.230 um, 46,063 um² at 1.5002:1, under the 46,200 um² that the
+outline allows.
 
-That is nearly a tenth of the 50,000-cell budget and 285 to 356 um² at
-0.058 to 0.073 um² a buffer, and it is counted in ``C``.
+Hold at the fast corner was the large cost of the first layouts. A macro input
+needs 50 ps of hold (55 ps derated, and 8 ps of uncertainty on top), which
+with the macros clocked with their registers took about five buffers on each
+of the 976 macro inputs. The macros are therefore clocked ahead of the
+registers (see `Clock trees`_), and in R09 66 hold buffers stood at macro
+inputs. The other large share was the scan chains, whose links from one flop
+to the next have no logic, and the chains are ordered by clock leaf once the
+tree is built.
 
 Macro row
 ~~~~~~~~~
@@ -707,7 +781,7 @@ are more than half the placed area. All eight macros therefore stand in one
 row along the south edge in data-flow order. The four ladder macros are in the
 west, the two book macros in the middle, and the two synthetic macros stacked
 in one column (2 x 42 = 84 um) in the east. The row is as tall as one 256x128
-macro, which leaves a logic band of 162 - 84 = 78 um north of it.
+macro, which leaves a logic band of 169.8 - 84 = 86 um north of it.
 
 The two synthetic macros stand 0.096 um (two M4 pitches) apart rather than
 abutting. The lowest pin of the upper macro is 0.048 um above its edge, and
@@ -719,9 +793,9 @@ the pins of the ladder pairs (0, 1) and (2, 3) and of the book pair face each
 other across channels of 15 to 20 um, where the address, data and hold buffers
 sit. Ladder 1 and ladder 2, and ladder 3 and book 0, stand back to back. The
 synthetic column faces west into a channel of its own against the back of
-book 1. The row is then 7 x 16.72 = 117 um of macros and 4 channels of 60 to
-80 um, 177 to 197 um in all, which leaves 46 to 66 um east of the synthetic
-column.
+book 1. The row is then 7 x 16.72 = 117 um of macros and four channels of
+17 um, and it ends at x = 187.7 um, which leaves 72.4 um of core east of the
+synthetic column.
 
 Logic band
 ~~~~~~~~~~

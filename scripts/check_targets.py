@@ -17,12 +17,12 @@ ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
 SLVT_SHARE_MAX = 0.32
 
-# Clock trees, in ps. The skew bound is the one the tree is built to, which
-# keeps the port registers near the mean arrival that the port budgets count
-# from. Insertion is held to a third of the clk period so that 5% OCV on the
-# tree stays under 16 ps.
+# Clock trees, in ps, at each corner without the OCV derates (see the plan's
+# clock targets). Skew counts the registers, gated or not. Insertion counts
+# every sink. The SRAM clock pins are planned ahead of the registers' mean.
 SKEW_MAX = 40.0
 INSERTION_MAX = 943.0 / 3
+SRAM_AHEAD = (20.0, 70.0)
 CLOCKS = ("clk", "hclk")
 
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
@@ -120,43 +120,58 @@ def check_slvt(path, report):
            share <= SLVT_SHARE_MAX)
 
 
-def clock_figures(text):
-    """Insertion and skew of each clock, from report_clock_latency or report_clock_skew."""
-    figures = {}
-    for block in re.split(r"^(?=Clock\s+\S+\s*$)", text, flags=re.M):
-        head = re.match(r"Clock\s+(\S+)\s*$", block, re.M)
-        if not head:
-            continue
-        clock = figures.setdefault(head.group(1), {})
-        for found in re.finditer(r"^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+latency\s*$", block, re.M):
-            clock["insertion"] = max(clock.get("insertion", 0.0), float(found.group(2)))
-        for found in re.finditer(r"^\s*(-?[\d.]+)\s+skew\s*$", block, re.M):
-            clock["skew"] = max(clock.get("skew", 0.0), float(found.group(1)))
-        source = re.search(r"^\s*(-?[\d.]+)\s+source latency\s+\S", block, re.M)
-        target = re.search(r"^\s*(-?[\d.]+)\s+target latency\s+\S", block, re.M)
-        if source and target and "skew" not in clock:
-            late, early = float(source.group(1)), -float(target.group(1))
-            clock["skew"] = abs(late - early)
-            clock["insertion"] = max(clock.get("insertion", 0.0), late, early)
-    return figures
+def read_arrivals(path):
+    """Rows of clock, class, pin and arrival from the flow's clock report."""
+    text = read(path, "clock arrival report")
+    lines = text.splitlines()
+    if not lines or lines[0].strip() != "clock,class,pin,arrival_ps":
+        raise Missing(f"{path} is not a clock arrival report")
+    rows = []
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.rsplit(",", 1)
+        head = fields[0].split(",", 2)
+        if len(fields) != 2 or len(head) != 3:
+            raise Missing(f"{path} line {number} cannot be read")
+        try:
+            rows.append((head[0], head[1], head[2], float(fields[1])))
+        except ValueError:
+            raise Missing(f"{path} line {number} cannot be read")
+    return rows
 
 
 def check_clocks(paths, report):
     if not paths:
-        raise Missing("no clock report (build/logs/*clock*.rpt)")
-    figures = {}
+        raise Missing("no clock arrival report (build/dba/clock_final_*.csv)")
+    corners = {os.path.basename(path).rsplit("_", 1)[-1].split(".")[0] for path in paths}
+    for corner in ("ss", "ff"):
+        if corner not in corners:
+            raise Missing(f"the clock arrival report of {corner} is missing")
     for path in paths:
-        for clock, values in clock_figures(read(path, "clock report")).items():
-            for key, value in values.items():
-                figures.setdefault(clock, {})[key] = max(figures.get(clock, {}).get(key, value), value)
-    for clock in CLOCKS:
-        values = figures.get(clock, {})
-        for key, limit in (("skew", SKEW_MAX), ("insertion", INSERTION_MAX)):
-            name = f"{clock}_{key}"
-            if key not in values:
-                report(name, "-", f"<= {limit:.0f} ps", False, f"not in {', '.join(paths)}")
-            else:
-                report(name, f"{values[key]:.1f} ps", f"<= {limit:.0f} ps", values[key] <= limit)
+        corner = os.path.basename(path).rsplit("_", 1)[-1].split(".")[0]
+        rows = read_arrivals(path)
+        for clock in CLOCKS:
+            registers = [time for name, kind, _, time in rows if name == clock and kind in ("register", "gated")]
+            every = [time for name, _, _, time in rows if name == clock]
+            if not registers:
+                report(f"{clock}_skew_{corner}", "-", f"<= {SKEW_MAX:.0f} ps", False, f"no registers in {path}")
+                continue
+            skew = max(registers) - min(registers)
+            report(f"{clock}_skew_{corner}", f"{skew:.1f} ps ({min(registers):.1f} to {max(registers):.1f})",
+                   f"<= {SKEW_MAX:.0f} ps", skew <= SKEW_MAX)
+            if corner == "ss":
+                report(f"{clock}_insertion_{corner}", f"{max(every):.1f} ps", f"<= {INSERTION_MAX:.0f} ps",
+                       max(every) <= INSERTION_MAX)
+            srams = [time for name, kind, _, time in rows if name == clock and kind == "sram"]
+            if clock == "clk" and corner == "ss":
+                if not srams:
+                    report("sram_clock_ss", "-", f"{SRAM_AHEAD[0]:.0f} to {SRAM_AHEAD[1]:.0f} ps ahead", False,
+                           f"no SRAM clock pins in {path}")
+                    continue
+                mean = sum(registers) / len(registers)
+                ahead = [mean - time for time in srams]
+                report("sram_clock_ss", f"{min(ahead):.1f} to {max(ahead):.1f} ps ahead",
+                       f"{SRAM_AHEAD[0]:.0f} to {SRAM_AHEAD[1]:.0f} ps ahead",
+                       SRAM_AHEAD[0] <= min(ahead) and max(ahead) <= SRAM_AHEAD[1])
 
 
 def overflow_figures(text):
@@ -216,7 +231,7 @@ def main(argv):
     parser = argparse.ArgumentParser()
     parser.add_argument("--floorplan", default="build/dba/floorplan.def")
     parser.add_argument("--cells", default="build/dba/final/dba.v", help="final netlist or DEF")
-    parser.add_argument("--clock-report", action="append", help="default: build/logs/*clock*.rpt")
+    parser.add_argument("--clock-arrivals", action="append", help="default: build/dba/clock_final_*.csv")
     parser.add_argument("--overflow-report", help="default: the newest build/logs/*overflow*.rpt")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
@@ -247,7 +262,7 @@ def main(argv):
     if sizes is not None:
         guarded("outline", check_outline, args.floorplan, settings, sizes)
     guarded("slvt_share", check_slvt, args.cells)
-    clock_reports = args.clock_report or sorted(glob.glob("build/logs/*clock*.rpt"))
+    clock_reports = args.clock_arrivals or sorted(glob.glob("build/dba/clock_final_*.csv"))
     guarded("clocks", check_clocks, clock_reports)
     guarded("overflow", check_overflow, args.overflow_report or latest("build/logs/*overflow*.rpt"))
 

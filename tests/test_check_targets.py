@@ -14,19 +14,6 @@ SETTINGS = ROOT / "flow" / "settings.tcl"
 SITES, ROWS = 605, 74
 BLOCK = (3.003, 10.0)
 
-LATENCY = """Clock {name}
-rise -> rise
-    min     max
-   0.00    0.00 source latency
-{early:7.2f}         network latency u_early/CLK
-        {late:7.2f} network latency u_late/CLK
----------------
-{early:7.2f} {late:7.2f} latency
-        {skew:7.2f} skew
-
-"""
-
-
 def lef(blocks):
     text = ""
     for name, (width, height) in blocks.items():
@@ -55,12 +42,20 @@ def netlist(slvt, total=100):
     return "\n".join(lines) + "\n"
 
 
-def clock_report(clk=(250.0, 30.0), hclk=(140.0, 4.0)):
-    text = ""
+def clock_report(clk=(250.0, 30.0), hclk=(240.0, 4.0), sram_ahead=(45.0, 50.0)):
+    """Arrivals of one corner: each clock's latest register and its spread, and
+    the SRAM pins' lead on the clk registers' mean."""
+    lines = ["clock,class,pin,arrival_ps"]
     for name, (late, skew) in (("clk", clk), ("hclk", hclk)):
-        if late is not None:
-            text += LATENCY.format(name=name, early=late - skew, late=late, skew=skew)
-    return text
+        if late is None:
+            continue
+        lines.append(f"{name},register,u_{name}_early/CLK,{late - skew:.2f}")
+        lines.append(f"{name},gated,u_{name}_late/CLK,{late:.2f}")
+        if name == "clk" and sram_ahead is not None:
+            mean = late - skew / 2
+            for index, ahead in enumerate(sram_ahead):
+                lines.append(f"clk,sram,u_sram{index}/clk,{mean - ahead:.2f}")
+    return "\n".join(lines) + "\n"
 
 
 def overflow_report(arrays=0, pass_bus=0):
@@ -79,7 +74,8 @@ def inputs(tmp_path):
     files = {
         "floorplan": floorplan(),
         "cells": netlist(slvt=20),
-        "clock": clock_report(),
+        "clock_final_ss": clock_report(),
+        "clock_final_ff": clock_report(clk=(160.0, 25.0), hclk=(150.0, 4.0)),
         "overflow": overflow_report(),
     }
     return tmp_path, platform, files
@@ -91,13 +87,14 @@ def run(inputs, **changes):
     paths = {}
     for name, text in files.items():
         if text is not None:
-            paths[name] = folder / f"{name}.txt"
+            paths[name] = folder / (f"{name}.csv" if name.startswith("clock") else f"{name}.txt")
             paths[name].write_text(text)
     command = [sys.executable, str(SCRIPT), "--platform", str(platform), "--settings", str(SETTINGS),
                "--floorplan", str(paths.get("floorplan", folder / "absent.def")),
                "--cells", str(paths.get("cells", folder / "absent.v"))]
-    if "clock" in paths:
-        command += ["--clock-report", str(paths["clock"])]
+    for corner in ("ss", "ff"):
+        if f"clock_final_{corner}" in paths:
+            command += ["--clock-arrivals", str(paths[f"clock_final_{corner}"])]
     command += ["--overflow-report", str(paths.get("overflow", folder / "absent.rpt"))]
     result = subprocess.run(command, capture_output=True, text=True, cwd=folder)
     verdicts = {line.split()[0]: line.split()[-1] if "FAIL" not in line else "FAIL"
@@ -108,8 +105,9 @@ def run(inputs, **changes):
 def test_good_inputs_pass(inputs):
     result, verdicts = run(inputs)
     assert result.returncode == 0, result.stdout
-    assert set(verdicts) == {"utilization", "aspect_ratio", "slvt_share", "clk_skew", "clk_insertion",
-                             "hclk_skew", "hclk_insertion", "overflow_arrays", "overflow_pass_bus"}
+    assert set(verdicts) == {"utilization", "aspect_ratio", "slvt_share", "clk_skew_ss", "clk_insertion_ss",
+                             "sram_clock_ss", "hclk_skew_ss", "hclk_insertion_ss", "clk_skew_ff", "hclk_skew_ff",
+                             "overflow_arrays", "overflow_pass_bus"}
     assert set(verdicts.values()) == {"PASS"}
 
 
@@ -117,10 +115,13 @@ def test_good_inputs_pass(inputs):
     ("utilization", {"floorplan": floorplan(blocks=12)}),
     ("aspect_ratio", {"floorplan": floorplan(rows=100, sites=448)}),
     ("slvt_share", {"cells": netlist(slvt=33)}),
-    ("clk_skew", {"clock": clock_report(clk=(250.0, 45.0))}),
-    ("clk_insertion", {"clock": clock_report(clk=(400.0, 30.0))}),
-    ("hclk_skew", {"clock": clock_report(hclk=(140.0, 60.0))}),
-    ("hclk_insertion", {"clock": clock_report(hclk=(360.0, 4.0))}),
+    ("clk_skew_ss", {"clock_final_ss": clock_report(clk=(250.0, 45.0))}),
+    ("clk_insertion_ss", {"clock_final_ss": clock_report(clk=(400.0, 30.0))}),
+    ("hclk_skew_ss", {"clock_final_ss": clock_report(hclk=(240.0, 60.0))}),
+    ("hclk_insertion_ss", {"clock_final_ss": clock_report(hclk=(360.0, 4.0))}),
+    ("clk_skew_ff", {"clock_final_ff": clock_report(clk=(160.0, 41.0), hclk=(150.0, 4.0))}),
+    ("sram_clock_ss", {"clock_final_ss": clock_report(sram_ahead=(10.0, 50.0))}),
+    ("sram_clock_ss", {"clock_final_ss": clock_report(sram_ahead=(30.0, 80.0))}),
     ("overflow_arrays", {"overflow": overflow_report(arrays=7)}),
     ("overflow_pass_bus", {"overflow": overflow_report(pass_bus=2)}),
     ("overflow_arrays", {"overflow": "region bid_array overflow 3 in 12 gcells\nregion pass_bus overflow 0\n"}),
@@ -137,7 +138,7 @@ def test_bad_target_fails(inputs, target, changes):
 @pytest.mark.parametrize("missing, line", [
     ("floorplan", "outline"),
     ("cells", "slvt_share"),
-    ("clock", "clocks"),
+    ("clock_final_ss", "clocks"),
     ("overflow", "overflow"),
 ])
 def test_missing_input_fails(inputs, missing, line):
@@ -148,7 +149,19 @@ def test_missing_input_fails(inputs, missing, line):
 
 
 def test_clock_missing_from_report_fails(inputs):
-    result, verdicts = run(inputs, clock=clock_report(hclk=(None, None)))
+    result, verdicts = run(inputs, clock_final_ss=clock_report(hclk=(None, None)))
     assert result.returncode == 1, result.stdout
-    assert verdicts["hclk_skew"] == verdicts["hclk_insertion"] == "FAIL"
-    assert verdicts["clk_skew"] == verdicts["clk_insertion"] == "PASS"
+    assert verdicts["hclk_skew_ss"] == "FAIL"
+    assert verdicts["clk_skew_ss"] == verdicts["clk_insertion_ss"] == "PASS"
+
+
+def test_sram_pins_missing_fail(inputs):
+    result, verdicts = run(inputs, clock_final_ss=clock_report(sram_ahead=None))
+    assert result.returncode == 1, result.stdout
+    assert verdicts["sram_clock_ss"] == "FAIL"
+
+
+def test_unreadable_arrival_line_fails(inputs):
+    result, verdicts = run(inputs, clock_final_ss=clock_report() + "clk,register,u_odd/CLK,abc\n")
+    assert result.returncode == 1, result.stdout
+    assert "cannot be read" in result.stdout
