@@ -71,6 +71,7 @@
       "+test=reset_compute",
       "+test=reset_fabric",
       "+test=reset_both",
+      "+test=reset_snapshot",
       "+test=malformed",
       "+test=registers",
       "+test=vectors"

@@ -498,11 +498,71 @@ Resets
 ------
 
 ``rst_n`` (compute) is asynchronous at the pin and passes a two-flop
-synchronizer, so it acts two ``clk`` edges after the pin and ends two edges after
-the pin rises. Its minimum length is 3 ``clk`` cycles. ``hresetn`` (fabric) is
-synchronous to ``hclk`` and acts on the first ``hclk`` edge at which it is low.
-Its minimum length is 4 ``hclk`` cycles, which covers the compute domain's copy
-of an APPLY in flight and the fall of its acknowledge.
+synchronizer. The synchronized reset is asserted on the second ``clk`` edge
+after the pin falls, so registers are in reset from the third edge, and it is
+released on the second edge after the pin rises. Its minimum length is 8
+``clk`` cycles (7.5 ns at 1.06 GHz), that is, at least eight rising edges of
+``clk`` must see the pin low. The length is derived below. ``hresetn``
+(fabric) is synchronous to ``hclk`` and acts on the first ``hclk`` edge at
+which it is low. Its minimum length is 4 ``hclk`` cycles, which covers the
+compute domain's copy of an APPLY in flight and the fall of either
+acknowledge.
+
+Minimum compute reset
+~~~~~~~~~~~~~~~~~~~~~
+
+The length is set by a SNAPSHOT that the reset catches in flight. A compute
+reset clears the compute side's acknowledge and its request synchronizer,
+but not the holding registers that the fabric side copies. If the request is
+still high when the compute side leaves reset, the compute side loads the
+holding registers again, and that load must never fall inside the fabric
+side's copy. So we require that the fabric side's falling request has reached
+the compute side's synchronizer before the compute side samples it for the
+first time after the reset.
+
+We count rising ``clk`` edges from the one that first sees the pin low (edge
+1), and take each crossing path at its bound of 943 ps. The times below are
+the latest at which each step can happen, relative to edge 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - event
+     - latest time
+   * - 1
+     - The compute side loads the holding registers and raises the
+       acknowledge. On edge 3 the reset clears the acknowledge again.
+     - edge 2 (-0.943 ns)
+   * - 2
+     - The fabric side's synchronizer takes the acknowledge. It can do so only
+       until the cleared acknowledge reaches it.
+     - +0.943 ns
+   * - 3
+     - The fabric side copies the holding registers into the counter
+       registers and drops its request, two ``hclk`` edges after step 2.
+     - +0.943 + 2 x 2.5 = +5.94 ns
+   * - 4
+     - The falling request reaches the compute side's synchronizer.
+     - +5.94 + 0.943 = +6.89 ns
+
+If the fabric side never took the acknowledge, it keeps its request up and
+the compute side answers it after the reset with one whole new snapshot,
+which the fabric side copies at least two ``hclk`` edges after the load.
+
+For a pin that is low on N edges, the compute side first samples the request
+on edge N + 3, the first edge after the synchronized reset has been released.
+That is N x 0.943 ns after edge 3, and it must be later than step 4. Seven
+cycles give 6.60 ns, which is too early, and 8 cycles give 7.54 ns, with 0.66
+ns to spare. The clock tree delays of ``clk`` and ``hclk`` drop out, because
+steps 2 and 4 cross once in each direction. A shorter reset is not safe. With
+3 cycles, for example, the compute side samples the request at +2.83 ns and
+can load the holding registers again at +4.72 ns, inside the window of step 3.
+The counter registers could then take some bits from each snapshot, or, when
+the copy came first, SNAPSHOT reads busy again after it has fallen.
+
+APPLY has the same handshake, so this length also keeps the compute side from
+taking an APPLY a second time after the fabric side has dropped its request.
 
 Compute reset alone
 ~~~~~~~~~~~~~~~~~~~
@@ -522,8 +582,9 @@ Compute reset alone
   is in reset completes after the reset. If ``rst_n`` falls while ``APPLY``
   reads busy, the compute domain ends either on the reset values or on the set
   being applied; software applies again after a compute reset. A SNAPSHOT in
-  flight completes once the compute domain is out of reset, with the counters
-  as they then are.
+  flight completes once the compute domain is out of reset. The counter
+  registers then hold either the counts from before the reset or the counts
+  after it, all four from one ``clk`` edge.
 - The pass-through bus carries on.
 
 Fabric reset alone
