@@ -80,8 +80,15 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[15]}]
 # Clock-domain crossings
 # clk and hclk have no phase relation. Every path between them passes a
 # handshake, so each is held to one compute period for setup and has no hold
-# check. The held configuration and the counter snapshot stay still from
-# their request until the acknowledge returns.
+# check. The bound relies on two stable windows. The held configuration is
+# loaded on the hclk edge that raises apply_req, and the compute side copies
+# it on the clk edge after the request has passed both synchronizer stages,
+# at least two clk periods (1.9 ns) later. The counter snapshot is loaded on
+# the clk edge that raises snap_ack, and the fabric side copies it on the
+# hclk edge after the acknowledge has passed both stages, at least two hclk
+# periods (5 ns) later. Each stays still until its handshake has returned. A
+# compute reset in a SNAPSHOT handshake keeps that window only when rst_n is
+# held for the minimum length that the interface specification gives.
 set_max_delay 943 -ignore_clock_latency -from [get_cells u_csr.hold_*] -to [get_clocks clk]
 set_false_path -hold -from [get_cells u_csr.hold_*] -to [get_clocks clk]
 set_max_delay 943 -ignore_clock_latency -from [get_cells u_cfg.snap_hold*] -to [get_clocks hclk]

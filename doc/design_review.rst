@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work started,
 by reviewers who had no part in it. Each row gives a failing case that was
 worked through the plan, the fix that is now in the plan, and the testbench
 run or layout check that covers it. DR-1 to DR-17 come from that review. SR-1
-to SR-3 come from a second review of the revised plan.
+to SR-3 come from a second review of the revised plan, and SR-4 and SR-5 from
+a review of the built block.
 
 The testbench runs named below are those of the top-level testbench. In every
 run an assertion checks on every cycle that the pass-through bus takes exactly
@@ -167,3 +168,44 @@ two cycles.
      - Every APPLY marks all 32 pair-sides dirty. Every book is republished
        with the new settings and the crosses follow.
      - crosses (APPLY at random cycles), vectors
+   * - SR-4
+     - A compute reset clears the SNAPSHOT acknowledge and the request
+       synchronizer, but not ``snap_hold``. With the 3-cycle minimum
+       ``rst_n``, the compute side can leave reset while the request is still
+       high and load ``snap_hold`` again, 4.7 ns after the third edge of the
+       reset, while the fabric side's copy into the counter registers can
+       fall as late as 5.9 ns after it. The counter registers can then take a
+       mix of two snapshots, or the late acknowledge makes ``SNAPSHOT`` read
+       busy again after it fell.
+     - serious
+     - No RTL change. The minimum ``rst_n`` is 8 ``clk`` cycles (7.5 ns), so
+       the falling request reaches the compute side before it samples the
+       request again. The interface specification derives it under
+       *Resets*.
+     - reset_snapshot, 112 handshakes at 8 cycles, all pass (89 keep the
+       counts from before the reset, 23 take them after). With
+       ``+rst_cycles=3`` the same run stops at offset 5 with "SNAPSHOT busy
+       again 2 hclk cycles after it fell". Run past its first error it fails
+       in 2 of the 112 handshakes, and from 4 cycles up it passes. The
+       simulation copies all 128 bits on one edge, so it cannot show the mix
+       itself. In a scratch copy of the RTL whose falling request and
+       acknowledge were delayed by 943 ps and each ``snap_hold`` bit by 0 to
+       936 ps, the run at 3 cycles read 12, 2, 2, 5 for counts of 14, 10, 2, 5
+       before the reset, a mix of the two snapshots. Over ten rising delays
+       from 0 to 0.9 ns in that copy, ``snap_hold`` was loaded after the
+       request had fallen 9 times at 7 cycles and never at 8.
+   * - SR-5
+     - The plan argues that a walk never reads a leg book that the sweep is
+       rewriting, because a walk starts only when neither leg's pair-side has
+       a rebuild or sweep in flight, but no check showed it. A torn read
+       changes a cross book by one level of one leg at most, which the port
+       checks cannot tell from the walk of a neighbouring book.
+     - minor
+     - None needed, the existing start check holds. An assertion in
+       ``rtl/dba.sv`` (``walk_leg_written``) fails on a sweep write to either
+       leg's book on the walk's side while the walk reads.
+     - every run. With the leg check taken out of the walk's start in a
+       scratch copy of the RTL, the assertion fails in workload,
+       backpressure, crosses, vectors and reset_compute within 0.54 us. With
+       only leg B's check taken out, it fails in all of these but vectors.
+       Without the assertion, the copy with no leg check passes all five.

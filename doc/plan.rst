@@ -125,9 +125,13 @@ synchronously or not at all, because the ASAP7 scan flops have no asynchronous
 reset. Data-path registers that need no reset have none, for example the
 pass-bus stages and the configuration hold registers.
 
-The minimum length of ``rst_n`` is 3 ``clk`` cycles. A low pin of that length
-is sampled low on at least two edges whatever its phase, so the internal reset
-is asserted for at least two edges.
+The minimum length of ``rst_n`` is 8 ``clk`` cycles (7.54 ns). Three cycles
+would be enough for the internal reset to be asserted on two edges whatever
+the pin's phase, but not for a SNAPSHOT handshake in flight. The compute side
+must not sample the request after its reset until the fabric side's copy of
+the held counters is done and its falling request has arrived, or it reloads
+the held counters while they are being copied. The interface specification
+derives the length under *Resets*.
 
 While the internal reset is asserted and for 256 cycles after it ends,
 ``dba_init`` holds ``clearing`` high and counts ``clear_addr`` from 0 to 255.
