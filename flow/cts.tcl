@@ -4,7 +4,7 @@
 source [file join [file dirname [info script]] corners.tcl]
 read_stage_corners place
 read_modes
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

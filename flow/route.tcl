@@ -3,17 +3,19 @@
 source [file join [file dirname [info script]] corners.tcl]
 read_stage_corners cts
 read_modes_built {estimate_parasitics -placement}
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 
 # Layer adjustments
 # The lower layers keep a fifth of their tracks for pin access. A quarter
 # left two gcells above the macro row one track over (R07), with M2 at 14%
 # use over the die and detailed routing clean in every run; a fifth cleared
-# one of them (R08).
-# M6 carries the pass bus straight over the macro row, where no pin needs
-# access, so it keeps the least back.
+# one of them (R08). M4 carries the macro pins' escapes out of the channels
+# and keeps a tenth: with 15% one gcell of it at the mouth of the book
+# channel stayed one track over (R10). M6 carries the pass bus straight over
+# the macro row, where no pin needs access, so it keeps as little back.
 set_global_routing_layer_adjustment M2-M3 0.20
 set_global_routing_layer_adjustment M4-M7 0.15
+set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M6 0.10
 
 set congestion build/logs/route_congestion.rpt

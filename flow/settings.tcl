@@ -77,5 +77,10 @@ set scan_keep_plain {sync_first sync_second}
 
 # Placement
 set signal_layers M2-M7
+# The tree builder prices the clock trunks by the layers that they will be
+# routed on, so these are fixed. Left to the router, the trunks to the far
+# branches went onto faster layers than priced, and those branches came up to
+# 20 ps early on the routed layout (R09).
+set clock_trunk_layers M5-M7
 set place_density 0.70
 set place_seed 1
