@@ -214,11 +214,13 @@ ci: test signoff-ci flow-ci
 
 # The whole sign-off of the final layout, then the project's own scripts on
 # the final netlist. The sign-off command exits 0 on SIGNOFF OPEN; each miss
-# stays listed in signoff/pending.
+# stays listed in signoff/pending. SIGNOFF_ARGS=--record writes the run's
+# figures to runs/signoff.csv, which later runs are held to.
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: gds
 	status=0; \
-	signoff run signoff/dba.toml || status=1; \
+	signoff run signoff/dba.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory scan-sim NETLIST=$(BUILD)/final/dba.v SCAN_DIR=build/scan-final || status=1; \
 	$(MAKE) --no-print-directory xcheck NETLIST=$(BUILD)/final/dba.v XCHECK_DIR=build/xcheck-final || status=1; \
 	$(MAKE) --no-print-directory targets || status=1; \
