@@ -3,3 +3,10 @@ r01,cf8f246,16,synthesis,,,,,,70671,,first synthesis at DEPTH 16 (14: 66785; 12:
 r02,48ae33e,12,detailed placement,3.4,0,-7.0,,,67281,20517,ideal clocks; func SS with OCV and uncertainty; shift clean; hold not yet repaired
 r03,5b1b9b7,12,signoff (routed GDS),31.3,0,5.7,0,1,78633,11604,first whole sign-off: 23 pass; ir 6.05%/3.76%; clock slew 83 ps at 77 pins; 1 router marker
 r04,4dee85e,12,signoff PASS (routed GDS),52.4,0,11.8,0,0,84292,12092,whole sign-off passes; ir 1.54%; clock slew 41 ps; project clock-tree targets open
+r05,adbfff3,12,hand-off views (layout of R04),,,,,,84292,12092,views and their checks built from the R04 layout; all checks pass
+r06,8a59d79+,12,signoff slack/clocks/electrical (routed),25.2,0,12.5,0,,78258,11542,46% outline; SLVT tree; SRAM clocks 45 ps ahead; chains in leaf order; hold margins 15/20 ps; flow uncommitted then, committed in 103738c and c4caacd
+r07,8a59d79+,12,global route (stopped),,,,2,,,,hold margins 0/12 ps from measured loss; two gcells one track over above the macro row; flow uncommitted then
+r08,8a59d79+,12,global route (stopped),,,,1,,,,setup margins 57/46 ps; M2-M3 keep a fifth; one gcell over at the ladder channel mouth; flow uncommitted then
+r09,545b9b7,12,signoff (routed GDS),78.1,0,7.5,0,0,70801,10982,ask array ten rows up; 28 checks pass; record fails on moved figures; clk skew 41.2 ps
+r10,545b9b7+,12,global route (stopped),,,,1,,,,clock trunks on M5-M7; one M4 gcell over above the book channel; committed in 33813bc without the M4 setting
+r11,33813bc,12,finish (routed),64.1,0,8.0,0,0,70533,10997,M4 keeps a tenth; every project target passes (flow figures)
