@@ -70,14 +70,21 @@ proc write_port_timing {file} {
             set text ""
             if {[get_property [get_ports $port] slack_$side] ne "INF"} {
                 with_output_to_variable text {
-                    report_checks $option [get_ports $port] -path_delay $side -group_path_count 1 -digits 4 -no_line_splits
+                    report_checks $option [get_ports $port] -path_delay $side -group_path_count 10 \
+                        -endpoint_path_count 10 -unique_paths_to_endpoint -digits 4 -no_line_splits
                 }
             }
-            # One report a path group
+            # Paths from several registers: the worst, and the least slack once
+            # each path's reconvergence credit is taken off, which is what the
+            # hand-off constraints give when they count from a number.
+            set least ""
             foreach body [lrange [split [string map [list "Startpoint: " \x01] $text] \x01] 1 end] {
                 set fields [port_path_fields $body]
                 if {$worst eq "" || [dict get $fields slack] < [dict get $worst slack]} { set worst $fields }
+                set less [expr {[dict get $fields slack] - abs([dict get $fields crpr])}]
+                if {$least eq "" || $less < $least} { set least $less }
             }
+            if {$least ne ""} { dict set worst least_less_credit [format %.4f $least] }
             set line [list "\"port\": \"$port\"" "\"direction\": \"$direction\"" "\"side\": \"$side\""]
             dict for {key value} $worst {
                 if {[string is double -strict $value] || $value in {true false}} {

@@ -173,7 +173,8 @@ def read_ports(path):
 
 
 def check_alone(work, mode, corner, failures):
-    """The hand-off SDC alone against the block's own constraints: equal slack, less the reconvergence credit at outputs."""
+    """The hand-off SDC alone against the block's own constraints: the least slack over a port's paths once each
+    path's reconvergence credit is taken off, which is the layout's slack at inputs."""
     layout = read_ports(f"{work}/layout_{mode}_{corner}.ports.json")
     alone = read_ports(f"{work}/handoff_{mode}_{corner}.ports.json")
     if set(layout) != set(alone):
@@ -188,10 +189,13 @@ def check_alone(work, mode, corner, failures):
         if "slack" not in reference:
             continue
         timed += 1
-        expected = reference["slack"] - abs(reference["crpr"])
+        if "least_less_credit" not in reference:
+            failures.append(f"{mode} {corner}: {key[0]} {key[1]} has no slack less credit in the layout session")
+            continue
+        expected = reference["least_less_credit"]
         if abs(row["slack"] - expected) > EXACT:
             failures.append(f"{mode} {corner}: {key[0]} {key[1]} slack {row['slack']:.4f}, layout {reference['slack']:.4f}"
-                            f" less credit {abs(reference['crpr']):.4f}")
+                            f" and {expected:.4f} less each path's credit")
         if abs(row["slack"] - reference["slack"]) <= EXACT:
             equal += 1
         credit = max(credit, abs(reference["crpr"]))
