@@ -13,7 +13,7 @@ team that has only the hand-off.
 Hand-off views
 --------------
 
-The block is 263.844 x 177.66 um. Every view is built from the signed-off
+The block is 262.872 x 175.230 um. Every view is built from the signed-off
 layout by ``make handoff`` into ``build/dba/handoff/``.
 
 .. list-table::
@@ -72,8 +72,8 @@ that do are estimates.
   must sit on its edge and layer in the LEF and in the GDS, the pin order
   must match the DEF, and the LEF size must be the GDS's die.
 
-The run record R05 gives the results on the layout of R04, with the model
-compared port by port.
+The run record R12 (hand-off) gives the results on the released layout, with
+the model compared port by port. R05 gave them on the layout of R04.
 
 Pins
 ----
@@ -193,8 +193,8 @@ at the block's port, derates included:
    * - ``*_registers``
      - registers on the tree, the SRAMs not counted
 
-On the layout of R04 the mean insertion was 256 ps (``clk``) and 274 ps
-(``hclk``) at SS, and 156 ps and 157 ps at FF (R05). The Liberty models
+On the released layout (R12) the mean insertion was 211.3 ps (``clk``) and
+206.5 ps (``hclk``) at SS, and 136.9 ps and 122.9 ps at FF. The Liberty models
 carry the insertion as clock-tree-path arcs, which a tree builder can balance
 against.
 
@@ -309,10 +309,10 @@ register, the register whose arrival lies nearest the mean at that corner:
    * - output, ``-min``
      - 0 less its late arrival
 
-For example, on the layout of R04 the reference register of ``clk`` at SS
-sees the edge 235.0 ps (early) to 277.1 ps (late) after the port, so
-``upd_data`` has ``-max 657.1`` and ``-min 235.0`` and ``upd_ready`` has
-``-max 145.0`` and ``-min -277.1``. The head of each SDC names its reference
+For example, on the released layout (R12) the reference register of ``clk``
+at SS sees the edge 192.9 ps (early) to 229.5 ps (late) after the port, so
+``upd_data`` has ``-max 609.5`` and ``-min 192.9`` and ``upd_ready`` has
+``-max 187.1`` and ``-min -229.5``. The head of each SDC names its reference
 registers and their arrivals.
 
 These numbers are the times that the block's own constraints reach through
@@ -321,7 +321,7 @@ the clock's arrival at that register. Timed with the hand-off SDC, every
 input has exactly the slack that the block's own constraints give on the same
 netlist and SPEF. An output has less, by the reconvergence credit of the
 clock path that its launching register shares with the reference register,
-at most 26.6 ps at SS and 13.7 ps at FF (R05). We keep the smaller figure,
+at most 25.5 ps at SS and 14.8 ps at FF (R12). We keep the smaller figure,
 because a receiver outside the block shares no part of the block's tree with
 the launching register.
 
@@ -344,11 +344,11 @@ block's bound by about the clock insertion, and the block's own sign-off
 covers that bound.
 
 Timed so, the models follow the flat timing of the netlist with the SPEF to
-within 1.5 ps at the stream and AHB ports (R05). At the pass-bus inputs they
-differ by up to 8.9 ps. Those pins carry up to 19 fF of wire into the block,
+within 1.4 ps at the stream ports and 4.3 ps at the AHB ports (R12). At the
+pass-bus inputs they differ by up to 10.0 ps. Those pins carry up to 19 fF of wire into the block,
 which the model gives as one lumped pin capacitance. The chip's driver then
 sees more load than it does through the wire's resistance in flat timing, so
-the model asks up to 8.2 ps more setup and up to 8.9 ps less hold there. For
+the model asks up to 8.3 ps more setup and up to 10.0 ps less hold there. For
 hold on ``pass_in_*`` the flat timing is the one to trust.
 
 Pass-through bus
@@ -379,8 +379,8 @@ mode. The synchronizer flops are not on the chains.
 
 The figures file gives each chain's length and clock (``scan_chain_N_length``,
 ``scan_chain_N_clock``), the longest chain and the time to load it at the
-shift rate. On the layout of R04 chains 0 to 14 held 835 or 836 flops and
-chain 15 held 848, so one load took 848 cycles, 8.48 us (R05). The scan flops
+shift rate. On the released layout chains 0 to 14 hold 835 or 836 flops and
+chain 15 holds 848, so one load takes 848 cycles, 8.48 us (R12). The scan flops
 have an inverted output only, so a chain may deliver its data inverted at
 ``scan_out``. ``scan_chain_N_inverted`` tells which chains do.
 
@@ -450,36 +450,47 @@ touches a strap at one point only, every 50 um, gave about 3.6% (``VDD``) and
 
 The chip's static drop limit is 3% per rail, 18.9 mV at 0.63 V, from its
 supply to every cell rail. The block's share of it is its own drop from its
-M9 supply pins to its cell rails: 1.54% (9.7 mV) on the worse rail in the
-sign-off of R04. The rest, 1.46% (9.2 mV), is left for the chip from its
+M9 supply pins to its cell rails: 1.36% (8.5 mV) on the worse rail (VSS) in
+the sign-off of R12. The rest, 1.64% (10.4 mV), is left for the chip from its
 supply to the block's M9 pins, on each rail at the block's current. The
 block's sign-off holds its own drop to 3%, which does not bound its share, so
-the share must be taken again from the release's sign-off.
+the share is the measured drop of the release's sign-off.
 
 The block's current is the sum of the macros and the logic. The macros are
 taken at 4 mW per 256x128 macro and 2.5 mW per 256x64 macro, 29 mW or 46 mA
-at 0.63 V. The whole block drew 73.2 mW at SS on the workload of R04, about
+at 0.63 V. The whole block drew 73.3 mW at SS on the workload of R12, about
 116 mA per rail, of which about 53 mW in the SRAMs rests on their typical-only
 views and is an estimate.
 
-Figures still open
-------------------
+Figures of the release
+----------------------
 
-The figures above that name R04 or R05 come from the layout that the whole
-sign-off passed in R04. The release is built later on a new layout, and
-these figures are then taken from its runs.
+The figures above come from the layout of release 1.0, whose whole sign-off
+is record R12 and whose views are record R12 (hand-off). Each ``make
+handoff`` writes them again into ``dba_figures.csv`` and
+``build/dba/handoff_work/model.rst``.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - taken from
-   * - clock insertion at SS and FF, chain lengths, port slack with the
-       hand-off SDCs
-     - ``dba_figures.csv`` of the release
-   * - model against flat timing, port by port
-     - ``build/dba/handoff_work/model.rst`` of the release's ``make handoff``
-   * - the block's share of the static drop, power and current
-     - the release's whole sign-off
-   * - worst setup and hold slack inside the block at both corners
-     - the release's whole sign-off
+     - SS
+     - FF
+   * - worst setup slack inside the block, ``func``
+     - +72.9 ps
+     - +253.1 ps
+   * - worst hold slack inside the block, ``func``
+     - +20.8 ps
+     - +8.2 ps
+   * - mean clock insertion at the registers, ``clk`` and ``hclk``
+     - 211.3 ps, 206.5 ps
+     - 136.9 ps, 122.9 ps
+   * - static drop, worse rail
+     - 1.36% (8.5 mV)
+     -
+   * - power on the workload
+     - 73.3 mW (estimate, typical-only SRAM views)
+     -
+
+Nothing in these notes is open at the release. The block's known weaknesses
+are listed in the README of the repository.

@@ -10,3 +10,4 @@ r08,8a59d79+,12,global route (stopped),,,,1,,,,setup margins 57/46 ps; M2-M3 kee
 r09,545b9b7,12,signoff (routed GDS),78.1,0,7.5,0,0,70801,10982,ask array ten rows up; 28 checks pass; record fails on moved figures; clk skew 41.2 ps
 r10,545b9b7+,12,global route (stopped),,,,1,,,,clock trunks on M5-M7; one M4 gcell over above the book channel; committed in 33813bc without the M4 setting
 r11,33813bc,12,finish (routed),64.1,0,8.0,0,0,70533,10997,M4 keeps a tenth; every project target passes (flow figures)
+r12,3894cdf,12,signoff PASS from a clean checkout (routed GDS),72.9,0,8.2,0,0,70533,10997,make signoff from an empty build: 28 checks pass; scan shift, four-state and targets pass; clk skew 36.4 ps; handoff check fixed in af9f280
