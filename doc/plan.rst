@@ -916,9 +916,9 @@ a denser M8 and M9 mesh.
 Threshold voltage
 -----------------
 
-Flops and clock buffers are LVT, as is the logic by default. SLVT is kept for
-timing repair and must stay under 32% of the placed cells. In R04 it was
-12.9%.
+Flops and clock gates are LVT, as is the logic by default. The clock tree's
+buffers are SLVT (see `Clock trees`_), and SLVT is otherwise kept for timing
+repair. It must stay under 32% of the placed cells, and in R12 it was 15.5%.
 
 Sizing
 ------
@@ -947,5 +947,7 @@ second result bank of each array. R01 gives the split by unit, from a run at
 The layout adds to the synthesized cells. Scan flops take the place of the
 plain ones, and the clock trees, hold buffers, repair buffers and port buffers
 come on top. After placement, before the clock trees and hold repair, the
-design held 67,281 cells (R02). The record of the final run gives the placed
-count and its split by origin, which must stay under the ceiling of 100,000.
+design held 67,281 cells (R02). The final run, R12, placed 70,533 cells, under
+the ceiling of 100,000. Of those, 62,258 come from synthesis, 917 are clock
+buffers, 2,392 hold buffers, 4,775 repair buffers and 191 port buffers and tie
+cells, as its record gives them.
