@@ -65,7 +65,14 @@ Clock trees
 Each clock has one tree from its port on the north edge, built of SLVT
 buffers (``BUFx4`` to ``BUFx16f``) for a skew of at most 40 ps and a slew
 of 40 ps at the registers. Branches behind clock gates are balanced against
-the free ones by the tree builder. Three parts are placed by the flow rather
+the free ones by the tree builder. The clock ports stand in the middle of the
+north edge, above the centroid of the registers, which lies at (118.5,
+108.3) um in R12. The root buffer stands at the port, and the trunk runs
+south to the tree's first branching point near that centroid, at (122.7,
+117.7) um in R12. The trunks are routed on M5 to M7 only, the layers on which
+the tree builder prices them; left to the router, the long trunks to the
+eastern branches went onto faster layers and those branches came out up to
+22 ps early (R09, R10). Three parts are placed by the flow rather
 than by the builder:
 
 - The SRAM clock pins. Each macro gets a buffer of its own, driven from the
