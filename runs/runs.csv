@@ -11,3 +11,4 @@ r09,545b9b7,12,signoff (routed GDS),78.1,0,7.5,0,0,70801,10982,ask array ten row
 r10,545b9b7+,12,global route (stopped),,,,1,,,,clock trunks on M5-M7; one M4 gcell over above the book channel; committed in 33813bc without the M4 setting
 r11,33813bc,12,finish (routed),64.1,0,8.0,0,0,70533,10997,M4 keeps a tenth; every project target passes (flow figures)
 r12,3894cdf,12,signoff PASS from a clean checkout (routed GDS),72.9,0,8.2,0,0,70533,10997,make signoff from an empty build: 28 checks pass; scan shift, four-state and targets pass; clk skew 36.4 ps; handoff check fixed in af9f280
+r13,3f75242,12,release 1.0: signoff PASS and handoff from a clean checkout,72.9,0,8.2,0,0,70533,10997,29 checks pass with the record; scan shift, four-state, targets and hand-off checks pass; layout equal to R12

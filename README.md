@@ -11,16 +11,19 @@ in exactly two register stages. It is one flat block, `dba`, on ASAP7 at
 
 ![routed layout, cells coloured by unit](runs/r12-final.png)
 
-**Status: signed off.** One `make signoff` from a clean checkout of commit
-`3894cdf`, with an empty `build/`, gave SIGNOFF PASS with 28 checks passed,
-and the scan shift simulation, the four-state reset check and the targets
-script passed on its final netlist (record R12). Its figures are recorded in
-`runs/signoff.csv`. Nothing stands in `signoff/pending`.
+**Release 1.0 is commit `3f75242`, signed off.** One `make signoff
+handoff` from a clean checkout of it, with an empty `build/`, gave SIGNOFF
+PASS with 29 checks passed, the scan shift simulation, the four-state reset
+check and the targets script passed on its final netlist, and `make handoff`
+built all nine views with their checks (record R13). Its layout is the same
+as that of the closure run R12, whose figures are recorded in
+`runs/signoff.csv` and fill the table below. Nothing stands in
+`signoff/pending`.
 
 ## Targets and results
 
-Figures come from the closure run R12 unless the row says otherwise; `runs/`
-holds the records.
+Figures come from the closure run R12, which release 1.0 (R13) reproduces;
+`runs/` holds the records.
 
 | target | limit | measured (R12) | status |
 |---|---|---|---|
