@@ -377,6 +377,20 @@ cycle in which an update moves on an idle block to the cycle in which the
 header of its pair-side's book moves, with ``pub_ready`` high, is at most 96
 cycles.
 
+Books are swept one at a time, each in ``DEPTH + 9`` cycles. A book whose
+rebuild ends while the other side's book is being swept waits for it, and its
+sweep starts in the cycle after the last cycle of that sweep. With
+``pub_ready`` high and no cross message between them, the header of a book
+that waited therefore moves exactly ``DEPTH + 9`` cycles after the header of
+the book ahead of it (21 cycles at ``DEPTH`` 12), and every beat of both
+messages moves in the cycle after the beat before it. On an idle block with no
+cross enabled, an update for a bid pair-side and one for an ask pair-side that
+move in consecutive cycles, in either order, give this case: both rebuilds end
+within a few cycles, and the second book waits for the first. Which of the two
+goes first is free, and the bound of 96 cycles above holds for the first only.
+Beyond these rules and that bound, the cycles in which messages leave are
+free.
+
 A low ``pub_ready`` stalls the sweep, then the rebuilds. Nothing is lost:
 updates keep landing in the ladders and marking pair-sides dirty.
 
