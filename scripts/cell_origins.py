@@ -27,6 +27,9 @@ NAMED = [("tap", TAP), ("end_cap", END_CAP), ("fill", FILL), ("decap", DECAP), (
 TIE_MASTER = re.compile(r"^TIE(HI|LO)")
 TIE_COPY = re.compile(r"^(.+)_\d+$")
 
+# Synthesis cells that lost their hierarchy
+FLAT_NAME = re.compile(r"^_\d+_$")
+
 BUFFER = re.compile(r"^BUF")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
 COMBINATIONAL = re.compile(r"^(?!DFF|SDF|DHL|DLL|ICG)")
@@ -59,9 +62,12 @@ class Failure(Exception):
     pass
 
 
+Component = collections.namedtuple("Component", "master status x y orient")
+
+
 def read_lefs(paths):
-    """Class and pin directions of every master."""
-    classes, pins = {}, {}
+    """Class, size and pin directions of every master."""
+    classes, pins, sizes = {}, {}, {}
     for path in paths:
         if not os.path.isfile(path):
             raise Failure(f"LEF {path} is missing")
@@ -75,6 +81,8 @@ def read_lefs(paths):
                 pins.setdefault(master, {})
             elif master and words[0] == "CLASS" and pin is None and master not in classes:
                 classes[master] = words[1]
+            elif master and words[0] == "SIZE" and pin is None:
+                sizes[master] = (float(words[1]), float(words[3]))
             elif master and words[0] == "PIN":
                 pin = words[1]
             elif master and pin and words[0] == "DIRECTION":
@@ -86,7 +94,7 @@ def read_lefs(paths):
                     master = None
     if not pins:
         raise Failure("no MACRO in the LEF files")
-    return classes, pins
+    return classes, pins, sizes
 
 
 def read_netlist(path):
@@ -108,9 +116,11 @@ def unescape(name):
 
 
 def read_def(path):
-    """Components as name: (master, status), and the instance pins of every net."""
+    """Components by name, the instance pins of every net, and the die box in microns."""
     if not os.path.isfile(path):
         raise Failure(f"DEF {path} is missing")
+    units = 1000.0
+    die = None
     declared = None
     components = {}
     nets = []
@@ -120,7 +130,12 @@ def read_def(path):
     for line in open(path, errors="replace"):
         stripped = line.strip()
         if section is None:
-            if stripped.startswith("COMPONENTS "):
+            if stripped.startswith("UNITS DISTANCE MICRONS"):
+                units = float(stripped.split()[3])
+            elif stripped.startswith("DIEAREA"):
+                numbers = [float(number) / units for number in re.findall(r"-?\d+", stripped)]
+                die = (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
+            elif stripped.startswith("COMPONENTS "):
                 section = "components"
                 declared = int(stripped.split()[1])
             elif stripped.startswith("NETS "):
@@ -139,8 +154,16 @@ def read_def(path):
             pending = ""
             if len(words) < 3 or words[0] != "-":
                 raise Failure(f"unparsed component in {path}: {' '.join(words)[:80]}")
-            status = next((word for word in words if word in ("PLACED", "FIXED", "COVER", "UNPLACED")), "UNPLACED")
-            components[unescape(words[1])] = (words[2], status)
+            found = [index for index, word in enumerate(words) if word in ("PLACED", "FIXED", "COVER", "UNPLACED")]
+            status = words[found[0]] if found else "UNPLACED"
+            if status == "UNPLACED":
+                components[unescape(words[1])] = Component(words[2], status, None, None, None)
+            else:
+                at = found[0]
+                if words[at + 1] != "(" or words[at + 4] != ")":
+                    raise Failure(f"unparsed location in {path}: {' '.join(words)[:80]}")
+                components[unescape(words[1])] = Component(words[2], status, float(words[at + 2]) / units,
+                                                           float(words[at + 3]) / units, words[at + 5])
             continue
 
         # Nets, each with its pins from the name up to the first option
@@ -159,7 +182,7 @@ def read_def(path):
         raise Failure(f"{path} has no COMPONENTS section")
     if len(components) != declared:
         raise Failure(f"{path} declares {declared} components and lists {len(components)} names")
-    return components, nets
+    return components, nets, die
 
 
 class Connections:
@@ -210,13 +233,21 @@ class Connections:
                 and self.direction(inst, pin) == "INPUT")
 
 
-def origin_of(name, master, synthesized, classes, components, counts):
-    """The class of one component, or None for a name of no known origin."""
+def flow_kind(name, master):
+    """The class of a cell that a layout step named, or None."""
     for kind, (naming, masters) in NAMED:
         if naming.match(name):
             if not masters.match(master):
                 raise Failure(f"{name} is named as a cell of class {kind}, but its master is {master}")
             return kind
+    return None
+
+
+def origin_of(name, master, synthesized, classes, components, counts):
+    """The class of one component, or None for a name of no known origin."""
+    kind = flow_kind(name, master)
+    if kind:
+        return kind
     if name in synthesized:
         if classes.get(master) == "BLOCK":
             return "macro"
@@ -232,17 +263,116 @@ def origin_of(name, master, synthesized, classes, components, counts):
     return None
 
 
+def nearest_units(connections, anchors, order, targets, free):
+    """Unit of each target cell, taken from the registers nearest to it.
+
+    anchors maps registers, clock gates and macros to their units. A path may
+    pass any other cell, and its length counts the cells on it that are not in
+    free, so buffers that the flow added move no cell. The registers that a
+    target drives decide first, and only a target that drives none takes the
+    unit of the registers that drive it. Of the units at the nearest distance
+    the one with more registers there wins, and order breaks a remaining tie.
+    Returns the unit and the side that decided it for every target that
+    reaches a register.
+    """
+    inputs = collections.defaultdict(list)
+    outputs = collections.defaultdict(list)
+    loads = collections.defaultdict(list)
+    for net, members in enumerate(connections.members):
+        for inst, pin in members:
+            direction = connections.direction(inst, pin)
+            if direction == "INPUT":
+                inputs[inst].append(net)
+                loads[net].append(inst)
+            elif direction == "OUTPUT":
+                outputs[inst].append(net)
+
+    def stops(inst):
+        return connections.is_macro(inst) or SEQUENTIAL.match(connections.masters[inst])
+
+    def downstream(inst):
+        return [load for net in outputs[inst] for load in loads[net]]
+
+    def upstream(inst):
+        return [connections.driver[net] for net in inputs[inst] if net in connections.driver]
+
+    def weight(inst):
+        return 0 if inst in free else 1
+
+    def spread(sources, step):
+        """Distance of every cell from the nearest source, walking with step."""
+        distance = {}
+        queue = collections.deque((inst, 0) for source in sources for inst in step(source))
+        while queue:
+            inst, length = queue.popleft()
+            if stops(inst) or distance.get(inst, length + 1) <= length:
+                continue
+            distance[inst] = length
+            further = length + weight(inst)
+            for neighbour in step(inst):
+                if further == length:
+                    queue.appendleft((neighbour, further))
+                else:
+                    queue.append((neighbour, further))
+        return distance
+
+    def count_nearest(target, length, step):
+        """Registers of each unit at exactly length from target."""
+        reached = {}
+        seen = {}
+        queue = collections.deque((inst, 0) for inst in step(target))
+        while queue:
+            inst, walked = queue.popleft()
+            if inst in anchors:
+                reached[inst] = min(walked, reached.get(inst, walked))
+                continue
+            if stops(inst) or seen.get(inst, walked + 1) <= walked:
+                continue
+            seen[inst] = walked
+            further = walked + weight(inst)
+            if further > length:
+                continue
+            for neighbour in step(inst):
+                if further == walked:
+                    queue.appendleft((neighbour, further))
+                else:
+                    queue.append((neighbour, further))
+        return collections.Counter(anchors[inst] for inst, walked in reached.items() if walked == length)
+
+    members = collections.defaultdict(list)
+    for inst, unit in anchors.items():
+        members[unit].append(inst)
+    units = {}
+    for side, towards, away in (("fan-out", upstream, downstream), ("fan-in", downstream, upstream)):
+        left = [target for target in targets if target not in units]
+        if not left:
+            break
+        distances = [(unit, spread(members[unit], towards)) for unit in order if members[unit]]
+        for target in left:
+            found = [(distance[target], unit) for unit, distance in distances if target in distance]
+            if not found:
+                continue
+            nearest = min(length for length, unit in found)
+            tied = [unit for length, unit in found if length == nearest]
+            if len(tied) > 1:
+                counts = count_nearest(target, nearest, away)
+                most = max(counts[unit] for unit in tied)
+                tied = [unit for unit in tied if counts[unit] == most]
+            units[target] = (tied[0], side)
+    return units
+
+
 def classify(components, synthesized, classes, connections):
     counts = {key: 0 for key, label in ROWS}
     counts["repair_kinds"] = collections.Counter()
     origin = {}
     unknown = []
-    for name, (master, status) in components.items():
-        if master not in connections.pins:
-            raise Failure(f"{name}: no LEF for {master}")
-        kind = origin_of(name, master, synthesized, classes, components, counts)
+    for name, component in components.items():
+        if component.master not in connections.pins:
+            raise Failure(f"{name}: no LEF for {component.master}")
+        kind = origin_of(name, component.master, synthesized, classes, components, counts)
         if kind is None:
-            unknown.append((name, master))
+            unknown.append((name, component.master))
             continue
         origin[name] = kind
         if kind == "repair":
@@ -308,10 +438,10 @@ def main(argv):
     args = parser.parse_args(argv)
 
     try:
-        classes, pins = read_lefs(args.lef or default_lefs())
+        classes, pins, sizes = read_lefs(args.lef or default_lefs())
         synthesized = read_netlist(args.synth)
-        components, nets = read_def(args.def_file)
-        masters = {name: master for name, (master, status) in components.items()}
+        components, nets, die = read_def(args.def_file)
+        masters = {name: component.master for name, component in components.items()}
         counts, unknown = classify(components, synthesized, classes, Connections(nets, masters, classes, pins))
     except Failure as failure:
         print(f"cell_origins: {failure}")
@@ -323,7 +453,7 @@ def main(argv):
         listed = ", ".join(f"{name} ({master})" for name, master in sorted(unknown)[:10])
         print(f"cell_origins: {len(unknown)} cells of no known origin: {listed}")
         failed = True
-    unplaced = sorted(name for name, (master, status) in components.items() if status == "UNPLACED")
+    unplaced = sorted(name for name, component in components.items() if component.status == "UNPLACED")
     if unplaced:
         print(f"cell_origins: {len(unplaced)} cells not placed: {', '.join(unplaced[:10])}")
         failed = True

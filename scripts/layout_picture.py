@@ -2,13 +2,17 @@
 """Draw a placed or routed DEF as a small PNG, cells coloured by unit."""
 
 import argparse
-import re
+import collections
 import struct
+import sys
 import zlib
 
 import numpy as np
 
-# Unit colours and legend labels, first match wins
+import cell_origins
+from cell_origins import Failure
+
+# Units by instance name under the top, first match wins
 UNITS = [
     ("u_front.g_array[0]", (220, 60, 60), "bid array"),
     ("u_front.g_array[1]", (60, 110, 220), "ask array"),
@@ -18,14 +22,24 @@ UNITS = [
     ("u_publish", (40, 190, 190), "publisher"),
     ("u_pass", (250, 230, 70), "pass bus"),
     ("u_csr", (230, 130, 180), "AHB slave"),
-    ("u_cfg", (150, 100, 60), "configuration"),
-    ("u_book_mem", (200, 200, 120), "memory wrappers"),
-    ("u_syn_mem", (200, 200, 120), "memory wrappers"),
+    ("u_cfg", (190, 150, 100), "configuration"),
+    ("u_init", (150, 210, 250), "memory clear"),
+    ("u_reset_sync", (150, 200, 60), "reset sync"),
+    ("u_book_mem", (200, 200, 120), "SRAM wrappers"),
+    ("u_syn_mem", (200, 200, 120), "SRAM wrappers"),
 ]
 MACRO = ((90, 90, 90), "SRAM macros")
-OTHER = ((200, 200, 200), "other cells")
+
+# Cells that the layout steps add, by their class in cell_origins
+CLOCK = ((0, 0, 0), "clock buffers")
+HOLD = ((110, 30, 0), "hold buffers")
+REPAIR = ((20, 30, 120), "timing repair")
+PORT = ((0, 100, 40), "port buffers")
+TAP = ((228, 228, 228), "tap cells")
+FLOW = {"tree": CLOCK, "root_delay": CLOCK, "sram_clock": CLOCK, "hold": HOLD, "repair": REPAIR,
+        "port": PORT, "tap": TAP, "end_cap": TAP, "fill": None, "decap": None}
+
 BACKGROUND = (255, 255, 255)
-FILL_CELL = re.compile(r"^(TAPCELL|FILLER|DECAP|FILL)", re.IGNORECASE)
 
 # Legend font, 5 x 8 pixels a glyph, one hex byte a row with bit 4 the left
 # column. Rows 0 to 6 hold capitals and digits, row 7 the descenders.
@@ -47,64 +61,106 @@ FONT = {
     "4": "02060a121f020200", "5": "1f101e0101110e00", "6": "0608101e11110e00", "7": "1f01020408080800",
     "8": "0e11110e11110e00", "9": "0e11110f01020c00", " ": "0000000000000000", "-": "0000000e00000000",
     ".": "0000000000000400", ",": "0000000000040408", "(": "0204080808040200", ")": "0804020202040800",
-    "/": "0102020408081000",
+    "/": "0102020408081000", "%": "1819020408130300",
 }
 
 
-def read_lef_sizes(paths):
-    sizes = {}
-    classes = {}
-    for path in paths:
-        name = None
-        for line in open(path):
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "MACRO":
-                name = words[1]
-            elif words[0] == "SIZE" and name:
-                sizes[name] = (float(words[1]), float(words[3]))
-            elif words[0] == "CLASS" and name and name not in classes:
-                classes[name] = words[1]
-    return sizes, classes
-
-
-def read_def(path):
-    units = 1000.0
-    die = None
-    components = []
-    in_components = False
-    pending = ""
-    for line in open(path):
-        if line.startswith("UNITS DISTANCE MICRONS"):
-            units = float(line.split()[3])
-        elif line.startswith("DIEAREA"):
-            numbers = [float(n) for n in re.findall(r"-?\d+", line)]
-            die = (numbers[0] / units, numbers[1] / units, numbers[2] / units, numbers[3] / units)
-        elif line.startswith("COMPONENTS"):
-            in_components = True
-        elif line.startswith("END COMPONENTS"):
-            in_components = False
-        elif in_components:
-            pending += line
-            if ";" not in line:
-                continue
-            match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", pending, re.S)
-            pending = ""
-            if match:
-                name, master, x, y, orient = match.groups()
-                components.append((name.replace("\\", ""), master, float(x) / units, float(y) / units, orient))
-    return die, components
-
-
-def key_of(name, master, classes):
-    """Colour and legend label of one cell."""
-    if classes.get(master) == "BLOCK":
-        return MACRO
+def unit_of(name):
     for prefix, colour, label in UNITS:
-        if name.startswith(prefix):
+        if name.startswith(prefix + "."):
             return colour, label
-    return OTHER
+    return None
+
+
+def classify(components, classes, sizes, connections):
+    """Legend key of every component, None for fill, or the names that no rule covers."""
+    keys = {}
+    flat = []
+    copies = {}
+    unknown = []
+    for name, component in components.items():
+        master = component.master
+        if master not in sizes:
+            raise Failure(f"{name}: no LEF size for {master}")
+        if classes.get(master) == "BLOCK":
+            keys[name] = MACRO
+            continue
+        kind = cell_origins.flow_kind(name, master)
+        if kind:
+            if kind not in FLOW:
+                raise Failure(f"{name}: no colour for cells of class {kind}")
+            keys[name] = FLOW[kind]
+            continue
+        unit = unit_of(name)
+        if unit:
+            keys[name] = unit
+            continue
+        if cell_origins.FLAT_NAME.match(name):
+            flat.append(name)
+            continue
+        copied = cell_origins.TIE_COPY.match(name)
+        if cell_origins.TIE_MASTER.match(master) and copied and copied.group(1) in components:
+            copies[name] = copied.group(1)
+            continue
+        unknown.append(f"{name} ({master})")
+    if unknown:
+        return None, unknown
+
+    # Registers, clock gates and macros keep the unit of their names. Cells
+    # that the flow added count for nothing in a path's length.
+    anchors = {}
+    for name, component in components.items():
+        if classes.get(component.master) == "BLOCK" or cell_origins.SEQUENTIAL.match(component.master):
+            unit = unit_of(name)
+            if unit:
+                anchors[name] = unit
+    order = list(dict.fromkeys((colour, label) for prefix, colour, label in UNITS))
+    free = {name for name, key in keys.items() if key not in order and key != MACRO}
+    attributed = cell_origins.nearest_units(connections, anchors, order, flat, free)
+    for name in flat:
+        if name not in attributed:
+            unknown.append(f"{name} ({components[name].master}) reaches no register")
+            continue
+        keys[name] = attributed[name][0]
+    for name, load in copies.items():
+        if load not in keys:
+            unknown.append(f"{name} ({components[name].master}) copies a tie for {load}, which has no unit")
+            continue
+        keys[name] = keys[load]
+    if unknown:
+        return None, unknown
+    return keys, attributed
+
+
+def shares(keys, components, sizes):
+    """Cells and area of every key, of the placed cells, in legend order."""
+    cells = collections.Counter()
+    area = collections.Counter()
+    for name, key in keys.items():
+        width, height = sizes[components[name].master]
+        cells[key] += 1
+        area[key] += width * height
+    order = list(dict.fromkeys([(colour, label) for prefix, colour, label in UNITS] + [CLOCK, HOLD, REPAIR, PORT]))
+    counted = [key for key in order if cells[key]]
+    rest = [key for key in (MACRO, TAP) if cells[key]]
+    return counted, rest, cells, area
+
+
+def table(counted, rest, cells, area):
+    total_cells = sum(cells[key] for key in counted)
+    total_area = sum(area[key] for key in counted)
+    rows = [(key[1], cells[key], 100 * cells[key] / total_cells, area[key], 100 * area[key] / total_area)
+            for key in counted]
+    rows.append(("placed cells", total_cells, 100.0, total_area, 100.0))
+    rows += [(key[1], cells[key], None, area[key], None) for key in rest]
+    width = max(len(row[0]) for row in rows) + 2
+    lines = [f"{'unit or kind':{width}s}{'cells':>8s}{'%':>7s}{'area um2':>12s}{'%':>7s}"]
+    for label, count, count_share, size, size_share in rows:
+        if count_share is None:
+            lines.append(f"{label:{width}s}{count:8,d}{'':7s}{size:12,.1f}")
+        else:
+            lines.append(f"{label:{width}s}{count:8,d}{count_share:7.1f}{size:12,.1f}{size_share:7.1f}")
+    return "\n".join(lines)
 
 
 def draw_text(image, x, y, text, scale, colour=(0, 0, 0)):
@@ -120,26 +176,30 @@ def draw_text(image, x, y, text, scale, colour=(0, 0, 0)):
                     image[top:top + scale, left + column * scale:left + (column + 1) * scale] = colour
 
 
-def legend(keys, width, scale):
-    """A white band under the layout, a swatch and a label for each key, in as many columns as fit."""
+def legend(entries, width, scale):
+    """A white band under the layout, a swatch, a label and the shares for each key, in as many columns as fit."""
     line = 11 * scale
     swatch = 7 * scale
     margin = 4 * scale
-    for columns in range(len(keys), 0, -1):
-        rows = -(-len(keys) // columns)
-        widths = [swatch + 3 * scale + max(len(label) for colour, label in keys[start:start + rows]) * 6 * scale
-                  for start in range(0, len(keys), rows)]
-        if columns == 1 or sum(widths) + (len(widths) - 1) * 3 * margin + 2 * margin <= width:
-            break
-    band = np.zeros((rows * line + 2 * margin, width, 3), dtype=np.uint8)
+    name = max(len(label) for colour, label, share in entries)
+    header = f"{'':{name}s}{'cells':>5s}{'area':>5s}"
+    texts = [f"{label:{name}s}" + (f"{share[0]:5.1f}{share[1]:5.1f}" if share else "")
+             for colour, label, share in entries]
+    caption = "Shares in % of placed cells, count and area"
+    entry = swatch + 3 * scale + len(header) * 6 * scale
+    columns = max(1, min(len(entries), (width - 2 * margin + 3 * margin) // (entry + 3 * margin)))
+    rows = -(-len(entries) // columns)
+    band = np.zeros(((rows + 2) * line + 2 * margin, width, 3), dtype=np.uint8)
     band[:, :] = BACKGROUND
-    for index, (colour, label) in enumerate(keys):
-        column = index // rows
-        x = margin + sum(widths[:column]) + column * 3 * margin
-        y = margin + (index % rows) * line
+    for column in range(columns):
+        draw_text(band, margin + column * (entry + 3 * margin) + swatch + 3 * scale, margin, header, scale)
+    for index, ((colour, label, share), text) in enumerate(zip(entries, texts)):
+        x = margin + (index // rows) * (entry + 3 * margin)
+        y = margin + (index % rows + 1) * line
         band[y:y + swatch, x:x + swatch] = (0, 0, 0)
         band[y + 1:y + swatch - 1, x + 1:x + swatch - 1] = colour
-        draw_text(band, x + swatch + 3 * scale, y, label, scale)
+        draw_text(band, x + swatch + 3 * scale, y, text, scale)
+    draw_text(band, margin, margin + (rows + 1) * line, caption, scale)
     return band
 
 
@@ -159,38 +219,55 @@ def write_png(path, image):
         handle.write(chunk(b"IEND", b""))
 
 
-def main():
+def main(argv):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("png")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--width", type=int, default=640)
-    arguments = parser.parse_args()
+    arguments = parser.parse_args(argv)
 
-    sizes, classes = read_lef_sizes(arguments.lef)
-    die, components = read_def(arguments.def_file)
+    try:
+        classes, pins, sizes = cell_origins.read_lefs(arguments.lef)
+        components, nets, die = cell_origins.read_def(arguments.def_file)
+        if die is None:
+            raise Failure(f"{arguments.def_file} has no DIEAREA")
+        unplaced = sorted(name for name, component in components.items() if component.status == "UNPLACED")
+        if unplaced:
+            raise Failure(f"{len(unplaced)} cells not placed: {', '.join(unplaced[:10])}")
+        masters = {name: component.master for name, component in components.items()}
+        keys, attributed = classify(components, classes, sizes, cell_origins.Connections(nets, masters, classes, pins))
+    except Failure as failure:
+        print(f"layout_picture: {failure}")
+        return 1
+    if keys is None:
+        print(f"layout_picture: {len(attributed)} cells match no rule: {', '.join(attributed[:10])}")
+        return 1
+
+    counted, rest, cells, area = shares({name: key for name, key in keys.items() if key}, components, sizes)
+    print(table(counted, rest, cells, area))
+    sides = collections.Counter(side for unit, side in attributed.values())
+    print(f"flat synthesis cells attributed by the registers they drive: {sides['fan-out']:,d}, "
+          f"by the registers that drive them: {sides['fan-in']:,d}")
+
     scale = arguments.width / (die[2] - die[0])
     height = int(round((die[3] - die[1]) * scale))
     image = np.zeros((height, arguments.width, 3), dtype=np.uint8)
     image[:, :] = BACKGROUND
 
     # Macros last, so their outline stays on top
-    ordered = sorted(components, key=lambda item: classes.get(item[1]) == "BLOCK")
-    drawn = set()
-    for name, master, x, y, orient in ordered:
-        if FILL_CELL.match(master) or master not in sizes:
-            continue
-        width, tall = sizes[master]
-        if orient in ("E", "W", "FE", "FW"):
+    ordered = sorted((name for name, key in keys.items() if key), key=lambda name: keys[name] == MACRO)
+    for name in ordered:
+        component = components[name]
+        width, tall = sizes[component.master]
+        if component.orient in ("E", "W", "FE", "FW"):
             width, tall = tall, width
-        left = int((x - die[0]) * scale)
-        right = max(left + 1, int((x + width - die[0]) * scale))
-        top = height - int((y + tall - die[1]) * scale)
-        bottom = max(top + 1, height - int((y - die[1]) * scale))
-        colour, label = key_of(name, master, classes)
-        image[max(top, 0):bottom, max(left, 0):right] = colour
-        drawn.add((colour, label))
-        if classes.get(master) == "BLOCK":
+        left = int((component.x - die[0]) * scale)
+        right = max(left + 1, int((component.x + width - die[0]) * scale))
+        top = height - int((component.y + tall - die[1]) * scale)
+        bottom = max(top + 1, height - int((component.y - die[1]) * scale))
+        image[max(top, 0):bottom, max(left, 0):right] = keys[name][0]
+        if keys[name] == MACRO:
             image[max(top, 0):bottom, max(left, 0)] = (0, 0, 0)
             image[max(top, 0):bottom, right - 1] = (0, 0, 0)
             image[max(top, 0), max(left, 0):right] = (0, 0, 0)
@@ -199,13 +276,16 @@ def main():
     image[0, :] = image[-1, :] = (0, 0, 0)
     image[:, 0] = image[:, -1] = (0, 0, 0)
 
-    # Legend under the layout, in the order of the unit table
-    order = [(colour, label) for prefix, colour, label in UNITS] + [MACRO, OTHER]
-    keys = [key for index, key in enumerate(order) if key in drawn and key not in order[:index]]
-    if keys:
-        image = np.vstack([image, legend(keys, arguments.width, max(1, arguments.width // 320))])
+    # Legend under the layout, units first, then the flow's cells
+    total_cells = sum(cells[key] for key in counted)
+    total_area = sum(area[key] for key in counted)
+    entries = [(key[0], key[1], (100 * cells[key] / total_cells, 100 * area[key] / total_area)) for key in counted]
+    entries += [(colour, label, None) for colour, label in rest]
+    if entries:
+        image = np.vstack([image, legend(entries, arguments.width, max(1, arguments.width // 320))])
     write_png(arguments.png, image)
+    return 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main(sys.argv[1:]))
