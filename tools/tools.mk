@@ -27,7 +27,7 @@ layout_cmd = LAYOUT_HOOK=tools/hooks/checks.tcl $(LAYOUT_TOOL) -exit -threads $(
 layout_corners_cmd = LAYOUT_HOOK=tools/hooks/checks.tcl $(LAYOUT_TOOL) -exit -threads $(THREADS) -no_splash \
     --run-record $(2:.log=.record.json) --no-guess --allow STA-1122,STA-1556,DRT-9890,STA-9738 -log $(2) $(1)
 
-# Equivalence of the placed netlist with the RTL: reference, then the check.
+# Equivalence of the placed and final netlists with the RTL: reference, then the check.
 # The tool refuses paths through the build link, so it runs in the real folder.
 equiv_ref_cmd = $(SYNTH_TOOL) ref --top dba --remove-port scan_out \
     --lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
@@ -35,6 +35,7 @@ equiv_ref_cmd = $(SYNTH_TOOL) ref --top dba --remove-port scan_out \
     -o $(1) $(RTL)
 equiv_cmd = cd $(1) && $(EQUIV_TOOL) --config job.yaml
 EQUIV_JOB := tools/eqcheck.yaml.in
+EQUIV_FINAL_JOB := tools/eqcheck.yaml.in
 
 # Simulation: FILE_LIST TOP PLUSARGS. It runs in four states, so every
 # register starts unknown.
