@@ -18,7 +18,7 @@ comma    := ,
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts route finish gds equivalence early picture check flow-ci clean
+.PHONY: synth floorplan place cts route finish gds equivalence early picture picture-final check flow-ci clean
 
 # Synthesis
 synth:
@@ -132,6 +132,30 @@ equivalence: place
 	         $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml && \
 	     ( $(call equiv_cmd,$(EQUIV_DIR)) ) > $(LOGS)/equivalence.log 2>&1 || { tail -30 $(LOGS)/equivalence.log; exit 1; }"
 
+# Equivalence of the final netlist (NETLIST, the routed one by default) with
+# the RTL, in functional mode. EQUIV_FINAL names the work folder, stamp and
+# logs, so that a damaged copy can be checked beside the real result. The
+# work folder is emptied first, so that a run that writes no report fails.
+EQUIV_FINAL     ?= equivalence_final
+EQUIV_FINAL_DIR  = $(realpath build)/dba/$(EQUIV_FINAL)
+equiv_final_netlist = $(or $(NETLIST),$(BUILD)/final/dba.v)
+.PHONY: equivalence-final
+equivalence-final: finish
+	@test -f $(equiv_final_netlist) || { echo "equivalence-final: $(equiv_final_netlist) is missing"; exit 1; }
+	@mkdir -p $(LOGS)
+	$(RERUN) $(BUILD)/$(EQUIV_FINAL).sha --out $(BUILD)/$(EQUIV_FINAL)/report.json $(equiv_final_netlist) $(RTL) $(EQUIV_FINAL_JOB) tools/tools.mk \
+	    scripts/strip_ports.py scripts/equivalence_report.py -- \
+	    "rm -rf $(EQUIV_FINAL_DIR) && mkdir -p $(EQUIV_FINAL_DIR)/in && \
+	     $(call equiv_ref_cmd,$(EQUIV_FINAL_DIR)/in/ref.v) > $(LOGS)/$(EQUIV_FINAL)_ref.log 2>&1 && \
+	     cp -r $(BUILD)/synth/stages $(EQUIV_FINAL_DIR)/in/stages && \
+	     $(PYTHON) scripts/strip_ports.py $(equiv_final_netlist) $(EQUIV_FINAL_DIR)/in/net.v scan_out && \
+	     sed -e 's|@LIBERTY@|$(subst $(eval) ,$(comma) ,$(strip $(LIBERTY)))|' -e 's|@THREADS@|$(THREADS)|' \
+	         $(EQUIV_FINAL_JOB) > $(EQUIV_FINAL_DIR)/job.yaml || \
+	         { echo \"equivalence-final: inputs not written, see $(LOGS)/$(EQUIV_FINAL)_ref.log\"; exit 1; }; \
+	     ( $(call equiv_cmd,$(EQUIV_FINAL_DIR)) ) > $(LOGS)/$(EQUIV_FINAL).log 2>&1; \
+	     $(PYTHON) scripts/equivalence_report.py $(EQUIV_FINAL_DIR)/report.json --status \$$? \
+	         || { tail -30 $(LOGS)/$(EQUIV_FINAL).log; exit 1; }"
+
 # Early sign-off on the placed design
 early: place
 	@test -f signoff/dba.toml || { echo "early: signoff/dba.toml is missing"; exit 1; }
@@ -141,8 +165,13 @@ early: place
 PICTURE_LEFS = $(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_SL_1x_220121a \
                  fakeram_256x128 fakeram_256x64,--lef $(PLATFORM_DIR)/lef/$(lef).lef)
 picture: place
-	$(RERUN) $(BUILD)/picture.sha --out $(BUILD)/place.png $(BUILD)/place.def scripts/layout_picture.py -- \
-	    "$(PYTHON) scripts/layout_picture.py $(BUILD)/place.def $(BUILD)/place.png $(PICTURE_LEFS)"
+	$(RERUN) $(BUILD)/picture.sha --out $(BUILD)/place.png $(BUILD)/place.def scripts/layout_picture.py scripts/cell_origins.py -- \
+	    "$(PYTHON) scripts/layout_picture.py $(BUILD)/place.def $(BUILD)/place.png $(PICTURE_LEFS) > $(LOGS)/picture.log || { cat $(LOGS)/picture.log; exit 1; }"
+
+# The same of the final layout, with the table of shares by unit
+picture-final: finish
+	$(RERUN) $(BUILD)/picture_final.sha --out $(BUILD)/final.png $(BUILD)/final/dba.def scripts/layout_picture.py scripts/cell_origins.py -- \
+	    "$(PYTHON) scripts/layout_picture.py $(BUILD)/final/dba.def $(BUILD)/final.png $(PICTURE_LEFS) > $(LOGS)/picture_final.log || { cat $(LOGS)/picture_final.log; exit 1; }"
 
 # Floorplan and scan targets
 check: place
@@ -223,5 +252,7 @@ signoff: gds
 	signoff run signoff/dba.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory scan-sim NETLIST=$(BUILD)/final/dba.v SCAN_DIR=build/scan-final || status=1; \
 	$(MAKE) --no-print-directory xcheck NETLIST=$(BUILD)/final/dba.v XCHECK_DIR=build/xcheck-final || status=1; \
+	$(MAKE) --no-print-directory equivalence-final || status=1; \
 	$(MAKE) --no-print-directory targets || status=1; \
+	$(MAKE) --no-print-directory picture-final || status=1; \
 	exit $$status
