@@ -9,9 +9,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Port buffers
-# Sign-off wants a buffer between every switching port and its logic. The
-# ports that still meet logic directly get one here, placed at their pin and
-# kept from the repairs that remove buffers.
+# Every data port gets a buffer of its own at its pin, and the short net
+# between the two is kept from the repairs, which may still size the buffer.
+# The block's timing model lumps a port's net into the pin's capacitance, so
+# the delay along a long net there is missing from the model. Repair had moved
+# the first cell behind some pass-bus pins 78 um into the core, and the model
+# then asked the chip for 10 ps less hold than the layout needs (R14).
 proc port_pin_location {bterm} {
     global block
     set core [$block getCoreArea]
@@ -22,14 +25,12 @@ proc port_pin_location {bterm} {
 }
 
 set port_buffers {}
+set port_nets {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk hclk}} continue
-    set logic 0
-    foreach iterm [$net getITerms] {
-        if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { set logic 1 }
-    }
-    if {!$logic} continue
+    if {[llength [$net getITerms]] == 0} continue
+
     # The port keeps its net, so the net keeps the port's name, and the
     # cells move to a new net behind the buffer.
     set index [llength $port_buffers]
@@ -49,10 +50,13 @@ foreach bterm [$block getBTerms] {
     $buffer setLocation {*}[port_pin_location $bterm]
     $buffer setPlacementStatus PLACED
     lappend port_buffers [$buffer getName]
+    lappend port_nets [$net getName]
 }
 global_connect
 detailed_placement
-if {[llength $port_buffers]} { set_dont_touch [get_cells $port_buffers] }
+if {[llength $port_buffers]} {
+    set_dont_touch [get_nets $port_nets]
+}
 puts "cts: [llength $port_buffers] port buffers"
 
 # SRAM clock pins off the tree

@@ -53,15 +53,31 @@ proc read_handoff_netlist {} {
 
 # One line of JSON for each data port and side: the worst path's slack,
 # arrival, required time, reconvergence credit and input delay in ps, its
-# ends and clocks, and whether an SRAM lies on it or on its clocks. A port
-# without a timed path gets a line with no slack.
+# ends and clocks, whether an SRAM lies on it or on its clocks, and the least
+# slack over its paths without reconvergence credit. A port without a timed
+# path gets a line with no slack.
 proc write_port_timing {file} {
     set handle [open $file w]
     set clock_ports {}
     foreach clock [all_clocks] {
         foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
     }
-    foreach port [lsort -dictionary [lmap port [concat [all_inputs] [all_outputs]] { get_full_name $port }]] {
+    set ports [lsort -dictionary [lmap port [concat [all_inputs] [all_outputs]] { get_full_name $port }]]
+
+    # Slack with no reconvergence credit, which is what the hand-off
+    # constraints give when they count from a number. It is the least over
+    # all of a port's paths, where a path report would show only the worst.
+    set crpr $::sta_crpr_enabled
+    set ::sta_crpr_enabled 0
+    set bare [dict create]
+    foreach port $ports {
+        foreach side {max min} {
+            dict set bare $port $side [get_property [get_ports $port] slack_$side]
+        }
+    }
+    set ::sta_crpr_enabled $crpr
+
+    foreach port $ports {
         if {$port in $clock_ports} continue
         set direction [get_property [get_ports $port] direction]
         set option [expr {$direction eq "input" ? "-from" : "-to"}]
@@ -70,21 +86,15 @@ proc write_port_timing {file} {
             set text ""
             if {[get_property [get_ports $port] slack_$side] ne "INF"} {
                 with_output_to_variable text {
-                    report_checks $option [get_ports $port] -path_delay $side -group_path_count 10 \
-                        -endpoint_path_count 10 -unique_paths_to_endpoint -digits 4 -no_line_splits
+                    report_checks $option [get_ports $port] -path_delay $side -digits 4 -no_line_splits
                 }
             }
-            # Paths from several registers: the worst, and the least slack once
-            # each path's reconvergence credit is taken off, which is what the
-            # hand-off constraints give when they count from a number.
-            set least ""
+            # One path for each path group, so one for each clock
             foreach body [lrange [split [string map [list "Startpoint: " \x01] $text] \x01] 1 end] {
                 set fields [port_path_fields $body]
                 if {$worst eq "" || [dict get $fields slack] < [dict get $worst slack]} { set worst $fields }
-                set less [expr {[dict get $fields slack] - abs([dict get $fields crpr])}]
-                if {$least eq "" || $less < $least} { set least $less }
             }
-            if {$least ne ""} { dict set worst least_less_credit [format %.4f $least] }
+            if {$worst ne ""} { dict set worst least_less_credit [format %.4f [dict get $bare $port $side]] }
             set line [list "\"port\": \"$port\"" "\"direction\": \"$direction\"" "\"side\": \"$side\""]
             dict for {key value} $worst {
                 if {[string is double -strict $value] || $value in {true false}} {

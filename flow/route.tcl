@@ -27,9 +27,12 @@ estimate_parasitics -global_routing
 report_corners route_global
 global_route -start_incremental
 repair_design
-# The extracted layout read setup 6 ps better than these global routes in R04
-# and R06, and R04 signed off with 52 ps, so the repair keeps 46 ps in hand.
-set setup_margin 46
+# The extracted layout reads setup 10 to 15 ps better than these global
+# routes. With a buffer at every port, the repair at 46 ps stopped short on
+# the publish registers, whose paths from pub_ready read 40 ps worse here than
+# at sign-off, and left the multipliers at 66 ps. At 62 it works on past
+# them, and sign-off read 76.9 ps (R14).
+set setup_margin 62
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 # From this repair to sign-off the worst hold at the fast corner fell by
 # 8.2 ps in R04 and 7.5 ps in R06 (legalizing, the fresh global route and

@@ -214,7 +214,7 @@ def figure_of(row, period, check):
     return row["data_arrival_time"]
 
 
-def compare_model(work, corner, limit, failures):
+def compare_model(work, corner, optimism, pessimism, failures):
     """The chip's timing of the model against the layout's, port by port."""
     layout = read_ports(f"{work}/layout_func_{corner}.ports.json")
     chip = read_ports(f"{work}/chip_func_{corner}.ports.json")
@@ -248,9 +248,15 @@ def compare_model(work, corner, limit, failures):
         optimistic = difference > 0 if check == "clock-to-output min" else difference < 0
         compared.append({"port": port, "check": check, "flat": flat, "model": model, "difference": difference,
                          "slack": reference["slack"], "optimistic": optimistic and abs(difference) >= 0.05,
+                         "optimism": abs(difference) if optimistic else 0.0,
+                         "pessimism": 0.0 if optimistic else abs(difference),
                          "estimate": reference["macro"] or row.get("macro", False)})
-        if abs(difference) > limit:
-            failures.append(f"model {corner}: {port} {check} {model:.1f} ps against {flat:.1f} ps flat")
+        if optimistic and abs(difference) > optimism:
+            failures.append(f"model {corner}: {port} {check} {model:.1f} ps against {flat:.1f} ps flat,"
+                            f" optimistic by {abs(difference):.1f} ps")
+        elif not optimistic and abs(difference) > pessimism:
+            failures.append(f"model {corner}: {port} {check} {model:.1f} ps against {flat:.1f} ps flat,"
+                            f" pessimistic by {abs(difference):.1f} ps")
     return compared
 
 
@@ -279,14 +285,17 @@ def table(compared_by_corner, layout_name):
                           f"     - {row['flat']:.1f}", f"     - {row['model']:.1f}", f"     - {row['difference']:+.1f}",
                           "     - optimistic" if row["optimistic"] else "     - safe",
                           "     - yes (SRAM)" if row["estimate"] else "     - no"]
-                extreme = max(chosen, key=lambda item: abs(item["difference"]))
-                largest.setdefault((prefix, check), {})[corner] = (len(chosen), extreme["difference"])
+                largest.setdefault((prefix, check), {})[corner] = (
+                    len(chosen), max(item["optimism"] for item in chosen), max(item["pessimism"] for item in chosen))
     corners = list(compared_by_corner)
-    lines += ["", ".. list-table::", "   :header-rows: 1", "",
-              "   * - interface", "     - check", "     - ports"] + [f"     - largest difference, {corner}" for corner in corners]
+    lines += ["", "Largest optimism and pessimism of the model over the ports of each interface, in ps.", "",
+              ".. list-table::", "   :header-rows: 1", "",
+              "   * - interface", "     - check", "     - ports"]
+    lines += [f"     - {kind}, {corner}" for corner in corners for kind in ("optimism", "pessimism")]
     for (prefix, check), values in largest.items():
         lines += [f"   * - ``{prefix}*``", f"     - {check}", f"     - {values[corners[0]][0]}"]
-        lines += [f"     - {values[corner][1]:+.1f}" if corner in values else "     -" for corner in corners]
+        for corner in corners:
+            lines += [f"     - {values[corner][1]:.1f}", f"     - {values[corner][2]:.1f}"] if corner in values else ["     -", "     -"]
     return lines
 
 
@@ -301,11 +310,16 @@ def command_check(args):
                       f" worst setup {result['setup']:.1f} ps, hold {result['hold']:.1f} ps")
     compared = {}
     for corner in args.corners:
-        compared[corner] = compare_model(args.work, corner, args.limit, failures)
-        largest = max(compared[corner], key=lambda row: abs(row["difference"]))
+        compared[corner] = compare_model(args.work, corner, args.optimism, args.pessimism, failures)
+        if not compared[corner]:
+            failures.append(f"model {corner}: no port check compared")
+            continue
+        optimistic = max(compared[corner], key=lambda row: row["optimism"])
+        pessimistic = max(compared[corner], key=lambda row: row["pessimism"])
         estimates = sum(row["estimate"] for row in compared[corner])
-        print(f"handoff_timing: model {corner}: {len(compared[corner])} port checks, largest difference"
-              f" {largest['difference']:+.1f} ps ({largest['port']} {largest['check']}), {estimates} resting on an SRAM")
+        print(f"handoff_timing: model {corner}: {len(compared[corner])} port checks, most optimistic"
+              f" {optimistic['optimism']:.1f} ps ({optimistic['port']} {optimistic['check']}), most pessimistic"
+              f" {pessimistic['pessimism']:.1f} ps ({pessimistic['port']} {pessimistic['check']}), {estimates} resting on an SRAM")
     with open(args.def_file, "rb") as handle:
         digest = hashlib.sha256(handle.read()).hexdigest()
     with open(args.table, "w") as handle:
@@ -398,7 +412,8 @@ def main(argv):
     check.add_argument("--work", required=True)
     check.add_argument("--corners", nargs="+", default=["SS", "FF"])
     check.add_argument("--modes", nargs="+", default=sorted(MODE_NAMES))
-    check.add_argument("--limit", type=float, default=15.0, help="largest difference of the model from the layout, ps")
+    check.add_argument("--optimism", type=float, default=1.0, help="most that the model may ask less of the chip than the layout, ps")
+    check.add_argument("--pessimism", type=float, default=15.0, help="most that the model may ask more of the chip than the layout, ps")
     check.add_argument("--def", dest="def_file", required=True, help="the DEF of the layout, named in the table")
     check.add_argument("--table", required=True)
 

@@ -1,0 +1,59 @@
+"""The hand-off check's comparison of the timing model with flat timing."""
+import json
+import os
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "scripts"))
+
+import handoff_timing  # noqa: E402
+
+
+def port(name, direction, side, slack, external, arrival):
+    return {"port": name, "direction": direction, "side": side, "slack": slack, "external": external,
+            "data_arrival_time": arrival, "source_clock": "clk", "target_clock": "clk", "crpr": 0.0,
+            "macro": False}
+
+
+def write_work(folder, chip_hold_slack, chip_output_arrival):
+    layout = [port("pass_in_data[0]", "input", "min", 100.0, 190.0, 340.0),
+              port("pass_in_data[0]", "input", "max", 180.0, 700.0, 880.0),
+              port("pub_data[0]", "output", "max", 200.0, 0.0, 500.0)]
+    chip = [port("pass_in_data[0]", "input", "min", chip_hold_slack, 190.0, 230.0),
+            port("pass_in_data[0]", "input", "max", 180.0, 700.0, 750.0),
+            port("pub_data[0]", "output", "max", 200.0, 0.0, chip_output_arrival)]
+    for name, rows in (("layout_func_SS", layout), ("chip_func_SS", chip)):
+        with open(folder / f"{name}.ports.json", "w") as handle:
+            handle.write("\n".join(json.dumps(row) for row in rows) + "\n")
+    with open(folder / "layout_func_SS.clocks.json", "w") as handle:
+        json.dump([{"clock": "clk", "period": 943.0}], handle)
+
+
+def test_exact_model_passes(tmp_path):
+    write_work(tmp_path, 100.0, 500.0)
+    failures = []
+    compared = handoff_timing.compare_model(str(tmp_path), "SS", 1.0, 15.0, failures)
+    assert failures == []
+    assert len(compared) == 3
+
+
+def test_hold_optimism_fails(tmp_path):
+    # The model asks 1.5 ps less hold than the layout needs
+    write_work(tmp_path, 101.5, 500.0)
+    failures = []
+    handoff_timing.compare_model(str(tmp_path), "SS", 1.0, 15.0, failures)
+    assert len(failures) == 1 and "optimistic by 1.5 ps" in failures[0]
+
+
+def test_hold_pessimism_within_bound_passes(tmp_path):
+    write_work(tmp_path, 95.0, 500.0)
+    failures = []
+    compared = handoff_timing.compare_model(str(tmp_path), "SS", 1.0, 15.0, failures)
+    assert failures == []
+    assert max(row["pessimism"] for row in compared) == 5.0
+
+
+def test_early_output_is_optimistic(tmp_path):
+    write_work(tmp_path, 100.0, 498.5)
+    failures = []
+    handoff_timing.compare_model(str(tmp_path), "SS", 1.0, 15.0, failures)
+    assert len(failures) == 1 and "pub_data[0] clock-to-output max" in failures[0]
