@@ -72,8 +72,8 @@ that do are estimates.
   must sit on its edge and layer in the LEF and in the GDS, the pin order
   must match the DEF, and the LEF size must be the GDS's die.
 
-The run record R12 (hand-off) gives the results on the released layout, with
-the model compared port by port. R05 gave them on the layout of R04.
+The run record R15 gives the results on the released layout, with the
+model compared port by port. R12 (hand-off) gave them for release 1.0.
 
 Pins
 ----
@@ -193,8 +193,8 @@ at the block's port, derates included:
    * - ``*_registers``
      - registers on the tree, the SRAMs not counted
 
-On the released layout (R12) the mean insertion was 211.3 ps (``clk``) and
-206.5 ps (``hclk``) at SS, and 136.9 ps and 122.9 ps at FF. The Liberty models
+On the released layout (R15) the mean insertion was 212.2 ps (``clk``) and
+207.1 ps (``hclk``) at SS, and 138.5 ps and 123.2 ps at FF. The Liberty models
 carry the insertion as clock-tree-path arcs, which a tree builder can balance
 against.
 
@@ -309,10 +309,10 @@ register, the register whose arrival lies nearest the mean at that corner:
    * - output, ``-min``
      - 0 less its late arrival
 
-For example, on the released layout (R12) the reference register of ``clk``
-at SS sees the edge 192.9 ps (early) to 229.5 ps (late) after the port, so
-``upd_data`` has ``-max 609.5`` and ``-min 192.9`` and ``upd_ready`` has
-``-max 187.1`` and ``-min -229.5``. The head of each SDC names its reference
+For example, on the released layout (R15) the reference register of ``clk``
+at SS sees the edge 194.4 ps (early) to 229.9 ps (late) after the port, so
+``upd_data`` has ``-max 609.9`` and ``-min 194.4`` and ``upd_ready`` has
+``-max 185.6`` and ``-min -229.9``. The head of each SDC names its reference
 registers and their arrivals.
 
 These numbers are the times that the block's own constraints reach through
@@ -321,7 +321,7 @@ the clock's arrival at that register. Timed with the hand-off SDC, every
 input has exactly the slack that the block's own constraints give on the same
 netlist and SPEF. An output has less, by the reconvergence credit of the
 clock path that its launching register shares with the reference register,
-at most 25.5 ps at SS and 14.8 ps at FF (R12). We keep the smaller figure,
+at most 18.3 ps at SS and 17.2 ps at FF (R15). We keep the smaller figure,
 because a receiver outside the block shares no part of the block's tree with
 the launching register.
 
@@ -343,13 +343,141 @@ synchronizer to one compute period. The chip should set the hold false from
 block's bound by about the clock insertion, and the block's own sign-off
 covers that bound.
 
-Timed so, the models follow the flat timing of the netlist with the SPEF to
-within 1.4 ps at the stream ports and 4.3 ps at the AHB ports (R12). At the
-pass-bus inputs they differ by up to 10.0 ps. Those pins carry up to 19 fF of wire into the block,
-which the model gives as one lumped pin capacitance. The chip's driver then
-sees more load than it does through the wire's resistance in flat timing, so
-the model asks up to 8.3 ps more setup and up to 10.0 ps less hold there. For
-hold on ``pass_in_*`` the flat timing is the one to trust.
+Every data port has a buffer of its own at its pin, so the wire between pin
+and first cell is short and the model's lumped pin capacitance holds little
+of it. Timed so, the models follow the flat timing of the netlist with the
+SPEF at every port. On the released layout (R15) no model is optimistic by
+more than 0.3 ps at either corner: nowhere does it ask the chip for less
+setup or hold, or give a later earliest or an earlier latest output, than
+flat timing by more than that. Where the models differ, they are pessimistic,
+by at most 1.2 ps at SS and 4.1 ps at FF (both at ``ahb_hrdata``
+clock-to-output). The hand-off check fails on any optimism beyond 1 ps.
+
+The largest optimism and pessimism over the ports of each interface, in ps
+(R15, from ``build/dba/handoff_work/model.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - check
+     - ports
+     - optimism, SS
+     - pessimism, SS
+     - optimism, FF
+     - pessimism, FF
+   * - ``upd_*``
+     - setup
+     - 129
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.2
+   * - ``upd_*``
+     - hold
+     - 129
+     - 0.0
+     - 0.1
+     - 0.0
+     - 0.1
+   * - ``upd_*``
+     - clock-to-output max
+     - 1
+     - 0.0
+     - 0.2
+     - 0.0
+     - 0.3
+   * - ``upd_*``
+     - clock-to-output min
+     - 1
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+   * - ``pub_*``
+     - setup
+     - 1
+     - 0.0
+     - 0.0
+     - 0.1
+     - 0.0
+   * - ``pub_*``
+     - hold
+     - 1
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.1
+   * - ``pub_*``
+     - clock-to-output max
+     - 129
+     - 0.0
+     - 0.6
+     - 0.0
+     - 0.4
+   * - ``pub_*``
+     - clock-to-output min
+     - 129
+     - 0.1
+     - 0.3
+     - 0.0
+     - 0.3
+   * - ``pass_*``
+     - setup
+     - 288
+     - 0.0
+     - 0.4
+     - 0.1
+     - 0.3
+   * - ``pass_*``
+     - hold
+     - 288
+     - 0.3
+     - 0.1
+     - 0.3
+     - 0.1
+   * - ``pass_*``
+     - clock-to-output max
+     - 288
+     - 0.0
+     - 0.6
+     - 0.0
+     - 0.4
+   * - ``pass_*``
+     - clock-to-output min
+     - 288
+     - 0.1
+     - 0.0
+     - 0.0
+     - 0.0
+   * - ``ahb_*``
+     - setup
+     - 51
+     - 0.0
+     - 0.1
+     - 0.0
+     - 0.1
+   * - ``ahb_*``
+     - hold
+     - 51
+     - 0.0
+     - 0.1
+     - 0.0
+     - 0.0
+   * - ``ahb_*``
+     - clock-to-output max
+     - 34
+     - 0.0
+     - 1.2
+     - 0.0
+     - 0.5
+   * - ``ahb_*``
+     - clock-to-output min
+     - 34
+     - 0.1
+     - 0.2
+     - 0.1
+     - 4.1
 
 Pass-through bus
 ----------------
@@ -380,7 +508,7 @@ mode. The synchronizer flops are not on the chains.
 The figures file gives each chain's length and clock (``scan_chain_N_length``,
 ``scan_chain_N_clock``), the longest chain and the time to load it at the
 shift rate. On the released layout chains 0 to 14 hold 835 or 836 flops and
-chain 15 holds 848, so one load takes 848 cycles, 8.48 us (R12). The scan flops
+chain 15 holds 848, so one load takes 848 cycles, 8.48 us (R15). The scan flops
 have an inverted output only, so a chain may deliver its data inverted at
 ``scan_out``. ``scan_chain_N_inverted`` tells which chains do.
 
@@ -450,23 +578,23 @@ touches a strap at one point only, every 50 um, gave about 3.6% (``VDD``) and
 
 The chip's static drop limit is 3% per rail, 18.9 mV at 0.63 V, from its
 supply to every cell rail. The block's share of it is its own drop from its
-M9 supply pins to its cell rails: 1.36% (8.5 mV) on the worse rail (VSS) in
-the sign-off of R12. The rest, 1.64% (10.4 mV), is left for the chip from its
+M9 supply pins to its cell rails: 1.35% (8.5 mV) on the worse rail (VSS) in
+the sign-off of R15. The rest, 1.65% (10.4 mV), is left for the chip from its
 supply to the block's M9 pins, on each rail at the block's current. The
 block's sign-off holds its own drop to 3%, which does not bound its share, so
 the share is the measured drop of the release's sign-off.
 
 The block's current is the sum of the macros and the logic. The macros are
 taken at 4 mW per 256x128 macro and 2.5 mW per 256x64 macro, 29 mW or 46 mA
-at 0.63 V. The whole block drew 73.3 mW at SS on the workload of R12, about
+at 0.63 V. The whole block drew 73.6 mW at SS on the workload of R15, about
 116 mA per rail, of which about 53 mW in the SRAMs rests on their typical-only
 views and is an estimate.
 
 Figures of the release
 ----------------------
 
-The figures above come from the layout of release 1.0, whose whole sign-off
-is record R12 and whose views are record R12 (hand-off). Each ``make
+The figures above come from the layout of release 1.0.1, whose whole
+sign-off and views are record R15. Each ``make
 handoff`` writes them again into ``dba_figures.csv`` and
 ``build/dba/handoff_work/model.rst``.
 
@@ -477,19 +605,19 @@ handoff`` writes them again into ``dba_figures.csv`` and
      - SS
      - FF
    * - worst setup slack inside the block, ``func``
-     - +72.9 ps
-     - +253.1 ps
+     - +76.9 ps
+     - +252.0 ps
    * - worst hold slack inside the block, ``func``
-     - +20.8 ps
-     - +8.2 ps
+     - +22.2 ps
+     - +9.6 ps
    * - mean clock insertion at the registers, ``clk`` and ``hclk``
-     - 211.3 ps, 206.5 ps
-     - 136.9 ps, 122.9 ps
+     - 212.2 ps, 207.1 ps
+     - 138.5 ps, 123.2 ps
    * - static drop, worse rail
-     - 1.36% (8.5 mV)
+     - 1.35% (8.5 mV)
      -
    * - power on the workload
-     - 73.3 mW (estimate, typical-only SRAM views)
+     - 73.6 mW (estimate, typical-only SRAM views)
      -
 
 Nothing in these notes is open at the release. The block's known weaknesses

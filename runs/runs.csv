@@ -12,3 +12,5 @@ r10,545b9b7+,12,global route (stopped),,,,1,,,,clock trunks on M5-M7; one M4 gce
 r11,33813bc,12,finish (routed),64.1,0,8.0,0,0,70533,10997,M4 keeps a tenth; every project target passes (flow figures)
 r12,3894cdf,12,signoff PASS from a clean checkout (routed GDS),72.9,0,8.2,0,0,70533,10997,make signoff from an empty build: 28 checks pass; scan shift, four-state and targets pass; clk skew 36.4 ps; handoff check fixed in af9f280
 r13,3f75242,12,release 1.0: signoff PASS and handoff from a clean checkout,72.9,0,8.2,0,0,70533,10997,29 checks pass with the record; scan shift, four-state, targets and hand-off checks pass; layout equal to R12
+r14,e2bedf0,12,signoff --only slack of the kept port-buffer variant (dev copy),76.9,0,9.6,0,,70574,10990,buffer at every port pin; route setup margin 62; models at most 0.3 ps optimistic
+r15,e2bedf0,12,release 1.0.1: signoff PASS at the release bars and handoff from a clean checkout,76.9,0,9.6,0,0,70574,10990,29 checks pass; scan shift, four-state, final-netlist equivalence, targets and hand-off checks pass; seeds 2 and 3 recorded
