@@ -1,5 +1,8 @@
 # Petrolina-DBA build: synthesis through placement, clock trees, routing and
-# GDS, the equivalence check, the early sign-off and the floorplan check
+# GDS, the equivalence check, the early sign-off and the floorplan check.
+# CONFIG names the grade: dba (1.06 GHz, the default) or dba_1200 (1.2 GHz).
+# Each has its sign-off configuration signoff/CONFIG.toml and its build
+# folder build/CONFIG/, and the compute period comes from the configuration.
 
 THREADS      ?= 8
 FLOW_HOME    ?= /opt/orfs/flow
@@ -8,11 +11,26 @@ PYTHON       ?= python3
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 export PLATFORM_DIR
 
+CONFIG ?= dba
+CONFIG_TOML := signoff/$(CONFIG).toml
+ifeq ($(wildcard $(CONFIG_TOML)),)
+$(error CONFIG=$(CONFIG): $(CONFIG_TOML) is missing)
+endif
+CLK_PERIOD_NS := $(shell $(PYTHON) scripts/config.py $(CONFIG_TOML))
+ifeq ($(CLK_PERIOD_NS),)
+$(error CONFIG=$(CONFIG): no compute period from $(CONFIG_TOML), see scripts/config.py)
+endif
+export DBA_CONFIG := $(CONFIG)
+export CLK_PERIOD_NS
+# The steps that read the SDC rerun when the period changes, and only then.
+PERIOD_FILE := build/$(CONFIG)/clk_period_ns
+$(shell mkdir -p build/$(CONFIG) && echo $(CLK_PERIOD_NS) > $(PERIOD_FILE))
+
 RTL    := $(sort $(wildcard rtl/*.sv))
-BUILD  := build/dba
-LOGS   := build/logs
+BUILD  := build/$(CONFIG)
+LOGS   := $(BUILD)/logs
 RERUN  := $(PYTHON) scripts/rerun.py
-SETTINGS := flow/settings.tcl flow/read.tcl
+SETTINGS := flow/settings.tcl flow/read.tcl $(PERIOD_FILE)
 CORNERS  := $(SETTINGS) flow/corners.tcl constraints/dba_func.sdc constraints/dba_shift.sdc /opt/signoff/sdc.tcl
 comma    := ,
 
@@ -23,7 +41,8 @@ include tools/tools.mk
 # Synthesis
 synth:
 	@mkdir -p $(BUILD)/synth $(LOGS)
-	$(RERUN) $(BUILD)/synth.sha --out $(BUILD)/synth/dba.v $(RTL) tools/synth.tcl tools/tools.mk constraints/dba_func.sdc -- \
+	$(RERUN) $(BUILD)/synth.sha --out $(BUILD)/synth/dba.v $(RTL) tools/synth.tcl tools/tools.mk constraints/dba_func.sdc \
+	    $(PERIOD_FILE) -- \
 	    "$(call synth_cmd,$(BUILD)/synth) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }"
 
 # Floorplan, pins and power grid
@@ -81,7 +100,7 @@ HANDOFF_FILES   := dba.gds dba.lef dba.v dba.spef dba_SS.lib dba_FF.lib dba_pins
                    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),dba_$(mode)_$(corner).sdc))
 HANDOFF_INPUTS  := $(HANDOFF_FROM)/final.odb $(HANDOFF_FROM)/final/dba.def $(HANDOFF_FROM)/final/dba.gds \
                    constraints/dba_func.sdc constraints/dba_shift.sdc /opt/signoff/sdc.tcl \
-                   flow/settings.tcl flow/handoff.tcl flow/handoff_common.tcl flow/handoff_timing.tcl flow/handoff_chip.tcl \
+                   $(SETTINGS) flow/handoff.tcl flow/handoff_common.tcl flow/handoff_timing.tcl flow/handoff_chip.tcl \
                    scripts/handoff_timing.py scripts/check_abstract.py scripts/pin_order.py scripts/scan_shift.py \
                    tools/tools.mk tools/hooks/checks.tcl
 
@@ -117,7 +136,7 @@ handoff: $(if $(filter $(BUILD),$(HANDOFF_FROM)),gds)
 	         --out $(HANDOFF)/dba_figures.csv"
 
 # Equivalence of the placed netlist with the RTL, in functional mode
-EQUIV_DIR = $(realpath build)/dba/equivalence
+EQUIV_DIR = $(realpath build)/$(CONFIG)/equivalence
 LIBERTY   = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ SIMPLE AO OA INVBUF,\
               $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
             $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
@@ -137,7 +156,7 @@ equivalence: place
 # logs, so that a damaged copy can be checked beside the real result. The
 # work folder is emptied first, so that a run that writes no report fails.
 EQUIV_FINAL     ?= equivalence_final
-EQUIV_FINAL_DIR  = $(realpath build)/dba/$(EQUIV_FINAL)
+EQUIV_FINAL_DIR  = $(realpath build)/$(CONFIG)/$(EQUIV_FINAL)
 equiv_final_netlist = $(or $(NETLIST),$(BUILD)/final/dba.v)
 .PHONY: equivalence-final
 equivalence-final: finish
@@ -158,8 +177,7 @@ equivalence-final: finish
 
 # Early sign-off on the placed design
 early: place
-	@test -f signoff/dba.toml || { echo "early: signoff/dba.toml is missing"; exit 1; }
-	signoff run signoff/dba.toml --early $(BUILD)/place.def
+	signoff run $(CONFIG_TOML) --early $(BUILD)/place.def
 
 # Picture of the placed layout, cells coloured by unit
 PICTURE_LEFS = $(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_SL_1x_220121a \
@@ -184,7 +202,7 @@ flow-ci: synth floorplan place equivalence early picture check scan-sim xcheck
 # Scan shift through every chain of a stitched netlist (NETLIST, the placed
 # one by default). CHAINS_FROM traces the chains from another netlist, which
 # lets a damaged copy be simulated against the chains of the intact one.
-SCAN_DIR     ?= build/scan
+SCAN_DIR     ?= $(BUILD)/scan
 scan_netlist  = $(or $(NETLIST),$(BUILD)/place.v)
 scan-sim:
 	@test -f $(scan_netlist) || { echo "scan-sim: $(scan_netlist) is missing"; exit 1; }
@@ -195,7 +213,7 @@ scan-sim:
 	    $(PYTHON) scripts/scan_shift.py check $(SCAN_DIR) --status $$?
 
 # Four-state reset check of the RTL, or of NETLIST when it is given
-XCHECK_DIR ?= build/xcheck
+XCHECK_DIR ?= $(BUILD)/xcheck
 XCHECK_RTL ?= $(RTL)
 xcheck:
 	@mkdir -p $(XCHECK_DIR)
@@ -212,7 +230,7 @@ xcheck:
 CLOCK_CORNERS := ss ff
 clock-arrivals: finish
 	$(RERUN) $(BUILD)/clock_arrivals.sha $(foreach corner,$(CLOCK_CORNERS),--out $(BUILD)/clock_final_$(corner).csv --out $(BUILD)/sram_timing_final_$(corner).rpt) \
-	    $(BUILD)/final.odb flow/settings.tcl flow/clock_report.tcl constraints/dba_func.sdc /opt/signoff/sdc.tcl tools/tools.mk -- \
+	    $(BUILD)/final.odb $(SETTINGS) flow/clock_report.tcl constraints/dba_func.sdc /opt/signoff/sdc.tcl tools/tools.mk -- \
 	    "$(foreach corner,$(CLOCK_CORNERS),CLOCK_STAGE=final CLOCK_CORNER=$(corner) \
 	        $(call layout_cmd,flow/clock_report.tcl,$(LOGS)/clock_final_$(corner).log) > /dev/null 2>&1 || \
 	        { tail -20 $(LOGS)/clock_final_$(corner).log; exit 1; } &&) true"
@@ -221,7 +239,8 @@ targets: clock-arrivals
 	@test -f $(LOGS)/route.log || { echo "targets: $(LOGS)/route.log is missing"; exit 1; }
 	awk '/^area +overflow +gcells/ {table = ""; keep = 1} keep {table = table $$0 "\n"} /^pass_bus / {keep = 0} END {printf "%s", table}' \
 	    $(LOGS)/route.log > $(LOGS)/route_overflow.rpt
-	$(PYTHON) scripts/check_targets.py --floorplan $(BUILD)/floorplan.def --cells $(BUILD)/final/dba.v \
+	$(PYTHON) scripts/check_targets.py --period-ns $(CLK_PERIOD_NS) \
+	    --floorplan $(BUILD)/floorplan.def --cells $(BUILD)/final/dba.v \
 	    $(foreach corner,$(CLOCK_CORNERS),--clock-arrivals $(BUILD)/clock_final_$(corner).csv) \
 	    --overflow-report $(LOGS)/route_overflow.rpt
 
@@ -237,9 +256,15 @@ test:
 	$(PYTHON) -m pytest -q tests
 
 signoff-ci:
-	signoff run signoff/dba.toml --only $(SIGNOFF_CI_CHECKS)
+	signoff run $(CONFIG_TOML) --only $(SIGNOFF_CI_CHECKS)
 
+# The 1.2 GHz grade goes through the same steps with its own configuration:
+# the bench under its period, then placement with its checks and its early
+# sign-off. The mutants are drawn in dba only, since the RTL and the bench
+# are the same.
+SIGNOFF_CI_CHECKS_1200 ?= lock,design,bench
 ci: test signoff-ci flow-ci
+	$(MAKE) --no-print-directory CONFIG=dba_1200 SIGNOFF_CI_CHECKS=$(SIGNOFF_CI_CHECKS_1200) signoff-ci flow-ci
 
 # The whole sign-off of the final layout, then the project's own scripts on
 # the final netlist. The sign-off command exits 0 on SIGNOFF OPEN; each miss
@@ -249,10 +274,19 @@ SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: gds
 	status=0; \
-	signoff run signoff/dba.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory scan-sim NETLIST=$(BUILD)/final/dba.v SCAN_DIR=build/scan-final || status=1; \
-	$(MAKE) --no-print-directory xcheck NETLIST=$(BUILD)/final/dba.v XCHECK_DIR=build/xcheck-final || status=1; \
+	signoff run $(CONFIG_TOML) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory scan-sim NETLIST=$(BUILD)/final/dba.v SCAN_DIR=$(BUILD)/scan-final || status=1; \
+	$(MAKE) --no-print-directory xcheck NETLIST=$(BUILD)/final/dba.v XCHECK_DIR=$(BUILD)/xcheck-final || status=1; \
 	$(MAKE) --no-print-directory equivalence-final || status=1; \
 	$(MAKE) --no-print-directory targets || status=1; \
 	$(MAKE) --no-print-directory picture-final || status=1; \
 	exit $$status
+
+# The 1.2 GHz grade: its layout, sign-off and hand-off views in build/dba_1200/
+.PHONY: flow-1200 signoff-1200 handoff-1200
+flow-1200:
+	$(MAKE) --no-print-directory CONFIG=dba_1200 gds
+signoff-1200:
+	$(MAKE) --no-print-directory CONFIG=dba_1200 signoff
+handoff-1200:
+	$(MAKE) --no-print-directory CONFIG=dba_1200 handoff

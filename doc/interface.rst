@@ -30,7 +30,8 @@ All ports except ``hclk`` and the AHB ports are in the ``clk`` domain.
      - in
      - 1
      - north
-     - compute clock, 1.06 GHz (0.943 ns)
+     - compute clock: 1.06 GHz (0.943 ns) in ``dba``, 1.2 GHz (0.833 ns) in
+       the speed grade ``dba_1200``
    * - ``rst_n``
      - in
      - 1
@@ -515,8 +516,8 @@ Resets
 synchronizer. The synchronized reset is asserted on the second ``clk`` edge
 after the pin falls, so registers are in reset from the third edge, and it is
 released on the second edge after the pin rises. Its minimum length is 8
-``clk`` cycles (7.5 ns at 1.06 GHz), that is, at least eight rising edges of
-``clk`` must see the pin low. The length is derived below. ``hresetn``
+``clk`` cycles in both grades (7.5 ns at 1.06 GHz, 6.7 ns at 1.2 GHz), that
+is, at least eight rising edges of ``clk`` must see the pin low. The length is derived below. ``hresetn``
 (fabric) is synchronous to ``hclk`` and acts on the first ``hclk`` edge at
 which it is low. Its minimum length is 4 ``hclk`` cycles, which covers the
 compute domain's copy of an APPLY in flight and the fall of either
@@ -535,8 +536,12 @@ the compute side's synchronizer before the compute side samples it for the
 first time after the reset.
 
 We count rising ``clk`` edges from the one that first sees the pin low (edge
-1), and take each crossing path at its bound of 943 ps. The times below are
-the latest at which each step can happen, relative to edge 3.
+1), with the compute period T (0.943 ns in ``dba``, 0.833 ns in
+``dba_1200``), and take each crossing path at its bound B. The SDC of both
+grades binds every crossing at an absolute B = 0.75 ns (``set_max_delay
+-ignore_clock_latency``), and sign-off checks each crossing path against it.
+The times below are the latest at which each step can happen, relative to
+edge 3.
 
 .. list-table::
    :header-rows: 1
@@ -544,21 +549,26 @@ the latest at which each step can happen, relative to edge 3.
    * - step
      - event
      - latest time
+     - B = 0.75 ns
    * - 1
      - The compute side loads the holding registers and raises the
        acknowledge. On edge 3 the reset clears the acknowledge again.
-     - edge 2 (-0.943 ns)
+     - edge 2 (-T)
+     - -T
    * - 2
      - The fabric side's synchronizer takes the acknowledge. It can do so only
        until the cleared acknowledge reaches it.
-     - +0.943 ns
+     - +B
+     - +0.75 ns
    * - 3
      - The fabric side copies the holding registers into the counter
        registers and drops its request, two ``hclk`` edges after step 2.
-     - +0.943 + 2 x 2.5 = +5.94 ns
+     - +B + 2 x 2.5 ns
+     - +5.75 ns
    * - 4
      - The falling request reaches the compute side's synchronizer.
-     - +5.94 + 0.943 = +6.89 ns
+     - +2B + 2 x 2.5 ns
+     - +6.50 ns
 
 If the fabric side never took the acknowledge, it keeps its request up and
 the compute side answers it after the reset with one whole new snapshot,
@@ -566,14 +576,40 @@ which the fabric side copies at least two ``hclk`` edges after the load.
 
 For a pin that is low on N edges, the compute side first samples the request
 on edge N + 3, the first edge after the synchronized reset has been released.
-That is N x 0.943 ns after edge 3, and it must be later than step 4. Seven
-cycles give 6.60 ns, which is too early, and 8 cycles give 7.54 ns, with 0.66
-ns to spare. The clock tree delays of ``clk`` and ``hclk`` drop out, because
-steps 2 and 4 cross once in each direction. A shorter reset is not safe. With
-3 cycles, for example, the compute side samples the request at +2.83 ns and
-can load the holding registers again at +4.72 ns, inside the window of step 3.
-The counter registers could then take some bits from each snapshot, or, when
-the copy came first, SNAPSHOT reads busy again after it has fallen.
+That is N x T after edge 3, and it must be later than step 4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - T
+     - 7 cycles
+     - 8 cycles
+     - 8 cycles, spare
+   * - ``dba``
+     - 0.943 ns
+     - 6.60 ns
+     - 7.54 ns
+     - 1.04 ns
+   * - ``dba_1200``
+     - 0.833 ns
+     - 5.83 ns, too early
+     - 6.66 ns
+     - 0.16 ns
+
+So 8 cycles is the minimum in both grades. Seven cycles would clear step 4 by
+0.10 ns at 1.06 GHz, but the specification keeps one minimum for the block,
+and at 1.2 GHz seven cycles are too early. The bound matters: with each
+crossing bound at one compute period instead, step 4 would fall at
+2 x 0.833 + 5 = 6.666 ns at 1.2 GHz, 2 ps after the 8-cycle sample at
+6.664 ns, so the bound is an absolute 0.75 ns in both grades rather than a
+period. The clock tree delays of ``clk`` and ``hclk`` drop out, because steps
+2 and 4 cross once in each direction. A shorter reset is not safe. With 3
+cycles, for example, the compute side samples the request at +3T (+2.83 ns at
+1.06 GHz, +2.50 ns at 1.2 GHz) and can load the holding registers again two
+edges later (+4.72 or +4.17 ns), inside the window of step 3. The counter
+registers could then take some bits from each snapshot, or, when the copy came
+first, SNAPSHOT reads busy again after it has fallen.
 
 APPLY has the same handshake, so this length also keeps the compute side from
 taking an APPLY a second time after the fabric side has dropped its request.

@@ -27,7 +27,7 @@ foreach vt $vt_allowed {
 }
 read_liberty $lib_dir/fakeram_256x128.lib
 read_liberty $lib_dir/fakeram_256x64.lib
-read_db build/dba/$stage.odb
+read_db $::build_dir/$stage.odb
 
 # Timing behind the built tree
 # The skew and insertion targets count the tree's own spread, so the OCV
@@ -51,7 +51,7 @@ read_sdc constraints/dba_func.sdc
 set macros [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
 set macro_inputs [get_pins -of_objects $macros -filter "direction == input"]
 set macro_outputs [get_pins -of_objects $macros -filter "direction == output"]
-set macro_report build/dba/sram_timing_${stage}_$corner.rpt
+set macro_report $::build_dir/sram_timing_${stage}_$corner.rpt
 report_checks -path_delay max -to $macro_inputs -format end -group_path_count 3 > $macro_report
 report_checks -path_delay max -from $macro_outputs -format end -group_path_count 3 >> $macro_report
 report_checks -path_delay min -to $macro_inputs -format end -group_path_count 3 >> $macro_report
@@ -78,7 +78,7 @@ proc behind_gate {net} {
     return 0
 }
 
-set out build/dba/clock_${stage}_$corner.csv
+set out $::build_dir/clock_${stage}_$corner.csv
 set handle [open $out w]
 puts $handle "clock,class,pin,arrival_ps"
 foreach clock {clk hclk} {

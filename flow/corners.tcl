@@ -13,8 +13,8 @@ proc sram_view {macro corner} {
     global lib_dir
     set source $lib_dir/$macro.lib
     if {$corner eq "ss"} { return $source }
-    file mkdir build/dba/lib
-    set copy build/dba/lib/${macro}_$corner.lib
+    file mkdir $::build_dir/lib
+    set copy $::build_dir/lib/${macro}_$corner.lib
     set handle [open $source]
     set text [read $handle]
     close $handle
@@ -51,7 +51,7 @@ proc read_stage_corners {name} {
         }
         dict set corner_libraries $corner $files
     }
-    read_db build/dba/$name.odb
+    read_db $::build_dir/$name.odb
 }
 
 # Both modes are timed in one session: the functional one on the corner

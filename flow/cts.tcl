@@ -398,8 +398,8 @@ save_stage cts
 
 # Reports
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > build/logs/cts_setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > build/logs/cts_hold.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::log_dir/cts_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $::log_dir/cts_hold.rpt
 report_corners cts
 report_tns
 report_design_area

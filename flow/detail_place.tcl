@@ -15,7 +15,7 @@ repair_timing -setup -skip_pin_swap
 detailed_placement
 optimize_mirroring
 global_connect
-write_verilog build/dba/place.v
+write_verilog $::build_dir/place.v
 save_stage place
 
 # Checks
@@ -27,10 +27,10 @@ check_setup -verbose -unconstrained_endpoints
 
 # Reports
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 30 -sort_by_slack -format end > build/logs/place_setup_ends.rpt
-report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded > build/logs/place_setup.rpt
-report_checks -path_delay min -group_path_count 5 > build/logs/place_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > build/logs/place_electrical.rpt
+report_checks -path_delay max -group_path_count 30 -sort_by_slack -format end > $::log_dir/place_setup_ends.rpt
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded > $::log_dir/place_setup.rpt
+report_checks -path_delay min -group_path_count 5 > $::log_dir/place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::log_dir/place_electrical.rpt
 report_worst_slack -max
 report_tns
 report_design_area

@@ -53,9 +53,9 @@ if {$gaps} { error "finish: $gaps rows are not filled" }
 
 # Final database, DEF and netlist
 save_stage final
-file mkdir build/dba/final
-write_def build/dba/final/dba.def
-write_verilog -remove_cells $fillers build/dba/final/dba.v
+file mkdir $::build_dir/final
+write_def $::build_dir/final/dba.def
+write_verilog -remove_cells $fillers $::build_dir/final/dba.v
 
 # Figures
 # Extraction drops the router's patches, so it comes after the written

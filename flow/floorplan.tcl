@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] read.tcl]
 read_libraries
-read_verilog build/dba/synth/dba.v
+read_verilog $::build_dir/synth/dba.v
 link_design dba
 read_constraints
 

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 set lef_dir $platform_dir/lef
 set lib_dir $platform_dir/lib/NLDM
-set handoff_from [expr {[info exists ::env(HANDOFF_FROM)] ? $::env(HANDOFF_FROM) : "build/dba"}]
+set handoff_from [expr {[info exists ::env(HANDOFF_FROM)] ? $::env(HANDOFF_FROM) : $::build_dir}]
 set handoff_dir $handoff_from/handoff
 set handoff_work $handoff_from/handoff_work
 file mkdir $handoff_dir $handoff_work

@@ -27,7 +27,7 @@ proc read_libraries {} {
 
 proc read_stage {name} {
     read_libraries
-    read_db build/dba/$name.odb
+    read_db $::build_dir/$name.odb
 }
 
 proc read_constraints {} {
@@ -44,6 +44,6 @@ proc read_constraints {} {
 }
 
 proc save_stage {name} {
-    write_db build/dba/$name.odb
-    write_def build/dba/$name.def
+    write_db $::build_dir/$name.odb
+    write_def $::build_dir/$name.def
 }

@@ -18,7 +18,7 @@ set_global_routing_layer_adjustment M4-M7 0.15
 set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M6 0.10
 
-set congestion build/logs/route_congestion.rpt
+set congestion $::log_dir/route_congestion.rpt
 file delete -force $congestion
 global_route -congestion_report_file $congestion -allow_congestion -verbose
 
@@ -59,7 +59,7 @@ report_corners route_repaired
 
 # Overflow over the die, the arrays and the pass bus, which must be zero
 # before detailed routing
-if {[catch {exec python3 scripts/route_overflow.py $congestion build/dba/route_global.def \
+if {[catch {exec python3 scripts/route_overflow.py $congestion $::build_dir/route_global.def \
         --require-zero --absent-is-clean} overflow]} {
     puts $overflow
     error "route: global routing left overflow, so detailed routing is not started"
@@ -68,7 +68,7 @@ puts $overflow
 
 # Detailed route
 set_thread_count $threads
-detailed_route -output_drc build/logs/route_drc.rpt -verbose 1
+detailed_route -output_drc $::log_dir/route_drc.rpt -verbose 1
 save_stage route
 
 # Reports

@@ -1,5 +1,17 @@
 # Layout settings by stage, read by every flow script and by the floorplan check
 
+# Configuration: dba (1.06 GHz) or its 1.2 GHz grade dba_1200. The Makefile
+# names it and takes the compute period from its sign-off configuration;
+# the SDC reads the period from CLK_PERIOD_NS.
+if {[info exists ::env(DBA_CONFIG)]} {
+    set config $::env(DBA_CONFIG)
+} else {
+    set config dba
+}
+set build_dir build/$config
+set log_dir $build_dir/logs
+file mkdir $log_dir
+
 # Libraries
 if {[info exists ::env(PLATFORM_DIR)]} {
     set platform_dir $::env(PLATFORM_DIR)

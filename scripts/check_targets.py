@@ -19,9 +19,11 @@ SLVT_SHARE_MAX = 0.32
 
 # Clock trees, in ps, at each corner without the OCV derates (see the plan's
 # clock targets). Skew counts the registers, gated or not. Insertion counts
-# every sink. The SRAM clock pins are planned ahead of the registers' mean.
+# every sink, and is held to a third of the grade's compute period, which
+# the caller passes (--period-ns). The SRAM clock pins are planned ahead of
+# the registers' mean.
 SKEW_MAX = 40.0
-INSERTION_MAX = 943.0 / 3
+INSERTION_SHARE = 1.0 / 3
 SRAM_AHEAD = (20.0, 70.0)
 CLOCKS = ("clk", "hclk")
 
@@ -139,9 +141,10 @@ def read_arrivals(path):
     return rows
 
 
-def check_clocks(paths, report):
+def check_clocks(paths, period_ns, report):
     if not paths:
-        raise Missing("no clock arrival report (build/dba/clock_final_*.csv)")
+        raise Missing("no clock arrival report (build/CONFIG/clock_final_*.csv)")
+    insertion_max = INSERTION_SHARE * 1000.0 * period_ns
     corners = {os.path.basename(path).rsplit("_", 1)[-1].split(".")[0] for path in paths}
     for corner in ("ss", "ff"):
         if corner not in corners:
@@ -159,8 +162,8 @@ def check_clocks(paths, report):
             report(f"{clock}_skew_{corner}", f"{skew:.1f} ps ({min(registers):.1f} to {max(registers):.1f})",
                    f"<= {SKEW_MAX:.0f} ps", skew <= SKEW_MAX)
             if corner == "ss":
-                report(f"{clock}_insertion_{corner}", f"{max(every):.1f} ps", f"<= {INSERTION_MAX:.0f} ps",
-                       max(every) <= INSERTION_MAX)
+                report(f"{clock}_insertion_{corner}", f"{max(every):.1f} ps", f"<= {insertion_max:.0f} ps",
+                       max(every) <= insertion_max)
             srams = [time for name, kind, _, time in rows if name == clock and kind == "sram"]
             if clock == "clk" and corner == "ss":
                 if not srams:
@@ -212,7 +215,7 @@ def overflow_figures(text):
 
 def check_overflow(path, report):
     if not path:
-        raise Missing("no overflow report (build/logs/*overflow*.rpt)")
+        raise Missing("no overflow report")
     groups = overflow_figures(read(path, "overflow report"))
     for group in ("arrays", "pass_bus"):
         name = f"overflow_{group}"
@@ -222,17 +225,15 @@ def check_overflow(path, report):
             report(name, str(groups[group]), "0", groups[group] == 0)
 
 
-def latest(pattern):
-    found = sorted(glob.glob(pattern), key=os.path.getmtime)
-    return found[-1] if found else None
-
-
 def main(argv):
     parser = argparse.ArgumentParser()
-    parser.add_argument("--floorplan", default="build/dba/floorplan.def")
-    parser.add_argument("--cells", default="build/dba/final/dba.v", help="final netlist or DEF")
-    parser.add_argument("--clock-arrivals", action="append", help="default: build/dba/clock_final_*.csv")
-    parser.add_argument("--overflow-report", help="default: the newest build/logs/*overflow*.rpt")
+    parser.add_argument("--period-ns", type=float, required=True,
+                        help="the grade's compute period, from its configuration (scripts/config.py)")
+    parser.add_argument("--floorplan", required=True, help="the floorplan's DEF")
+    parser.add_argument("--cells", required=True, help="final netlist or DEF")
+    parser.add_argument("--clock-arrivals", action="append", default=[],
+                        help="clock arrival report of a corner (clock_final_CORNER.csv), once for each")
+    parser.add_argument("--overflow-report", required=True, help="the route step's overflow table")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     args = parser.parse_args(argv)
@@ -262,9 +263,10 @@ def main(argv):
     if sizes is not None:
         guarded("outline", check_outline, args.floorplan, settings, sizes)
     guarded("slvt_share", check_slvt, args.cells)
-    clock_reports = args.clock_arrivals or sorted(glob.glob("build/dba/clock_final_*.csv"))
-    guarded("clocks", check_clocks, clock_reports)
-    guarded("overflow", check_overflow, args.overflow_report or latest("build/logs/*overflow*.rpt"))
+    if not args.period_ns > 0:
+        parser.error("--period-ns must be a positive period")
+    guarded("clocks", check_clocks, args.clock_arrivals, args.period_ns)
+    guarded("overflow", check_overflow, args.overflow_report)
 
     print("check_targets: " + (f"{len(failures)} failures" if failures else "pass"))
     return 1 if failures else 0

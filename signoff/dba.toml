@@ -1,4 +1,5 @@
-include = "signoff/dba.limits.toml"
+# Petrolina-DBA at 1.06 GHz: sign-off configuration
+include = ["signoff/dba.limits.toml", "signoff/dba_common.toml"]
 design = "design.json"
 
 [files]
@@ -6,45 +7,14 @@ synth = "build/dba/synth/dba.v"
 def = "build/dba/final/dba.def"
 gds = "build/dba/final/dba.gds"
 
+# The SDC takes the compute period from CLK_PERIOD_NS, and the Makefile
+# passes the flow the same entry. It equals the limits' period for clk.
 [[mode]]
 name = "func"
 sdc = ["constraints/dba_func.sdc"]
+vars = { CLK_PERIOD_NS = "0.943" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/dba_shift.sdc"]
-
-[[macro]]
-name = "fakeram_256x128"
-
-[[macro]]
-name = "fakeram_256x64"
-
-# Scan
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "flops become scan flops after the floorplan and the 16 chains are stitched by location after global placement"
-
-# Netlist structure
-[[allow]]
-what = "unread_input"
-names = ["ahb_htrans[0]"]
-reason = "AHB-Lite HTRANS[0] tells SEQ from NONSEQ; this slave has no wait states or bursts of its own and treats both alike, so only HTRANS[1] is read"
-
-# Clock-domain crossings
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-reason = "the compute reset pin is asynchronous and enters a two-flop synchronizer, which stays out of the scan chains in both modes"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_csr.apply_req*", "u_csr.snap_req*", "u_cfg.apply_ack*", "u_cfg.snap_ack*"]
-reason = "four-phase request and acknowledge of APPLY and SNAPSHOT, each taken by a two-flop synchronizer in the other domain"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_csr.hold_*", "u_cfg.snap_hold*"]
-reason = "the held configuration and the counter snapshot stay still from the request until the acknowledge returns; the other side loads them on its synchronized request or acknowledge"
+vars = { CLK_PERIOD_NS = "0.943" }

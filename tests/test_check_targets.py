@@ -81,7 +81,7 @@ def inputs(tmp_path):
     return tmp_path, platform, files
 
 
-def run(inputs, **changes):
+def run(inputs, period_ns=0.943, **changes):
     folder, platform, files = inputs
     files = dict(files, **changes)
     paths = {}
@@ -89,7 +89,8 @@ def run(inputs, **changes):
         if text is not None:
             paths[name] = folder / (f"{name}.csv" if name.startswith("clock") else f"{name}.txt")
             paths[name].write_text(text)
-    command = [sys.executable, str(SCRIPT), "--platform", str(platform), "--settings", str(SETTINGS),
+    command = [sys.executable, str(SCRIPT), "--period-ns", str(period_ns),
+               "--platform", str(platform), "--settings", str(SETTINGS),
                "--floorplan", str(paths.get("floorplan", folder / "absent.def")),
                "--cells", str(paths.get("cells", folder / "absent.v"))]
     for corner in ("ss", "ff"):
@@ -165,3 +166,24 @@ def test_unreadable_arrival_line_fails(inputs):
     result, verdicts = run(inputs, clock_final_ss=clock_report() + "clk,register,u_odd/CLK,abc\n")
     assert result.returncode == 1, result.stdout
     assert "cannot be read" in result.stdout
+
+
+def test_insertion_follows_the_grades_period(inputs):
+    """A tree of 290 ps is inside a third of 0.943 ns (314 ps) and over a
+    third of 0.833 ns (278 ps), so it passes in dba and fails in dba_1200."""
+    report = clock_report(clk=(290.0, 30.0))
+    result, verdicts = run(inputs, clock_final_ss=report)
+    assert result.returncode == 0, result.stdout
+    assert verdicts["clk_insertion_ss"] == "PASS"
+    result, verdicts = run(inputs, period_ns=0.833, clock_final_ss=report)
+    assert result.returncode == 1, result.stdout
+    assert verdicts["clk_insertion_ss"] == "FAIL", result.stdout
+    assert "<= 278 ps" in result.stdout
+
+
+def test_period_is_required(inputs):
+    folder, platform, files = inputs
+    result = subprocess.run([sys.executable, str(SCRIPT), "--floorplan", "a", "--cells", "b",
+                             "--overflow-report", "c"], capture_output=True, text=True, cwd=folder)
+    assert result.returncode == 2
+    assert "--period-ns" in result.stderr
