@@ -61,9 +61,10 @@ set_output_delay {*}$fabric -max $port_budget $fabric_outputs
 set_output_delay {*}$fabric -min 0 $fabric_outputs
 
 # Clock-domain crossings
-# The crossings keep the functional mode's absolute bound of 750 ps and have
-# no hold check, as there.
-set crossing_bound 750
+# The crossings are bound at one shift period and have no hold check. The
+# functional mode's 750 ps would not serve here, because rst_n takes 30% of
+# the shift period as its input delay.
+set crossing_bound $shift_period
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells u_csr.hold_*] -to [get_clocks clk]
 set_false_path -hold -from [get_cells u_csr.hold_*] -to [get_clocks clk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells u_cfg.snap_hold*] -to [get_clocks hclk]
