@@ -101,10 +101,10 @@ set stage1_west [expr {$chosen - $stage1_side / 2}]
 set stage1_north [snap_row [expr {$band_south + $stage1_side}]]
 make_region pass_stage1 $stage1 $stage1_west $band_south [expr {$stage1_west + $stage1_side}] $stage1_north
 
-# The ask array stands ten rows above the macro row, so that the wires that
-# leave the macro channels northward turn in rows of their own. Flush with
-# the row, a gcell at the mouth of a ladder channel stayed one track over
-# (R07, R08).
+# The ask array stands twenty rows above the macro row, so that the wires
+# that leave the macro channels northward turn in rows of their own. Flush
+# with the row, a gcell at the mouth of a ladder channel stayed one track
+# over (R07, R08), and at ten rows so did one in the 1.2 GHz grade (R16).
 set ask_south [snap_row [expr {$band_south + $array_gap}]]
 set ask_north [snap_row [expr {$ask_south + $array_height}]]
 set bid_south [snap_row [expr {$ask_north + $stage_gap}]]

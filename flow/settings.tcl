@@ -40,7 +40,7 @@ set array_bid {u_front.g_array\[0\].u_array.}
 set array_ask {u_front.g_array\[1\].u_array.}
 set array_density 0.60
 set array_west 20.0
-set array_gap 2.7
+set array_gap 5.4
 set stage_density 0.60
 set stage_gap 2.0
 
