@@ -27,6 +27,54 @@ def moved(command, side, budget, clock):
     return budget - (clock["early"] if side == "max" else clock["late"])
 
 
+def number(value):
+    return f"{value:.4f}".rstrip("0").rstrip(".")
+
+
+def settle(lines, environ):
+    """The constraints with their numeric settings worked out, so that the
+    hand-off SDC holds numbers. A setting is 'set NAME NUMBER' or 'set NAME
+    [expr {...}]' over numbers, earlier settings and environment variables
+    ($::env(NAME)), or another setting; its line goes, and every later $NAME
+    becomes the number.
+    A guard 'if {...} { error ... }' on the environment goes too."""
+    values, out, skipping = {}, [], False
+
+    def substitute(text, number_line):
+        def env(found):
+            name = found.group(1)
+            if name not in environ:
+                sys.exit(f"handoff_timing: line {number_line}: {name} is not set in the environment")
+            return environ[name]
+        text = re.sub(r"\$::env\((\w+)\)", env, text)
+        return re.sub(r"\$(\w+)", lambda found: number(values[found.group(1)])
+                      if found.group(1) in values else found.group(0), text)
+
+    for number_line, line in enumerate(lines, 1):
+        stripped = line.strip()
+        if skipping:
+            if stripped == "}":
+                skipping = False
+            elif not stripped.startswith("error "):
+                sys.exit(f"handoff_timing: line {number_line}: a guard does more than stop with an error")
+            continue
+        if re.match(r"if \{.*::env\(.*\{$", stripped):
+            skipping = True
+            continue
+        found = re.match(r"set (\w+) (?:\[expr \{(.+)\}\]|(-?[0-9.]+|\$\w+))\s*$", stripped)
+        if found:
+            name, expression, plain = found.groups()
+            text = substitute(expression if expression is not None else plain, number_line)
+            if not re.fullmatch(r"[0-9.eE+\-*/() ]+", text):
+                sys.exit(f"handoff_timing: line {number_line}: {stripped!r} does not work out to a number")
+            values[name] = float(eval(text, {"__builtins__": {}}))
+            continue
+        out.append(substitute(line, number_line) if "$" in line else line)
+    if skipping:
+        sys.exit("handoff_timing: a guard has no end")
+    return out
+
+
 def resolve(lines, clocks):
     """The constraints with every delay against a reference register turned into a number against the clock."""
     references, out, last_clock_line = {}, [], None
@@ -116,7 +164,7 @@ def command_sdc(args):
     # The first line names the file; the resolved one gets a header of its own.
     if lines and lines[0].startswith("#"):
         lines = lines[1:]
-    body = resolve(lines, clocks)
+    body = resolve(settle(lines, os.environ), clocks)
     text = header(args.mode, args.corner, clocks) + body
     text = [line for index, line in enumerate(text) if line.strip() or index == 0 or text[index - 1].strip()]
     with open(args.out, "w") as handle:

@@ -57,3 +57,33 @@ def test_early_output_is_optimistic(tmp_path):
     failures = []
     handoff_timing.compare_model(str(tmp_path), "SS", 1.0, 15.0, failures)
     assert len(failures) == 1 and "pub_data[0] clock-to-output max" in failures[0]
+
+
+ROOT = os.path.join(os.path.dirname(__file__), "..")
+
+
+def settled(grade_period):
+    with open(os.path.join(ROOT, "constraints", "dba_func.sdc")) as handle:
+        return handoff_timing.settle(handle.read().splitlines(), {"CLK_PERIOD_NS": grade_period})
+
+
+def test_handoff_constraints_hold_the_grades_numbers():
+    for period, clock, budget in (("0.833", "833", "249.9"), ("0.943", "943", "282.9")):
+        lines = settled(period)
+        text = "\n".join(line for line in lines if not line.lstrip().startswith("#"))
+        assert f"create_clock -name clk -period {clock} [get_ports clk]" in text
+        assert f"-max {budget} [get_ports rst_n]" in text
+        assert text.count("set_max_delay 750 ") == 7
+        assert "::env" not in text and "$clk_period" not in text and "$crossing_bound" not in text
+
+
+def test_handoff_constraints_need_the_period():
+    import pytest
+    with pytest.raises(SystemExit, match="CLK_PERIOD_NS is not set"):
+        handoff_timing.settle(["set clk_period [expr {1000.0 * $::env(CLK_PERIOD_NS)}]"], {})
+
+
+def test_setting_that_is_no_number_fails():
+    import pytest
+    with pytest.raises(SystemExit, match="does not work out to a number"):
+        handoff_timing.settle(["set clk_period [expr {[get_property x period]}]"], {})
