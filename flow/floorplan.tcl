@@ -39,21 +39,17 @@ set placed_area [expr {$cell_area + $scan_area + $macro_area}]
 puts [format "floorplan: cells %.1f um2, scan %.1f (%d flops), macros %.1f" \
     $cell_area $scan_area $flops $macro_area]
 
-# Die at the aspect ratio, core inside its margin
-# The core holds the starting cells at the utilization. The die height
-# solves (aspect * h - 2m) (h - 2m) = core area, and the core is then rounded
-# down to whole rows and sites, so utilization comes out a little over.
+# Die and core
+# The die is fixed in the settings and the core stands inside its margin, in
+# whole rows and sites.
 set row_height 0.27
 set site_width 0.054
-set core_area [expr {$placed_area / $core_utilization}]
 set m2 [expr {2.0 * $core_margin}]
-set quadratic_b [expr {-$m2 * ($die_aspect + 1.0)}]
-set quadratic_c [expr {$m2 * $m2 - $core_area}]
-set die_height [expr {(-$quadratic_b + sqrt($quadratic_b * $quadratic_b - 4.0 * $die_aspect * $quadratic_c)) / (2.0 * $die_aspect)}]
 set core_height [expr {round(($die_height - $m2) / $row_height) * $row_height}]
-set die_height [expr {$core_height + $m2}]
-set core_width [expr {round(($die_height * $die_aspect - $m2) / $site_width) * $site_width}]
-set die_width [expr {$core_width + $m2}]
+set core_width [expr {round(($die_width - $m2) / $site_width) * $site_width}]
+if {abs($core_height + $m2 - $die_height) > 1e-6 || abs($core_width + $m2 - $die_width) > 1e-6} {
+    error "floorplan: the die of $die_width x $die_height um is no whole number of rows and sites inside its margin"
+}
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um (%.1f um2, aspect %.4f), utilization %.1f%%" \
     $core_width $core_height $die_width $die_height [expr {$die_width * $die_height}] \
     [expr {$die_width / $die_height}] [expr {100.0 * $placed_area / ($core_width * $core_height)}]]

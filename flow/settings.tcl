@@ -25,7 +25,11 @@ set vt_allowed {LVT RVT SLVT}
 set slvt_share_max 0.32
 
 # Floorplan
-set core_utilization 0.46
+# The outline is the one that 46% starting utilization at 1.5:1 gave the
+# frozen RTL at 1.06 GHz. Both grades keep it, so the 1.2 GHz grade takes the
+# same place and pins on the chip, and starts at about 46.3%.
+set die_width 262.872
+set die_height 175.230
 set die_aspect 1.5
 set core_margin 2.7
 set macro_halo 1.0

@@ -86,6 +86,9 @@ def check_outline(design, settings, fail):
     print(f"outline: die {die_width:.2f} x {die_height:.2f} um, aspect {aspect:.3f}, core {width:.2f} x {height:.2f} um")
     if abs(aspect - wanted) > 0.01 * wanted:
         fail(f"outline: die aspect {aspect:.3f}, wanted {wanted}")
+    fixed = (float(settings["die_width"]), float(settings["die_height"]))
+    if abs(die_width - fixed[0]) > 0.0005 or abs(die_height - fixed[1]) > 0.0005:
+        fail(f"outline: die {die_width:.3f} x {die_height:.3f} um, the settings fix {fixed[0]:.3f} x {fixed[1]:.3f} um")
     area = 0.0
     for master, x, y, orient in design.components.values():
         if master in MACRO_SIZE:

@@ -107,6 +107,9 @@ def check_outline(path, settings, sizes, report):
     aspect = (x1 - x0) / (y1 - y0)
     report("aspect_ratio", f"{aspect:.3f}", f"{ASPECT} within {100 * ASPECT_TOLERANCE:.0f}%",
            abs(aspect - ASPECT) <= ASPECT_TOLERANCE * ASPECT)
+    fixed = (float(settings["die_width"]), float(settings["die_height"]))
+    report("die", f"{x1 - x0:.3f} x {y1 - y0:.3f} um", f"{fixed[0]:.3f} x {fixed[1]:.3f} um",
+           abs(x1 - x0 - fixed[0]) <= 0.0005 and abs(y1 - y0 - fixed[1]) <= 0.0005)
 
 
 def check_slvt(path, report):

@@ -84,3 +84,10 @@ def test_abutted_stacked_macros_fail(tmp_path):
     result = run(tmp_path, PINS, abutted, "macros")
     assert result.returncode == 1
     assert "u_syn_mem.g_side[1].u_macro.u_macro stands 0.000 um above" in result.stdout
+
+
+def test_die_off_the_settings_fails(tmp_path):
+    """The die of these inputs is 100 x 60 um, not the outline that the settings fix."""
+    result = run(tmp_path, [], check="outline")
+    assert result.returncode != 0
+    assert "the settings fix 262.872 x 175.230 um" in result.stdout

@@ -1,5 +1,6 @@
 """The targets check passes a small set of good inputs and fails each target on a bad one."""
 import pathlib
+import re
 import subprocess
 import sys
 
@@ -81,7 +82,17 @@ def inputs(tmp_path):
     return tmp_path, platform, files
 
 
-def run(inputs, period_ns=0.943, **changes):
+def settings(folder, die=(38.07, 25.38)):
+    """The flow's settings with the small die of these inputs as the fixed outline."""
+    text = SETTINGS.read_text()
+    text = re.sub(r"^set die_width .*$", f"set die_width {die[0]}", text, flags=re.M)
+    text = re.sub(r"^set die_height .*$", f"set die_height {die[1]}", text, flags=re.M)
+    path = folder / "settings.tcl"
+    path.write_text(text)
+    return path
+
+
+def run(inputs, period_ns=0.943, die=(38.07, 25.38), **changes):
     folder, platform, files = inputs
     files = dict(files, **changes)
     paths = {}
@@ -90,7 +101,7 @@ def run(inputs, period_ns=0.943, **changes):
             paths[name] = folder / (f"{name}.csv" if name.startswith("clock") else f"{name}.txt")
             paths[name].write_text(text)
     command = [sys.executable, str(SCRIPT), "--period-ns", str(period_ns),
-               "--platform", str(platform), "--settings", str(SETTINGS),
+               "--platform", str(platform), "--settings", str(settings(folder, die)),
                "--floorplan", str(paths.get("floorplan", folder / "absent.def")),
                "--cells", str(paths.get("cells", folder / "absent.v"))]
     for corner in ("ss", "ff"):
@@ -106,7 +117,7 @@ def run(inputs, period_ns=0.943, **changes):
 def test_good_inputs_pass(inputs):
     result, verdicts = run(inputs)
     assert result.returncode == 0, result.stdout
-    assert set(verdicts) == {"utilization", "aspect_ratio", "slvt_share", "clk_skew_ss", "clk_insertion_ss",
+    assert set(verdicts) == {"utilization", "aspect_ratio", "die", "slvt_share", "clk_skew_ss", "clk_insertion_ss",
                              "sram_clock_ss", "hclk_skew_ss", "hclk_insertion_ss", "clk_skew_ff", "hclk_skew_ff",
                              "overflow_arrays", "overflow_pass_bus"}
     assert set(verdicts.values()) == {"PASS"}
@@ -114,7 +125,7 @@ def test_good_inputs_pass(inputs):
 
 @pytest.mark.parametrize("target, changes", [
     ("utilization", {"floorplan": floorplan(blocks=12)}),
-    ("aspect_ratio", {"floorplan": floorplan(rows=100, sites=448)}),
+    ("aspect_ratio", {"floorplan": floorplan(rows=100, sites=448), "die": (29.592, 32.4)}),
     ("slvt_share", {"cells": netlist(slvt=33)}),
     ("clk_skew_ss", {"clock_final_ss": clock_report(clk=(250.0, 45.0))}),
     ("clk_insertion_ss", {"clock_final_ss": clock_report(clk=(400.0, 30.0))}),
@@ -187,3 +198,9 @@ def test_period_is_required(inputs):
                              "--overflow-report", "c"], capture_output=True, text=True, cwd=folder)
     assert result.returncode == 2
     assert "--period-ns" in result.stderr
+
+
+def test_die_off_the_fixed_outline_fails(inputs):
+    result, verdicts = run(inputs, die=(38.61, 25.38))
+    assert result.returncode == 1, result.stdout
+    assert verdicts["die"] == "FAIL", result.stdout
