@@ -9,13 +9,15 @@ set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 # The lower layers keep a fifth of their tracks for pin access. A quarter
 # left two gcells above the macro row one track over (R07), with M2 at 14%
 # use over the die and detailed routing clean in every run; a fifth cleared
-# one of them (R08). M4 carries the macro pins' escapes out of the channels
-# and keeps a tenth: with 15% one gcell of it at the mouth of the book
-# channel stayed one track over (R10). M6 carries the pass bus straight over
-# the macro row, where no pin needs access, so it keeps as little back.
+# one of them (R08). M4 carries the macro pins' escapes out of the channels,
+# and no cell pin, so it keeps a twentieth: with 15% one gcell of it at the
+# mouth of the book channel stayed one track over (R10), and with 10% so did
+# one there in the 1.2 GHz grade (R17, at 26% use of M4 over the die). M6
+# carries the pass bus straight over the macro row, where no pin needs
+# access, so it keeps a tenth back.
 set_global_routing_layer_adjustment M2-M3 0.20
 set_global_routing_layer_adjustment M4-M7 0.15
-set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M4 0.05
 set_global_routing_layer_adjustment M6 0.10
 
 set congestion $::log_dir/route_congestion.rpt
