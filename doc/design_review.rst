@@ -6,7 +6,9 @@ by reviewers who had no part in it. Each row gives a failing case that was
 worked through the plan, the fix that is now in the plan, and the testbench
 run or layout check that covers it. DR-1 to DR-17 come from that review. SR-1
 to SR-3 come from a second review of the revised plan, and SR-4 and SR-5 from
-a review of the built block.
+a review of the built block. SG-1 to SG-5 come from a review of the plan for
+the 1.2 GHz speed grade ``dba_1200``, and GR-1 onwards from a second review of
+that plan once the grade's first layouts stood.
 
 The testbench runs named below are those of the top-level testbench. In every
 run an assertion checks on every cycle that the pass-through bus takes exactly
@@ -209,3 +211,120 @@ two cycles.
        backpressure, crosses, vectors and reset_compute within 0.54 us. With
        only leg B's check taken out, it fails in all of these but vectors.
        Without the assertion, the copy with no leg check passes all five.
+   * - SG-1
+     - The minimum ``rst_n`` of 8 ``clk`` cycles rests on the crossing bound
+       B. The fabric's falling request reaches the compute synchronizer at
+       2B + 2 x 2.5 ns after the reset's third edge, and an 8-cycle reset
+       samples it at 8 periods. At 0.833 ns with B at one period that is
+       6.666 ns against 6.664 ns, 2 ps early, and with the bound left at
+       943 ps as a number, 222 ps early. The bench holds ``rst_n`` for 8
+       cycles without path delays, so it cannot show this.
+     - serious
+     - Every crossing is bound at an absolute 750 ps in the functional mode
+       of both grades, read by the SDC from one setting. The interface
+       specification derives the reset again with it: 6.50 ns, with 164 ps
+       to spare at 1.2 GHz and 1.04 ns at 1.06 GHz.
+     - The grade's sign-off with the bound in its SDC: the worst crossing
+       path at SS had +236.1 ps of slack against 750 ps (R17).
+       reset_snapshot at 8 cycles passes.
+   * - SG-2
+     - The sweep's VWAP tail sets the header step at ``DEPTH`` 12. One more
+       register there moves ``header_valid`` to step 14 and books 22 cycles
+       apart, and the locked latency run requires exactly ``DEPTH`` + 9 = 21
+       (mutant 104 of 1.0.1 gave 22 and was caught).
+     - serious
+     - No stage is added. The sweep's products close by Vt and sizing alone
+       at 0.833 ns, with +64.3 ps of slack at SS in R17, so no retiming
+       was needed either.
+     - latency, on the grade's RTL and final netlist (16 bid and ask rounds
+       at 21 cycles).
+   * - SG-3
+     - ``pub_ready`` reaches the publish registers' enables. At 1.0.1 the
+       class had +91.8 ps, so -18.2 ps at 0.833 ns as laid out, and a port
+       path can take no stage. In the grade's first layout (R16) the layout
+       closed it by +9.4 ps only, on a path from the pin into the sequence
+       number's adder, whose carry-in synthesis had made the late ``load``.
+     - serious
+     - The sequence number steps to a register that holds it plus one, so
+       the pin reaches it through one select. Messages start at least two
+       cycles apart, so the register is current at every step, and the
+       assertion ``sequence_following_stale`` checks that. The port's
+       behaviour is unchanged.
+     - The class had +51.5 ps at SS in R17. The locked bench passes
+       (latency 90, rebuild 64), and a copy whose register counted on its
+       own failed the assertion in the vectors run.
+   * - SG-4
+     - At +76.9 ps the worst path takes about 838 ps of the 915 available,
+       so it misses by about 33 ps at 0.833 ns, and every path under 110 ps
+       of slack at 1.0.1 fails, not only the worst.
+     - minor
+     - The plan states the 33 ps and budgets every class, from R15's paths
+       and the grade's layouts (plan, *Speed grade: 1.2 GHz*).
+     - ``scripts/path_classes.py`` on the sign-off timing of R15, R16 and
+       R17.
+   * - SG-5
+     - The SDC wrote 943 in ``create_clock`` and in every crossing bound, and
+       the targets script held the insertion limit at 943 / 3 = 314 ps, so a
+       tree 36 ps over the grade's 278 ps would have passed.
+     - minor
+     - The SDC takes the period from the configuration (``CLK_PERIOD_NS``),
+       checked against the limits and the design description by
+       ``scripts/config.py``, and derives the 30% port budgets from it. The
+       targets script takes the period from the Makefile.
+     - ``tests/test_check_targets.py`` (a 290 ps tree passes in ``dba`` and
+       fails in ``dba_1200``). On R17's own arrivals shifted by
+       58 ps to an insertion of 290.2 ps, the targets script
+       failed in the grade and passed with the period of ``dba``.
+   * - GR-1
+     - The floorplan sized the die from each build's synthesized area, and
+       synthesis at 0.833 ns takes 1.5 to 2% more. The grade's die came out
+       at 264.060 x 176.040 um (46,485 um2) in R16 and 46,347 um2 on the new
+       RTL, over the 46,200 um2 limit, and 668 of the 961 pins moved, so the
+       grade would not take ``dba``'s place on the chip. The targets script
+       checked utilization and aspect only.
+     - serious
+     - The settings fix the outline that the frozen RTL gave at 1.06 GHz,
+       262.872 x 175.230 um, for both grades. The floorplan check and the
+       targets script fail on any other die.
+     - The grade's floorplan starts at 46.3% on that die (R17).
+       ``tests/test_check_floorplan.py`` and ``tests/test_check_targets.py``
+       see both checks fail on another die.
+   * - GR-2
+     - The plan's ``hresetn`` derivation left out both crossing delays,
+       counted four ``clk`` edges where the RTL takes three, and gave one
+       total for both grades. Adding the bound to its own count gives
+       10.27 ns at 1.06 GHz, over the 10 ns of the minimum.
+     - minor
+     - The fabric's acknowledge synchronizer is itself held by ``hresetn``,
+       so the fall need only reach it before the reset ends: 2 x 0.75 ns and
+       three ``clk`` edges, 4.33 ns at 1.06 GHz and 4.00 ns at 1.2 GHz,
+       against 10 ns. The plan states this.
+     - reset_fabric and reset_both pass at 4 ``hclk`` cycles in both
+       grades' bench runs.
+   * - GR-3
+     - The path classes took a path as a crossing by its startpoint alone, so
+       the crossing figure of R16 (+326.5 ps) was ``apply_ack`` to a scan
+       output, a path that no crossing bound touches. The real worst crossing
+       was ``rst_n`` to its synchronizer at +427.1 ps against 943 ps.
+     - minor
+     - A crossing is a path that the SDC bounds, by both its ends.
+     - ``tests/test_path_classes.py``; the plan's table from the corrected
+       script.
+   * - GR-4
+     - The plan said that the macros' power does not rise with the clock, but
+       only their fixed budget does not; their own switching power in the
+       Liberty views rises with the clock too.
+     - minor
+     - The plan says so, and the figure is the one that sign-off measured.
+     - R17's power figure.
+   * - GR-5
+     - Figures that follow the period stood outside the SDC: 283 ps for the
+       reset and scan ports and "one compute period" for the reset's bound in
+       the integration notes, 7.54 ns alone for the minimum reset in the
+       plan, and the four-state bench's clock of 0.943 ns.
+     - minor
+     - The integration notes and the plan give both grades. The four-state
+       bench is locked with the testbench and runs at 0.943 ns in both
+       grades. It has no delays, so the period does not change what it
+       checks, and the README says so.
+     - The integration notes' grade section; ``make xcheck`` in both grades.

@@ -165,7 +165,7 @@ Clocks
      - function
      - scan shift
    * - ``clk``
-     - 0.943 ns (1.06 GHz)
+     - 0.943 ns (1.06 GHz), 0.833 ns (1.2 GHz) in ``dba_1200``
      - 10 ns
    * - ``hclk``
      - 2.5 ns (400 MHz), asynchronous to ``clk``
@@ -223,8 +223,8 @@ Resets
 
 Both minimum lengths count edges of a running clock, so each clock must run
 while its reset is asserted. ``rst_n`` may fall and rise at any time. The
-block's constraints bound its path to the synchronizer to one compute period
-and set its hold false. ``hresetn`` is used directly, so it meets the input
+block's constraints bound its path to the synchronizer to 750 ps in both
+grades and set its hold false. ``hresetn`` is used directly, so it meets the input
 budget below like any other ``hclk`` input.
 
 While ``rst_n`` is low and for the 256 cycles of the memory clear,
@@ -273,8 +273,8 @@ driven by ``BUFx2_ASAP7_75t_L`` and every output into a 10 fF load.
    * - compute reset, scan ports of chains 0 to 14, ``scan_en``
      - ``rst_n``, ``scan_*``
      - func
-     - 283 (30% of ``clk``)
-     - 283
+     - 283 (30% of ``clk``), 250 in ``dba_1200``
+     - 283, 250 in ``dba_1200``
    * - fabric reset, scan ports of chain 15
      - ``hresetn``, ``scan_in[15]``, ``scan_out[15]``
      - func
@@ -338,7 +338,7 @@ chip puts its own drivers on the pins.
 
 The models cannot keep path exceptions. ``rst_n`` therefore has a setup and
 hold check against ``clk`` in them, where the block bounds the path to its
-synchronizer to one compute period. The chip should set the hold false from
+synchronizer to 750 ps. The chip should set the hold false from
 ``rst_n`` at the block's pin. The setup check in the model is looser than the
 block's bound by about the clock insertion, and the block's own sign-off
 covers that bound.

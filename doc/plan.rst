@@ -12,8 +12,10 @@ decoder's raw feed also crosses the block on the pass-through bus, in exactly
 two register stages.
 
 The block is one level, ``dba``, closed flat on ASAP7 at 1.06 GHz with eight
-SRAM macros and about 63,000 synthesized standard cells (R01). The layout swaps
-in scan flops and adds clock trees and hold and repair buffers, and the record
+SRAM macros and about 63,000 synthesized standard cells (R01). A faster bin
+of the chip takes the same block with the compute clock at 1.2 GHz, as the
+speed grade ``dba_1200`` (see `Speed grade: 1.2 GHz`_). The layout swaps in
+scan flops and adds clock trees and hold and repair buffers, and the record
 of the final run gives the placed count. What is seen at the ports and
 registers is given in the interface specification. This document is the design
 behind it, with its clocking and floorplan.
@@ -37,7 +39,7 @@ Clocks and modes
      - period (shift)
      - drives
    * - ``clk``
-     - 0.943 ns (1.06 GHz)
+     - 0.943 ns (1.06 GHz), 0.833 ns (1.2 GHz) in ``dba_1200``
      - 10 ns
      - everything except the AHB slave and its registers
    * - ``hclk``
@@ -106,7 +108,7 @@ layout, with extracted wires, at every clock sink, one corner at a time.
      - 40 ps at SS and FF
      - register clock pins, behind gates or not
    * - insertion of each clock
-     - 314 ps at SS
+     - a third of the ``clk`` period at SS: 314 ps, 278 ps in ``dba_1200``
      - every sink, the SRAM clock pins included
    * - SRAM clock lead
      - 20 to 70 ps at SS
@@ -116,8 +118,10 @@ The figures are arrivals without the 5% OCV derates. Every timing check of
 the sign-off applies those derates to the clock paths already, early on one
 side and late on the other, so on a tree of 250 ps a derated spread counts
 about 25 ps of OCV a second time. The skew limit is the one the tree is built
-to, which keeps every port register well inside the sign-off's window of 5%
-of the period round the mean. Insertion is held to a third of the ``clk``
+to, which keeps every port register inside the sign-off's window of 5% of
+the period round the mean (47.2 ps at 1.06 GHz, 41.7 ps at 1.2 GHz, where a
+register at the edge of the 40 ps spread would be 1.7 ps inside it; the port
+registers sat within 21.7 ps of the mean in R15 and 16.5 ps in R16). Insertion is held to a third of the ``clk``
 period, so that the OCV on the tree stays under 16 ps on each side. The SRAM
 lead is the planned 50 ps within the steps that the taps of the tree give,
 and the record of each run shows the setup and hold at the macro pins.
@@ -132,7 +136,8 @@ synchronously or not at all, because the ASAP7 scan flops have no asynchronous
 reset. Data-path registers that need no reset have none, for example the
 pass-bus stages and the configuration hold registers.
 
-The minimum length of ``rst_n`` is 8 ``clk`` cycles (7.54 ns). Three cycles
+The minimum length of ``rst_n`` is 8 ``clk`` cycles in both grades (7.54 ns,
+and 6.66 ns at 1.2 GHz). Three cycles
 would be enough for the internal reset to be asserted on two edges whatever
 the pin's phase, but not for a SNAPSHOT handshake in flight. The compute side
 must not sample the request after its reset until the fabric side's copy of
@@ -677,20 +682,27 @@ copying, and the live set ends on either the old or the new set, never a mix
      - pin to ``dba_reset_sync``
      - reset synchronizer
 
-Every crossing path has ``set_max_delay`` of one compute period (0.943 ns)
-with the hold check removed. A qualified bus changes no later than its
-qualifier and is sampled at least two receiving edges after the qualifier
-reaches the first synchronizer flop. Bounding both paths to one ``clk``
-period keeps the bus settled with at least a full ``clk`` period to spare when
-it is sampled.
+Every crossing path has ``set_max_delay`` of 750 ps in the functional mode,
+in both grades, with the hold check removed. A qualified bus changes no later
+than its qualifier and is sampled at least two receiving edges after the
+qualifier reaches the first synchronizer flop. Bounding both paths to less
+than one ``clk`` period keeps the bus settled with more than a full ``clk``
+period to spare when it is sampled. The bound is absolute rather than one
+period because the minimum compute reset rests on it: at one period of the
+1.2 GHz grade the 8-cycle reset would sample the fabric's falling request
+2 ps too early, and at 750 ps it has 164 ps to spare (interface
+specification, *Minimum compute reset*). In scan shift the crossings are
+bound at the shift period.
 
 The minimum ``hresetn`` length of 4 ``hclk`` cycles (10 ns) comes from this
-handshake. A fabric reset drops ``apply_req`` on its first edge. The compute
-side may be copying at that moment, and it finishes the copy from the hold
-registers, which the reset leaves alone. It sees the request low within about
-3 ``clk`` cycles and drops the acknowledge on the next edge, after at most
-4 x 0.943 = 3.8 ns. The fall then passes the two ``hclk`` synchronizer flops
-in 2 x 2.5 = 5 ns. The total of 8.8 ns is inside 10 ns, so the fabric side
+handshake. A fabric reset drops ``apply_req`` on its first edge and holds the
+fabric's acknowledge synchronizer at 0 while it lasts. The compute side may be
+copying at that moment, and it finishes the copy from the hold registers,
+which the reset leaves alone. The falling request reaches the compute
+synchronizer within the 750 ps bound, the acknowledge follows it on the third
+``clk`` edge after that, and its fall reaches the fabric's synchronizer within
+another 750 ps. That is 2 x 0.75 + 3 x 0.943 = 4.33 ns (4.00 ns at 1.2 GHz),
+well before the synchronizer is released at 10 ns. The fabric side therefore
 leaves reset with the acknowledge low in both domains, and the first APPLY
 after it starts a clean handshake. The snapshot works the same way in the
 other direction.
@@ -958,3 +970,185 @@ design held 67,281 cells (R02). The final run, R12, placed 70,533 cells, under
 the ceiling of 100,000. Of those, 62,258 come from synthesis, 917 are clock
 buffers, 2,392 hold buffers, 4,775 repair buffers and 191 port buffers and tie
 cells, as its record gives them.
+
+Speed grade: 1.2 GHz
+--------------------
+
+The faster bin of the chip takes the same block with ``clk`` at 1.2 GHz
+(0.833 ns). It is the same block at its ports, cycle for cycle, in the same
+outline and place on the chip, with the same ``hclk``, scan shift, port
+budgets in absolute time and every other limit. It is built from the same RTL
+by the same flow, as the configuration ``dba_1200`` (``signoff/dba_1200.toml``)
+in ``build/dba_1200/``, and the testbench that judged release 1.0.1 judges it
+unchanged. The period comes from the configuration, and so does every figure
+that follows it: the 30% port budgets of the scan and reset ports, and the
+insertion target of a third of the period (278 ps).
+
+Budget
+~~~~~~
+
+A cycle leaves 833 - 28 = 805 ps, against 915 ps at 1.06 GHz, so every path
+with less than 110 ps of slack at 1.0.1 fails unless the layout or the logic
+changes. In release 1.0.1 (R15) the worst path, a product of the cross unit's
+price multiplier, took 838 ps of the 915 (+76.9 ps), so it would miss by
+about 33 ps as it was laid out.
+
+The classes below go by the endpoints of the functional mode at SS, each taken
+with the startpoint of its worst path (``scripts/path_classes.py`` on the
+sign-off's timing table). "At 0.833 ns" is R15's slack less 110 ps, the
+budget before any change. R16 is the grade's first layout, 1.0.1's RTL and
+flow with ``clk`` at 0.833 ns, and R17 the grade as it is built now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 10 10 10 32
+
+   * - class
+     - R15, 0.943 ns
+     - at 0.833 ns
+     - R16
+     - R17
+     - closed by
+   * - cross unit products and dividers
+     - +76.9
+     - -33.1
+     - +44.0
+     - +58.5
+     - Vt and sizing: the repair takes SLVT from 15% to about 24% of cells
+   * - sweep products and dividers
+     - +78.6
+     - -31.4
+     - +52.8
+     - +64.3
+     - Vt and sizing, no retiming needed
+   * - ``pub_ready`` to the publish registers
+     - +91.8
+     - -18.2
+     - +9.4
+     - +51.5
+     - RTL: the sequence number steps to a register (see below)
+   * - insertion cell neighbor link
+     - +110.7
+     - +0.7
+     - +54.0
+     - +69.7
+     - Vt and sizing, still one cycle
+   * - array feed, ladder to cell 0
+     - +157.3
+     - +47.3
+     - +106.2
+     - +122.0
+     - met
+   * - macro writes
+     - +193.8
+     - +83.8
+     - +181.2
+     - +149.9
+     - met
+   * - macro reads
+     - +518.8
+     - +408.8
+     - +215.7
+     - +233.7
+     - met
+   * - pass bus, port to stage 1 and stage 1 to 2
+     - +162.2
+     - +52.2
+     - +89.5
+     - +90.0
+     - met, still two stages
+   * - update port paths (380 ps)
+     - +186.1
+     - +76.1
+     - +72.5
+     - +55.2
+     - met
+   * - publish outputs (420 ps)
+     - +175.4
+     - +65.4
+     - +136.1
+     - +126.6
+     - met
+   * - AHB ports (1.25 ns on ``hclk``)
+     - +616.6
+     - +616.6
+     - +649.4
+     - +612.7
+     - met, ``hclk`` is unchanged
+   * - clock-domain crossings
+     - +394.0
+     - +234.0
+     - +427.1
+     - +236.1
+     - met at the 750 ps bound, R16 at 943 ps. The estimate takes the
+       bound's 193 ps and gives back the 33 ps by which ``rst_n``'s budget
+       falls
+   * - configuration and counters
+     - +148.6
+     - +38.6
+     - +97.1
+     - +80.9
+     - met
+   * - other publish registers
+     - +191.3
+     - +81.3
+     - +105.9
+     - +89.8
+     - met
+
+The worst paths of the three classes under 110 ps at 1.0.1 did not fail at
+0.833 ns, because the repair works harder against the shorter period: in R16
+it took SLVT from 15.1% to 23.9% of the cells, within the 32% allowed, and
+left no class under +9 ps. The sweep therefore needs no retiming. Its tail
+sets the header step at ``DEPTH`` 12, so one more register there would put
+books ``DEPTH`` + 10 cycles apart, which the locked latency run fails. The
+cross unit keeps its stages too.
+
+The ``pub_ready`` class was the one that the layout closed by the least. Its
+worst path ran from the pin through ``load`` into the sequence number's 16-bit
+adder, where synthesis had made the late ``load`` the adder's carry-in, so
+the pin's arrival rippled through every bit. The sequence number now steps to
+a register that holds it plus one, and ``pub_ready`` reaches it through one
+select. Two messages start at least two cycles apart, because a book
+message has 9 beats and a cross message passes ``PREPARE`` first, so that
+register is current at every step, and an assertion checks it. The port sees
+the same numbers in the same cycles. The rest of the class, the 128
+``pub_data`` enables and the synthetic read buffer, is a fan-out of ``load``
+that the port buffer and the repair drive in a tree of two to three levels.
+
+Macros keep their clock lead of about 50 ps. A read has 805 - 240 = 565 ps
+for logic, wire and setup into a register, and a path from a macro to a
+macro keeps 805 - 240 - 55 = 510 ps. The pass bus's input stage keeps
+805 - 470 = 335 ps less the flop's setup from port to flop, about 310 ps. The
+update and publish ports keep 425 and 385 ps for our side.
+
+The clock trees are the same. Insertion is held to a third of the period,
+278 ps, and the port registers must sit within 5% of the period (41.7 ps) of
+the mean arrival. In R17 the ``clk`` tree's insertion at SS was 232.2 ps and
+its skew 29.4 ps.
+
+The outline is fixed in the settings at the one that 46% starting
+utilization gave the frozen RTL at 1.06 GHz (262.872 x 175.230 um), and both
+grades use it, so the grade's pins stand where ``dba``'s do. Sized from its
+own synthesis, which takes 1.5 to 2% more area at 0.833 ns, the grade's die
+came out at up to 46,485 um2, over the 46,200 um2 limit, with 668 of the 961
+pins moved (R16). On the fixed outline the grade starts at 46.3%.
+
+Two routing settings changed, in both grades. The ask array's fence starts
+twenty rows above the macro row instead of ten, and M4 keeps a twentieth of
+its tracks back from global routing instead of a tenth. At the grade's
+density the fresh global route left one gcell one track over at a channel's
+mouth after each of the previous settings (R16, R17), where the wires that
+leave the macro channels northward turn, as 1.0's layouts did before
+(R08, R10).
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Dynamic power rises with the clock, by about an eighth, the macros' own
+switching power with it, while the fixed budget that the limits give the
+macros (29 mW in all) does not. R17 gave 80.5 mW at SS on the workload
+(73.6 mW in R15) and a static drop of 1.47%. Both are estimates, since the
+SRAM views are typical-only. More SLVT adds leakage and makes the fast corner
+faster, so hold at FF fell from +9.6 ps in R15 to +7.5 ps in R16, although
+no hold path depends on the period.
