@@ -181,6 +181,40 @@ proc leads_to_scan_out {iterm} {
     return 0
 }
 
+# A buffer or inverter that serves the way to scan_out alone: its output
+# reaches no other port and feeds only cells of that kind.
+proc serves_scan_out_alone {iterm} {
+    if {![leads_to_scan_out $iterm]} { return 0 }
+    set net [[[$iterm getInst] findITerm Y] getNet]
+    foreach bterm [$net getBTerms] {
+        if {![string match scan_out* [$bterm getName]]} { return 0 }
+    }
+    foreach next [$net getITerms] {
+        if {[$next isInputSignal] && ![serves_scan_out_alone $next]} { return 0 }
+    }
+    return 1
+}
+
+# Where the chain's end leaves the last flop's net for scan_out: the port
+# itself, or the input of the first buffer or inverter on the way that
+# serves it alone. Repair may have routed the way through an inverter that
+# also drives logic, and moving that one would move the logic too (R18).
+proc scan_out_tail {net} {
+    set found {}
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} { lappend found $bterm }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![leads_to_scan_out $iterm]} continue
+        if {[serves_scan_out_alone $iterm]} {
+            lappend found $iterm
+        } else {
+            lappend found {*}[scan_out_tail [[[$iterm getInst] findITerm Y] getNet]]
+        }
+    }
+    return $found
+}
+
 set leaf_changes_before 0
 set link_buffers_removed 0
 set leaf_changes_after 0
@@ -199,15 +233,7 @@ foreach bterm [$block getBTerms] {
     }
     if {[llength $members] < 2} { error "cts: chain at [$bterm getName] has [llength $members] flops" }
 
-    # The chain's end is the scan_out port on the last net, or the first of
-    # the buffers that lead to it.
-    set tail {}
-    foreach item [$net getBTerms] {
-        if {[string match scan_out* [$item getName]]} { lappend tail $item }
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [leads_to_scan_out $iterm]} { lappend tail $iterm }
-    }
+    set tail [scan_out_tail $net]
     if {[llength $tail] != 1} { error "cts: chain at [$bterm getName] ends on [llength $tail] scan outputs" }
 
     # Leaves by the mean position of their flops in the chain
