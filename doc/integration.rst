@@ -590,6 +590,35 @@ at 0.63 V. The whole block drew 73.6 mW at SS on the workload of R15, about
 116 mA per rail, of which about 53 mW in the SRAMs rests on their typical-only
 views and is an estimate.
 
+1.2 GHz grade
+-------------
+
+The speed grade ``dba_1200`` is the same block with ``clk`` at 0.833 ns
+(1.2 GHz). It has the same outline, pins, supply straps and port budgets in
+absolute time, so it drops into ``dba``'s place on the chip: its pin order
+file is identical to that of release 1.0.1. It is built by ``make
+flow-1200`` and its views by ``make handoff-1200``, into
+``build/dba_1200/handoff/`` under the same file names. What the chip takes
+differently:
+
+- The Liberty models and the hand-off SDCs have ``clk`` at 833 ps. The
+  compute reset and the scan ports of chains 0 to 14 take 30% of it, 250 ps.
+  Every other budget is as in the tables above.
+- ``rst_n`` must be low for 8 ``clk`` cycles, 6.7 ns at 1.2 GHz. The
+  derivation in the interface specification holds in both grades because
+  the block bounds every crossing at 750 ps.
+- The netlist, SPEF and GDS are the grade's own. Its cells are faster and
+  leakier (24.4% SLVT against 15.1%), so the chip must time it with its own
+  views at both corners.
+- Mean clock insertion at the registers is 209.5 ps (``clk``) and 200.8 ps
+  (``hclk``) at SS, and 138.1 ps and 123.2 ps at FF.
+- The models are optimistic by at most 0.3 ps at either corner and
+  pessimistic by at most 6.0 ps at SS and 2.3 ps at FF, both at
+  ``ahb_hrdata`` clock-to-output min.
+- The block draws 80.5 mW at SS on the workload (estimate, typical-only SRAM
+  views), about 128 mA per rail. Its own static drop is 1.47% (9.3 mV) on the
+  worse rail, which leaves 1.53% (9.6 mV) for the chip.
+
 Figures of the release
 ----------------------
 

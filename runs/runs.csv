@@ -14,3 +14,6 @@ r12,3894cdf,12,signoff PASS from a clean checkout (routed GDS),72.9,0,8.2,0,0,70
 r13,3f75242,12,release 1.0: signoff PASS and handoff from a clean checkout,72.9,0,8.2,0,0,70533,10997,29 checks pass with the record; scan shift, four-state, targets and hand-off checks pass; layout equal to R12
 r14,e2bedf0,12,signoff --only slack of the kept port-buffer variant (dev copy),76.9,0,9.6,0,,70574,10990,buffer at every port pin; route setup margin 62; models at most 0.3 ps optimistic
 r15,e2bedf0,12,release 1.0.1: signoff PASS at the release bars and handoff from a clean checkout,76.9,0,9.6,0,0,70574,10990,29 checks pass; scan shift, four-state, final-netlist equivalence, targets and hand-off checks pass; seeds 2 and 3 recorded
+r16,ed94a4c,12,dba_1200: 1.0.1's RTL and flow at 0.833 ns; signoff --only timing (scratch copy); grade constraints stopped at global route,9.4,0,7.5,1,,72540,11213,every class met; pub_ready class worst through the sequence adder; one gcell one track over at a ladder channel mouth
+r17,d6072c7,12,dba_1200: whole signoff with --record and handoff (working copy),51.5,0,7.4,0,0,72331,11166,SIGNOFF PASS 28 checks; own scripts and hand-off checks pass; outline fixed; die 46063 um2
+r18,d11db43,12,dba rebuilt: whole signoff with --record (working copy),88.7,0,6.6,0,0,70607,10988,SIGNOFF PASS 28 checks after the scan reorder fix; first layout of d6072c7 failed gatesim and equivalence
