@@ -72,8 +72,8 @@ that do are estimates.
   must sit on its edge and layer in the LEF and in the GDS, the pin order
   must match the DEF, and the LEF size must be the GDS's die.
 
-The run record R15 gives the results on the released layout, with the
-model compared port by port. R12 (hand-off) gave them for release 1.0.
+The run record R19 gives the results on the layouts of release 1.1, R15 on
+that of release 1.0.1, and R12 on that of release 1.0.
 
 Pins
 ----
@@ -193,8 +193,8 @@ at the block's port, derates included:
    * - ``*_registers``
      - registers on the tree, the SRAMs not counted
 
-On the released layout (R15) the mean insertion was 212.2 ps (``clk``) and
-207.1 ps (``hclk``) at SS, and 138.5 ps and 123.2 ps at FF. The Liberty models
+On the released layout (R19) the mean insertion was 220.9 ps (``clk``) and
+208.9 ps (``hclk``) at SS, and 144.6 ps and 124.3 ps at FF. The Liberty models
 carry the insertion as clock-tree-path arcs, which a tree builder can balance
 against.
 
@@ -346,15 +346,17 @@ covers that bound.
 Every data port has a buffer of its own at its pin, so the wire between pin
 and first cell is short and the model's lumped pin capacitance holds little
 of it. Timed so, the models follow the flat timing of the netlist with the
-SPEF at every port. On the released layout (R15) no model is optimistic by
-more than 0.3 ps at either corner: nowhere does it ask the chip for less
-setup or hold, or give a later earliest or an earlier latest output, than
-flat timing by more than that. Where the models differ, they are pessimistic,
-by at most 1.2 ps at SS and 4.1 ps at FF (both at ``ahb_hrdata``
-clock-to-output). The hand-off check fails on any optimism beyond 1 ps.
+SPEF at every port. On the released layout (R19) no model is optimistic by
+more than 0.5 ps at either corner (``pass_in_data[245]`` hold): nowhere does
+it ask the chip for less setup or hold, or give a later earliest or an
+earlier latest output, than flat timing by more than that. Where the models
+differ, they are pessimistic, by at most 7.4 ps at SS and 4.5 ps at FF (both
+at ``ahb_hrdata`` clock-to-output min). The hand-off check fails on any
+optimism beyond 1 ps.
 
-The largest optimism and pessimism over the ports of each interface, in ps
-(R15, from ``build/dba/handoff_work/model.rst``):
+The largest optimism and pessimism over the ports of each interface, in ps,
+on the layout of release 1.0.1 (R15, from ``build/dba/handoff_work/model.rst``).
+The layout of release 1.1 stays within the bounds above:
 
 .. list-table::
    :header-rows: 1
@@ -579,15 +581,15 @@ touches a strap at one point only, every 50 um, gave about 3.6% (``VDD``) and
 The chip's static drop limit is 3% per rail, 18.9 mV at 0.63 V, from its
 supply to every cell rail. The block's share of it is its own drop from its
 M9 supply pins to its cell rails: 1.35% (8.5 mV) on the worse rail (VSS) in
-the sign-off of R15. The rest, 1.65% (10.4 mV), is left for the chip from its
+the sign-off of R19. The rest, 1.65% (10.4 mV), is left for the chip from its
 supply to the block's M9 pins, on each rail at the block's current. The
 block's sign-off holds its own drop to 3%, which does not bound its share, so
 the share is the measured drop of the release's sign-off.
 
 The block's current is the sum of the macros and the logic. The macros are
 taken at 4 mW per 256x128 macro and 2.5 mW per 256x64 macro, 29 mW or 46 mA
-at 0.63 V. The whole block drew 73.6 mW at SS on the workload of R15, about
-116 mA per rail, of which about 53 mW in the SRAMs rests on their typical-only
+at 0.63 V. The whole block drew 73.9 mW at SS on the workload of R19, about
+117 mA per rail, of which about 53 mW in the SRAMs rests on their typical-only
 views and is an estimate.
 
 1.2 GHz grade
@@ -608,13 +610,13 @@ differently:
   derivation in the interface specification holds in both grades because
   the block bounds every crossing at 750 ps.
 - The netlist, SPEF and GDS are the grade's own. Its cells are faster and
-  leakier (24.4% SLVT against 15.1%), so the chip must time it with its own
+  leakier (25.7% SLVT against 18.8% in ``dba``), so the chip must time it with its own
   views at both corners.
-- Mean clock insertion at the registers is 209.5 ps (``clk``) and 200.8 ps
-  (``hclk``) at SS, and 138.1 ps and 123.2 ps at FF.
+- Mean clock insertion at the registers is 209.7 ps (``clk``) and 200.4 ps
+  (``hclk``) at SS, and 138.2 ps and 123.1 ps at FF.
 - The models are optimistic by at most 0.3 ps at either corner and
-  pessimistic by at most 6.0 ps at SS and 2.3 ps at FF, both at
-  ``ahb_hrdata`` clock-to-output min.
+  pessimistic by at most 0.9 ps at SS (``ahb_hreadyout`` clock-to-output
+  max) and 5.8 ps at FF (``ahb_hrdata`` clock-to-output min).
 - The block draws 80.5 mW at SS on the workload (estimate, typical-only SRAM
   views), about 128 mA per rail. Its own static drop is 1.47% (9.3 mV) on the
   worse rail, which leaves 1.53% (9.6 mV) for the chip.
@@ -622,8 +624,9 @@ differently:
 Figures of the release
 ----------------------
 
-The figures above come from the layout of release 1.0.1, whose whole
-sign-off and views are record R15. Each ``make
+The figures above come from the ``dba`` layout of release 1.1, whose whole
+sign-off and views are record R19, and the 1.2 GHz grade's section gives
+its own. Each ``make
 handoff`` writes them again into ``dba_figures.csv`` and
 ``build/dba/handoff_work/model.rst``.
 
@@ -634,19 +637,19 @@ handoff`` writes them again into ``dba_figures.csv`` and
      - SS
      - FF
    * - worst setup slack inside the block, ``func``
-     - +76.9 ps
-     - +252.0 ps
+     - +88.7 ps
+     - +266.2 ps
    * - worst hold slack inside the block, ``func``
-     - +22.2 ps
-     - +9.6 ps
+     - +25.5 ps
+     - +6.6 ps
    * - mean clock insertion at the registers, ``clk`` and ``hclk``
-     - 212.2 ps, 207.1 ps
-     - 138.5 ps, 123.2 ps
+     - 220.9 ps, 208.9 ps
+     - 144.6 ps, 124.3 ps
    * - static drop, worse rail
      - 1.35% (8.5 mV)
      -
    * - power on the workload
-     - 73.6 mW (estimate, typical-only SRAM views)
+     - 73.9 mW (estimate, typical-only SRAM views)
      -
 
 Nothing in these notes is open at the release. The block's known weaknesses

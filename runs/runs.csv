@@ -17,3 +17,5 @@ r15,e2bedf0,12,release 1.0.1: signoff PASS at the release bars and handoff from 
 r16,ed94a4c,12,dba_1200: 1.0.1's RTL and flow at 0.833 ns; signoff --only timing (scratch copy); grade constraints stopped at global route,9.4,0,7.5,1,,72540,11213,every class met; pub_ready class worst through the sequence adder; one gcell one track over at a ladder channel mouth
 r17,d6072c7,12,dba_1200: whole signoff with --record and handoff (working copy),51.5,0,7.4,0,0,72331,11166,SIGNOFF PASS 28 checks; own scripts and hand-off checks pass; outline fixed; die 46063 um2
 r18,d11db43,12,dba rebuilt: whole signoff with --record (working copy),88.7,0,6.6,0,0,70607,10988,SIGNOFF PASS 28 checks after the scan reorder fix; first layout of d6072c7 failed gatesim and equivalence
+r19,f25c152,12,release 1.1: both grades signoff PASS at the release bars and handoff from a clean checkout,51.8,0,7.8,0,0,72014,11149,dba_1200; 29 checks with the record; own scripts and hand-off checks pass; layout near R17's (tree-step repair does not repeat)
+r19,f25c152,12,release 1.1: dba from the same checkout,88.7,0,6.6,0,0,70607,10988,dba; 29 checks with the record; own scripts and hand-off checks pass; layout equal to R18's

@@ -16,16 +16,16 @@ dba,timed_endpoints,70286
 dba,wire_length_um,619343
 dba_1200,bench_side_rebuild_cycles,64
 dba_1200,bench_update_latency_cycles,90
-dba_1200,cell_area_um2,11166.3
+dba_1200,cell_area_um2,11148.9
 dba_1200,core_area_um2,43726.5
 dba_1200,die_area_um2,46063.1
 dba_1200,excepted_endpoints,1980
 dba_1200,exceptions,29
-dba_1200,hold_slack_ns,0.007384
+dba_1200,hold_slack_ns,0.007843
 dba_1200,max_delays_ns,10.75
 dba_1200,period_ns,0.833
-dba_1200,power_mw,80.4868
-dba_1200,setup_slack_ns,0.051469
+dba_1200,power_mw,80.5121
+dba_1200,setup_slack_ns,0.051772
 dba_1200,synth_cells,64443
 dba_1200,timed_endpoints,70286
-dba_1200,wire_length_um,620693
+dba_1200,wire_length_um,619743
