@@ -26,7 +26,21 @@ export CLK_PERIOD_NS
 PERIOD_FILE := build/$(CONFIG)/clk_period_ns
 $(shell mkdir -p build/$(CONFIG) && echo $(CLK_PERIOD_NS) > $(PERIOD_FILE))
 
-RTL    := $(sort $(wildcard rtl/*.sv))
+# ECO 1 (provider exclusion) is a change on a grade's final database:
+# CONFIG=dba_eco1 starts from build/dba/, dba_1200_eco1 from build/dba_1200/.
+# Its RTL, bench and model are copies in build/eco1/src/ with the patches of
+# eco/ applied, so that rtl/ and tb/ stay release 1.1's.
+ECO_START_CONFIG := $(patsubst %_eco1,%,$(filter %_eco1,$(CONFIG)))
+ECO_SRC     := build/eco1/src
+ECO_PATCHES := $(sort $(wildcard eco/eco1_*.patch))
+ECO_COPIED  := $(sort $(shell find rtl tb model tests -type f -not -name '*.pyc' -not -path '*/__pycache__/*'))
+RTL_BASE    := $(sort $(wildcard rtl/*.sv))
+ifeq ($(ECO_START_CONFIG),)
+RTL    := $(RTL_BASE)
+else
+RTL    := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_BASE))
+START  := build/$(ECO_START_CONFIG)
+endif
 BUILD  := build/$(CONFIG)
 LOGS   := $(BUILD)/logs
 RERUN  := $(PYTHON) scripts/rerun.py
@@ -38,8 +52,16 @@ include tools/tools.mk
 
 .PHONY: synth floorplan place cts route finish gds equivalence early picture picture-final check flow-ci clean
 
+# The patched copy of the RTL, bench, model and tests for ECO 1
+.PHONY: eco1-src
+eco1-src:
+	@mkdir -p build/eco1
+	$(RERUN) build/eco1/src.sha $(foreach file,$(RTL_BASE),--out $(ECO_SRC)/$(file)) $(ECO_COPIED) $(ECO_PATCHES) -- \
+	    "rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl tb model tests $(ECO_SRC)/ && \
+	     for patch in $(ECO_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < \$$patch || exit 1; done"
+
 # Synthesis
-synth:
+synth: $(if $(ECO_START_CONFIG),eco1-src)
 	@mkdir -p $(BUILD)/synth $(LOGS)
 	$(RERUN) $(BUILD)/synth.sha --out $(BUILD)/synth/dba.v $(RTL) tools/synth.tcl tools/tools.mk constraints/dba_func.sdc \
 	    $(PERIOD_FILE) -- \
