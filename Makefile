@@ -49,6 +49,7 @@ CORNERS  := $(SETTINGS) flow/corners.tcl constraints/dba_func.sdc constraints/db
 comma    := ,
 
 include tools/tools.mk
+include tools/eco.mk
 
 .PHONY: synth floorplan place cts route finish gds equivalence early picture picture-final check flow-ci clean
 
@@ -98,12 +99,43 @@ route: cts
 	    flow/route.tcl scripts/route_overflow.py tools/tools.mk tools/hooks/checks.tcl -- \
 	    "$(call layout_corners_cmd,flow/route.tcl,$(LOGS)/route.log)"
 
+ifeq ($(ECO_START_CONFIG),)
 # Fill, final database, DEF and netlist
 finish: route
 	$(RERUN) $(BUILD)/finish.sha --out $(BUILD)/final.odb --out $(BUILD)/final.def \
 	    --out $(BUILD)/final/dba.def --out $(BUILD)/final/dba.v $(BUILD)/route.odb $(CORNERS) \
 	    flow/finish.tcl tools/tools.mk tools/hooks/checks.tcl -- \
 	    "$(call layout_corners_cmd,flow/finish.tcl,$(LOGS)/finish.log)"
+else
+# ECO 1: the patch from the start's final netlist and the patched synthesis,
+# then the ECO step on the start's final database. The step times the edit on
+# estimates until it is routed (LPN-0016); its figures come from extraction.
+ECO_LIBERTY = $(foreach vt,LVT RVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                $(foreach group,SIMPLE AO OA,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz) \
+                $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz) \
+              $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+.PHONY: eco-start
+eco-start:
+	$(MAKE) --no-print-directory CONFIG=$(ECO_START_CONFIG) gds
+finish: synth eco-start
+	@mkdir -p $(BUILD)/eco $(LOGS)
+	$(RERUN) $(BUILD)/eco.sha --out $(BUILD)/final.odb --out $(BUILD)/final.def \
+	    --out $(BUILD)/final/dba.def --out $(BUILD)/final/dba.v $(START)/final.odb $(START)/final/dba.v $(BUILD)/synth/dba.v \
+	    $(CORNERS) flow/eco.tcl scripts/eco_patch.py scripts/route_overflow.py tools/tools.mk tools/eco.mk tools/hooks/checks.tcl -- \
+	    "$(PYTHON) scripts/eco_patch.py --start $(START)/final/dba.v --new $(BUILD)/synth/dba.v \
+	         $(foreach lib,$(ECO_LIBERTY),--lib $(lib)) --ignore 'port:scan_out*' \
+	         --out $(BUILD)/eco/patch.json --tcl $(BUILD)/eco/patch.tcl > $(LOGS)/eco_patch.log 2>&1 || \
+	         { tail -20 $(LOGS)/eco_patch.log; exit 1; } && \
+	     ECO_START=$(START) ECO_PATCH=$(BUILD)/eco/patch.tcl \
+	         $(call layout_eco_cmd,flow/eco.tcl,$(LOGS)/eco.log)"
+
+# The [frozen] table of the configuration, from what the ECO step removed and
+# added; it is committed, and written again only when the ECO changes.
+.PHONY: frozen
+frozen: finish
+	$(PYTHON) scripts/eco_frozen.py --config $(CONFIG) --start $(START)/final/dba.def --patch $(BUILD)/eco/patch.json \
+	    --removed $(BUILD)/eco/removed.txt --added $(BUILD)/eco/added_registers.txt --out signoff/$(CONFIG)_frozen.toml
+endif
 
 # GDS from the final DEF and the kit's cell layouts
 gds: finish
@@ -250,6 +282,9 @@ xcheck:
 # final layout, one session a corner, and the overflow from the last table
 # that the route step printed before detailed routing.
 CLOCK_CORNERS := ss ff
+# An ECO keeps the start's floorplan, and its overflow table is the ECO step's
+ROUTE_LOG     := $(LOGS)/$(if $(ECO_START_CONFIG),eco,route).log
+FLOORPLAN_DEF := $(if $(ECO_START_CONFIG),$(START),$(BUILD))/floorplan.def
 clock-arrivals: finish
 	$(RERUN) $(BUILD)/clock_arrivals.sha $(foreach corner,$(CLOCK_CORNERS),--out $(BUILD)/clock_final_$(corner).csv --out $(BUILD)/sram_timing_final_$(corner).rpt) \
 	    $(BUILD)/final.odb $(SETTINGS) flow/clock_report.tcl constraints/dba_func.sdc /opt/signoff/sdc.tcl tools/tools.mk -- \
@@ -258,11 +293,11 @@ clock-arrivals: finish
 	        { tail -20 $(LOGS)/clock_final_$(corner).log; exit 1; } &&) true"
 
 targets: clock-arrivals
-	@test -f $(LOGS)/route.log || { echo "targets: $(LOGS)/route.log is missing"; exit 1; }
+	@test -f $(ROUTE_LOG) || { echo "targets: $(ROUTE_LOG) is missing"; exit 1; }
 	awk '/^area +overflow +gcells/ {table = ""; keep = 1} keep {table = table $$0 "\n"} /^pass_bus / {keep = 0} END {printf "%s", table}' \
-	    $(LOGS)/route.log > $(LOGS)/route_overflow.rpt
+	    $(ROUTE_LOG) > $(LOGS)/route_overflow.rpt
 	$(PYTHON) scripts/check_targets.py --period-ns $(CLK_PERIOD_NS) \
-	    --floorplan $(BUILD)/floorplan.def --cells $(BUILD)/final/dba.v \
+	    --floorplan $(FLOORPLAN_DEF) --cells $(BUILD)/final/dba.v \
 	    $(foreach corner,$(CLOCK_CORNERS),--clock-arrivals $(BUILD)/clock_final_$(corner).csv) \
 	    --overflow-report $(LOGS)/route_overflow.rpt
 

@@ -2,7 +2,7 @@
 # The ECO is a change on release 1.1's final database of the grade,
 # build/dba/final/. Its RTL, bench and model are the patched copies in
 # build/eco1/src/ that make eco1-src writes from eco/.
-include = ["signoff/dba.limits.toml", "signoff/dba_common.toml"]
+include = ["signoff/dba.limits.toml", "signoff/dba_common.toml", "signoff/dba_eco1_frozen.toml"]
 design = "design_eco1.json"
 
 [files]
@@ -19,3 +19,21 @@ vars = { CLK_PERIOD_NS = "0.943" }
 name = "shift"
 sdc = ["constraints/dba_shift.sdc"]
 vars = { CLK_PERIOD_NS = "0.943" }
+
+
+# The ECO's own targets: no start cell moved, and cells added and nets
+# rerouted within twice the patch's own estimate. scripts/eco_patch.py makes
+# the estimate before the layout step, from the patch of release 1.1's final
+# netlist: 206 cells (160 copied gates and 46 registers) and 597 nets whose
+# pins change (build/dba_eco1/logs/eco_patch.log, run R20).
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 412
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1194
