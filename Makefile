@@ -42,6 +42,8 @@ RTL    := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_BASE))
 START  := build/$(ECO_START_CONFIG)
 endif
 BUILD  := build/$(CONFIG)
+# The benches of the scan and four-state scripts: the patched copies for ECO 1
+TB_DIR := $(if $(ECO_START_CONFIG),$(ECO_SRC)/tb,tb)
 LOGS   := $(BUILD)/logs
 RERUN  := $(PYTHON) scripts/rerun.py
 SETTINGS := flow/settings.tcl flow/read.tcl $(PERIOD_FILE)
@@ -171,8 +173,19 @@ handoff_alone  = $(call handoff_session,handoff_timing,HANDOFF_CORNER=$(2) HANDO
 handoff_model  = $(call handoff_session,handoff,HANDOFF_VIEW=model HANDOFF_CORNER=$(1),model_$(1))
 handoff_chip   = $(call handoff_session,handoff_chip,HANDOFF_CORNER=$(1),chip_$(1))
 
-.PHONY: handoff
-handoff: $(if $(filter $(BUILD),$(HANDOFF_FROM)),gds)
+# An ECO revision keeps release 1.1's pin order, which the start's final
+# layout holds: the two pin order files must be equal.
+handoff_pin_order = $(if $(ECO_START_CONFIG),&& $(PYTHON) scripts/pin_order.py $(START)/final/dba.def $(HANDOFF_WORK)/start_pins.csv \
+    && cmp $(HANDOFF_WORK)/start_pins.csv $(HANDOFF)/dba_pins.csv)
+
+# make handoff writes the views of the ECO revisions, each in its build
+# folder; handoff-config those of CONFIG alone.
+HANDOFF_CONFIGS ?= dba_eco1 dba_1200_eco1
+.PHONY: handoff handoff-config
+handoff:
+	@for config in $(HANDOFF_CONFIGS); do $(MAKE) --no-print-directory CONFIG=$$config handoff-config || exit 1; done
+
+handoff-config: $(if $(filter $(BUILD),$(HANDOFF_FROM)),gds)
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	$(RERUN) $(HANDOFF_WORK)/handoff.sha $(foreach file,$(HANDOFF_FILES),--out $(HANDOFF)/$(file)) $(HANDOFF_INPUTS) -- \
 	    "$(call handoff_session,handoff,HANDOFF_VIEW=abstract,abstract) && \
@@ -181,7 +194,7 @@ handoff: $(if $(filter $(BUILD),$(HANDOFF_FROM)),gds)
 	     $(PYTHON) scripts/handoff_timing.py wrapper --netlist $(HANDOFF)/dba.v --out $(HANDOFF_WORK)/dba_chip.v && \
 	     $(call each_corner,handoff_chip) \
 	     cp $(HANDOFF_FROM)/final/dba.gds $(HANDOFF)/dba.gds && \
-	     $(PYTHON) scripts/pin_order.py $(HANDOFF_FROM)/final/dba.def $(HANDOFF)/dba_pins.csv && \
+	     $(PYTHON) scripts/pin_order.py $(HANDOFF_FROM)/final/dba.def $(HANDOFF)/dba_pins.csv $(handoff_pin_order) && \
 	     $(KLAYOUT_PYTHON) scripts/check_abstract.py --lef $(HANDOFF)/dba.lef --gds $(HANDOFF)/dba.gds \
 	         --pins $(HANDOFF)/dba_pins.csv --def $(HANDOFF_FROM)/final/dba.def && \
 	     $(PYTHON) scripts/handoff_timing.py check --work $(HANDOFF_WORK) --def $(HANDOFF_FROM)/final/dba.def \
@@ -240,10 +253,19 @@ picture: place
 	$(RERUN) $(BUILD)/picture.sha --out $(BUILD)/place.png $(BUILD)/place.def scripts/layout_picture.py scripts/cell_origins.py -- \
 	    "$(PYTHON) scripts/layout_picture.py $(BUILD)/place.def $(BUILD)/place.png $(PICTURE_LEFS) > $(LOGS)/picture.log || { cat $(LOGS)/picture.log; exit 1; }"
 
-# The same of the final layout, with the table of shares by unit
+# The same of the final layout, with the table of shares by unit; for an
+# ECO, its final layout with the cells that it added and removed marked
+ifeq ($(ECO_START_CONFIG),)
 picture-final: finish
 	$(RERUN) $(BUILD)/picture_final.sha --out $(BUILD)/final.png $(BUILD)/final/dba.def scripts/layout_picture.py scripts/cell_origins.py -- \
 	    "$(PYTHON) scripts/layout_picture.py $(BUILD)/final/dba.def $(BUILD)/final.png $(PICTURE_LEFS) > $(LOGS)/picture_final.log || { cat $(LOGS)/picture_final.log; exit 1; }"
+else
+picture-final: finish
+	$(RERUN) $(BUILD)/picture_final.sha --out $(BUILD)/final.png $(START)/final/dba.def $(BUILD)/final/dba.def \
+	    scripts/eco_picture.py scripts/layout_picture.py scripts/cell_origins.py -- \
+	    "$(PYTHON) scripts/eco_picture.py $(START)/final/dba.def $(BUILD)/final/dba.def $(BUILD)/final.png $(PICTURE_LEFS) \
+	         > $(LOGS)/picture_final.log || { cat $(LOGS)/picture_final.log; exit 1; }"
+endif
 
 # Floorplan and scan targets
 check: place
@@ -262,7 +284,7 @@ scan-sim:
 	@test -f $(scan_netlist) || { echo "scan-sim: $(scan_netlist) is missing"; exit 1; }
 	$(PYTHON) scripts/scan_shift.py models $(SCAN_DIR)/models --netlist $(scan_netlist)
 	$(PYTHON) scripts/scan_shift.py stimulus $(or $(CHAINS_FROM),$(scan_netlist)) $(SCAN_DIR)
-	printf '%s\n' "-f $(SCAN_DIR)/models/models.f" $(scan_netlist) tb/scan/dba_scan_tb.sv > $(SCAN_DIR)/files.f
+	printf '%s\n' "-f $(SCAN_DIR)/models/models.f" $(scan_netlist) $(TB_DIR)/scan/dba_scan_tb.sv > $(SCAN_DIR)/files.f
 	$(call sim_cmd,$(SCAN_DIR)/files.f,dba_scan_tb,$$(cat $(SCAN_DIR)/plusargs)) > $(SCAN_DIR)/sim.log 2>&1; \
 	    $(PYTHON) scripts/scan_shift.py check $(SCAN_DIR) --status $$?
 
@@ -272,7 +294,7 @@ XCHECK_RTL ?= $(RTL)
 xcheck:
 	@mkdir -p $(XCHECK_DIR)
 	$(PYTHON) scripts/scan_shift.py models $(XCHECK_DIR)/models $(if $(NETLIST),--netlist $(NETLIST))
-	printf '%s\n' "-f $(XCHECK_DIR)/models/models.f" $(or $(NETLIST),$(XCHECK_RTL)) tb/xcheck/dba_xcheck_tb.sv > $(XCHECK_DIR)/files.f
+	printf '%s\n' "-f $(XCHECK_DIR)/models/models.f" $(or $(NETLIST),$(XCHECK_RTL)) $(TB_DIR)/xcheck/dba_xcheck_tb.sv > $(XCHECK_DIR)/files.f
 	$(call sim_cmd,$(XCHECK_DIR)/files.f,dba_xcheck_tb,) > $(XCHECK_DIR)/sim.log 2>&1; status=$$?; \
 	    grep -E '^(xcheck:|ERROR|FATAL)' $(XCHECK_DIR)/sim.log | head -40; \
 	    test $$status -eq 0 && grep -q 'XCHECK PASS' $(XCHECK_DIR)/sim.log || { echo "xcheck: fail, see $(XCHECK_DIR)/sim.log"; exit 1; }
@@ -312,7 +334,7 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 test:
 	$(PYTHON) -m pytest -q tests
 
-signoff-ci:
+signoff-ci: $(if $(ECO_START_CONFIG),eco1-src)
 	signoff run $(CONFIG_TOML) --only $(SIGNOFF_CI_CHECKS)
 
 # The 1.2 GHz grade goes through the same steps with its own configuration:
@@ -320,16 +342,33 @@ signoff-ci:
 # sign-off. The mutants are drawn in dba only, since the RTL and the bench
 # are the same.
 SIGNOFF_CI_CHECKS_1200 ?= lock,design,bench
+# The ECO revisions: the patched bench under each grade, with the mutants
+# drawn in dba_eco1 only, for the same reason. Their layouts start from the
+# grades' routed databases, which CI does not build.
+SIGNOFF_CI_CHECKS_ECO ?= lock,design,bench,mutants
+SIGNOFF_CI_CHECKS_ECO_1200 ?= lock,design,bench
 ci: test signoff-ci flow-ci
 	$(MAKE) --no-print-directory CONFIG=dba_1200 SIGNOFF_CI_CHECKS=$(SIGNOFF_CI_CHECKS_1200) signoff-ci flow-ci
+	$(MAKE) --no-print-directory CONFIG=dba_eco1 SIGNOFF_CI_CHECKS=$(SIGNOFF_CI_CHECKS_ECO) signoff-ci
+	$(MAKE) --no-print-directory CONFIG=dba_1200_eco1 SIGNOFF_CI_CHECKS=$(SIGNOFF_CI_CHECKS_ECO_1200) signoff-ci
 
 # The whole sign-off of the final layout, then the project's own scripts on
 # the final netlist. The sign-off command exits 0 on SIGNOFF OPEN; each miss
 # stays listed in signoff/pending. SIGNOFF_ARGS=--record writes the run's
 # figures to runs/signoff.csv, which later runs are held to.
 SIGNOFF_ARGS ?=
-.PHONY: signoff
-signoff: gds
+# make signoff builds and judges every configuration, one after the other:
+# each grade's release 1.1 database and then its ECO 1 revision.
+# signoff-config judges CONFIG alone.
+SIGNOFF_CONFIGS ?= dba_1200 dba_1200_eco1 dba dba_eco1
+.PHONY: signoff signoff-config
+signoff:
+	@status=0; for config in $(SIGNOFF_CONFIGS); do \
+	    echo "signoff: $$config"; \
+	    $(MAKE) --no-print-directory CONFIG=$$config signoff-config || status=1; \
+	done; exit $$status
+
+signoff-config: gds
 	status=0; \
 	signoff run $(CONFIG_TOML) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory scan-sim NETLIST=$(BUILD)/final/dba.v SCAN_DIR=$(BUILD)/scan-final || status=1; \
@@ -344,6 +383,6 @@ signoff: gds
 flow-1200:
 	$(MAKE) --no-print-directory CONFIG=dba_1200 gds
 signoff-1200:
-	$(MAKE) --no-print-directory CONFIG=dba_1200 signoff
+	$(MAKE) --no-print-directory CONFIG=dba_1200 signoff-config
 handoff-1200:
-	$(MAKE) --no-print-directory CONFIG=dba_1200 handoff
+	$(MAKE) --no-print-directory CONFIG=dba_1200 handoff-config

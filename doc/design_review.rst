@@ -8,7 +8,10 @@ run or layout check that covers it. DR-1 to DR-17 come from that review. SR-1
 to SR-3 come from a second review of the revised plan, and SR-4 and SR-5 from
 a review of the built block. SG-1 to SG-5 come from a review of the plan for
 the 1.2 GHz speed grade ``dba_1200``, and GR-1 onwards from a second review of
-that plan once the grade's first layouts stood.
+that plan once the grade's first layouts stood. EC-1 to EC-5 come from a
+review of the first plan of ECO 1 (provider exclusion) by a reviewer who read
+the requirements, the ECO's plan and the released plan and interface
+specification, and EC-6 from reading release 1.1's run records.
 
 The testbench runs named below are those of the top-level testbench. In every
 run an assertion checks on every cycle that the pass-through bus takes exactly
@@ -328,3 +331,79 @@ two cycles.
        grades. It has no delays, so the period does not change what it
        checks, and the README says so.
      - The integration notes' grade section; ``make xcheck`` in both grades.
+   * - EC-1
+     - A fabric reset during an APPLY could apply an ``EXCLUDE`` that software
+       never wrote. The first plan gave every new flop a reset: with provider
+       3 excluded, software writes a VWAP size and APPLY, and ``hresetn``
+       falls on the next ``hclk`` edge; the reset clears the new holding bits
+       while the compute side's synchronized request has yet to copy them,
+       so the live set takes the new size with ``EXCLUDE`` 0, and a bit that
+       changes at the copy edge can be caught mid-change.
+     - serious
+     - The eight holding flops ``u_csr.hold_exclude`` have no reset, like
+       every other holding register, and stay under the qualified crossing
+       of ``u_csr.hold_*``.
+     - ECO bench: a fabric reset in each ``hclk`` cycle of an APPLY that
+       changes ``EXCLUDE`` and a VWAP size; sign-off's crossings check.
+   * - EC-2
+     - "Nearest leaf, nearest chain" puts flops on the wrong clock. Near the
+       CSR the nearest leaf is often a ``clk`` leaf, so ``hclk`` holding
+       flops would run on ``clk``; live flops near the array feed would sit
+       behind the ladder or cell gates; ``hclk`` flops on a ``clk`` chain
+       break the rule that no chain crosses a domain; and with 37.7 ps of
+       skew against 40 ps, a flop on a leaf at either end of the spread can
+       use up the rest.
+     - serious
+     - Each new flop goes on a leaf of its own group's clock net (the clock
+       gate or root that drives it in the patched synthesis), by a register
+       of that group, and joins a chain of its own clock. Skew, insertion and
+       SRAM lead are measured again on the ECO's layout.
+     - The ECO's sign-off (equiv, crossings, clocks, frozen clock tree) and
+       ``make targets`` on each ECO layout (R21).
+   * - EC-3
+     - Books built with the old mask leave after APPLY has completed: a bid
+       rebuild of pair 5 starts with mask 0, an APPLY of ``EXCLUDE`` 0x08 and
+       a new VWAP size lands 20 cycles in, and its sweep takes the new VWAP
+       size over provider 3's levels; with ``pub_ready`` low up to two
+       finished books per array wait in the result banks and leave after
+       busy falls. The released rules said that every new sweep uses the new
+       set and that a book's VWAPs use one configuration.
+     - medium
+     - The interface specification's ECO 1 revision says that a book's
+       levels use the mask live at its rebuild's start and its VWAPs the set
+       live at its sweep's start, that such books can leave after APPLY
+       reads idle, and that the marked rebuild follows.
+     - ECO bench: an APPLY that lands during each array's rebuild and with
+       both result banks full.
+   * - EC-4
+     - The ECO split the two grades' function. The first plan left the 1.2
+       GHz grade at 1.1, so there ``CONTROL`` would read 0x0003 after a
+       write of 0x0803 and the exclusion would silently do nothing, while
+       the plan says that the grade is the same block at its ports.
+     - medium
+     - Both grades take ECO 1 by the same patch and step, each with its own
+       configuration (``dba_eco1``, ``dba_1200_eco1``).
+     - Both ECO configurations signed off (R21).
+   * - EC-5
+     - The base bench cannot run unchanged on the ECO revision: a base check
+       that writes ones to ``CONTROL`` and expects 0x00000003 reads
+       0x0000FF03, and an APPLY then excludes every provider.
+     - minor
+     - On the ECO revision the base bench runs with the ``ID`` value and a
+       ``CONTROL`` read mask of 0xFF03 patched, and with the patched model
+       wherever it writes bits [15:8]. The locked bench stays the base
+       design's.
+     - The ECO configurations' bench (``eco/eco1_tb.patch``).
+   * - EC-6
+     - The grade's non-repeatable rebuild was not shown. Release 1.1 said
+       that the grade's tree-step repair does not repeat exactly, comparing
+       R17 with R19, but those runs used different tree-step scripts, since
+       the scan-reorder fix landed between them. An ECO must start from the
+       database that was handed off.
+     - medium
+     - The grade was rebuilt twice from the release commit at 8 threads and
+       the final DEFs compared: both equal R19's, so the README's claim was
+       wrong and is corrected, and the start databases are the released
+       ones.
+     - R20: two rebuilds of ``dba_1200`` and one of ``dba`` from
+       ``f25c152``.

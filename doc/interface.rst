@@ -700,3 +700,97 @@ Where requests meet on one resource, this is the outcome.
      - a book and a cross message ready together
      - the book goes first, but a waiting cross message goes after at most
        two books
+
+ECO 1 revision: provider exclusion
+----------------------------------
+
+Release 1.2 ships the block in two revisions at the same ports: the base
+revision above (release 1.1, ``ID`` 0x0DBA0001) and the ECO 1 revision, made
+by a functional ECO on each grade's release 1.1 layout. This section gives
+what the ECO 1 revision changes; everything else above holds for it as
+written. Both grades take the same revision.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x0DBA0002
+     - block identity of the ECO 1 revision
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0x0003
+     - [0] ``PUBLISH_BOOKS``, [1] ``PUBLISH_CROSSES``, [15:8] ``EXCLUDE``
+
+``EXCLUDE`` belongs to the shadow set. Bit ``p`` set leaves provider ``p`` out
+of every book. ``CONTROL`` reads back bits [15:8] and [1:0] as written; its
+other bits read 0, so a write of all ones reads 0x0000FF03. Nothing else in the
+register map changes.
+
+What a book reflects under the mask
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A provider that the live ``EXCLUDE`` leaves out counts, on every pair and
+side, as if each of its eight levels had size 0: its levels are absent from
+the consolidated book, and so from its level count, its VWAPs and every cross
+book that uses it. Its ladder does not change: beats for it are still accepted
+and written, counted in ``CNT_ACCEPTED``, and taken under the ``upd_ready``
+rule as before, and they still mark their pair-side dirty. So clearing the bit
+and applying brings the provider back with its current levels. With all eight
+bits set, every book has level count 0 and every VWAP is 0 with its valid flag
+clear.
+
+A book uses one mask: the one that was live when its rebuild started. Its
+VWAPs and ``PUBLISH_BOOKS`` use the set that was live when its sweep started,
+as the base revision says.
+
+APPLY
+~~~~~
+
+The base rules hold, with this added for the ECO 1 revision. A rebuild that
+started before an APPLY completed keeps the old mask, and its sweep may start
+after the APPLY with the new VWAP settings. Such a book, including one that
+waits in a result bank while ``pub_ready`` is low (up to two for each array),
+can leave after ``APPLY`` reads idle. Every APPLY marks all 32 pair-sides
+dirty, so the rebuild that it marked follows each such book, and that book
+reflects the new set whole: its levels under the new mask and its VWAPs under
+the new settings.
+
+The rule on VWAP's one configuration reads, for this revision: the VWAPs of one
+book use one configuration, the live set when its sweep starts; its levels use
+the mask live when its rebuild started.
+
+A fabric reset during an APPLY leaves the compute side on the old set or the
+new set, never a mix, with ``EXCLUDE`` like every other field. A compute reset
+returns the live ``EXCLUDE`` to 0 with the rest of the live set, so every
+provider is back in the books until the next APPLY completes; the shadow
+``EXCLUDE`` keeps its value.
+
+Shared resources
+~~~~~~~~~~~~~~~~
+
+The row on the live configuration reads, for this revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - requests
+     - outcome
+   * - live configuration
+     - APPLY during traffic
+     - each rebuild takes the live mask when it starts; each book sweep and
+       each cross walk uses one whole set, the one live when it starts. A
+       book whose rebuild began before the APPLY completed may leave after
+       it with the old mask and the new VWAP settings, and the rebuild that
+       the APPLY marked follows it

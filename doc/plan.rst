@@ -1152,3 +1152,151 @@ macros (29 mW in all) does not. R17 gave 80.5 mW at SS on the workload
 SRAM views are typical-only. More SLVT adds leakage and makes the fast corner
 faster, so hold at FF fell from +9.6 ps in R15 to +7.5 ps in R16, although
 no hold path depends on the period.
+
+ECO 1: provider exclusion
+-------------------------
+
+The trading desk needs to take a provider out of every book at once when its
+feed goes stale, and to put it back by software alone, without losing its
+ladders. The change came after release 1.1 was signed off and handed off in
+both grades, so it is made as a functional ECO on each grade's final
+database. The frozen design's RTL, testbench, constraints and flow scripts
+stay as they are, and ``make`` still rebuilds release 1.1's databases. Every
+RTL, model and test change is a patch in ``eco/``, which ``make eco1-src``
+applies to a copy in ``build/eco1/src/``. Both grades take the same patch by
+the same step, since the grade is the same block at its ports. The function
+is given in the interface specification's section *ECO 1 revision*.
+
+Start databases
+~~~~~~~~~~~~~~~
+
+An ECO must start from the database that was handed off. Release 1.1 said
+that the grade's tree step does not rebuild exactly, comparing R17 with R19,
+but those runs used different tree-step scripts, since the scan-reorder fix
+landed between them. Rebuilt twice from ``f25c152`` at 8 threads, on a new
+machine, the grade's final DEF came out equal both times, and equal to R19's
+(sha256 ``33f5d7fd56d3``); ``dba``'s came out equal to R19's
+(``9ea04a18cb45``) (R20). So both start databases are the released ones,
+and ``make`` builds them.
+
+Logic
+~~~~~
+
+About 46 flops and 160 gates, under 0.5% of the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - clock
+     - reset
+     - role
+   * - ``u_csr.shadow_exclude[7:0]``
+     - ``hclk``, the shadow set's gate
+     - ``hresetn``, to 0
+     - ``CONTROL[15:8]`` as written
+   * - ``u_csr.hold_exclude[7:0]``
+     - ``hclk``, the holding set's gate
+     - none
+     - copied on APPLY, like every holding register, so that a fabric reset
+       during an APPLY cannot change what the compute side copies (EC-1); the
+       name keeps it under the qualified crossing of ``u_csr.hold_*``
+   * - ``u_cfg.cfg_exclude[7:0]``
+     - ``clk``, the live set's gate
+     - compute reset, to 0
+     - the live mask
+   * - ``u_front.u_sched.g_array[a].exclude[7:0]``
+     - ``clk``
+     - compute reset, to 0
+     - array ``a``'s mask, taken from the live mask as its rebuild starts
+   * - ``u_front.u_ladder_mem.g_feed[a].read_sent_excluded``,
+       ``word_excluded``, ``upper_excluded``
+     - ``clk``; ``upper_excluded`` behind the feed's upper-half gate
+     - none, like the feed registers beside them
+     - whether the word on its way to array ``a`` is of an excluded provider
+
+Word ``j`` of a rebuild is provider ``j / 4``'s, the low three bits of its
+ladder address, so the scheduler marks each ladder read with its provider's
+bit of the array's mask, and the mark travels with the word through the two
+read stages and the upper half. The feed's ``level_valid`` register, which
+already clears a level of size 0, clears a level of an excluded provider
+too, so the level enters cell 0 as empty. The mask stands still for a whole
+rebuild: a rebuild can start in the last cycle of the one before, while that
+one's last two words are still on their way, and a mark taken at the read
+keeps them on their own rebuild's mask. The neighbor link and the array
+feed keep their logic depth; the gate sits in the stage that already
+registers the ladder read.
+
+Clocks and scan
+~~~~~~~~~~~~~~~
+
+Each new flop stands on a leaf of its own clock, behind the gate of the
+group that it joins, and is placed by the register of that group, on that
+leaf, nearest to its logic. The shadow and holding flops are on the ``hclk``
+tree by the CSR, the live, mask and feed flops on ``clk`` leaves, so the
+only new crossing is the holding set's, under its old entry. Every new flop
+is a scan flop and enters a chain of its own clock, in front of the chain
+flop of that clock nearest to it, so no chain crosses a domain: the ``hclk``
+chain gains 16 flops, and the ``clk`` chains 30 between them. The tree's
+cells stay as they are; only their leaves gain sinks, and the project's
+targets script measures skew, insertion and SRAM lead again on the ECO's
+layout.
+
+The ECO step
+~~~~~~~~~~~~
+
+No tool computes a functional patch, so ``scripts/eco_patch.py`` finds it:
+
+- The patched RTL is synthesized as the base was (``tools/synth.tcl``), and
+  its netlist is the ECO's ``files.synth``.
+- Both netlists are simulated on the same random patterns of every
+  register, port and macro output, a third of them at each of the
+  probabilities 1/16, 15/16 and 1/2 so that wide ANDs and ORs move too. An
+  endpoint (register input, clock-gate enable, macro input or output port)
+  whose values differ, or that the start lacks, has changed: in both grades
+  the 46 new registers, ``ahb_hrdata`` bits 0, 1 and 8 to 15, and the two
+  ``level_valid`` registers.
+- Each changed cone is copied from the patched netlist backwards until a net
+  whose values some start net has too, which is then taken instead. Among
+  start nets with the same values (a net and its buffered copies), the ECO
+  step takes the one whose driver is nearest. Constant values match only
+  tie cells.
+- Start cells whose outputs then reach no endpoint are the old cones, and
+  are removed.
+
+The values are evidence, not proof: the flow's equivalence proof of the
+final netlist against the patched RTL, and sign-off's ``equiv`` against the
+patched synthesis and ``rtl`` against the patched RTL, decide.
+
+``flow/eco.tcl`` then works on the start's final database:
+
+1. Removes the fill, adds the new registers on their leaves and in their
+   chains, and the copied cells, connects them by the patch, moves the
+   changed endpoints onto their new cones and removes the old cones. Output
+   ports keep their port buffers, whose inputs move.
+2. Places each copied cell at the middle of what it connects to and
+   legalizes the new cells with every start cell locked.
+3. Repairs slew, load, setup and hold with the route step's margins, with
+   every start cell dont_touch, so only new cells are sized and only nets
+   that the patch made or joined get buffers.
+4. Routes every net globally with the route step's layer adjustments, held
+   to no overflow, and then in detail from the start's wires, which the
+   router keeps where they are sound.
+5. On the extracted layout, moves the logic cells of any missed setup path
+   to the SLVT flavor of the same size, which keeps footprint and pins, so
+   no wire changes. In the 1.2 GHz grade the new ``level_valid`` logic
+   follows the start's OR tree over the word's size, which the repair could
+   not touch, and read -30.1 ps; ten cells moved to SLVT gave +32.2 ps (R20).
+6. Fills, and writes ``build/CONFIG_eco1/final/``.
+
+``scripts/eco_frozen.py`` writes each configuration's ``[frozen]`` table
+from the step's record: it keeps ports, pin shapes, pin order, outline,
+placement and the clock tree against the start's DEF, and lists every
+removed cell, by the old cone that it belonged to, and every added flop, by
+its group, under ``except``.
+
+The ECO's own targets, in each configuration: no start cell moved; cells
+added and nets rerouted within twice the patch's own estimate, which
+``eco_patch.py`` prints before the layout step (the copied cells and new
+registers; the nets whose pins the patch changes and one scan link for each
+new register); and the final netlist proved equal to the patched RTL.

@@ -537,11 +537,12 @@ proc lock_start {lock} {
         }
     }
 }
+# The start cells stay locked from here through the repair, whose buffers
+# are legalized as they go in, until the last legalization.
 set start_status [dict create]
+lock_start 1
 proc legalize_new {} {
-    lock_start 1
     detailed_placement
-    lock_start 0
 }
 read_modes_built {estimate_parasitics -placement}
 legalize_new
@@ -567,6 +568,7 @@ foreach inst [$block getInsts] {
     if {[dict exists $start_cells [$inst getName]]} { $inst setDoNotTouch 0 }
 }
 legalize_new
+lock_start 0
 puts "eco: repair added [expr {[llength [$block getInsts]] - $new_before}] cells"
 
 # Nets whose pins changed or moved are routed again; the rest keep their
@@ -617,8 +619,8 @@ puts $overflow
 set_thread_count $threads
 detailed_route -output_drc $::log_dir/eco_drc.rpt -verbose 1
 
-# Setup on the routed layout: where a changed endpoint's path misses, its
-# logic cells move to the fastest threshold flavor of the same size. The
+# Setup on the routed layout: where a changed endpoint's path misses its
+# margin, its logic cells move to the fastest threshold flavor of the same size. The
 # flavors share footprint and pins, so no cell moves and no wire changes.
 # The repair above could not do this on start cells, which it may not touch,
 # and the patched cones reuse start logic up to their endpoints (R20: the
@@ -632,12 +634,32 @@ proc faster_flavor {master} {
     set faster [$db findMaster ${base}_ASAP7_75t_SL]
     return [expr {$faster eq "NULL" ? "" : $faster}]
 }
+# The changed endpoints' paths are held to the route step's setup margin
+# less what sign-off's extraction gave back on the release layouts, about
+# 20 ps; other paths are not touched.
+set swap_margin 20
+set eco_endpoints [dict create]
+foreach endpoint [dict get $patch endpoints] {
+    set key [dict get $endpoint endpoint]
+    if {[string match register:* $key] && [dict exists $new_registers [string range $key 9 end]]} {
+        dict set eco_endpoints [plain_name [[dict get $new_registers [string range $key 9 end]] getName]] 1
+    } elseif {[string match port:* $key]} {
+        dict set eco_endpoints [string range $key 5 end] 1
+    } else {
+        dict set eco_endpoints [lindex [dict get $endpoint start_pin] 0] 1
+    }
+}
 set swapped {}
 for {set round 0} {$round < 12} {incr round} {
     set count 0
     foreach scene {ss ff} {
-        with_output_to_variable text [list report_checks -path_delay max -scenes $scene -group_path_count 50 \
-            -endpoint_path_count 1 -slack_max 0 -format full]
+        with_output_to_variable report [list report_checks -path_delay max -scenes $scene -group_path_count 200 \
+            -endpoint_path_count 1 -slack_max $swap_margin -format full]
+        set text ""
+        foreach path [lrange [split [string map [list "Startpoint:" \x01] $report] \x01] 1 end] {
+            if {![regexp -line {^Endpoint: (\S+)} $path -> endpoint]} continue
+            if {[dict exists $eco_endpoints $endpoint]} { append text $path }
+        }
         foreach {line inst master} [regexp -all -inline -line {^\s.*\s(\S+)/\S+ \((\S+)\)$} $text] {
             set faster [faster_flavor $master]
             if {$faster eq ""} continue
@@ -650,9 +672,9 @@ for {set round 0} {$round < 12} {incr round} {
         }
     }
     if {$count == 0} break
-    puts "eco: round $round moved $count cells to SLVT on missed paths"
+    puts "eco: round $round moved $count cells to SLVT on the changed endpoints' paths"
 }
-puts "eco: [llength [lsort -unique $swapped]] cells moved to SLVT on missed paths"
+puts "eco: [llength [lsort -unique $swapped]] cells moved to SLVT on the changed endpoints' paths"
 report_corners eco_swapped
 
 # Fill, as the finish step fills
