@@ -190,22 +190,34 @@ proc endpoint_point {endpoint} {
 }
 
 # A new register's place: by the nearest register of its group to the start
-# nets that its cone takes, else by the first of its group
+# nets that its cone takes. A leaf takes at most two new sinks while another
+# leaf of the group is within 40 um more, so that no leaf's added load moves
+# its arrival, and those of its other sinks, out of the present spread.
+set leaf_added [dict create]
 proc group_register {register near} {
-    global register_by_key
-    set best ""
-    set best_distance 0
+    global register_by_key leaf_added
+    set ranked {}
     foreach sibling [dict get $register clock_siblings] {
         if {![dict exists $register_by_key $sibling]} continue
         set inst [dict get $register_by_key $sibling]
         set d [expr {$near eq "" ? 0 : [distance [centre $inst] $near]}]
-        if {$best eq "" || $d < $best_distance} {
-            set best $inst
-            set best_distance $d
+        lappend ranked [list $d $inst]
+    }
+    if {[llength $ranked] == 0} { error "eco: [dict get $register key] has no register of its group in the start" }
+    set ranked [lsort -real -index 0 $ranked]
+    set nearest [lindex $ranked 0 0]
+    foreach item $ranked {
+        lassign $item d inst
+        if {$d > $nearest + 40 * $::dbu} break
+        set leaf [[[$inst findITerm CLK] getNet] getName]
+        if {![dict exists $leaf_added $leaf] || [dict get $leaf_added $leaf] < 2} {
+            dict incr leaf_added $leaf
+            return $inst
         }
     }
-    if {$best eq ""} { error "eco: [dict get $register key] has no register of its group in the start" }
-    return $best
+    set inst [lindex $ranked 0 1]
+    dict incr leaf_added [[[$inst findITerm CLK] getNet] getName]
+    return $inst
 }
 
 # Start points of a reference tree: the drivers of the start nets that a cone
