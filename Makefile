@@ -331,8 +331,9 @@ clean:
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: test ci signoff-ci
-test:
+test: eco1-src
 	$(PYTHON) -m pytest -q tests
+	cd $(ECO_SRC) && $(PYTHON) -m pytest -q tests/test_model.py
 
 signoff-ci: $(if $(ECO_START_CONFIG),eco1-src)
 	signoff run $(CONFIG_TOML) --only $(SIGNOFF_CI_CHECKS)
