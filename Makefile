@@ -24,7 +24,8 @@ export DBA_CONFIG := $(CONFIG)
 export CLK_PERIOD_NS
 # The steps that read the SDC rerun when the period changes, and only then.
 PERIOD_FILE := build/$(CONFIG)/clk_period_ns
-$(shell mkdir -p build/$(CONFIG) && echo $(CLK_PERIOD_NS) > $(PERIOD_FILE))
+# It is written only when it differs, so that makes side by side never read it half written.
+$(shell mkdir -p build/$(CONFIG) && { test "$$(cat $(PERIOD_FILE) 2>/dev/null)" = "$(CLK_PERIOD_NS)" || echo $(CLK_PERIOD_NS) > $(PERIOD_FILE); })
 
 # ECO 1 (provider exclusion) is a change on a grade's final database:
 # CONFIG=dba_eco1 starts from build/dba/, dba_1200_eco1 from build/dba_1200/.

@@ -621,6 +621,34 @@ differently:
   views), about 128 mA per rail. Its own static drop is 1.47% (9.3 mV) on the
   worse rail, which leaves 1.53% (9.6 mV) for the chip.
 
+ECO 1 revision
+--------------
+
+Release 1.2 hands off the ECO 1 revision of both grades, made by a
+functional ECO on each grade's release 1.1 layout (interface specification,
+*ECO 1 revision*). ``make handoff`` writes its views into
+``build/dba_eco1/handoff/`` and ``build/dba_1200_eco1/handoff/`` under the
+same file names as before, and the views of the base revision stay where
+``make handoff-config CONFIG=dba`` (or ``dba_1200``) writes them. What the
+chip takes differently:
+
+- Register map: ``CONTROL[15:8]`` is ``EXCLUDE``, reset 0, in the shadow
+  set; a bit set leaves that provider out of every book after the next
+  APPLY. ``CONTROL`` reads back through the mask 0xFF03, so software that
+  writes ones to reserved bits of ``CONTROL`` now excludes providers.
+- ``ID`` reads 0x0DBA0002. Software tells the revisions apart by it.
+- The ports, pin shapes, pin order file, outline, supply straps, clocks,
+  resets, port budgets and cycle timing are those of release 1.1: the ECO
+  step compares the pin order file with the start's, and sign-off's frozen
+  check the pins, order and outline.
+- The netlist, SPEF, GDS, Liberty and figures file are the revision's own,
+  and the chip must time each grade with them. The scan chains are longer:
+  the ``hclk`` chain by 16 flops and the ``clk`` chains by 30 between them,
+  which the figures file lists chain by chain.
+- Mean clock insertion, port slacks, drop and power are within a few
+  picoseconds, hundredths of a percent and a milliwatt of release 1.1's;
+  the README's tables give both.
+
 Figures of the release
 ----------------------
 

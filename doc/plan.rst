@@ -1284,9 +1284,13 @@ patched synthesis and ``rtl`` against the patched RTL, decide.
    router keeps where they are sound.
 5. On the extracted layout, moves the logic cells of any missed setup path
    to the SLVT flavor of the same size, which keeps footprint and pins, so
-   no wire changes. In the 1.2 GHz grade the new ``level_valid`` logic
-   follows the start's OR tree over the word's size, which the repair could
-   not touch, and read -30.1 ps; ten cells moved to SLVT gave +32.2 ps (R20).
+   no wire changes. The changed endpoints' paths are held to 20 ps, the
+   route step's setup margin less what extraction gave back on the release
+   layouts. In the 1.2 GHz grade the new ``level_valid`` logic follows the
+   start's OR tree over the word's size, which the repair could not touch:
+   in the first layout it read -30.1 ps, and with the start locked through
+   the repair +12.3 ps; six cells moved to SLVT gave +40.2 ps at the step
+   and +51.2 ps for the whole grade at sign-off (R21).
 6. Fills, and writes ``build/CONFIG_eco1/final/``.
 
 ``scripts/eco_frozen.py`` writes each configuration's ``[frozen]`` table

@@ -19,3 +19,6 @@ r17,d6072c7,12,dba_1200: whole signoff with --record and handoff (working copy),
 r18,d11db43,12,dba rebuilt: whole signoff with --record (working copy),88.7,0,6.6,0,0,70607,10988,SIGNOFF PASS 28 checks after the scan reorder fix; first layout of d6072c7 failed gatesim and equivalence
 r19,f25c152,12,release 1.1: both grades signoff PASS at the release bars and handoff from a clean checkout,51.8,0,7.8,0,0,72014,11149,dba_1200; 29 checks with the record; own scripts and hand-off checks pass; layout near R17's (tree-step repair does not repeat)
 r19,f25c152,12,release 1.1: dba from the same checkout,88.7,0,6.6,0,0,70607,10988,dba; 29 checks with the record; own scripts and hand-off checks pass; layout equal to R18's
+r20,f25c152,12,ECO start: dba_1200 rebuilt twice and dba once from release 1.1 at 8 threads,51.8,0,7.8,0,0,72014,11149,final DEFs equal R19's in both grades; the grade rebuilds exactly
+r21,b8ea2a6,12,dba_1200_eco1: ECO 1 on the grade's release database; whole signoff with --record (working copy),51.2,0,7.9,0,0,72206,11179,SIGNOFF PASS 29 checks; own scripts pass; 274 cells added, 82 removed, 6 resized, 0 moved, 943 nets rerouted
+r21,b8ea2a6,12,dba_eco1: ECO 1 on dba's release database; whole signoff with --record (working copy),88.7,0,6.6,0,0,70776,11016,SIGNOFF PASS 29 checks; own scripts pass; 259 cells added, 90 removed, 0 moved, 1019 nets rerouted

@@ -8,91 +8,98 @@ and four VWAPs per book, builds eight synthetic cross books, and publishes
 both to the trigger engines. The decoder's raw 288-bit feed crosses the block
 in exactly two register stages. It is one flat block, `dba`, on ASAP7 with
 eight SRAM macros, built in two speed grades from one RTL: `dba` at 1.06 GHz and `dba_1200` at 1.2 GHz, with
-the same outline, pins and cycle timing at the ports.
+the same outline, pins and cycle timing at the ports. Release 1.2 adds ECO 1,
+provider exclusion (`CONTROL.EXCLUDE`, `ID` 0x0DBA0002), made as a functional
+ECO on each grade's signed-off release 1.1 database: the ECO revisions
+`dba_eco1` and `dba_1200_eco1`.
 
-| `dba_1200`, 1.2 GHz | `dba`, 1.06 GHz |
+| `dba_1200_eco1`, 1.2 GHz | `dba_eco1`, 1.06 GHz |
 |---|---|
-| ![routed layout of the 1.2 GHz grade, release 1.1](runs/r19-final-1200.png) | ![routed layout of the 1.06 GHz grade, release 1.1](runs/r19-final.png) |
+| ![routed layout of the 1.2 GHz grade after ECO 1, new cells in red](runs/r21-eco-final-1200.png) | ![routed layout of the 1.06 GHz grade after ECO 1, new cells in red](runs/r21-eco-final.png) |
 
-**Release 1.1 is commit `f25c152`, with both grades signed off.** From a clean
-checkout of it with an empty `build/`, `make signoff` of each configuration
-with the release bars (`SIGNOFF_ARGS=--release`) gave SIGNOFF PASS, and the
-scan shift simulation, the four-state reset check, the equivalence proof of
-the final netlist, the targets script and `make handoff` with all its
-checks passed for both (record R19). The figures below come from that run.
-The release runs' record checks held them to `runs/signoff.csv` as R17
-(`dba_1200`) and R18 (`dba`) had written it, each in a `--record` run of its
-own. `dba`'s release layout equals R18's. The grade's rebuild differs a little
-from R17's, because the timing repair of its tree step does not repeat
-exactly (R19), so a further `--record` run on the grade's release layout
-wrote its figures to `runs/signoff.csv` after the release. Nothing stands in
-`signoff/pending`.
+**Release 1.2 (ECO 1).** Both ECO configurations gave SIGNOFF PASS in a whole
+`make signoff-config SIGNOFF_ARGS=--record` each in the working copy, with
+the scan shift simulation, the four-state reset check, the equivalence
+proof of the final netlist against the patched RTL and the targets script
+passing on both final layouts (record R21, layouts of commit `a57f3f7` and
+bench of `b8ea2a6`). The figures below come from R21. The release run from
+a clean checkout, `make signoff SIGNOFF_ARGS=--release` over all four
+configurations and `make handoff`, is record R22; until this README says
+otherwise, release 1.2 is not declared. Release 1.1 (`f25c152`, record
+R19) stands for the base revision, and `make` still rebuilds its databases
+exactly (R20). Nothing stands in `signoff/pending`.
 
-Since release 1.0.1 (`e2bedf0`):
+Since release 1.1 (`f25c152`):
 
-- The 1.2 GHz grade `dba_1200` (`signoff/dba_1200.toml`, `build/dba_1200/`,
-  `make flow-1200`, `signoff-1200`, `handoff-1200`). The compute period and
-  every figure that follows it come from each grade's configuration: the
-  SDC reads `CLK_PERIOD_NS`, and the targets script takes the insertion
-  limit as a third of the period (R17). The plan budgets every path class at
-  0.833 ns (R16, R17).
-- Every clock-domain crossing is bound at an absolute 750 ps in the
-  functional mode of both grades, so the 8-cycle minimum `rst_n` holds at
-  1.2 GHz with 164 ps to spare (interface specification, *Minimum compute
-  reset*).
-- The publisher takes its next sequence number from a register, which took
-  `pub_ready` out of a 16-bit carry chain (the class went from +9.4 to
-  +51.5 ps at 1.2 GHz). An assertion checks the register at every step. Port
-  behaviour is unchanged.
-- The outline is fixed in the settings for both grades (262.872 x 175.230
-  um); sized from its own synthesis the grade's die was over the 46,200 um²
-  limit. The ask array's fence starts twenty rows above the macro row, and
-  M4 keeps a twentieth of its tracks back from global routing, which cleared
-  one-track overflows at the channel mouths (R16, R17).
-- The scan reorder of the tree step no longer moves a cell that also drives
-  logic. In `dba`'s rebuilt layout it had moved a shared inverter and
-  broken 97 registers of one array cell, which the sign-off's gate-level
-  runs and the final netlist's proof caught (R18).
-- The hand-off constraints hold numbers, not the configuration's settings.
-- `dba` was rebuilt and signed off again with these changes (R18, R19).
+- ECO 1: `CONTROL[15:8]` is `EXCLUDE`, in the shadow, holding and live sets;
+  each insertion array takes the live mask as a rebuild starts, and the
+  array feed enters a level of an excluded provider as empty. `ID` reads
+  0x0DBA0002. The interface specification's section *ECO 1 revision* gives
+  the function, the plan's section *ECO 1* the logic and the ECO step, and
+  the design review EC-1 to EC-6.
+- `rtl/`, `tb/`, `constraints/` and the flow's stage scripts are release
+  1.1's. The RTL, bench and model changes are patches in `eco/`, which
+  `make eco1-src` applies to a copy in `build/eco1/src/`.
+- The ECO step: `scripts/eco_patch.py` finds the changed endpoints and their
+  cones by simulating the start's final netlist and the patched synthesis
+  on the same random patterns; `flow/eco.tcl` copies the cones in, puts the
+  46 new registers on leaves of their own clocks and into chains of their
+  own domain, places the new cells with every start cell locked, repairs
+  only the new logic, routes incrementally from the start's wires, moves the
+  changed paths to SLVT where they lack 20 ps, fills and writes
+  `build/CONFIG_eco1/`. `scripts/eco_frozen.py` writes each configuration's
+  `[frozen]` table (`signoff/CONFIG_eco1_frozen.toml`).
+- The grade's rebuild is exact: two rebuilds of `dba_1200` from `f25c152`
+  at 8 threads gave R19's final DEF, as did `dba`'s (R20). Release 1.1's
+  README said otherwise, comparing R17 and R19, whose tree-step scripts
+  differed (EC-6).
+- `make signoff` judges all four configurations in turn, `make handoff`
+  writes the ECO revisions' views, and CI runs the ECO benches, with the
+  mutants in `dba_eco1`.
 
 ## Targets and results
 
-Figures come from the release run R19; `runs/` holds the records.
+Figures of the ECO revisions come from R21; release 1.1's are in R19 and
+R20 shows that its layouts rebuild exactly. `runs/` holds the records.
 
-| target | limit | `dba_1200` (R19) | `dba` (R19) | status |
+| target | limit | `dba_1200_eco1` (R21) | `dba_eco1` (R21) | status |
 |---|---|---|---|---|
-| compute clock `clk`, setup at SS with 5% OCV and 28 ps uncertainty | 0.833 ns / 0.943 ns, slack >= 0 | +51.8 ps | +88.7 ps | met |
-| hold at FF (SS, TT), 8 ps uncertainty | slack >= 0 | +7.8 ps (+28.7, +15.8) | +6.6 ps (+25.5, +14.1) | met |
+| compute clock `clk`, setup at SS with 5% OCV and 28 ps uncertainty | 0.833 ns / 0.943 ns, slack >= 0 | +51.2 ps | +88.7 ps | met |
+| hold at FF (SS, TT), 8 ps uncertainty | slack >= 0 | +7.9 ps (+29.1, +16.1) | +6.6 ps (+30.5, +17.0) | met |
 | fabric clock `hclk` | 2.5 ns | no failing path | no failing path | met |
-| scan shift, both clocks | 10 ns | +5,760 ps setup, +7.8 ps hold | +5,717 ps setup, +6.6 ps hold | met |
-| port budgets (update 380 ps, publish 420 ps, pass bus 470 ps, AHB 1.25 ns, others 30%) | as the limits | sdc and constrained checks pass; port registers within 14.1 ps of the mean (at most 41.7 ps) | the same checks; within 24.7 ps (at most 47.2 ps) | met |
-| clock-domain crossings | 750 ps, functional mode | worst +234.7 ps | worst +187.3 ps | met |
+| scan shift, both clocks | 10 ns | +5,750 ps setup, +7.9 ps hold | +5,720 ps setup, +6.6 ps hold | met |
+| port budgets (update 380 ps, publish 420 ps, pass bus 470 ps, AHB 1.25 ns, others 30%) | as the limits | sdc and constrained checks pass; port registers within 14.6 ps of the mean (at most 41.7 ps) | the same checks; within 24.8 ps (at most 47.2 ps) | met |
+| clock-domain crossings | 750 ps, functional mode | worst +234.3 ps | worst +189.8 ps | met |
 | pass bus latency | exactly 2 cycles | assertion on every cycle of all 12 bench runs | the same | met |
 | throughput, `side_rebuild_cycles` | at most 64 | 64 | 64 | met |
 | latency, `update_latency_cycles` | at most 96 | 90 | 90 | met |
-| outline | 1.5:1 at 46% starting utilization, die at most 46,200 um² | 262.872 x 175.230 um (46,063 um²), 46.3% | the same die, 45.9% | met |
-| SLVT share | at most 32% | 25.7% | 18.8% | met |
-| static IR drop per rail | at most 3% | 1.47% (9.3 mV) | 1.35% (8.5 mV) | met |
-| clock slew at register pins (TT) | at most 60 ps | 30.2 ps | 30.3 ps | met |
+| outline | release 1.1's, die at most 46,200 um² | 262.872 x 175.230 um (46,063 um²), kept by the frozen check | the same | met |
+| SLVT share | at most 32% | 25.6% | 18.7% | met |
+| static IR drop per rail | at most 3% | 1.46% (9.2 mV) | 1.36% (8.5 mV) | met |
+| clock slew at register pins (TT) | at most 60 ps | 31.4 ps | 39.1 ps | met |
 | routing, DRC, LVS | clean | 0 router markers, 0 DRC markers beyond stock, LVS pass | the same | met |
 | global-route overflow over the arrays and the pass bus | 0 before detailed routing | 0 and 0 (0 over the die) | 0 and 0 (0 over the die) | met |
 | signal layers | M1 to M7, supply on M8 and M9 | no signal wire above M7 | the same | met |
-| clock skew at the registers, SS and FF (project target) | 40 ps | `clk` 29.1 / 22.2 ps, `hclk` 3.8 / 5.5 ps | `clk` 37.7 / 27.8 ps, `hclk` 3.7 / 3.5 ps | met |
-| clock insertion at SS (project target) | a third of the period: 278 ps / 314 ps | `clk` 231.9 ps, `hclk` 208.2 ps | `clk` 252.2 ps, `hclk` 216.3 ps | met |
-| SRAM clock lead on the registers at SS (project target) | 20 to 70 ps | 29.6 to 40.8 ps | 34.2 to 54.5 ps | met |
-| equivalence of the final netlist with the RTL (project target) | proved | 452 outputs and 984 SRAM pins, 0 undecided | the same | met |
-| timing models against flat timing (project target) | optimistic by at most 1 ps | 0.3 ps, pessimistic by at most 5.8 ps | 0.5 ps, pessimistic by at most 7.4 ps | met |
-| placed cells | ceiling 100,000 | 72,014 (64,443 synthesized) | 70,607 (63,256 synthesized) | met |
+| clock skew at the registers, SS and FF (project target) | 40 ps | `clk` 29.1 / 22.3 ps, `hclk` 3.5 / 5.3 ps | `clk` 38.0 / 27.9 ps, `hclk` 4.4 / 3.6 ps | met |
+| clock insertion at SS (project target) | a third of the period: 278 ps / 314 ps | `clk` 231.9 ps, `hclk` 208.3 ps | `clk` 252.5 ps, `hclk` 217.5 ps | met |
+| SRAM clock lead on the registers at SS (project target) | 20 to 70 ps | 29.4 to 40.9 ps | 34.2 to 54.6 ps | met |
+| equivalence of the final netlist with the patched RTL (ECO target) | proved | 452 outputs and 984 SRAM pins, 0 undecided; sign-off's equiv against the patched synthesis passes | the same | met |
+| start cells moved (ECO target) | 0 | 0 (6 resized to SLVT) | 0 | met |
+| cells added (ECO target) | twice the patch's estimate: 418 / 412 | 274 | 259 | met |
+| nets rerouted (ECO target) | twice the patch's estimate: 1,202 / 1,194 | 943 | 1,019 | met |
+| ports, pins, pin order, outline, placement, clock tree against release 1.1 (ECO target) | unchanged but for the listed removed cells and added flops | frozen check 7 of 7 | the same | met |
+| timing models against flat timing (project target) | optimistic by at most 1 ps | 0.3 ps, pessimistic by at most 1.1 ps (working-copy hand-off of R21's layout) | in R22 | met in `dba_1200_eco1` |
+| placed cells | ceiling 100,000 | 72,206 (64,754 synthesized) | 70,776 (63,572 synthesized) | met |
 | coverage | 90% lines and branches | 100% and 100% | 100% and 100% | met |
 | mutants caught, default draw | 85% of 30, 70% of 20 in control | 100% and 100% | 100% and 100% | met |
-| power on the workload at SS | reported | 80.5 mW, 56.3 mW in the SRAMs | 73.9 mW, 53.2 mW in the SRAMs | estimate |
+| power on the workload at SS | reported | 80.0 mW, 56.2 mW in the SRAMs | 73.5 mW, 53.2 mW in the SRAMs | estimate |
 
 The project's clock targets count underated arrivals at every sink of the
 extracted final layout; the plan derives them. Paths and power that touch
 the SRAMs rest on their typical-only views and are estimates. The review
-draws of mutants (`--seed 2` and `--seed 3`) were last run on release 1.0.1
-(R15); the RTL has changed since only in the publisher's sequence number.
+draws of mutants (`--seed 2` and `--seed 3`) were run on the ECO revision
+under `dba_eco1`: 30 of 30 and 19 of 20 in control (seed 2), 28 of 30 and
+20 of 20 (seed 3); the three survivors are release 1.0.1's, listed below.
 
 The sign-off's DRC deck reads a sample of the die: 98 of its 486 windows in
 each run, and found markers only in rules that stock blocks break too. The
@@ -101,14 +108,44 @@ the whole die and reported no marker.
 
 ## Known weaknesses
 
-- Hold at the fast corner keeps +7.8 ps in the 1.2 GHz grade and +6.6 ps
-  in `dba`. The repair margin is the measured loss from repair to sign-off
+- Hold at the fast corner keeps +7.9 ps in the 1.2 GHz grade and +6.6 ps
+  in `dba` (ECO revisions; +7.8 and +6.6 ps in release 1.1). The repair margin is the measured loss from repair to sign-off
   and 4 ps (R07); more SLVT in the grade made the fast corner faster.
 - The scan reorder fault of R18 was caught only by `make signoff`: CI proves
   the netlist equal to the RTL after placement, not after the tree step.
-- The grade's tree-step repair does not repeat exactly at a fixed thread
-  count, so a rebuild of `dba_1200` gives a layout near the release's rather
-  than equal to it (R19); `dba`'s rebuild was equal.
+- The ECO's patch comes from signatures of random simulation, which are
+  evidence, not proof; the equivalence proof of the final netlist against
+  the patched RTL and sign-off's equiv and rtl checks decide, and passed.
+  CI does not build the ECO layouts, since they start from the grades'
+  routed databases, which CI does not build either; only `make signoff`
+  exercises the ECO step.
+- On the routed start the global router rebuilds its routes from the wires,
+  and an incremental route alone read 158 tracks of overflow that the
+  detailed routes do not have, so the ECO step holds a fresh global route of
+  every net to zero overflow instead, and the detailed router keeps the
+  start's sound wires.
+- In `dba_eco1` the slowest clock slew at a register rose from 30.3 to
+  39.1 ps (limit 60 ps): two array masks stand on an insertion cell's leaf,
+  and the legalizer placed them up to 40 um from it for want of free sites
+  (R21). In `dba`, the latest new `hclk` register arrives 0.7 ps after the
+  start's latest `hclk` register, since the whole `hclk` tree arrives about
+  0.5 ps later with its 16 new sinks; it lies inside the ECO layout's own
+  spread, and `hclk` skew is 4.4 ps.
+- The plan's case of a book that waits in a result bank across an APPLY and
+  then leaves with the old mask and the new VWAP settings was never seen:
+  with `pub_ready` low, the waiting books left with the old set whole, and
+  only a rebuild that straddled the APPLY with `pub_ready` high showed the
+  mixed case. The interface specification allows both, and the bench
+  accepts both. The bench's bounds of at most one older-mask book per
+  pair-side and three per side after APPLY reads idle are the bench's own
+  derivation; the specification gives no count.
+- The fabric-reset test of EC-1 ended on the new set in all 20 resets,
+  because the compute side takes the request within one `hclk` cycle; the
+  hazard was shown to be caught only on a copy of the RTL whose holding
+  flops have a reset.
+- If the arrays took the mask from the holding register instead of the live
+  set, only the compute-reset test would see it: at the ports it differs
+  only in the few cycles between the two copies.
 - The four-state reset bench is locked with the testbench and runs its
   clock at 0.943 ns in both grades. It has no delays, so the period does not
   change what it checks.
@@ -127,26 +164,34 @@ the whole die and reported no marker.
   path delays.
 - The cross walk's read window and the sequence register are checked by
   assertions that run on the RTL only, not on the netlists.
-- Three mutants of the 1.0.1 review draws survive, and no port test reaches
-  them: leg B's end guard in the cross walk (seed 2), one bit of the price
-  divider's high product (seed 3) and bit 22 of `CNT_BOOKS` (seed 3).
+- Three mutants of the review draws survive, in release 1.0.1's draws and
+  again on the ECO revision, and no port test reaches them: leg B's end
+  guard in the cross walk (seed 2), one bit of the price divider's high
+  product (seed 3) and bit 22 of `CNT_BOOKS` (seed 3). The three draws
+  placed 3 mutants in the ECO's logic, and all were caught.
   `tb/README.rst` gives the numbers with the bench's other known gaps.
 
 ## Using the repository
 
-Every command works on one grade, named by `CONFIG`: `dba` (1.06 GHz, the
-default) or `dba_1200` (1.2 GHz). Each grade has its sign-off configuration
-`signoff/CONFIG.toml`, which gives the compute period, and its build folder
-`build/CONFIG/`.
+Most commands work on one configuration, named by `CONFIG`: `dba` (1.06
+GHz, the default) or `dba_1200` (1.2 GHz), release 1.1's layouts, or
+`dba_eco1` and `dba_1200_eco1`, their ECO 1 revisions. Each has its sign-off
+configuration `signoff/CONFIG.toml`, which gives the compute period, and its
+build folder `build/CONFIG/`. For an ECO configuration, `make CONFIG=...
+gds` builds the grade's database first and then runs the ECO step on it.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model and script tests, the sign-off's lock, design, bench, coverage and mutant checks, and the flow through placement with its equivalence proof, early sign-off, floorplan check, scan shift simulation and four-state reset check; then the same for `dba_1200` without the coverage and mutant checks |
+| `make ci` | the test command: model and script tests (the patched model's too), the sign-off's lock, design, bench, coverage and mutant checks, and the flow through placement with its equivalence proof, early sign-off, floorplan check, scan shift simulation and four-state reset check; then the same for `dba_1200` without the coverage and mutant checks; then lock, design and bench of both ECO configurations, with the mutants in `dba_eco1` (about 17 minutes) |
 | `make place` | synthesis, floorplan, power grid, scan swap, placement and chain stitching into `build/dba/` |
 | `make cts route finish gds` | clock trees, routing, fill and the GDS |
-| `make signoff` | the whole flow, the sign-off command (`SIGNOFF_ARGS=--release` for the release bars, `--record` to write `runs/signoff.csv`), and on the final layout the scan shift, four-state, equivalence and targets scripts and the picture |
-| `make handoff` | GDS, LEF, netlist, SPEF, Liberty at SS and FF, SDCs per mode and corner, pin order and a figures file, with their checks |
-| `make flow-1200`, `make signoff-1200`, `make handoff-1200` | the same for the 1.2 GHz grade (`make CONFIG=dba_1200 ...` serves every other command) |
+| `make signoff` | all four configurations, one after the other (`SIGNOFF_CONFIGS` picks others): for each, the whole flow or ECO step, the sign-off command (`SIGNOFF_ARGS=--release` for the release bars, `--record` to write `runs/signoff.csv`), and on the final layout the scan shift, four-state, equivalence and targets scripts and the picture |
+| `make signoff-config` | the same for `CONFIG` alone |
+| `make handoff` | the views of both ECO revisions (`HANDOFF_CONFIGS` picks others): GDS, LEF, netlist, SPEF, Liberty at SS and FF, SDCs per mode and corner, pin order and a figures file, with their checks; an ECO's pin order must equal the start's |
+| `make handoff-config` | the same for `CONFIG` alone |
+| `make eco1-src` | the patched copy of the RTL, bench, model and tests in `build/eco1/src/` |
+| `make CONFIG=dba_eco1 frozen` | writes `signoff/dba_eco1_frozen.toml` from the ECO step's record, after the ECO changes |
+| `make flow-1200`, `make signoff-1200`, `make handoff-1200` | the 1.2 GHz grade's release 1.1 layout, sign-off and views (`make CONFIG=dba_1200 ...` serves every other command) |
 | `make scan-sim NETLIST=...` | scan shift through all 16 chains of a netlist |
 | `make xcheck` | four-state reset check of the RTL (or `NETLIST=...`) |
 | `make targets` | the targets that the sign-off command does not measure |
@@ -156,7 +201,8 @@ default) or `dba_1200` (1.2 GHz). Each grade has its sign-off configuration
 
 `build/` may be a link to a folder elsewhere; every stage reruns only when
 the content of its inputs changes. On this machine `make signoff handoff`
-takes about 35 minutes for one grade from an empty `build/` with 8 threads.
+takes about 35 minutes for one grade from an empty `build/` with 8 threads;
+an ECO step takes about 3 minutes and its sign-off about 30.
 The tools that each step uses, and their versions, are listed in
 `tools/README.rst`.
 
