@@ -646,8 +646,10 @@ chip takes differently:
   the ``hclk`` chain by 16 flops and the ``clk`` chains by 30 between them,
   which the figures file lists chain by chain.
 - Mean clock insertion, port slacks, drop and power are within a few
-  picoseconds, hundredths of a percent and a milliwatt of release 1.1's;
-  the README's tables give both.
+  picoseconds, hundredths of a percent and a milliwatt of release 1.1's
+  (R21); the README's table gives the ECO revisions' figures.
+- The models are optimistic by at most 0.5 ps (``dba_eco1``) and 0.3 ps
+  (``dba_1200_eco1``) at either corner (R22).
 
 Figures of the release
 ----------------------

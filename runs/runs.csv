@@ -22,3 +22,6 @@ r19,f25c152,12,release 1.1: dba from the same checkout,88.7,0,6.6,0,0,70607,1098
 r20,f25c152,12,ECO start: dba_1200 rebuilt twice and dba once from release 1.1 at 8 threads,51.8,0,7.8,0,0,72014,11149,final DEFs equal R19's in both grades; the grade rebuilds exactly
 r21,b8ea2a6,12,dba_1200_eco1: ECO 1 on the grade's release database; whole signoff with --record (working copy),51.2,0,7.9,0,0,72206,11179,SIGNOFF PASS 29 checks; own scripts pass; 274 cells added, 82 removed, 6 resized, 0 moved, 943 nets rerouted
 r21,b8ea2a6,12,dba_eco1: ECO 1 on dba's release database; whole signoff with --record (working copy),88.7,0,6.6,0,0,70776,11016,SIGNOFF PASS 29 checks; own scripts pass; 259 cells added, 90 removed, 0 moved, 1019 nets rerouted
+r22,4ada800,12,release 1.2: all four configurations signoff PASS at the release bars and ECO handoff from a clean checkout,51.2,0,7.9,0,0,72206,11179,dba_1200_eco1; 30 checks with the record; own scripts and hand-off checks pass; layout equal to R21's
+r22,4ada800,12,release 1.2: dba_eco1 from the same checkout,88.7,0,6.6,0,0,70776,11016,dba_eco1; 30 checks with the record; own scripts and hand-off checks pass; layout equal to R21's
+r22,4ada800,12,release 1.2: dba_1200 and dba from the same checkout,51.8,0,7.8,0,0,72014,11149,both grades 29 checks each with the record; layouts equal to R19's; dba +88.7 ps setup +6.6 ps hold

@@ -17,17 +17,19 @@ ECO on each grade's signed-off release 1.1 database: the ECO revisions
 |---|---|
 | ![routed layout of the 1.2 GHz grade after ECO 1, new cells in red](runs/r21-eco-final-1200.png) | ![routed layout of the 1.06 GHz grade after ECO 1, new cells in red](runs/r21-eco-final.png) |
 
-**Release 1.2 (ECO 1).** Both ECO configurations gave SIGNOFF PASS in a whole
-`make signoff-config SIGNOFF_ARGS=--record` each in the working copy, with
-the scan shift simulation, the four-state reset check, the equivalence
-proof of the final netlist against the patched RTL and the targets script
-passing on both final layouts (record R21, layouts of commit `a57f3f7` and
-bench of `b8ea2a6`). The figures below come from R21. The release run from
-a clean checkout, `make signoff SIGNOFF_ARGS=--release` over all four
-configurations and `make handoff`, is record R22; until this README says
-otherwise, release 1.2 is not declared. Release 1.1 (`f25c152`, record
-R19) stands for the base revision, and `make` still rebuilds its databases
-exactly (R20). Nothing stands in `signoff/pending`.
+**Release 1.2 is commit `4ada800`, with all four configurations signed
+off.** From a clean checkout of it with an empty `build/`, `make signoff
+SIGNOFF_ARGS=--release` gave SIGNOFF PASS for `dba_1200`, `dba_1200_eco1`,
+`dba` and `dba_eco1`, each with its record check passing against
+`runs/signoff.csv`. The scan shift simulation, the four-state reset check,
+the equivalence proof of the final netlist (against the patched RTL for the
+ECO revisions) and the targets script passed on every final layout, and
+`make handoff` of both ECO revisions passed with all its checks (record R22).
+The four layouts equal those of R21, whose `--record` runs wrote the ECO
+revisions' figures, and of R19 for the grades; the figures below come from
+R21. Release 1.1 (`f25c152`, record R19) stands for the base revision, and
+`make` rebuilds its databases exactly (R20). Nothing stands in
+`signoff/pending`.
 
 Since release 1.1 (`f25c152`):
 
@@ -88,7 +90,7 @@ R20 shows that its layouts rebuild exactly. `runs/` holds the records.
 | cells added (ECO target) | twice the patch's estimate: 418 / 412 | 274 | 259 | met |
 | nets rerouted (ECO target) | twice the patch's estimate: 1,202 / 1,194 | 943 | 1,019 | met |
 | ports, pins, pin order, outline, placement, clock tree against release 1.1 (ECO target) | unchanged but for the listed removed cells and added flops | frozen check 7 of 7 | the same | met |
-| timing models against flat timing (project target) | optimistic by at most 1 ps | 0.3 ps, pessimistic by at most 1.1 ps (working-copy hand-off of R21's layout) | in R22 | met in `dba_1200_eco1` |
+| timing models against flat timing (project target) | optimistic by at most 1 ps | 0.3 ps, pessimistic by at most 1.1 ps (R22) | 0.5 ps, pessimistic by at most 6.5 ps (R22) | met |
 | placed cells | ceiling 100,000 | 72,206 (64,754 synthesized) | 70,776 (63,572 synthesized) | met |
 | coverage | 90% lines and branches | 100% and 100% | 100% and 100% | met |
 | mutants caught, default draw | 85% of 30, 70% of 20 in control | 100% and 100% | 100% and 100% | met |
@@ -198,6 +200,10 @@ gds` builds the grade's database first and then runs the ECO step on it.
 | `make equivalence-final` | equivalence of the final netlist with the RTL |
 | `python3 -m pytest -q tests` | the model and script tests |
 | `python3 scripts/path_classes.py build/signoff/CONFIG/timing/func/SS/sta.tsv` | worst setup slack by path class, as the plan budgets them |
+
+Two makes that build both ECO configurations side by side must find the
+patched sources written first (`make eco1-src`), or both write
+`build/eco1/src/` at once (R22's first attempt).
 
 `build/` may be a link to a folder elsewhere; every stage reruns only when
 the content of its inputs changes. On this machine `make signoff handoff`
