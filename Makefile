@@ -29,11 +29,17 @@ $(shell mkdir -p build/$(CONFIG) && { test "$$(cat $(PERIOD_FILE) 2>/dev/null)" 
 
 # ECO 1 (provider exclusion) is a change on a grade's final database:
 # CONFIG=dba_eco1 starts from build/dba/, dba_1200_eco1 from build/dba_1200/.
-# Its RTL, bench and model are copies in build/eco1/src/ with the patches of
-# eco/ applied, so that rtl/ and tb/ stay release 1.1's.
-ECO_START_CONFIG := $(patsubst %_eco1,%,$(filter %_eco1,$(CONFIG)))
-ECO_SRC     := build/eco1/src
-ECO_PATCHES := $(sort $(wildcard eco/eco1_*.patch))
+# ECO 2 (a metal-only change on the spare cells) starts from the ECO 1
+# revision: dba_eco2 from build/dba_eco1/, dba_1200_eco2 from
+# build/dba_1200_eco1/. Each ECO's RTL, bench and model are copies in
+# build/ecoN/src/ with the patches of eco/ applied in order (ECO 1's, then
+# ECO 2's), so that rtl/ and tb/ stay release 1.1's.
+ECO_LEVEL        := $(if $(filter %_eco2,$(CONFIG)),2,$(if $(filter %_eco1,$(CONFIG)),1))
+ECO_GRADE        := $(patsubst %_eco1,%,$(patsubst %_eco2,%,$(CONFIG)))
+ECO_START_CONFIG := $(if $(ECO_LEVEL),$(if $(filter 2,$(ECO_LEVEL)),$(ECO_GRADE)_eco1,$(ECO_GRADE)))
+ECO_SRC     := build/eco$(ECO_LEVEL)/src
+ECO1_PATCHES := $(sort $(wildcard eco/eco1_*.patch))
+ECO2_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard eco/eco2_*.patch))
 ECO_COPIED  := $(sort $(shell find rtl tb model tests -type f -not -name '*.pyc' -not -path '*/__pycache__/*'))
 RTL_BASE    := $(sort $(wildcard rtl/*.sv))
 ifeq ($(ECO_START_CONFIG),)
@@ -56,16 +62,28 @@ include tools/eco.mk
 
 .PHONY: synth floorplan place cts route finish gds equivalence early picture picture-final check flow-ci clean
 
-# The patched copy of the RTL, bench, model and tests for ECO 1
-.PHONY: eco1-src
-eco1-src:
-	@mkdir -p build/eco1
-	$(RERUN) build/eco1/src.sha $(foreach file,$(RTL_BASE),--out $(ECO_SRC)/$(file)) $(ECO_COPIED) $(ECO_PATCHES) -- \
-	    "rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl tb model tests $(ECO_SRC)/ && \
-	     for patch in $(ECO_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < \$$patch || exit 1; done"
+# The patched copies of the RTL, bench, model and tests: build/eco1/src/
+# with ECO 1's patches, build/eco2/src/ with ECO 1's and then ECO 2's. Each
+# is written under a lock held across the check and the copy, so that makes
+# side by side (two ECO configurations, or make signoff's parallel judges)
+# never write one copy at once: the second waits and then finds it current.
+.PHONY: eco1-src eco2-src eco-src
+define eco_src_rule
+eco$(1)-src:
+	@mkdir -p build/eco$(1)
+	flock build/eco$(1)/src.lock $$(RERUN) build/eco$(1)/src.sha $$(foreach file,$$(RTL_BASE),--out build/eco$(1)/src/$$(file)) \
+	    $$(ECO_COPIED) $$(ECO$(1)_PATCHES) -- \
+	    "rm -rf build/eco$(1)/src build/eco$(1)/src.tmp && mkdir -p build/eco$(1)/src.tmp && cp -r rtl tb model tests build/eco$(1)/src.tmp/ && \
+	     for patch in $$(ECO$(1)_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d build/eco$(1)/src.tmp < \$$$$patch || exit 1; done && \
+	     mv build/eco$(1)/src.tmp build/eco$(1)/src"
+endef
+$(eval $(call eco_src_rule,1))
+$(eval $(call eco_src_rule,2))
+# The copy that CONFIG needs, if any
+eco-src: $(if $(ECO_LEVEL),eco$(ECO_LEVEL)-src)
 
 # Synthesis
-synth: $(if $(ECO_START_CONFIG),eco1-src)
+synth: eco-src
 	@mkdir -p $(BUILD)/synth $(LOGS)
 	$(RERUN) $(BUILD)/synth.sha --out $(BUILD)/synth/dba.v $(RTL) tools/synth.tcl tools/tools.mk constraints/dba_func.sdc \
 	    $(PERIOD_FILE) -- \
@@ -332,11 +350,12 @@ clean:
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: test ci signoff-ci
-test: eco1-src
+test: eco1-src eco2-src
 	$(PYTHON) -m pytest -q tests
-	cd $(ECO_SRC) && $(PYTHON) -m pytest -q tests/test_model.py
+	cd build/eco1/src && $(PYTHON) -m pytest -q tests/test_model.py
+	cd build/eco2/src && $(PYTHON) -m pytest -q tests/test_model.py
 
-signoff-ci: $(if $(ECO_START_CONFIG),eco1-src)
+signoff-ci: eco-src
 	signoff run $(CONFIG_TOML) --only $(SIGNOFF_CI_CHECKS)
 
 # The 1.2 GHz grade goes through the same steps with its own configuration:
