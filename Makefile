@@ -82,12 +82,15 @@ $(eval $(call eco_src_rule,2))
 # The copy that CONFIG needs, if any
 eco-src: $(if $(ECO_LEVEL),eco$(ECO_LEVEL)-src)
 
-# Synthesis
+# Synthesis. ECO 2's netlist has the spare cells' kinds alone, so that its
+# changed cones map one gate to one spare.
+SYNTH_SCRIPT := $(if $(filter 2,$(ECO_LEVEL)),tools/synth_spare.tcl tools/eco.mk,tools/synth.tcl)
+synth_any     = $(if $(filter 2,$(ECO_LEVEL)),$(call synth_spare_cmd,$(1)),$(call synth_cmd,$(1)))
 synth: eco-src
 	@mkdir -p $(BUILD)/synth $(LOGS)
-	$(RERUN) $(BUILD)/synth.sha --out $(BUILD)/synth/dba.v $(RTL) tools/synth.tcl tools/tools.mk constraints/dba_func.sdc \
+	$(RERUN) $(BUILD)/synth.sha --out $(BUILD)/synth/dba.v $(RTL) $(SYNTH_SCRIPT) tools/tools.mk constraints/dba_func.sdc \
 	    $(PERIOD_FILE) -- \
-	    "$(call synth_cmd,$(BUILD)/synth) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }"
+	    "$(call synth_any,$(BUILD)/synth) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }"
 
 # Floorplan, pins and power grid
 floorplan: synth
@@ -135,20 +138,44 @@ ECO_LIBERTY = $(foreach vt,LVT RVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ
                 $(foreach group,SIMPLE AO OA,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz) \
                 $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz) \
               $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
-.PHONY: eco-start
+.PHONY: eco-start eco-trial
 eco-start:
 	$(MAKE) --no-print-directory CONFIG=$(ECO_START_CONFIG) gds
-finish: synth eco-start
+ifeq ($(ECO_LEVEL),1)
+# ECO 1 also places the spare cells. The trial mapping of ECO 2 onto the
+# ECO 1 netlist, which sizes the stock by the CSR, takes ECO 2's synthesis.
+TRIAL_NEW := build/$(ECO_GRADE)_eco2/synth/dba.v
+eco-trial:
+	$(MAKE) --no-print-directory CONFIG=$(ECO_GRADE)_eco2 synth
+finish: synth eco-start eco-trial
 	@mkdir -p $(BUILD)/eco $(LOGS)
 	$(RERUN) $(BUILD)/eco.sha --out $(BUILD)/final.odb --out $(BUILD)/final.def \
 	    --out $(BUILD)/final/dba.def --out $(BUILD)/final/dba.v $(START)/final.odb $(START)/final/dba.v $(BUILD)/synth/dba.v \
-	    $(CORNERS) flow/eco.tcl scripts/eco_patch.py scripts/route_overflow.py tools/tools.mk tools/eco.mk tools/hooks/checks.tcl -- \
+	    $(TRIAL_NEW) $(CORNERS) flow/eco.tcl flow/spares.tcl scripts/eco_patch.py scripts/route_overflow.py \
+	    tools/tools.mk tools/eco.mk tools/hooks/checks.tcl -- \
 	    "$(PYTHON) scripts/eco_patch.py --start $(START)/final/dba.v --new $(BUILD)/synth/dba.v \
 	         $(foreach lib,$(ECO_LIBERTY),--lib $(lib)) --ignore 'port:scan_out*' \
 	         --out $(BUILD)/eco/patch.json --tcl $(BUILD)/eco/patch.tcl > $(LOGS)/eco_patch.log 2>&1 || \
 	         { tail -20 $(LOGS)/eco_patch.log; exit 1; } && \
-	     ECO_START=$(START) ECO_PATCH=$(BUILD)/eco/patch.tcl \
+	     ECO_START=$(START) ECO_PATCH=$(BUILD)/eco/patch.tcl SPARE_TRIAL_NEW=$(TRIAL_NEW) \
+	         SPARE_TRIAL_LIBS=\"$(foreach lib,$(ECO_LIBERTY),--lib $(lib))\" \
 	         $(call layout_eco_cmd,flow/eco.tcl,$(LOGS)/eco.log)"
+else
+# ECO 2: the patch from the ECO 1 revision's final netlist and ECO 2's
+# synthesis onto the spare kinds, each gate then mapped onto a spare
+finish: synth eco-start
+	@mkdir -p $(BUILD)/eco $(LOGS)
+	$(RERUN) $(BUILD)/eco.sha --out $(BUILD)/final.odb --out $(BUILD)/final.def \
+	    --out $(BUILD)/final/dba.def --out $(BUILD)/final/dba.v $(START)/final.odb $(START)/final/dba.v $(BUILD)/synth/dba.v \
+	    $(CORNERS) flow/eco2.tcl scripts/eco_patch.py scripts/route_overflow.py tools/tools.mk tools/eco.mk tools/hooks/checks.tcl -- \
+	    "$(PYTHON) scripts/eco_patch.py --start $(START)/final/dba.v --new $(BUILD)/synth/dba.v \
+	         $(foreach lib,$(ECO_LIBERTY),--lib $(lib)) --ignore 'port:scan_out*' --spares 'spare_*' \
+	         --prefix eco2 --inverter INVx1_ASAP7_75t_L \
+	         --out $(BUILD)/eco/patch.json --tcl $(BUILD)/eco/patch.tcl > $(LOGS)/eco_patch.log 2>&1 || \
+	         { tail -20 $(LOGS)/eco_patch.log; exit 1; } && \
+	     ECO_START=$(START) ECO_PATCH=$(BUILD)/eco/patch.tcl \
+	         $(call layout_eco_cmd,flow/eco2.tcl,$(LOGS)/eco.log)"
+endif
 
 # The [frozen] table of the configuration, from what the ECO step removed and
 # added; it is committed, and written again only when the ECO changes.
@@ -177,7 +204,7 @@ HANDOFF_INPUTS  := $(HANDOFF_FROM)/final.odb $(HANDOFF_FROM)/final/dba.def $(HAN
                    constraints/dba_func.sdc constraints/dba_shift.sdc /opt/signoff/sdc.tcl \
                    $(SETTINGS) flow/handoff.tcl flow/handoff_common.tcl flow/handoff_timing.tcl flow/handoff_chip.tcl \
                    scripts/handoff_timing.py scripts/check_abstract.py scripts/pin_order.py scripts/scan_shift.py \
-                   tools/tools.mk tools/hooks/checks.tcl
+                   tools/tools.mk tools/hooks/checks.tcl $(if $(filter 2,$(ECO_LEVEL)),$(START)/handoff/dba.lef)
 
 # One session: SCRIPT, its settings, LOG NAME
 handoff_session = HANDOFF_FROM=$(HANDOFF_FROM) $(2) $(call layout_cmd,flow/$(1).tcl,$(HANDOFF_WORK)/$(3).log) \
@@ -192,19 +219,24 @@ handoff_alone  = $(call handoff_session,handoff_timing,HANDOFF_CORNER=$(2) HANDO
 handoff_model  = $(call handoff_session,handoff,HANDOFF_VIEW=model HANDOFF_CORNER=$(1),model_$(1))
 handoff_chip   = $(call handoff_session,handoff_chip,HANDOFF_CORNER=$(1),chip_$(1))
 
-# An ECO revision keeps release 1.1's pin order, which the start's final
-# layout holds: the two pin order files must be equal.
-handoff_pin_order = $(if $(ECO_START_CONFIG),&& $(PYTHON) scripts/pin_order.py $(START)/final/dba.def $(HANDOFF_WORK)/start_pins.csv \
-    && cmp $(HANDOFF_WORK)/start_pins.csv $(HANDOFF)/dba_pins.csv)
+# An ECO revision keeps release 1.1's pin order, which the grade's final
+# layout holds: the two pin order files must be equal. ECO 2 changes metal
+# only, so its LEF must equal its ECO 1 revision's.
+handoff_pin_order = $(if $(ECO_START_CONFIG),&& $(PYTHON) scripts/pin_order.py build/$(ECO_GRADE)/final/dba.def $(HANDOFF_WORK)/start_pins.csv \
+    && cmp $(HANDOFF_WORK)/start_pins.csv $(HANDOFF)/dba_pins.csv)$(if $(filter 2,$(ECO_LEVEL)), \
+    && cmp $(START)/handoff/dba.lef $(HANDOFF)/dba.lef)
 
 # make handoff writes the views of the ECO revisions, each in its build
 # folder; handoff-config those of CONFIG alone.
-HANDOFF_CONFIGS ?= dba_eco1 dba_1200_eco1
+HANDOFF_CONFIGS ?= dba_eco1 dba_1200_eco1 dba_eco2 dba_1200_eco2
 .PHONY: handoff handoff-config
 handoff:
 	@for config in $(HANDOFF_CONFIGS); do $(MAKE) --no-print-directory CONFIG=$$config handoff-config || exit 1; done
 
-handoff-config: $(if $(filter $(BUILD),$(HANDOFF_FROM)),gds)
+.PHONY: handoff-start
+handoff-start:
+	$(MAKE) --no-print-directory CONFIG=$(ECO_START_CONFIG) handoff-config
+handoff-config: $(if $(filter $(BUILD),$(HANDOFF_FROM)),gds) $(if $(filter 2,$(ECO_LEVEL)),handoff-start)
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	$(RERUN) $(HANDOFF_WORK)/handoff.sha $(foreach file,$(HANDOFF_FILES),--out $(HANDOFF)/$(file)) $(HANDOFF_INPUTS) -- \
 	    "$(call handoff_session,handoff,HANDOFF_VIEW=abstract,abstract) && \
@@ -364,30 +396,45 @@ signoff-ci: eco-src
 # are the same.
 SIGNOFF_CI_CHECKS_1200 ?= lock,design,bench
 # The ECO revisions: the patched bench under each grade, with the mutants
-# drawn in dba_eco1 only, for the same reason. Their layouts start from the
-# grades' routed databases, which CI does not build.
-SIGNOFF_CI_CHECKS_ECO ?= lock,design,bench,mutants
-SIGNOFF_CI_CHECKS_ECO_1200 ?= lock,design,bench
+# drawn in dba_eco2 only, whose RTL holds both ECOs' logic. Their layouts
+# start from the grades' routed databases, which CI does not build.
+SIGNOFF_CI_CHECKS_ECO ?= lock,design,bench
+SIGNOFF_CI_CHECKS_ECO_MUTANTS ?= lock,design,bench,mutants
 ci: test signoff-ci flow-ci
 	$(MAKE) --no-print-directory CONFIG=dba_1200 SIGNOFF_CI_CHECKS=$(SIGNOFF_CI_CHECKS_1200) signoff-ci flow-ci
 	$(MAKE) --no-print-directory CONFIG=dba_eco1 SIGNOFF_CI_CHECKS=$(SIGNOFF_CI_CHECKS_ECO) signoff-ci
-	$(MAKE) --no-print-directory CONFIG=dba_1200_eco1 SIGNOFF_CI_CHECKS=$(SIGNOFF_CI_CHECKS_ECO_1200) signoff-ci
+	$(MAKE) --no-print-directory CONFIG=dba_1200_eco1 SIGNOFF_CI_CHECKS=$(SIGNOFF_CI_CHECKS_ECO) signoff-ci
+	$(MAKE) --no-print-directory CONFIG=dba_eco2 SIGNOFF_CI_CHECKS=$(SIGNOFF_CI_CHECKS_ECO_MUTANTS) signoff-ci
+	$(MAKE) --no-print-directory CONFIG=dba_1200_eco2 SIGNOFF_CI_CHECKS=$(SIGNOFF_CI_CHECKS_ECO) signoff-ci
 
 # The whole sign-off of the final layout, then the project's own scripts on
 # the final netlist. The sign-off command exits 0 on SIGNOFF OPEN; each miss
 # stays listed in signoff/pending. SIGNOFF_ARGS=--record writes the run's
 # figures to runs/signoff.csv, which later runs are held to.
 SIGNOFF_ARGS ?=
-# make signoff builds and judges every configuration, one after the other:
-# each grade's release 1.1 database and then its ECO 1 revision.
-# signoff-config judges CONFIG alone.
-SIGNOFF_CONFIGS ?= dba_1200 dba_1200_eco1 dba dba_eco1
-.PHONY: signoff signoff-config
-signoff:
-	@status=0; for config in $(SIGNOFF_CONFIGS); do \
-	    echo "signoff: $$config"; \
-	    $(MAKE) --no-print-directory CONFIG=$$config signoff-config || status=1; \
-	done; exit $$status
+# make signoff builds every layout and then judges every configuration:
+# each grade's release 1.1 database, its ECO 1 revision with the spares and
+# its ECO 2 revision. The two grades' layouts are built side by side
+# (LAYOUT_JOBS), each chain in order, since each ECO starts from the one
+# before. SIGNOFF_JOBS configurations are then judged side by side, each at
+# THREADS; the judges only read the layouts. signoff-config judges CONFIG alone.
+SIGNOFF_CONFIGS ?= dba_1200 dba_1200_eco1 dba_1200_eco2 dba dba_eco1 dba_eco2
+LAYOUT_JOBS     ?= 2
+SIGNOFF_JOBS    ?= 2
+.PHONY: signoff signoff-config layouts
+layouts: eco1-src eco2-src
+	$(MAKE) --no-print-directory -j$(LAYOUT_JOBS) $(addprefix layout-,$(filter-out %_eco1 %_eco2,$(SIGNOFF_CONFIGS)))
+layout-%:
+	$(MAKE) --no-print-directory CONFIG=$* gds
+	$(if $(filter $*_eco1,$(SIGNOFF_CONFIGS)),$(MAKE) --no-print-directory CONFIG=$*_eco1 gds)
+	$(if $(filter $*_eco2,$(SIGNOFF_CONFIGS)),$(MAKE) --no-print-directory CONFIG=$*_eco2 gds)
+judge-%:
+	@echo "signoff: $*"
+	$(MAKE) --no-print-directory CONFIG=$* signoff-config > build/signoff-$*.log 2>&1; status=$$?; \
+	    grep -E "^SIGNOFF (PASS|OPEN|FAIL)|^(scan|xcheck|equivalence|targets|check_targets).*(pass|fail|FAIL|PASS)" build/signoff-$*.log | tail -8; \
+	    echo "signoff: $* exit $$status, log build/signoff-$*.log"; exit $$status
+signoff: layouts
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(addprefix judge-,$(SIGNOFF_CONFIGS))
 
 signoff-config: gds
 	status=0; \

@@ -794,3 +794,66 @@ The row on the live configuration reads, for this revision:
        book whose rebuild began before the APPLY completed may leave after
        it with the old mask and the new VWAP settings, and the rebuild that
        the APPLY marked follows it
+
+ECO 2 revision: bus error status
+--------------------------------
+
+The ECO 2 revision is the ECO 1 revision with a metal-only change of the CSR
+and AHB slave, made on each grade's ECO 1 layout. Only ``hclk`` logic changes,
+so the ports, the clock-domain crossings, the stream timing, the latency and
+the rebuild rate are those of the ECO 1 revision. Everything above holds for
+it except what this section gives. Both grades take the same revision.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - ECO 2 revision
+     - ECO 1 revision
+   * - ``ID`` (0x000)
+     - reads 0x0DBA0003
+     - reads 0x0DBA0002
+   * - writes to ``ID`` and to the four counters (0x080 to 0x08C)
+     - complete OKAY with no wait state and change nothing, whatever
+       ``APPLY`` and ``SNAPSHOT`` read
+     - the two-cycle ERROR response
+   * - ``STATUS`` (0x090)
+     - RW1C, reset 0 by ``hresetn``. Bit 0 is ``BUS_ERROR``, bits 31:1 read 0,
+       and a read returns ``{31'b0, BUS_ERROR}``. Writes to it are never
+       refused for a busy ``APPLY`` or ``SNAPSHOT``.
+     - unmapped, answered with ERROR
+
+Of the addresses 0x090 to 0x0FC only 0x090 is mapped. Writes to ``ID``, the
+counters and ``STATUS`` never load ``CONTROL``, ``EXCLUDE`` or any table entry,
+which only writes to their own addresses load.
+
+The other causes of an ERROR response stay as in the ECO 1 revision. A
+transfer is answered with the two-cycle ERROR response, and changes nothing,
+when:
+
+- ``ahb_hsize`` is not 2 (32 bits), or the address is unmapped or not word
+  aligned;
+- it writes a shadow register (``CONTROL`` and the tables) or ``APPLY`` while
+  ``APPLY`` reads busy;
+- it writes ``SNAPSHOT`` while ``SNAPSHOT`` reads busy.
+
+BUS_ERROR
+~~~~~~~~~
+
+``BUS_ERROR`` is set on the first cycle of every ERROR response, whatever its
+cause. An accepted write of 1 to bit 0 of ``STATUS`` clears it, and a write of
+0 leaves it as it is. Only an accepted write clears the flag, so a write of 1
+to ``STATUS`` that is itself refused (a 16-bit write, for example) leaves
+``BUS_ERROR`` set.
+
+Data phases are serial, so the first cycle of an ERROR response and an
+accepted clearing write never fall on one ``hclk`` edge. A clearing write
+whose address phase falls in the second cycle of an ERROR response is accepted
+in the next data phase and clears the flag, which that ERROR response had
+already set.
+
+``hresetn`` clears ``BUS_ERROR``. A compute reset (``rst_n``) does not touch
+it.

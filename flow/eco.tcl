@@ -197,9 +197,12 @@ set leaf_added [dict create]
 proc group_register {register near} {
     global register_by_key leaf_added
     set ranked {}
+    # A register in a fence is passed over: the new one, which is no member,
+    # would be legalized outside it, far from the leaf (R21's array masks)
     foreach sibling [dict get $register clock_siblings] {
         if {![dict exists $register_by_key $sibling]} continue
         set inst [dict get $register_by_key $sibling]
+        if {[$inst getGroup] ne "NULL"} continue
         set d [expr {$near eq "" ? 0 : [distance [centre $inst] $near]}]
         lappend ranked [list $d $inst]
     }
@@ -560,6 +563,23 @@ read_modes_built {estimate_parasitics -placement}
 legalize_new
 estimate_parasitics -placement
 report_corners eco_placed
+
+# The trial of ECO 2 on this netlist, before any spare is placed: its changed
+# cones mapped onto the spare kinds size the stock by the CSR
+if {[info exists ::env(SPARE_TRIAL_NEW)]} {
+    write_verilog -remove_cells $fillers $::build_dir/eco/eco1_logic.v
+    if {[catch {exec python3 scripts/eco_patch.py --start $::build_dir/eco/eco1_logic.v --new $::env(SPARE_TRIAL_NEW) \
+            {*}$::env(SPARE_TRIAL_LIBS) --ignore port:scan_out* --prefix trial --inverter INVx1_ASAP7_75t_L \
+            --out $::build_dir/eco/trial.json --tcl $::build_dir/eco/trial.tcl} trial_log]} {
+        puts $trial_log
+        error "eco: the trial of ECO 2 failed"
+    }
+    puts $trial_log
+    set ::env(SPARE_TRIAL) $::build_dir/eco/trial.tcl
+}
+source [file join [file dirname [info script]] spares.tcl]
+estimate_parasitics -placement
+report_corners eco_spares
 
 # Repair of what changed: start cells keep their sizes
 foreach inst [$block getInsts] {

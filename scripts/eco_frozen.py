@@ -66,8 +66,9 @@ def main(argv=None):
         f"start = {quoted(args.start)}",
         'keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]',
         'reason = "ECO 1 replaces the old cones of the endpoints that the provider exclusion changes '
-        "(listed start cells removed) and adds its registers on leaves of their own clocks "
-        '(listed new flops); every other start cell stays where it was"',
+        "(listed start cells removed), adds its registers on leaves of their own clocks "
+        "(listed new flops) and places spare cells for later metal-only changes (spare_*, the spare "
+        'flops on ungated leaves); every other start cell stays where it was"',
         "except = [",
     ]
     for pattern, reason in GROUPS:
@@ -75,6 +76,8 @@ def main(argv=None):
         if members:
             out.append(f"    # added: {reason}")
             out.extend(f"    {quoted(name)}," for name in members)
+    out.append("    # added: the spare cells, their tie cells and the spare flops on ungated leaves")
+    out.append('    "spare_*",')
     unmatched = [name for name in added if not any(re.match(pattern, name) for pattern, _ in GROUPS)]
     if unmatched:
         raise SystemExit(f"eco_frozen.py: added registers of no known group: {' '.join(unmatched[:5])}")

@@ -395,11 +395,13 @@ class Simulator:
         return signature, value_of
 
 
-def build_patch(start, new, simulator, prefix, ignore=()):
+def build_patch(start, new, simulator, prefix, ignore=(), inverter=None, spares=()):
     start_signature, start_value = simulator.evaluate(start)
     new_signature, new_value = simulator.evaluate(new)
 
-    start_registers = {key for key in start.endpoints if key.startswith("register:")}
+    # Spare flops of the start have no counterpart in the new netlist
+    start_registers = {key for key in start.endpoints if key.startswith("register:")
+                       and not any(fnmatch.fnmatchcase(key[9:], pattern) for pattern in spares)}
     new_registers = {key for key in new.endpoints if key.startswith("register:")}
     # Registers of the start that the new netlist has under another cell
     # (a tie in place of a constant register) are not new
@@ -440,6 +442,14 @@ def build_patch(start, new, simulator, prefix, ignore=()):
             return function in ("0", "1")
         return False
 
+    def inverter_pins(master):
+        pins = start.cells[master]["pins"]
+        inputs = [pin for pin, item in pins.items() if item["direction"] == "input"]
+        outputs = [pin for pin, item in pins.items() if item["direction"] == "output"]
+        if len(inputs) != 1 or len(outputs) != 1:
+            raise PatchError(f"{master} is not an inverter")
+        return inputs[0], outputs[0]
+
     changed = []
     for key, net in sorted(new.endpoints.items()):
         if any(fnmatch.fnmatchcase(key, pattern) for pattern in ignore):
@@ -474,6 +484,19 @@ def build_patch(start, new, simulator, prefix, ignore=()):
                           if not constant or constant_net(start, candidate)]
             if candidates:
                 memo[net] = {"start": sorted(candidates)}
+                return memo[net]
+        # A start net of the opposite value serves through one inverter
+        if inverter and not constant:
+            candidates = by_signature.get(value ^ simulator.ones, [])
+            if candidates:
+                name = f"{prefix}_{counter[0]}"
+                counter[0] += 1
+                pins = inverter_pins(inverter)
+                cell = {"name": name, "master": inverter, "from": "inverted start net",
+                        "pins": {pins[0]: {"start": sorted(candidates)}, pins[1]: {"new": f"{name}.{pins[1]}"}}}
+                memo[net] = {"new": f"{name}.{pins[1]}"}
+                nets[f"{name}.{pins[1]}"] = net
+                cells.append(cell)
                 return memo[net]
         driver = new.driver.get(net)
         if driver is None or driver[0] == "port" or new.kind(driver[0]) != "logic":
@@ -662,12 +685,16 @@ def main(argv=None):
     parser.add_argument("--seed", default="eco")
     parser.add_argument("--ignore", action="append", default=[],
                         help="endpoints that the layout adds, such as port:scan_out*")
+    parser.add_argument("--inverter", help="reach a net whose complement the start has through this cell")
+    parser.add_argument("--spares", action="append", default=[],
+                        help="start cells that are spares, such as spare_*, and no register of the design")
     args = parser.parse_args(argv)
     try:
         cells = read_liberty(args.lib)
         start = Design(read_netlist(args.start), cells, "start")
         new = Design(read_netlist(args.new), cells, "new")
-        patch = build_patch(start, new, Simulator(args.patterns, args.seed), args.prefix, args.ignore)
+        patch = build_patch(start, new, Simulator(args.patterns, args.seed), args.prefix, args.ignore,
+                            args.inverter, args.spares)
     except PatchError as error:
         print(f"eco_patch: {error}", file=sys.stderr)
         return 1

@@ -1,0 +1,156 @@
+#!/usr/bin/env python3
+"""Spare cells of a layout by region and kind: placed, used and free.
+
+    spare_stock.py FINAL.def [--out TABLE.rst] [--csv TABLE.csv]
+
+Spares are the components named spare_<region>_<group>_<kind><n>. A spare is
+used once any of its logic inputs (every input but a flop's clock, scan
+input and scan enable) is on a net that no tie cell drives; a free spare has
+all of them on its group's tie nets. Tie cells are counted apart. The table
+goes to standard output and, with --out, to a reStructuredText file.
+"""
+import argparse
+import collections
+import re
+import sys
+
+NAME = re.compile(r"^spare_([a-z]+)_(\d+)_([a-z]+?)(\d*)$")
+SCAN_PINS = {"CLK", "SE", "SI"}
+OUTPUT_PINS = {"Y", "QN", "Q", "L", "H"}
+KINDS = ["flop", "nand", "nor", "inv", "aoi", "oai", "xor", "buf"]
+
+
+class Failure(Exception):
+    pass
+
+
+def read_def(path):
+    """Components (name to master) and, for each net, its pins."""
+    components = {}
+    nets = {}
+    section = None
+    statement = []
+    try:
+        handle = open(path)
+    except OSError as error:
+        raise Failure(f"{path}: {error.strerror}")
+    with handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] in ("COMPONENTS", "NETS") and section is None:
+                section = words[0]
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1] == section:
+                section = None
+                continue
+            if section is None:
+                continue
+            statement.extend(words)
+            if words[-1] != ";":
+                continue
+            if section == "COMPONENTS" and statement[0] == "-":
+                components[statement[1]] = statement[2]
+            elif section == "NETS" and statement[0] == "-":
+                name = statement[1]
+                pins = []
+                index = 2
+                while index < len(statement) and statement[index] == "(":
+                    pins.append((statement[index + 1], statement[index + 2]))
+                    index += 4
+                nets[name] = pins
+            statement = []
+    if not components or not nets:
+        raise Failure(f"{path}: no COMPONENTS or NETS section")
+    return components, nets
+
+
+def stock(components, nets):
+    """Rows of (region, kind, placed, used) and the tie cell count."""
+    spares = {}
+    ties = 0
+    for name, master in components.items():
+        match = NAME.match(name)
+        if not match:
+            if name.startswith("spare_"):
+                raise Failure(f"spare {name} does not follow spare_<region>_<group>_<kind><n>")
+            continue
+        region, _, kind, _ = match.groups()
+        if kind in ("tielo", "tiehi"):
+            ties += 1
+            continue
+        if kind not in KINDS:
+            raise Failure(f"spare {name} is of no known kind")
+        spares[name] = (region, kind, master)
+    if not spares:
+        raise Failure("the layout has no spare cells")
+    tie_nets = set()
+    pins_of = collections.defaultdict(dict)
+    for net, pins in nets.items():
+        for component, pin in pins:
+            if component in spares:
+                pins_of[component][pin] = net
+            if components.get(component, "").startswith("TIE"):
+                tie_nets.add(net)
+    counts = collections.OrderedDict()
+    for name, (region, kind, master) in sorted(spares.items()):
+        inputs = [net for pin, net in pins_of[name].items() if pin not in SCAN_PINS and pin not in OUTPUT_PINS]
+        if not inputs:
+            raise Failure(f"spare {name} has no input on any net")
+        used = any(net not in tie_nets for net in inputs)
+        entry = counts.setdefault((region, kind), [0, 0])
+        entry[0] += 1
+        entry[1] += used
+    return counts, ties
+
+
+def table(counts, ties):
+    regions = sorted({region for region, _ in counts})
+    lines = [".. list-table::", "   :header-rows: 1", "", "   * - region"]
+    lines += [f"     - {kind}" for kind in KINDS]
+    lines += ["     - cells", "     - used"]
+    total = collections.Counter()
+    for region in regions:
+        lines.append(f"   * - {region}")
+        placed = used = 0
+        for kind in KINDS:
+            count, taken = counts.get((region, kind), (0, 0))
+            placed += count
+            used += taken
+            total[kind] += count
+            total[kind + ":used"] += taken
+            lines.append(f"     - {count - taken}/{count}" if taken else f"     - {count}")
+        lines += [f"     - {placed}", f"     - {used}"]
+    lines.append("   * - all")
+    for kind in KINDS:
+        taken = total[kind + ":used"]
+        lines.append(f"     - {total[kind] - taken}/{total[kind]}" if taken else f"     - {total[kind]}")
+    all_placed = sum(total[kind] for kind in KINDS)
+    all_used = sum(total[kind + ":used"] for kind in KINDS)
+    lines += [f"     - {all_placed}", f"     - {all_used}"]
+    lines += ["", f"Spare cells {all_placed}, tie cells {ties}, used {all_used}; a cell A/B reads A free of B placed."]
+    return "\n".join(lines) + "\n"
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
+    parser.add_argument("def_file")
+    parser.add_argument("--out")
+    arguments = parser.parse_args(argv)
+    try:
+        components, nets = read_def(arguments.def_file)
+        counts, ties = stock(components, nets)
+    except Failure as failure:
+        print(f"spare_stock: {failure}")
+        return 1
+    text = table(counts, ties)
+    sys.stdout.write(text)
+    if arguments.out:
+        with open(arguments.out, "w") as handle:
+            handle.write(f"Generated by scripts/spare_stock.py from {arguments.def_file}.\n\n" + text)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
