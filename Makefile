@@ -141,6 +141,14 @@ ECO_LIBERTY = $(foreach vt,LVT RVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ
 .PHONY: eco-start eco-trial
 eco-start:
 	$(MAKE) --no-print-directory CONFIG=$(ECO_START_CONFIG) gds
+# ECO 2's patch finder draws 12,288 patterns, and in a quarter of them the
+# AHB address takes every word address of the map in turn (and one unaligned
+# and one outside it) and the size mostly 32 bits. On random patterns alone
+# it missed data_bad's change twice, which only a write to one of a few
+# addresses shows (13 port bits at once), and the rtl check caught both.
+ECO2_PATTERNS := 12288
+ECO2_ADDRESSES := $(shell seq -s, 0 4 252),0x91,0x100
+ECO2_PICKS := --pick ahb_haddr=$(ECO2_ADDRESSES) --pick ahb_hsize=2,2,2,1,2,0,2
 ifeq ($(ECO_LEVEL),1)
 # ECO 1 also places the spare cells. The trial mapping of ECO 2 onto the
 # ECO 1 netlist, which sizes the stock by the CSR, takes ECO 2's synthesis.
@@ -158,8 +166,22 @@ finish: synth eco-start eco-trial
 	         --out $(BUILD)/eco/patch.json --tcl $(BUILD)/eco/patch.tcl > $(LOGS)/eco_patch.log 2>&1 || \
 	         { tail -20 $(LOGS)/eco_patch.log; exit 1; } && \
 	     ECO_START=$(START) ECO_PATCH=$(BUILD)/eco/patch.tcl SPARE_TRIAL_NEW=$(TRIAL_NEW) \
-	         SPARE_TRIAL_LIBS=\"$(foreach lib,$(ECO_LIBERTY),--lib $(lib))\" \
+	         SPARE_TRIAL_ARGS=\"$(foreach lib,$(ECO_LIBERTY),--lib $(lib)) --patterns $(ECO2_PATTERNS) $(ECO2_PICKS)\" \
 	         $(call layout_eco_cmd,flow/eco.tcl,$(LOGS)/eco.log)"
+
+# The spare mix against the synthesis onto the spare kinds of ECO 1's cones
+# (against release 1.1's final netlist) and the ECO step's trial of ECO 2
+.PHONY: spare-mix
+spare-mix: finish
+	@mkdir -p $(BUILD)/mix $(LOGS)
+	$(RERUN) $(BUILD)/mix.sha --out $(BUILD)/mix/patch.json $(RTL) tools/synth_spare.tcl tools/eco.mk $(START)/final/dba.v \
+	    scripts/eco_patch.py $(PERIOD_FILE) -- \
+	    "$(call synth_spare_cmd,$(BUILD)/mix) > $(LOGS)/mix_synth.log 2>&1 && \
+	     $(PYTHON) scripts/eco_patch.py --start $(START)/final/dba.v --new $(BUILD)/mix/dba.v \
+	         $(foreach lib,$(ECO_LIBERTY),--lib $(lib)) --ignore 'port:scan_out*' --inverter INVx1_ASAP7_75t_L \
+	         --out $(BUILD)/mix/patch.json > $(LOGS)/mix_patch.log 2>&1 || { tail -20 $(LOGS)/mix_patch.log; exit 1; }"
+	$(PYTHON) scripts/spare_mix.py --spares flow/spares.tcl --patch eco1=$(BUILD)/mix/patch.json \
+	    --patch eco2_trial=$(BUILD)/eco/trial.json | tee $(LOGS)/spare_mix.rpt
 else
 # ECO 2: the patch from the ECO 1 revision's final netlist and ECO 2's
 # synthesis onto the spare kinds, each gate then mapped onto a spare
@@ -170,7 +192,7 @@ finish: synth eco-start
 	    $(CORNERS) flow/eco2.tcl scripts/eco_patch.py scripts/route_overflow.py tools/tools.mk tools/eco.mk tools/hooks/checks.tcl -- \
 	    "$(PYTHON) scripts/eco_patch.py --start $(START)/final/dba.v --new $(BUILD)/synth/dba.v \
 	         $(foreach lib,$(ECO_LIBERTY),--lib $(lib)) --ignore 'port:scan_out*' --spares 'spare_*' \
-	         --prefix eco2 --inverter INVx1_ASAP7_75t_L \
+	         --prefix eco2 --inverter INVx1_ASAP7_75t_L --patterns $(ECO2_PATTERNS) $(ECO2_PICKS) \
 	         --out $(BUILD)/eco/patch.json --tcl $(BUILD)/eco/patch.tcl > $(LOGS)/eco_patch.log 2>&1 || \
 	         { tail -20 $(LOGS)/eco_patch.log; exit 1; } && \
 	     ECO_START=$(START) ECO_PATCH=$(BUILD)/eco/patch.tcl \

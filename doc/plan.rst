@@ -1304,3 +1304,126 @@ added and nets rerouted within twice the patch's own estimate, which
 ``eco_patch.py`` prints before the layout step (the copied cells and new
 registers; the nets whose pins the patch changes and one scan link for each
 new register); and the final netlist proved equal to the patched RTL.
+
+Spare cells and ECO 2: a metal-only change
+------------------------------------------
+
+The chip team freezes the base layers of the ECO 1 revision, its cells and
+their places with the fill, so that a later change can be made in the metal
+layers alone. Release 1.3 therefore places spare cells in the ECO 1 step and
+hands both ECO 1 revisions off again; their views supersede release 1.2's,
+and their function, ``eco/eco1_*.patch``, is release 1.2's. ECO 2, a change
+that chip integration asked for after the freeze, is then made on both
+handed-off ECO 1 revisions in metal only. Release 1.1's databases are
+untouched. The function is given in the interface specification's section
+*ECO 2 revision*.
+
+The trial
+~~~~~~~~~
+
+Before any spare is placed, the ECO 1 step maps ECO 2 onto its own netlist:
+``tools/synth_spare.tcl`` synthesizes the twice-patched RTL with only the
+spare kinds allowed, and ``scripts/eco_patch.py`` finds the changed cones
+against the ECO 1 netlist as for ECO 1, reusing start nets of equal
+function. Two changes to the finder made the trial small and sound:
+
+- The released read multiplexer gives its default item to the counters, so
+  ``STATUS`` at 0x090 changes all 32 read-data bits (MO-2). Written as a new
+  multiplexer, the trial copied 552 cells. The ECO 2 patch keeps the
+  released read word whole and gates it at 0x090, and the finder reaches a
+  net whose complement the start has through one inverter; the word's bits
+  then come from the start, and each output bit costs one or two gates.
+- Random patterns over the 16 address and size bits rarely show a decode of
+  one address: the first ECO 2 layouts left ``data_bad`` on a start net that
+  differs from the new function only at 0x090 and at writes to read-only
+  registers, and sign-off's ``rtl`` check caught it. The finder now draws
+  12,288 patterns, and in a quarter of them the AHB address takes every
+  word address of the map in turn.
+
+The trial's gates are all in the CSR and AHB slave. The stock there is at
+least twice the trial's count of each kind.
+
+Spare cells
+~~~~~~~~~~~
+
+``flow/spares.tcl``, sourced by the ECO 1 step once ECO 1's own cells are
+legalized:
+
+- A group holds two scan flops, two NAND2, two NOR2, two inverters, one
+  AOI22, two OAI22, one XOR2, one 4x buffer, and a tie-low and a tie-high
+  cell, all LVT. The mix was checked against the synthesis onto the spare
+  kinds of ECO 1's cones and of ECO 2's (``make spare-mix``,
+  ``scripts/spare_mix.py``): no other kind was needed, and OAI22 came as
+  often as NOR2, so a group has two.
+- Groups stand on a grid of 9 um over the standard-cell rows where a
+  window of 18 um holds at least 40 placed cells, each in the region of
+  the registers around it. The CSR and AHB slave take every point of it;
+  the configuration, scheduler, publisher and counters every point of an
+  18 um grid; the front end every other one; and the insertion arrays,
+  the sweep's products and the cross unit's dividers every fourth. A group
+  in a fence joins the fence's group, so no fence is broken.
+- By the CSR each group holds its share of twice the trial's count of each
+  kind, and one flop, since ``hclk`` has only three or four ungated leaves
+  outside the fences.
+- Every logic input is tied, NAND and AOI inputs high and the others low,
+  so each output rests at one level; outputs are left open. Spare flops
+  have their ``D`` tied low.
+- Each spare flop stands on the ungated leaf of its region's clock (``hclk``
+  by the CSR, ``clk`` elsewhere) whose nearest sink outside a fence is
+  nearest to its group, placed by that sink, with at most four new sinks on
+  a leaf, ECO 1's counted. The leaf's arrival is inside the clock's spread.
+  It takes that sink's scan enable and joins a chain of its own clock in
+  front of the nearest chain flop, in a chain at most 5% longer than the
+  shortest of that clock, so the ``clk`` chains stay within 10%. The
+  chains are traced back from each ``scan_out``, which is unique where a
+  flop's output also feeds logic.
+- The spares are legalized with every other cell locked, then locked and
+  set dont_touch, so that ECO 1's repair neither moves nor resizes them; its
+  hold repair covers their scan links.
+- Names are ``spare_<region>_<group>_<kind><n>``, so each ECO 1
+  configuration's ``[frozen]`` table lists ``spare_*`` under ``except``. No
+  structure allowance is written (MO-5).
+
+The cause of release 1.2's slow clock edge in ``dba_eco1`` was that the
+array masks took the leaf of the nearest register of their clock, which
+stood inside an insertion array's fence; a cell that is no member is
+legalized outside a fence, up to 40 um from that leaf. A new register now
+passes over registers in a fence when it picks its leaf.
+
+The ECO 1 configurations' goals on cells added and nets rerouted each gain
+the spare step's own count: the spare and tie cells, and for nets the two
+tie nets of each group, the link that each spare flop splits and its own
+output, and the clock leaves and scan-enable nets that the flops join,
+counted once each (MO-6). ``scripts/spare_stock.py`` writes the stock by
+region and kind from the final DEF.
+
+The ECO 2 step
+~~~~~~~~~~~~~~
+
+``flow/eco2.tcl``, on each handed-off ECO 1 revision's final database:
+
+1. Takes the patch of ``scripts/eco_patch.py`` from the ECO 1 revision's
+   final netlist and ECO 2's synthesis onto the spare kinds
+   (``files.synth`` of the ECO 2 configurations).
+2. Puts the new register, ``u_csr.bus_error``, on the free spare flop of an
+   ungated ``hclk`` leaf nearest to the CSR's endpoints. Its clock, scan
+   enable and chain links stay as the ECO 1 step made them; only ``D`` leaves
+   its tie.
+3. Maps each gate onto the free spare of its kind nearest to the middle of
+   the endpoints that it serves and the start nets that it takes, those with
+   the most endpoints first, and connects it by the patch. A gate that finds
+   no free spare of its kind stops the step: it never adds a cell.
+4. Moves the changed endpoints onto their new cones. The cells that the
+   change replaces stay in their places, their inputs on the nearest
+   group's tie-low and their outputs open.
+5. Times the edit on estimates, takes the wires off every net whose pins
+   changed, routes globally (held to no overflow) and in detail from the
+   wires around, and writes ``build/CONFIG_eco2/final/``. Timing is repaired
+   only by rewiring and spare buffers; the ``hclk`` paths that ECO 2 touches
+   have nanoseconds to spare, and none was needed.
+
+The ECO 2 configurations' ``[frozen]`` tables keep ports, pin shapes, pin
+order, outline, base layers and the clock tree against the ECO 1 revision's
+handed-off DEF, with nothing excepted. Their goals: no cell added, removed,
+resized or moved, nets rerouted within twice the finder's estimate, and the
+final netlist proved equal to the twice-patched RTL.

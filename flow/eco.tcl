@@ -569,7 +569,7 @@ report_corners eco_placed
 if {[info exists ::env(SPARE_TRIAL_NEW)]} {
     write_verilog -remove_cells $fillers $::build_dir/eco/eco1_logic.v
     if {[catch {exec python3 scripts/eco_patch.py --start $::build_dir/eco/eco1_logic.v --new $::env(SPARE_TRIAL_NEW) \
-            {*}$::env(SPARE_TRIAL_LIBS) --ignore port:scan_out* --prefix trial --inverter INVx1_ASAP7_75t_L \
+            {*}$::env(SPARE_TRIAL_ARGS) --ignore port:scan_out* --prefix trial --inverter INVx1_ASAP7_75t_L \
             --out $::build_dir/eco/trial.json --tcl $::build_dir/eco/trial.tcl} trial_log]} {
         puts $trial_log
         error "eco: the trial of ECO 2 failed"

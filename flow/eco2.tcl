@@ -453,6 +453,35 @@ write_verilog -remove_cells $fillers $::build_dir/final/dba.v
 
 read_modes_built [list extract_parasitics -for_timing -ext_model_file $extraction_rules]
 report_corners eco2_final
+
+# The changed endpoints' paths on extracted wires: a miss would need spare
+# buffers, which the step does not guess at, so it stops
+set eco_ends {}
+foreach endpoint [dict get $patch endpoints] {
+    set key [dict get $endpoint endpoint]
+    if {[string match register:* $key] && [dict exists $new_registers [string range $key 9 end]]} {
+        lappend eco_ends [get_pins -of_objects [get_cells [[dict get $new_registers [string range $key 9 end]] getName]] -filter "name == D"]
+    } elseif {[string match port:* $key]} {
+        lappend eco_ends [get_ports [string range $key 5 end]]
+    } else {
+        set pin [dict get $endpoint start_pin]
+        lappend eco_ends [get_pins "[lindex $pin 0]/[lindex $pin 1]"]
+    }
+}
+if {[llength [join $eco_ends]] != [llength [dict get $patch endpoints]]} {
+    error "eco2: [llength [join $eco_ends]] timing objects for [llength [dict get $patch endpoints]] changed endpoints"
+}
+foreach scene {ss ff ss_shift ff_shift} {
+    foreach side {max min} {
+        with_output_to_variable text [list report_checks -path_delay $side -scenes $scene -to $eco_ends \
+            -group_path_count 1000 -endpoint_path_count 1 -format slack_only]
+        set slacks [lmap {line value} [regexp -all -inline -line {\s(-?[0-9]+\.[0-9]+)$} $text] { set value }]
+        if {[llength $slacks] == 0} { error "eco2: no path to the changed endpoints in $scene ($side)" }
+        set worst [tcl::mathfunc::min {*}$slacks]
+        puts "eco2: changed endpoints, $scene [expr {$side eq "max" ? "setup" : "hold"}] worst slack $worst ps"
+        if {$worst < 0} { error "eco2: the changed endpoints miss $side timing in $scene by $worst ps" }
+    }
+}
 set left [dict create]
 dict for {master spares} $free { dict set left $master [llength $spares] }
 puts "eco2: free spares left by kind: $left"

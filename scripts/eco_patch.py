@@ -306,11 +306,18 @@ class Design:
 
 
 class Simulator:
-    def __init__(self, patterns, seed):
+    """Random patterns of the sources. With picks (an input bus and the values
+    it takes in turn), the last quarter of the patterns gives each picked bus
+    those values and every other source a half chance of 1: a decode of a
+    few addresses is then seen, which random patterns over 16 address and
+    size bits rarely show."""
+
+    def __init__(self, patterns, seed, picks=None):
         self.patterns = patterns
         self.ones = (1 << patterns) - 1
         self.seed = seed
         self.values = {}
+        self.picks = picks or {}
 
     def source(self, key):
         if key not in self.values:
@@ -320,6 +327,14 @@ class Simulator:
             for bit in range(self.patterns):
                 probability = 1 / 16 if bit < third else (15 / 16 if bit < 2 * third else 0.5)
                 value |= (generator.random() < probability) << bit
+            picked = re.match(r"^port:(.+)\[(\d+)\]$", key)
+            if self.picks and picked and picked.group(1) in self.picks:
+                choices = self.picks[picked.group(1)]
+                index = int(picked.group(2))
+                start = self.patterns - self.patterns // 4
+                for bit in range(start, self.patterns):
+                    level = (choices[(bit - start) % len(choices)] >> index) & 1
+                    value = (value & ~(1 << bit)) | (level << bit)
             self.values[key] = value
         return self.values[key]
 
@@ -686,14 +701,27 @@ def main(argv=None):
     parser.add_argument("--ignore", action="append", default=[],
                         help="endpoints that the layout adds, such as port:scan_out*")
     parser.add_argument("--inverter", help="reach a net whose complement the start has through this cell")
+    parser.add_argument("--pick", action="append", default=[],
+                        help="BUS=V1,V2,...: values that an input bus takes in turn in a quarter of the patterns")
     parser.add_argument("--spares", action="append", default=[],
                         help="start cells that are spares, such as spare_*, and no register of the design")
     args = parser.parse_args(argv)
+    picks = {}
+    for item in args.pick:
+        bus, _, values = item.partition("=")
+        try:
+            picks[bus] = [int(value, 0) for value in values.split(",") if value]
+        except ValueError:
+            print(f"eco_patch: --pick {item} is not BUS=V1,V2,...", file=sys.stderr)
+            return 1
+        if not picks[bus]:
+            print(f"eco_patch: --pick {item} gives no value", file=sys.stderr)
+            return 1
     try:
         cells = read_liberty(args.lib)
         start = Design(read_netlist(args.start), cells, "start")
         new = Design(read_netlist(args.new), cells, "new")
-        patch = build_patch(start, new, Simulator(args.patterns, args.seed), args.prefix, args.ignore,
+        patch = build_patch(start, new, Simulator(args.patterns, args.seed, picks), args.prefix, args.ignore,
                             args.inverter, args.spares)
     except PatchError as error:
         print(f"eco_patch: {error}", file=sys.stderr)

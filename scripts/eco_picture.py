@@ -7,7 +7,9 @@ Every cell of the ECO's layout is drawn in grey, the SRAMs as outlined
 blocks, and each cell that the start lacks (copied logic, new registers and
 the repair's buffers) as a red mark of at least 3 by 3 pixels, so that a
 single cell shows. The places of removed start cells are marked in blue.
-A legend under the layout gives the counts.
+Spare cells (spare_*) that the ECO placed are marked in green, and spares
+that it took into use (an input off its tie) in magenta. A legend under the
+layout gives the counts.
 """
 import argparse
 import sys
@@ -15,12 +17,15 @@ import sys
 import numpy as np
 
 import cell_origins
+import spare_stock
 from cell_origins import Failure
 from layout_picture import BACKGROUND, draw_text, write_png
 
 GREY = (200, 200, 200)
 MACRO = (90, 90, 90)
 ADDED = (220, 0, 0)
+SPARE = (0, 160, 0)
+USED = (230, 0, 230)
 REMOVED = (0, 60, 220)
 
 
@@ -44,6 +49,17 @@ def main(argv):
         return 1
     fill = cell_origins.FILL[0]
     added = [name for name in components if name not in start and not fill.match(name)]
+    spares = [name for name in added if name.startswith("spare_")]
+    added = [name for name in added if not name.startswith("spare_")]
+    used = set()
+    if any(name.startswith("spare_") for name in components):
+        try:
+            spare_components, nets = spare_stock.read_def(arguments.eco_def)
+            spare_stock.stock(spare_components, nets, used)
+        except spare_stock.Failure as failure:
+            print(f"eco_picture: {failure}")
+            return 1
+    used = sorted(name for name in used if name in start)
     removed = [name for name in start if name not in components and not fill.match(name)]
     missing = [components[name].master for name in components if components[name].master not in sizes]
     if missing:
@@ -82,14 +98,22 @@ def main(argv):
             image[top:bottom, left:right] = GREY
     for name in removed:
         mark(start[name], REMOVED)
+    for name in spares:
+        mark(components[name], SPARE)
     for name in added:
         mark(components[name], ADDED)
+    for name in used:
+        mark(components[name], USED)
     image[0, :] = image[-1, :] = (0, 0, 0)
     image[:, 0] = image[:, -1] = (0, 0, 0)
 
-    entries = [(ADDED, f"added by the ECO, {len(added)} cells"),
-               (REMOVED, f"removed from the start, {len(removed)} cells"),
-               (GREY, "start cells, in their places"), (MACRO, "SRAM macros")]
+    entries = [(ADDED, f"added by the ECO, {len(added)} cells")]
+    if spares:
+        entries.append((SPARE, f"spare cells placed by the ECO, {len(spares)}"))
+    if used:
+        entries.append((USED, f"spares taken into use, {len(used)}"))
+    entries += [(REMOVED, f"removed from the start, {len(removed)} cells"),
+                (GREY, "start cells, in their places"), (MACRO, "SRAM macros")]
     scale = max(1, arguments.width // 320)
     line, swatch, margin = 11 * scale, 7 * scale, 4 * scale
     band = np.zeros((len(entries) * line + 2 * margin, arguments.width, 3), dtype=np.uint8)
@@ -101,7 +125,8 @@ def main(argv):
         draw_text(band, margin + swatch + 3 * scale, y, text, scale)
     image = np.vstack([image, band])
     write_png(arguments.png, image)
-    print(f"eco_picture: {len(added)} cells added and {len(removed)} removed, marked in {arguments.png}")
+    print(f"eco_picture: {len(added)} cells added, {len(spares)} spares placed, {len(used)} spares used "
+          f"and {len(removed)} removed, marked in {arguments.png}")
     return 0
 
 

@@ -66,8 +66,9 @@ def read_def(path):
     return components, nets
 
 
-def stock(components, nets):
-    """Rows of (region, kind, placed, used) and the tie cell count."""
+def stock(components, nets, used_names=None):
+    """Rows of (region, kind, placed, used) and the tie cell count; the
+    names of the used spares are added to used_names if it is given."""
     spares = {}
     ties = 0
     for name, master in components.items():
@@ -99,6 +100,8 @@ def stock(components, nets):
         if not inputs:
             raise Failure(f"spare {name} has no input on any net")
         used = any(net not in tie_nets for net in inputs)
+        if used and used_names is not None:
+            used_names.add(name)
         entry = counts.setdefault((region, kind), [0, 0])
         entry[0] += 1
         entry[1] += used

@@ -21,18 +21,22 @@ sdc = ["constraints/dba_shift.sdc"]
 vars = { CLK_PERIOD_NS = "0.833" }
 
 # The ECO's own targets: no start cell moved, and cells added and nets
-# rerouted within twice the patch's own estimate. scripts/eco_patch.py makes
-# the estimate before the layout step, from the patch of release 1.1's final
-# netlist: 209 cells (163 copied gates and 46 registers) and 601 nets whose
-# pins change (build/dba_1200_eco1/logs/eco_patch.log, run R20).
+# rerouted within twice the patch's own estimate plus the spares' own count.
+# scripts/eco_patch.py makes the estimate before the layout step, from the
+# patch of release 1.1's final netlist: 209 cells (163 copied gates and 46 registers) and 601 nets whose pins
+# change (build/dba_1200_eco1/logs/eco_patch.log, run R20). The spare step (flow/spares.tcl)
+# then adds 830 cells in 46 groups, tie cells included, and joins or makes
+# 259 nets: two tie nets a group, the two scan links of each of its 78
+# flops (the link it splits and its own output) and the clock leaves and
+# scan-enable nets that they join, counted once each (build/dba_1200_eco1/logs/eco.log).
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 418
+max = 1248
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1202
+max = 1461

@@ -19,3 +19,28 @@ vars = { CLK_PERIOD_NS = "0.833" }
 name = "shift"
 sdc = ["constraints/dba_shift.sdc"]
 vars = { CLK_PERIOD_NS = "0.833" }
+
+# The ECO's own targets: metal only, so no cell added, removed, resized or
+# moved, and nets rerouted within twice the patch's own estimate.
+# scripts/eco_patch.py makes the estimate before the layout step, from the
+# ECO 1 revision's final netlist: 116 gates onto spares, 1 register onto a spare flop and 279 nets whose pins change
+# (build/dba_1200_eco2/logs/eco_patch.log).
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 558

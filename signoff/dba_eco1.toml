@@ -22,18 +22,22 @@ vars = { CLK_PERIOD_NS = "0.943" }
 
 
 # The ECO's own targets: no start cell moved, and cells added and nets
-# rerouted within twice the patch's own estimate. scripts/eco_patch.py makes
-# the estimate before the layout step, from the patch of release 1.1's final
-# netlist: 206 cells (160 copied gates and 46 registers) and 597 nets whose
-# pins change (build/dba_eco1/logs/eco_patch.log, run R20).
+# rerouted within twice the patch's own estimate plus the spares' own count.
+# scripts/eco_patch.py makes the estimate before the layout step, from the
+# patch of release 1.1's final netlist: 206 cells (160 copied gates and 46 registers) and 597 nets whose pins
+# change (build/dba_eco1/logs/eco_patch.log, run R20). The spare step (flow/spares.tcl)
+# then adds 762 cells in 42 groups, tie cells included, and joins or makes
+# 235 nets: two tie nets a group, the two scan links of each of its 72
+# flops (the link it splits and its own output) and the clock leaves and
+# scan-enable nets that they join, counted once each (build/dba_eco1/logs/eco.log).
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 412
+max = 1174
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1194
+max = 1429

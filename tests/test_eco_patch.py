@@ -104,3 +104,35 @@ def test_frozen_table_refuses_a_removed_cell_outside_the_old_cones(tmp_path):
     assert eco_frozen.main(arguments) == 0
     text = (tmp_path / "out.toml").read_text()
     assert '"_1_",' in text and '"u_csr.hold_exclude[0]$_DFF_P_",' in text
+
+
+# A register whose next state changes only at one value of a 6-bit address:
+# the start decodes 0x24 as 0, the new netlist as 1
+def decode_netlist(tail):
+    return f"""
+module top (clk, a, y);
+ input clk; input [5:0] a; output y;
+ wire q; wire i0; wire i1; wire i3; wire i4; wire t0; wire t1; wire t2; wire t3; wire d;
+ INVx1_T v0 (.A(a[0]), .Y(i0)); INVx1_T v1 (.A(a[1]), .Y(i1));
+ INVx1_T v3 (.A(a[3]), .Y(i3)); INVx1_T v4 (.A(a[4]), .Y(i4));
+ AND2x2_T h0 (.A(i0), .B(i1), .Y(t0)); AND2x2_T h1 (.A(i3), .B(i4), .Y(t1));
+ AND2x2_T h2 (.A(a[2]), .B(a[5]), .Y(t2)); AND2x2_T h3 (.A(t0), .B(t1), .Y(t3));
+{tail}
+ DFFHQNx1_T \\r.q$_DFF_P_  (.CLK(clk), .D(d), .QN(q));
+ BUFx2_T port_buffer_0 (.A(q), .Y(y));
+endmodule
+"""
+
+
+def test_patch_sees_a_one_address_change_only_with_picks(tmp_path):
+    start = decode_netlist(" AND2x2_T z (.A(t3), .B(1'b0), .Y(d));")
+    new = decode_netlist(" AND2x2_T z (.A(t3), .B(t2), .Y(d));")
+    status, patch = run(tmp_path, start, new, ["--patterns", "32", "--seed", "y"])
+    assert status == 0 and "register:r.q" not in patch["changed_endpoints"]
+    status, patch = run(tmp_path, start, new, ["--patterns", "32", "--seed", "y", "--pick", "a=0x24,0x00"])
+    assert status == 0 and "register:r.q" in patch["changed_endpoints"]
+
+
+def test_patch_refuses_a_pick_without_values(tmp_path):
+    status, _ = run(tmp_path, START, NEW, ["--pick", "a="])
+    assert status == 1
