@@ -82,15 +82,22 @@ $(eval $(call eco_src_rule,2))
 # The copy that CONFIG needs, if any
 eco-src: $(if $(ECO_LEVEL),eco$(ECO_LEVEL)-src)
 
-# Synthesis. ECO 2's netlist has the spare cells' kinds alone, so that its
-# changed cones map one gate to one spare.
-SYNTH_SCRIPT := $(if $(filter 2,$(ECO_LEVEL)),tools/synth_spare.tcl tools/eco.mk,tools/synth.tcl)
-synth_any     = $(if $(filter 2,$(ECO_LEVEL)),$(call synth_spare_cmd,$(1)),$(call synth_cmd,$(1)))
+# Synthesis
 synth: eco-src
 	@mkdir -p $(BUILD)/synth $(LOGS)
-	$(RERUN) $(BUILD)/synth.sha --out $(BUILD)/synth/dba.v $(RTL) $(SYNTH_SCRIPT) tools/tools.mk constraints/dba_func.sdc \
+	$(RERUN) $(BUILD)/synth.sha --out $(BUILD)/synth/dba.v $(RTL) tools/synth.tcl tools/tools.mk constraints/dba_func.sdc \
 	    $(PERIOD_FILE) -- \
-	    "$(call synth_any,$(BUILD)/synth) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }"
+	    "$(call synth_cmd,$(BUILD)/synth) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }"
+
+# ECO 2's synthesis onto the spare cells' kinds alone, so that its changed
+# cones map one gate to one spare. The ordinary synthesis stays files.synth,
+# whose structure is the layout's, so that sign-off's equiv can match it.
+.PHONY: synth-spare
+synth-spare: eco-src
+	@mkdir -p $(BUILD)/synth_spare $(LOGS)
+	$(RERUN) $(BUILD)/synth_spare.sha --out $(BUILD)/synth_spare/dba.v $(RTL) tools/synth_spare.tcl tools/eco.mk \
+	    constraints/dba_func.sdc $(PERIOD_FILE) -- \
+	    "$(call synth_spare_cmd,$(BUILD)/synth_spare) > $(LOGS)/synth_spare.log 2>&1 || { tail -20 $(LOGS)/synth_spare.log; exit 1; }"
 
 # Floorplan, pins and power grid
 floorplan: synth
@@ -152,9 +159,9 @@ ECO2_PICKS := --pick ahb_haddr=$(ECO2_ADDRESSES) --pick ahb_hsize=2,2,2,1,2,0,2
 ifeq ($(ECO_LEVEL),1)
 # ECO 1 also places the spare cells. The trial mapping of ECO 2 onto the
 # ECO 1 netlist, which sizes the stock by the CSR, takes ECO 2's synthesis.
-TRIAL_NEW := build/$(ECO_GRADE)_eco2/synth/dba.v
+TRIAL_NEW := build/$(ECO_GRADE)_eco2/synth_spare/dba.v
 eco-trial:
-	$(MAKE) --no-print-directory CONFIG=$(ECO_GRADE)_eco2 synth
+	$(MAKE) --no-print-directory CONFIG=$(ECO_GRADE)_eco2 synth-spare
 finish: synth eco-start eco-trial
 	@mkdir -p $(BUILD)/eco $(LOGS)
 	$(RERUN) $(BUILD)/eco.sha --out $(BUILD)/final.odb --out $(BUILD)/final.def \
@@ -185,12 +192,12 @@ spare-mix: finish
 else
 # ECO 2: the patch from the ECO 1 revision's final netlist and ECO 2's
 # synthesis onto the spare kinds, each gate then mapped onto a spare
-finish: synth eco-start
+finish: synth synth-spare eco-start
 	@mkdir -p $(BUILD)/eco $(LOGS)
 	$(RERUN) $(BUILD)/eco.sha --out $(BUILD)/final.odb --out $(BUILD)/final.def \
-	    --out $(BUILD)/final/dba.def --out $(BUILD)/final/dba.v $(START)/final.odb $(START)/final/dba.v $(BUILD)/synth/dba.v \
+	    --out $(BUILD)/final/dba.def --out $(BUILD)/final/dba.v $(START)/final.odb $(START)/final/dba.v $(BUILD)/synth_spare/dba.v \
 	    $(CORNERS) flow/eco2.tcl scripts/eco_patch.py scripts/route_overflow.py tools/tools.mk tools/eco.mk tools/hooks/checks.tcl -- \
-	    "$(PYTHON) scripts/eco_patch.py --start $(START)/final/dba.v --new $(BUILD)/synth/dba.v \
+	    "$(PYTHON) scripts/eco_patch.py --start $(START)/final/dba.v --new $(BUILD)/synth_spare/dba.v \
 	         $(foreach lib,$(ECO_LIBERTY),--lib $(lib)) --ignore 'port:scan_out*' --spares 'spare_*' \
 	         --prefix eco2 --inverter INVx1_ASAP7_75t_L --patterns $(ECO2_PATTERNS) $(ECO2_PICKS) \
 	         --out $(BUILD)/eco/patch.json --tcl $(BUILD)/eco/patch.tcl > $(LOGS)/eco_patch.log 2>&1 || \

@@ -1403,8 +1403,11 @@ The ECO 2 step
 ``flow/eco2.tcl``, on each handed-off ECO 1 revision's final database:
 
 1. Takes the patch of ``scripts/eco_patch.py`` from the ECO 1 revision's
-   final netlist and ECO 2's synthesis onto the spare kinds
-   (``files.synth`` of the ECO 2 configurations).
+   final netlist and ECO 2's synthesis onto the spare kinds. The ECO 2
+   configurations' ``files.synth`` is the ordinary synthesis of the same
+   RTL, whose structure is the layout's: against the spare-kind netlist,
+   sign-off's equiv left 780 registers of the cross unit's divider
+   undecided.
 2. Puts the new register, ``u_csr.bus_error``, on the free spare flop of an
    ungated ``hclk`` leaf nearest to the CSR's endpoints. Its clock, scan
    enable and chain links stay as the ECO 1 step made them; only ``D`` leaves
