@@ -11,7 +11,11 @@ the 1.2 GHz speed grade ``dba_1200``, and GR-1 onwards from a second review of
 that plan once the grade's first layouts stood. EC-1 to EC-5 come from a
 review of the first plan of ECO 1 (provider exclusion) by a reviewer who read
 the requirements, the ECO's plan and the released plan and interface
-specification, and EC-6 from reading release 1.1's run records.
+specification, and EC-6 from reading release 1.1's run records. MO-1 to
+MO-7 come from a review of the first plan of the spare cells and ECO 2 by a
+reviewer who read the requirements, that plan with the sections that it
+builds on, the released interface specification, plan, ECO 1 record and
+configuration, and the released CSR RTL.
 
 The testbench runs named below are those of the top-level testbench. In every
 run an assertion checks on every cycle that the pass-through bus takes exactly
@@ -407,3 +411,89 @@ two cycles.
        ones.
      - R20: two rebuilds of ``dba_1200`` and one of ``dba`` from
        ``f25c152``.
+   * - MO-1
+     - The spares change the base that ECO 2 calls frozen. Placing about 700
+       spares and the fill around them into the ECO 1 revision changes every
+       base layer of release 1.2, so a base-layer check of ECO 2 against the
+       new DEF would pass against a base that was never handed off.
+     - serious
+     - Release 1.3 hands off both spare-bearing ECO 1 revisions again (GDS,
+       LEF, netlist, SPEF, Liberty, SDC) as the base that is frozen; their
+       views supersede release 1.2's. ECO 2 starts from exactly those
+       databases, and its ``[frozen]`` start is that DEF.
+     - ``make handoff`` of ``dba_eco1`` and ``dba_1200_eco1``; the frozen
+       check of ``dba_eco2`` and ``dba_1200_eco2`` (R24).
+   * - MO-2
+     - ``STATUS`` at 0x090 moves all 32 read-data bits. The released read
+       multiplexer gives its default item to the counters, so index 0x24
+       read ``CNT_ACCEPTED``, and "other bits read 0" changes
+       ``ahb_hrdata[31:1]`` there too. Copying 32 read-data cones needs
+       hundreds of cells, far past the few groups by the CSR.
+     - serious
+     - The patch keeps the released read word and gates it off at 0x090
+       instead, and the stock by the CSR is sized from a trial mapping of
+       ECO 2 onto the ECO 1 netlist, at least twice the trial's count of
+       each kind. The first trial, with the read multiplexer written anew,
+       copied 552 cells; the kept word brought it to 112 gates in ``dba`` and 116 in the grade.
+     - The trial's count in the ECO 1 record (R23), and the ECO 2
+       record's spares used and stock left (R24).
+   * - MO-3
+     - Synthesized gates do not map one to one onto the spare mix. Synthesis
+       maps onto the simple, AO and OA cells (NAND3, AND4, AOI211 and the
+       like), and ECO 1's own cells were AO and OA kinds, so the step would
+       fail or add cells.
+     - serious
+     - ECO 2 is synthesized with only the spare kinds allowed
+       (``tools/synth_spare.tcl``), each gate maps onto one spare, and the
+       mix was checked against that synthesis of ECO 1's and ECO 2's cones:
+       it needed no other kind, and OAI22 as often as NOR2, so a group holds
+       two OAI22.
+     - The ECO 2 step with no cell added (goal ``cells_added`` 0) in both
+       grades (R24).
+   * - MO-4
+     - The released write path takes every accepted write as a shadow
+       write. With read-only writes accepted, a write of 0 to ``ID`` would
+       load ``CONTROL`` and ``EXCLUDE``, a write to ``CNT_ACCEPTED`` would
+       overwrite ``CROSS[0]``, a clearing write to ``STATUS`` would overwrite
+       ``CROSS[4]``, and a write to ``ID`` while APPLY is busy would get
+       ERROR. Reading back only the written register misses all of it.
+     - serious
+     - The patch adds a shadow-register decode to the shadow write and to
+       the busy refusal, and the interface specification says that writes to
+       ``ID``, the counters and ``STATUS`` are OKAY whatever APPLY and
+       SNAPSHOT read.
+     - ECO 2 bench: ``readonly_writes`` (writes to ``ID``, each counter and
+       ``STATUS`` answered OKAY, then ``ID``, the counters and every shadow
+       register read back unchanged) and ``readonly_busy`` (the same writes
+       while APPLY and while SNAPSHOT read busy).
+   * - MO-5
+     - An allowance for the spares would fail the structure check, which
+       reports constant outputs at output ports only and fails an
+       ``[[allow]]`` name that matches nothing.
+     - medium
+     - No allowance is written: open spare outputs and tied inputs raise no
+       finding, and each spare flop's output drives the next flop's scan
+       input.
+     - The structure check of both spare-bearing ECO 1 revisions (R23).
+   * - MO-6
+     - The spares break ECO 1's bound on rerouted nets: ``dba_eco1`` had 175
+       nets of headroom and ``dba_1200_eco1`` 259, and the tie nets and split
+       scan links alone change some 300 nets.
+     - medium
+     - The goals on cells added and nets rerouted each gain the spares' own
+       count from the spare step (spare and tie cells; tie nets, two scan
+       links per spare flop, and the clock-leaf and scan-enable nets that they
+       join), with the derivation in each configuration.
+     - The ECO 1 revisions' goals met (R23).
+   * - MO-7
+     - The same-edge collision of an ERROR response and a clearing write
+       cannot happen, since data phases are serial. The real cases are a
+       write of 1 to ``STATUS`` that is itself refused, which must leave the
+       flag set, and a clearing write issued in the second cycle of an ERROR
+       response, which lands two edges later and clears.
+     - minor
+     - The interface specification names both cases; the clear is qualified
+       by the write being accepted.
+     - ECO 2 bench: ``status_clear`` (a refused 16-bit and 8-bit write of 1
+       keeps the flag; a clearing write whose address phase falls in the
+       ERROR's second cycle clears it) and ``status_errors``.

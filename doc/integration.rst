@@ -651,6 +651,35 @@ chip takes differently:
 - The models are optimistic by at most 0.5 ps (``dba_eco1``) and 0.3 ps
   (``dba_1200_eco1``) at either corner (R22).
 
+Spare cells and ECO 2
+---------------------
+
+Release 1.3 hands off both ECO 1 revisions again, now with spare cells, as
+the base whose layers the chip freezes, and the ECO 2 revision of both
+grades, made in metal only on those bases (interface specification, *ECO 2
+revision*). ``make handoff`` writes the views of all four revisions into
+``build/CONFIG/handoff/`` (``dba_eco1``, ``dba_1200_eco1``, ``dba_eco2``,
+``dba_1200_eco2``). What the chip takes differently:
+
+- The ECO 1 revisions' views (GDS, LEF, netlist, SPEF, Liberty, SDC, pins
+  and figures) supersede release 1.2's. Their function is release 1.2's;
+  their netlists hold the spare cells, named ``spare_<region>_<group>_<kind><n>``,
+  with every input tied to the group's tie cells and every output open.
+  Spare flops are scan flops on ungated leaves of ``clk`` and, by the CSR,
+  ``hclk``, and lie in the chains of their clock: the chains are longer by
+  the spare flops, which the figures file lists chain by chain. SPARE_STOCK
+- The ECO 2 revisions change metal only: their LEF equals the ECO 1
+  revision's (``make handoff`` compares them), and their cells, places and
+  fill equal the ECO 1 revision's (sign-off's frozen check of the base
+  layers). Their netlist, SPEF, Liberty and figures are their own.
+- Register map of the ECO 2 revision: ``ID`` reads 0x0DBA0003; writes to
+  ``ID`` and the counters complete OKAY and change nothing; ``STATUS`` at
+  0x090 holds ``BUS_ERROR`` (RW1C, reset by ``hresetn``). Software tells the
+  three revisions apart by ``ID``.
+- Ports, pin shapes, pin order, outline, supply straps, clocks, resets, port
+  budgets and cycle timing are release 1.1's in all four revisions.
+- Spare stock left after ECO 2: SPARE_LEFT
+
 Figures of the release
 ----------------------
 
