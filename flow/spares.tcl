@@ -34,8 +34,8 @@ set spare_medium {front}
 # group lands in an empty corner or by a macro
 set spare_min_cells 40
 # Spare flops a leaf may take, with ECO 1's flops counted: there are few
-# ungated leaves outside the fences (about 40 on clk and 3 or 4 on hclk)
-set spare_leaf_load {clk 3 hclk 5}
+# ungated leaves outside the fences (36 on clk and 4 on hclk)
+set spare_leaf_load 4
 
 # Regions by the units of the registers nearby
 proc spare_region {name} {
@@ -206,40 +206,24 @@ foreach {leaf count} $leaf_added {
     dict set leaf_taken $leaf $count
 }
 
-# The ungated leaf of a clock with room whose buffer is nearest to a point,
-# and that leaf's sink nearest to the point. The buffer's distance bounds
-# the wire that the new sink adds to the leaf.
-proc leaf_driver {leaf} {
-    global block
-    foreach iterm [[$block findNet $leaf] getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-    }
-    error "spares: leaf $leaf has no driver"
-}
-proc spare_leaf {port point taken} {
-    global ungated leaf_sinks spare_leaf_load
-    upvar $taken leaf_taken
+# The nearest ungated leaf of a clock with room, and its sink nearest to a point
+proc spare_leaf {port point} {
+    global ungated leaf_sinks leaf_taken spare_leaf_load
     set best ""
     set best_distance 0
     foreach leaf [dict get $ungated $port] {
-        if {[dict exists $leaf_taken $leaf] && [dict get $leaf_taken $leaf] >= [dict get $spare_leaf_load $port]} continue
-        set d [distance [centre [leaf_driver $leaf]] $point]
-        if {$best eq "" || $d < $best_distance} {
-            set best $leaf
-            set best_distance $d
+        if {[dict exists $leaf_taken $leaf] && [dict get $leaf_taken $leaf] >= $spare_leaf_load} continue
+        foreach sink [dict get $leaf_sinks $leaf] {
+            set d [distance [centre $sink] $point]
+            if {$best eq "" || $d < $best_distance} {
+                set best [list $leaf $sink]
+                set best_distance $d
+            }
         }
     }
     if {$best eq ""} { error "spares: no $port leaf with room" }
-    dict incr leaf_taken $best
-    set sink ""
-    foreach inst [dict get $leaf_sinks $best] {
-        set d [distance [centre $inst] $point]
-        if {$sink eq "" || $d < $sink_distance} {
-            set sink $inst
-            set sink_distance $d
-        }
-    }
-    return [list $best $sink $best_distance]
+    dict incr leaf_taken [lindex $best 0]
+    return $best
 }
 
 # The groups
@@ -287,49 +271,21 @@ foreach point $points {
     }
 }
 
-# Spare flops go first by the buffer of the ungated leaf of their region's
-# clock nearest to their group, and take their leaf once legalized: the
-# buffer nearest to where the flop came to stand. Choosing the leaf before
-# legalization left a flop 40.9 um from its leaf where the rows were full,
-# and the worst clock slew at it.
-set planned $leaf_taken
+# Spare flops: on an ungated leaf of the region's clock, by that leaf's
+# nearest sink, with its scan enable
 foreach item $spare_flops {
     lassign $item flop region point
     set port [expr {$region eq "csr" ? "hclk" : "clk"}]
-    lassign [spare_leaf $port $point planned] leaf sink
-    lassign [[leaf_driver $leaf] getLocation] x y
-    $flop setLocation $x $y
-}
-
-# Legalized with every other cell locked
-set spare_names [dict create]
-foreach inst $spare_insts { dict set spare_names [$inst getName] 1 }
-set held [dict create]
-foreach inst [$block getInsts] {
-    if {[dict exists $spare_names [$inst getName]]} continue
-    dict set held [$inst getName] [$inst getPlacementStatus]
-    if {[$inst isPlaced]} { $inst setPlacementStatus LOCKED }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[dict exists $held [$inst getName]]} { $inst setPlacementStatus [dict get $held [$inst getName]] }
-}
-
-# Each legalized spare flop on the leaf whose buffer is nearest, with the
-# scan enable of that leaf's sink nearest to it
-set worst_shift 0
-foreach item $spare_flops {
-    lassign $item flop region point
-    set port [expr {$region eq "csr" ? "hclk" : "clk"}]
-    lassign [spare_leaf $port [centre $flop] leaf_taken] leaf sink reach
+    lassign [spare_leaf $port $point] leaf sink
     [$flop findITerm CLK] connect [$block findNet $leaf]
     set enable [[$sink findITerm SE] getNet]
     set keep [$enable isDoNotTouch]
     $enable setDoNotTouch 0
     [$flop findITerm SE] connect $enable
     $enable setDoNotTouch $keep
+    lassign [$sink getLocation] x y
+    $flop setLocation $x $y
     lappend spare_nets [$block findNet $leaf] $enable
-    if {$reach > $worst_shift} { set worst_shift $reach }
 }
 
 # Chains: traced back from each scan_out port, through the buffers on the
@@ -423,13 +379,39 @@ if {[lindex $clk_lengths end] > (1.0 + $scan_balance) * [lindex $clk_lengths 0]}
     error "spares: clk chains [lindex $clk_lengths 0] to [lindex $clk_lengths end] flops are out of balance"
 }
 
+# Legalized with every other cell locked
+set spare_names [dict create]
+foreach inst $spare_insts { dict set spare_names [$inst getName] 1 }
+set held [dict create]
+foreach inst [$block getInsts] {
+    if {[dict exists $spare_names [$inst getName]]} continue
+    dict set held [$inst getName] [$inst getPlacementStatus]
+    if {[$inst isPlaced]} { $inst setPlacementStatus LOCKED }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[dict exists $held [$inst getName]]} { $inst setPlacementStatus [dict get $held [$inst getName]] }
+}
+
 # The spares stay where they are and as they are from here on
 foreach inst $spare_insts {
     $inst setPlacementStatus LOCKED
     $inst setDoNotTouch 1
 }
 set spare_nets [lsort -unique $spare_nets]
-puts [format "spares: %d cells in %d groups, %d flops, %d nets joined or made; flops at most %.1f um from their leaf's buffer" \
+set worst_shift 0
+foreach item $spare_flops {
+    set flop [lindex $item 0]
+    set leaf [[$flop findITerm CLK] getNet]
+    set nearest ""
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm getInst] eq $flop} continue
+        set d [distance [centre [$iterm getInst]] [centre $flop]]
+        if {$nearest eq "" || $d < $nearest} { set nearest $d }
+    }
+    if {$nearest > $worst_shift} { set worst_shift $nearest }
+}
+puts [format "spares: %d cells in %d groups, %d flops, %d nets joined or made; flops at most %.1f um from their leaf's nearest sink" \
     [llength $spare_insts] [llength $points] [llength $spare_flops] [llength $spare_nets] [expr {double($worst_shift) / $dbu}]]
 set handle [open $::build_dir/eco/spares.txt w]
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $spare_insts] {

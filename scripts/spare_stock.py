@@ -109,30 +109,28 @@ def stock(components, nets, used_names=None):
 
 
 def table(counts, ties):
+    """An aligned text table: a cell reads free/placed where some are used."""
     regions = sorted({region for region, _ in counts})
-    lines = [".. list-table::", "   :header-rows: 1", "", "   * - region"]
-    lines += [f"     - {kind}" for kind in KINDS]
-    lines += ["     - cells", "     - used"]
-    total = collections.Counter()
+    def cell(count, taken):
+        return f"{count - taken}/{count}" if taken else f"{count}"
+    lines = [f"{'region':8s}" + "".join(f"{kind:>9s}" for kind in KINDS) + f"{'cells':>8s}{'used':>6s}"]
+    total = {kind: [0, 0] for kind in KINDS}
     for region in regions:
-        lines.append(f"   * - {region}")
+        row = f"{region:8s}"
         placed = used = 0
         for kind in KINDS:
             count, taken = counts.get((region, kind), (0, 0))
             placed += count
             used += taken
-            total[kind] += count
-            total[kind + ":used"] += taken
-            lines.append(f"     - {count - taken}/{count}" if taken else f"     - {count}")
-        lines += [f"     - {placed}", f"     - {used}"]
-    lines.append("   * - all")
-    for kind in KINDS:
-        taken = total[kind + ":used"]
-        lines.append(f"     - {total[kind] - taken}/{total[kind]}" if taken else f"     - {total[kind]}")
-    all_placed = sum(total[kind] for kind in KINDS)
-    all_used = sum(total[kind + ":used"] for kind in KINDS)
-    lines += [f"     - {all_placed}", f"     - {all_used}"]
-    lines += ["", f"Spare cells {all_placed}, tie cells {ties}, used {all_used}; a cell A/B reads A free of B placed."]
+            total[kind][0] += count
+            total[kind][1] += taken
+            row += f"{cell(count, taken):>9s}"
+        lines.append(row + f"{placed:8d}{used:6d}")
+    row = f"{'all':8s}" + "".join(f"{cell(*total[kind]):>9s}" for kind in KINDS)
+    all_placed = sum(total[kind][0] for kind in KINDS)
+    all_used = sum(total[kind][1] for kind in KINDS)
+    lines.append(row + f"{all_placed:8d}{all_used:6d}")
+    lines.append(f"spare cells {all_placed}, tie cells {ties}, used {all_used}; A/B reads A free of B placed")
     return "\n".join(lines) + "\n"
 
 
