@@ -256,11 +256,17 @@ handoff_pin_order = $(if $(ECO_START_CONFIG),&& $(PYTHON) scripts/pin_order.py b
     && cmp $(START)/handoff/dba.lef $(HANDOFF)/dba.lef)
 
 # make handoff writes the views of the ECO revisions, each in its build
-# folder; handoff-config those of CONFIG alone.
+# folder, the two grades side by side (HANDOFF_JOBS), each grade's ECO 1
+# revision before its ECO 2 revision, whose LEF is compared with it;
+# handoff-config writes those of CONFIG alone.
 HANDOFF_CONFIGS ?= dba_eco1 dba_1200_eco1 dba_eco2 dba_1200_eco2
+HANDOFF_JOBS    ?= 2
 .PHONY: handoff handoff-config
 handoff:
-	@for config in $(HANDOFF_CONFIGS); do $(MAKE) --no-print-directory CONFIG=$$config handoff-config || exit 1; done
+	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) $(addprefix handoff-grade-,$(sort $(foreach config,$(HANDOFF_CONFIGS),$(patsubst %_eco1,%,$(patsubst %_eco2,%,$(config))))))
+handoff-grade-%:
+	$(if $(filter $*_eco1,$(HANDOFF_CONFIGS)),$(MAKE) --no-print-directory CONFIG=$*_eco1 handoff-config)
+	$(if $(filter $*_eco2,$(HANDOFF_CONFIGS)),$(MAKE) --no-print-directory CONFIG=$*_eco2 handoff-config)
 
 .PHONY: handoff-start
 handoff-start:

@@ -31,31 +31,31 @@ dba_1200,timed_endpoints,70286
 dba_1200,wire_length_um,619743
 dba_1200_eco1,bench_side_rebuild_cycles,64
 dba_1200_eco1,bench_update_latency_cycles,90
-dba_1200_eco1,cell_area_um2,11179.4
+dba_1200_eco1,cell_area_um2,11277.5
 dba_1200_eco1,core_area_um2,43726.5
 dba_1200_eco1,die_area_um2,46063.1
 dba_1200_eco1,excepted_endpoints,2012
 dba_1200_eco1,exceptions,29
-dba_1200_eco1,hold_slack_ns,0.007874
+dba_1200_eco1,hold_slack_ns,0.007616
 dba_1200_eco1,max_delays_ns,10.75
 dba_1200_eco1,period_ns,0.833
-dba_1200_eco1,power_mw,79.9583
-dba_1200_eco1,setup_slack_ns,0.051234
+dba_1200_eco1,power_mw,80.0775
+dba_1200_eco1,setup_slack_ns,0.023388
 dba_1200_eco1,synth_cells,64754
-dba_1200_eco1,timed_endpoints,70516
-dba_1200_eco1,wire_length_um,626485
+dba_1200_eco1,timed_endpoints,70750
+dba_1200_eco1,wire_length_um,629346
 dba_eco1,bench_side_rebuild_cycles,64
 dba_eco1,bench_update_latency_cycles,90
-dba_eco1,cell_area_um2,11015.5
+dba_eco1,cell_area_um2,11105.5
 dba_eco1,core_area_um2,43726.5
 dba_eco1,die_area_um2,46063.1
 dba_eco1,excepted_endpoints,2012
 dba_eco1,exceptions,29
-dba_eco1,hold_slack_ns,0.006599
+dba_eco1,hold_slack_ns,0.006591
 dba_eco1,max_delays_ns,10.75
 dba_eco1,period_ns,0.943
-dba_eco1,power_mw,73.5109
-dba_eco1,setup_slack_ns,0.088715
+dba_eco1,power_mw,73.6096
+dba_eco1,setup_slack_ns,0.088412
 dba_eco1,synth_cells,63572
-dba_eco1,timed_endpoints,70516
-dba_eco1,wire_length_um,628648
+dba_eco1,timed_endpoints,70732
+dba_eco1,wire_length_um,630997

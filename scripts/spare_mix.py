@@ -53,11 +53,12 @@ def main(argv=None):
         count[arguments.flop] = count.get(arguments.flop, 0) + len(patch["added_registers"])
         counts[name] = count
     names = list(counts)
+    width = max([10] + [len(name) + 2 for name in names])
     total = sum(sum(count.values()) for count in counts.values())
-    print(f"{'kind':8s}" + "".join(f"{name:>10s}" for name in names) + f"{'share':>8s}{'mix':>6s}")
+    print(f"{'kind':8s}" + "".join(f"{name:>{width}s}" for name in names) + f"{'share':>8s}{'mix':>6s}")
     for kind, master, per_group in mix:
         row = [counts[name].get(master, 0) for name in names]
-        print(f"{kind:8s}" + "".join(f"{value:10d}" for value in row)
+        print(f"{kind:8s}" + "".join(f"{value:{width}d}" for value in row)
               + f"{100.0 * sum(row) / total:7.1f}%{per_group:6d}")
     if missing:
         print("spare_mix: fail, kinds that no spare is: " + ", ".join(sorted(set(missing))))

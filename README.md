@@ -176,23 +176,27 @@ the whole die and reported no marker.
 ## Using the repository
 
 Most commands work on one configuration, named by `CONFIG`: `dba` (1.06
-GHz, the default) or `dba_1200` (1.2 GHz), release 1.1's layouts, or
-`dba_eco1` and `dba_1200_eco1`, their ECO 1 revisions. Each has its sign-off
-configuration `signoff/CONFIG.toml`, which gives the compute period, and its
-build folder `build/CONFIG/`. For an ECO configuration, `make CONFIG=...
-gds` builds the grade's database first and then runs the ECO step on it.
+GHz, the default) or `dba_1200` (1.2 GHz), release 1.1's layouts;
+`dba_eco1` and `dba_1200_eco1`, their ECO 1 revisions with the spare cells;
+or `dba_eco2` and `dba_1200_eco2`, the ECO 2 revisions made in metal only on
+those. Each has its sign-off configuration `signoff/CONFIG.toml`, which
+gives the compute period, and its build folder `build/CONFIG/`. For an ECO
+configuration, `make CONFIG=... gds` builds the database that it starts from
+first and then runs its ECO step.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model and script tests (the patched model's too), the sign-off's lock, design, bench, coverage and mutant checks, and the flow through placement with its equivalence proof, early sign-off, floorplan check, scan shift simulation and four-state reset check; then the same for `dba_1200` without the coverage and mutant checks; then lock, design and bench of both ECO configurations, with the mutants in `dba_eco1` (about 17 minutes) |
+| `make ci` | the test command: model and script tests (both patched models' too), the sign-off's lock, design, bench, coverage and mutant checks, and the flow through placement with its equivalence proof, early sign-off, floorplan check, scan shift simulation and four-state reset check; then the same for `dba_1200` without the coverage and mutant checks; then lock, design and bench of the four ECO configurations, with the mutants in `dba_eco2` (15 minutes on b4f16ac). CI leaves out every routed layout: the grades' routing, the ECO steps, the whole sign-off, the hand-off and the review draws of mutants, which only `make signoff` and `make handoff` run |
 | `make place` | synthesis, floorplan, power grid, scan swap, placement and chain stitching into `build/dba/` |
 | `make cts route finish gds` | clock trees, routing, fill and the GDS |
-| `make signoff` | all four configurations, one after the other (`SIGNOFF_CONFIGS` picks others): for each, the whole flow or ECO step, the sign-off command (`SIGNOFF_ARGS=--release` for the release bars, `--record` to write `runs/signoff.csv`), and on the final layout the scan shift, four-state, equivalence and targets scripts and the picture |
+| `make signoff` | all six configurations (`SIGNOFF_CONFIGS` picks others): first every layout, the two grades' chains side by side (`LAYOUT_JOBS`, 2), each ECO after the layout that it starts from; then `SIGNOFF_JOBS` (2) configurations judged side by side, each with the sign-off command (`SIGNOFF_ARGS=--release` for the release bars, `--record` to write `runs/signoff.csv`) and on the final layout the scan shift, four-state, equivalence and targets scripts and the picture. Each judge's log goes to `build/signoff-CONFIG.log`. Two judges at once peak at about 44 GB of 47; three ran out of memory |
 | `make signoff-config` | the same for `CONFIG` alone |
-| `make handoff` | the views of both ECO revisions (`HANDOFF_CONFIGS` picks others): GDS, LEF, netlist, SPEF, Liberty at SS and FF, SDCs per mode and corner, pin order and a figures file, with their checks; an ECO's pin order must equal the start's |
+| `make handoff` | the views of the four ECO revisions (`HANDOFF_CONFIGS` picks others), the two grades side by side: GDS, LEF, netlist, SPEF, Liberty at SS and FF, SDCs per mode and corner, pin order and a figures file, with their checks; every revision's pin order must equal release 1.1's, and an ECO 2 revision's LEF its ECO 1 revision's |
 | `make handoff-config` | the same for `CONFIG` alone |
-| `make eco1-src` | the patched copy of the RTL, bench, model and tests in `build/eco1/src/` |
+| `make eco1-src`, `make eco2-src` | the patched copies of the RTL, bench, model and tests in `build/eco1/src/` (ECO 1's patches) and `build/eco2/src/` (ECO 1's, then ECO 2's), each written under a lock, so makes side by side are safe |
 | `make CONFIG=dba_eco1 frozen` | writes `signoff/dba_eco1_frozen.toml` from the ECO step's record, after the ECO changes |
+| `make CONFIG=dba_eco1 spare-mix` | the spare mix against the synthesis onto the spare kinds of ECO 1's cones and the ECO step's trial of ECO 2 |
+| `python3 scripts/spare_stock.py build/CONFIG/final/dba.def` | the spare stock by region and kind, free and placed |
 | `make flow-1200`, `make signoff-1200`, `make handoff-1200` | the 1.2 GHz grade's release 1.1 layout, sign-off and views (`make CONFIG=dba_1200 ...` serves every other command) |
 | `make scan-sim NETLIST=...` | scan shift through all 16 chains of a netlist |
 | `make xcheck` | four-state reset check of the RTL (or `NETLIST=...`) |
@@ -201,14 +205,11 @@ gds` builds the grade's database first and then runs the ECO step on it.
 | `python3 -m pytest -q tests` | the model and script tests |
 | `python3 scripts/path_classes.py build/signoff/CONFIG/timing/func/SS/sta.tsv` | worst setup slack by path class, as the plan budgets them |
 
-Two makes that build both ECO configurations side by side must find the
-patched sources written first (`make eco1-src`), or both write
-`build/eco1/src/` at once (R22's first attempt).
-
 `build/` may be a link to a folder elsewhere; every stage reruns only when
 the content of its inputs changes. On this machine `make signoff handoff`
 takes about 35 minutes for one grade from an empty `build/` with 8 threads;
-an ECO step takes about 3 minutes and its sign-off about 30.
+an ECO 1 step with its spares and trial takes about 6 minutes, an ECO 2 step
+about 5, and a sign-off about 30.
 The tools that each step uses, and their versions, are listed in
 `tools/README.rst`.
 
