@@ -667,7 +667,11 @@ revision*). ``make handoff`` writes the views of all four revisions into
   with every input tied to the group's tie cells and every output open.
   Spare flops are scan flops on ungated leaves of ``clk`` and, by the CSR,
   ``hclk``, and lie in the chains of their clock: the chains are longer by
-  the spare flops, which the figures file lists chain by chain. SPARE_STOCK
+  the spare flops, which the figures file lists chain by chain.
+  The stock, by region and kind, is in record R23 (``scripts/spare_stock.py``
+  writes it from a final DEF): 762 spare and tie cells in ``dba_eco1`` and 830
+  in ``dba_1200_eco1``, of which 288 and 322 logic spares and flops stand by
+  the CSR and AHB slave, twice ECO 2's trial of each kind or more.
 - The ECO 2 revisions change metal only: their LEF equals the ECO 1
   revision's (``make handoff`` compares them), and their cells, places and
   fill equal the ECO 1 revision's (sign-off's frozen check of the base
@@ -678,7 +682,13 @@ revision*). ``make handoff`` writes the views of all four revisions into
   three revisions apart by ``ID``.
 - Ports, pin shapes, pin order, outline, supply straps, clocks, resets, port
   budgets and cycle timing are release 1.1's in all four revisions.
-- Spare stock left after ECO 2: SPARE_LEFT
+- Spare stock left after ECO 2 (R24): ECO 2 took 113 spares in ``dba_eco2``
+  (108 by the CSR, 5 from the sweep's group nearest to the read-data
+  outputs) and 117 in ``dba_1200_eco2``, all by the CSR. Left by the CSR in
+  ``dba_eco2``: 11 flops, 41 NAND2, 32 NOR2, 49 INV, 7 AOI22, 16 OAI22, 12
+  XOR2 and 12 buffers; in ``dba_1200_eco2``: 13, 55, 33, 45, 8, 23, 14 and 14.
+  Elsewhere every group is whole. A later fix maps onto what is left, so it
+  starts from the ECO 2 revision's database.
 
 Figures of the release
 ----------------------

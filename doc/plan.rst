@@ -1384,11 +1384,15 @@ legalized:
   configuration's ``[frozen]`` table lists ``spare_*`` under ``except``. No
   structure allowance is written (MO-5).
 
-The cause of release 1.2's slow clock edge in ``dba_eco1`` was that the
-array masks took the leaf of the nearest register of their clock, which
-stood inside an insertion array's fence; a cell that is no member is
-legalized outside a fence, up to 40 um from that leaf. A new register now
-passes over registers in a fence when it picks its leaf.
+Release 1.2 put the cause of the slow clock edge in ``dba_eco1`` (39.1 ps)
+at two array masks that took the leaf of an insertion cell's register,
+inside a fence. A new register now passes over registers in a fence when it
+picks its leaf, but that was not the whole cause: on the routed start the
+legalizer keeps clear of the wires and, where the rows by the chosen
+register are full, takes the new flop up to 40.9 um away, and the leaf's
+wire reaches it. The worst slew is 46.2 ps in ``dba_eco1`` and 39.7 ps in
+``dba_1200_eco1`` (limit 60 ps, R23); the attempts that were built and undone
+are in R23, and the miss stays open in the README.
 
 The ECO 1 configurations' goals on cells added and nets rerouted each gain
 the spare step's own count: the spare and tie cells, and for nets the two

@@ -94,17 +94,16 @@ proc tie_net {net} {
     return 0
 }
 set free [dict create]
-set tie_lows {}
+set ties {}
 set spare_count 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![string match spare_* $name]} continue
     set master [[$inst getMaster] getName]
-    if {[string match TIELO* $master]} {
-        lappend tie_lows $inst
+    if {[string match TIE* $master]} {
+        lappend ties $inst
         continue
     }
-    if {[string match TIE* $master]} continue
     incr spare_count
     set used 0
     foreach iterm [$inst getITerms] {
@@ -115,7 +114,7 @@ foreach inst [$block getInsts] {
     }
     if {!$used} { dict lappend free $master $inst }
 }
-puts "eco2: $spare_count spares, [llength $tie_lows] groups"
+puts "eco2: $spare_count spares, [expr {[llength $ties] / 2}] groups"
 
 # New nets: one for each output of a mapped gate
 set new_nets [dict create]
@@ -326,19 +325,28 @@ foreach endpoint [dict get $patch endpoints] {
 puts "eco2: $reconnected endpoints reconnected"
 
 # Replaced cells: start cells whose outputs now reach nothing keep their
-# places, with their inputs on the nearest group's tie-low and their outputs
-# open, found repeatedly from the patch's list
+# places, with their inputs tied and their outputs open, found repeatedly
+# from the patch's list. Each input goes to the nearest group tie cell, low
+# or high, that has taken fewer than four of them: with every input on the
+# nearest tie-low, the tie nets by the CSR reached far enough to break the
+# 320 ps slew limit at SS (25 pins in the first layout of the grade).
+set tie_taken [dict create]
 proc nearest_tie {inst} {
-    global tie_lows
+    global ties tie_taken
     set best ""
-    foreach tie $tie_lows {
+    foreach tie $ties {
+        if {[dict exists $tie_taken [$tie getName]] && [dict get $tie_taken [$tie getName]] >= 4} continue
         set d [distance [centre $tie] [centre $inst]]
         if {$best eq "" || $d < $best_distance} {
             set best $tie
             set best_distance $d
         }
     }
-    return [[$best findITerm L] getNet]
+    if {$best eq ""} { error "eco2: no tie cell with room for [$inst getName]" }
+    dict incr tie_taken [$best getName]
+    foreach iterm [$best getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
 }
 proc dead_cell {inst} {
     set outputs 0
@@ -470,6 +478,16 @@ foreach endpoint [dict get $patch endpoints] {
 }
 if {[llength [join $eco_ends]] != [llength [dict get $patch endpoints]]} {
     error "eco2: [llength [join $eco_ends]] timing objects for [llength [dict get $patch endpoints]] changed endpoints"
+}
+# Slew, load and fanout on extracted wires, as sign-off's electrical check
+# reads them: a violation stops the step
+foreach scene {ss ff} {
+    with_output_to_variable text [list report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes $scene]
+    if {[regexp -line {\(VIOLATED\)} $text]} {
+        puts $text
+        error "eco2: slew, load or fanout violated at $scene"
+    }
+    puts "eco2: no slew, load or fanout violation at $scene"
 }
 foreach scene {ss ff ss_shift ff_shift} {
     foreach side {max min} {

@@ -25,3 +25,5 @@ r21,b8ea2a6,12,dba_eco1: ECO 1 on dba's release database; whole signoff with --r
 r22,4ada800,12,release 1.2: all four configurations signoff PASS at the release bars and ECO handoff from a clean checkout,51.2,0,7.9,0,0,72206,11179,dba_1200_eco1; 30 checks with the record; own scripts and hand-off checks pass; layout equal to R21's
 r22,4ada800,12,release 1.2: dba_eco1 from the same checkout,88.7,0,6.6,0,0,70776,11016,dba_eco1; 30 checks with the record; own scripts and hand-off checks pass; layout equal to R21's
 r22,4ada800,12,release 1.2: dba_1200 and dba from the same checkout,51.8,0,7.8,0,0,72014,11149,both grades 29 checks each with the record; layouts equal to R19's; dba +88.7 ps setup +6.6 ps hold
+r23,ed93bde,12,dba_1200_eco1: ECO 1 with 830 spare and tie cells; whole signoff with --record (working copy),23.4,0,7.6,0,0,73048,11278,SIGNOFF PASS 29 checks; own scripts pass; 1116 cells added (830 spares) 82 removed 0 moved; 1298 nets rerouted; clock slew 39.7 ps
+r23,ed93bde,12,dba_eco1: ECO 1 with 762 spare and tie cells; whole signoff with --record (working copy),88.4,0,6.6,0,0,71552,11105,SIGNOFF PASS 29 checks; own scripts pass; 1035 cells added (762 spares) 90 removed 0 moved; 1347 nets rerouted; clock slew 46.2 ps

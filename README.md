@@ -8,56 +8,50 @@ and four VWAPs per book, builds eight synthetic cross books, and publishes
 both to the trigger engines. The decoder's raw 288-bit feed crosses the block
 in exactly two register stages. It is one flat block, `dba`, on ASAP7 with
 eight SRAM macros, built in two speed grades from one RTL: `dba` at 1.06 GHz and `dba_1200` at 1.2 GHz, with
-the same outline, pins and cycle timing at the ports. Release 1.2 adds ECO 1,
+the same outline, pins and cycle timing at the ports. Release 1.2 added ECO 1,
 provider exclusion (`CONTROL.EXCLUDE`, `ID` 0x0DBA0002), made as a functional
-ECO on each grade's signed-off release 1.1 database: the ECO revisions
-`dba_eco1` and `dba_1200_eco1`.
+ECO on each grade's signed-off release 1.1 database: the ECO 1 revisions
+`dba_eco1` and `dba_1200_eco1`. Release 1.3 puts spare cells into both ECO 1
+revisions, which the chip team freezes as the base, and makes ECO 2 on them
+in metal only (`ID` 0x0DBA0003, OKAY on writes to `ID` and the counters,
+`STATUS.BUS_ERROR` at 0x090): the ECO 2 revisions `dba_eco2` and
+`dba_1200_eco2`.
 
-| `dba_1200_eco1`, 1.2 GHz | `dba_eco1`, 1.06 GHz |
+| `dba_1200_eco2`, 1.2 GHz | `dba_eco2`, 1.06 GHz |
 |---|---|
-| ![routed layout of the 1.2 GHz grade after ECO 1, new cells in red](runs/r21-eco-final-1200.png) | ![routed layout of the 1.06 GHz grade after ECO 1, new cells in red](runs/r21-eco-final.png) |
+| ![routed layout of the 1.2 GHz grade after ECO 2, the spares that it used in magenta](runs/r24-eco2-1200.png) | ![routed layout of the 1.06 GHz grade after ECO 2, the spares that it used in magenta](runs/r24-eco2.png) |
 
-**Release 1.2 is commit `4ada800`, with all four configurations signed
-off.** From a clean checkout of it with an empty `build/`, `make signoff
-SIGNOFF_ARGS=--release` gave SIGNOFF PASS for `dba_1200`, `dba_1200_eco1`,
-`dba` and `dba_eco1`, each with its record check passing against
-`runs/signoff.csv`. The scan shift simulation, the four-state reset check,
-the equivalence proof of the final netlist (against the patched RTL for the
-ECO revisions) and the targets script passed on every final layout, and
-`make handoff` of both ECO revisions passed with all its checks (record R22).
-The four layouts equal those of R21, whose `--record` runs wrote the ECO
-revisions' figures, and of R19 for the grades; the figures below come from
-R21. Release 1.1 (`f25c152`, record R19) stands for the base revision, and
-`make` rebuilds its databases exactly (R20). Nothing stands in
-`signoff/pending`.
+@@RELEASE@@
 
-Since release 1.1 (`f25c152`):
+Since release 1.2 (`4ada800`):
 
-- ECO 1: `CONTROL[15:8]` is `EXCLUDE`, in the shadow, holding and live sets;
-  each insertion array takes the live mask as a rebuild starts, and the
-  array feed enters a level of an excluded provider as empty. `ID` reads
-  0x0DBA0002. The interface specification's section *ECO 1 revision* gives
-  the function, the plan's section *ECO 1* the logic and the ECO step, and
-  the design review EC-1 to EC-6.
-- `rtl/`, `tb/`, `constraints/` and the flow's stage scripts are release
-  1.1's. The RTL, bench and model changes are patches in `eco/`, which
-  `make eco1-src` applies to a copy in `build/eco1/src/`.
-- The ECO step: `scripts/eco_patch.py` finds the changed endpoints and their
-  cones by simulating the start's final netlist and the patched synthesis
-  on the same random patterns; `flow/eco.tcl` copies the cones in, puts the
-  46 new registers on leaves of their own clocks and into chains of their
-  own domain, places the new cells with every start cell locked, repairs
-  only the new logic, routes incrementally from the start's wires, moves the
-  changed paths to SLVT where they lack 20 ps, fills and writes
-  `build/CONFIG_eco1/`. `scripts/eco_frozen.py` writes each configuration's
-  `[frozen]` table (`signoff/CONFIG_eco1_frozen.toml`).
-- The grade's rebuild is exact: two rebuilds of `dba_1200` from `f25c152`
-  at 8 threads gave R19's final DEF, as did `dba`'s (R20). Release 1.1's
-  README said otherwise, comparing R17 and R19, whose tree-step scripts
-  differed (EC-6).
-- `make signoff` judges all four configurations in turn, `make handoff`
-  writes the ECO revisions' views, and CI runs the ECO benches, with the
-  mutants in `dba_eco1`.
+- Spare cells: the ECO 1 step places 762 spare and tie cells in `dba_eco1`
+  and 830 in `dba_1200_eco1` (1.1% of the placed cells) after ECO 1's own
+  cells, with every start cell locked: groups of two scan flops, two NAND2,
+  two NOR2, two inverters, one AOI22, two OAI22, one XOR2, one 4x buffer and
+  a tie pair, on a grid denser over the control logic. By the CSR the stock
+  is twice a trial mapping of ECO 2 onto the ECO 1 netlist (112 and 116
+  gates). Spare flops stand on ungated leaves and lie in the chains of their
+  clock. `flow/spares.tcl`; the plan's section *Spare cells and ECO 2* and
+  the design review MO-1 to MO-7. Both ECO 1 revisions are signed off and
+  handed off again, and their views supersede release 1.2's (R23).
+- ECO 2: `eco/eco2_rtl.patch`, `eco2_tb.patch` and `eco2_model.patch`, which
+  `make eco2-src` applies after ECO 1's to a copy in `build/eco2/src/`;
+  `flow/eco2.tcl` maps each gate of the patch onto the nearest free spare of
+  its kind, ties the replaced cells, and routes only the changed nets; no
+  cell is added, removed, resized or moved (R24). The interface
+  specification's section *ECO 2 revision* gives the function.
+- The patch finder reaches a net whose complement the start has through one
+  inverter, ignores spare flops, and gives the AHB address every word
+  address of the map in a quarter of its patterns, since random patterns
+  twice missed a change at a few addresses that sign-off's `rtl` check
+  caught (the plan's section *The trial*).
+- `rtl/`, `tb/`, `tests/cases` and ECO 1's patches are locked and unchanged
+  (`signoff lock` compares 60 files).
+- `make signoff` judges six configurations, two at a time; `make handoff`
+  writes four ECO revisions' views, the two grades side by side; the patched
+  copies are written under a lock, so parallel makes are safe. CI runs the
+  ECO 2 benches, with the mutants in `dba_eco2`.
 
 ## Targets and results
 
@@ -115,24 +109,50 @@ the whole die and reported no marker.
   and 4 ps (R07); more SLVT in the grade made the fast corner faster.
 - The scan reorder fault of R18 was caught only by `make signoff`: CI proves
   the netlist equal to the RTL after placement, not after the tree step.
-- The ECO's patch comes from signatures of random simulation, which are
+- The ECOs' patches come from signatures of simulation, which are
   evidence, not proof; the equivalence proof of the final netlist against
   the patched RTL and sign-off's equiv and rtl checks decide, and passed.
   CI does not build the ECO layouts, since they start from the grades'
   routed databases, which CI does not build either; only `make signoff`
-  exercises the ECO step.
+  exercises the ECO steps.
 - On the routed start the global router rebuilds its routes from the wires,
   and an incremental route alone read 158 tracks of overflow that the
   detailed routes do not have, so the ECO step holds a fresh global route of
   every net to zero overflow instead, and the detailed router keeps the
   start's sound wires.
-- In `dba_eco1` the slowest clock slew at a register rose from 30.3 to
-  39.1 ps (limit 60 ps): two array masks stand on an insertion cell's leaf,
-  and the legalizer placed them up to 40 um from it for want of free sites
-  (R21). In `dba`, the latest new `hclk` register arrives 0.7 ps after the
+- Open: the plan's fix of the slow clock edge in `dba_eco1` is missed. The
+  worst clock slew is 46.2 ps in `dba_eco1` (release 1.2: 39.1) and
+  39.7 ps in `dba_1200_eco1` (31.4), against a limit of 60 ps. The cause is
+  not the fence that release 1.2 named: on the routed start the legalizer
+  keeps clear of the wires and takes a new flop up to 40.9 um from the
+  register it was placed by where the rows are full (an array mask in
+  `dba`, a spare flop in the grade). The masks no longer take a fenced
+  register's leaf, and four further attempts were built and undone (R23):
+  a spare flop's leaf by the nearest leaf buffer after legalization (flops
+  57.6 um from their buffer), a room test before placing (flops 50 um from
+  any sink of their leaf, and global-route overflow), and moving a far flop
+  to its group's nearest leaf after legalization (one mask still 31.4 um
+  from any ungated sink). What is left to try is to place each flop where
+  the routed rows have room before it takes a leaf.
+- The grade's ECO 1 revision keeps +23.4 ps of setup (R21: +51.2): the
+  ECO step's SLVT swap is held to 20 ps on the step's own extraction and
+  moved no cell on the level-valid read path this time, which R21's moved.
+- The spare flops by the CSR stand on the three or four ungated `hclk`
+  leaves outside the fences, up to five on one; `hclk` skew rose to 8.8 ps
+  in the grade (release 1.2: 3.5 ps; limit 40 ps).
+- In `dba`, the latest new `hclk` register of ECO 1 arrives 0.7 ps after the
   start's latest `hclk` register, since the whole `hclk` tree arrives about
-  0.5 ps later with its 16 new sinks; it lies inside the ECO layout's own
-  spread, and `hclk` skew is 4.4 ps.
+  0.5 ps later with its new sinks; it lies inside the ECO layout's own
+  spread.
+- ECO 2's patch finder found its change only with the AHB address drawn from
+  the map's word addresses: on random patterns alone it twice took a start
+  net that differs from `data_bad`'s new function only at 0x090 and at writes
+  to read-only registers, and sign-off's `rtl` check caught it. The directed
+  addresses are the finder's only knowledge of the bus; a change that only
+  another rare input value shows would again rest on the proofs.
+- The ECO 2 step repairs timing only by rewiring and spare buffers, and
+  needed neither: it stops if a changed endpoint misses setup or hold on
+  extracted wires, and does not try a spare buffer on its own.
 - The plan's case of a book that waits in a result bank across an APPLY and
   then leaves with the old mask and the new VWAP settings was never seen:
   with `pub_ready` low, the waiting books left with the old set whole, and
