@@ -324,6 +324,62 @@ foreach endpoint [dict get $patch endpoints] {
 }
 puts "eco2: $reconnected endpoints reconnected"
 
+# Fanout: synthesis onto the spare kinds leaves a select of the read word
+# on one inverter with 23 loads, 400 ps of slew at SS against 320. A new net
+# with more than eight loads takes free spare buffers: its loads, in order
+# along the die, go in groups of up to eight behind the free BUFx4f nearest
+# to each group.
+set buffer_master BUFx4f_ASAP7_75t_L
+set buffered 0
+dict for {key net} $new_nets {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] <= 8} continue
+    set loads [lsort -command {apply {{a b} {
+        lassign [centre [$a getInst]] ax ay
+        lassign [centre [$b getInst]] bx by
+        expr {$ax + $ay < $bx + $by ? -1 : ($ax + $ay > $bx + $by ? 1 : 0)}
+    }}} $loads]
+    set groups [expr {([llength $loads] + 7) / 8}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set start 0} {$start < [llength $loads]} {incr start $size} {
+        set chunk [lrange $loads $start [expr {$start + $size - 1}]]
+        set point [mean_point [lmap iterm $chunk { centre [$iterm getInst] }]]
+        if {![dict exists $free $buffer_master] || [llength [dict get $free $buffer_master]] == 0} {
+            error "eco2: no free spare buffer for [$net getName]: the stock cannot hold the change"
+        }
+        set best ""
+        foreach spare [dict get $free $buffer_master] {
+            set d [distance [centre $spare] $point]
+            if {$best eq "" || $d < $best_distance} {
+                set best $spare
+                set best_distance $d
+            }
+        }
+        dict set free $buffer_master [lsearch -all -inline -not -exact [dict get $free $buffer_master] $best]
+        $best setDoNotTouch 0
+        set input [$best findITerm A]
+        touch [$input getNet]
+        $input disconnect
+        $input connect $net
+        set out [odb::dbNet_create $block "eco2_buffered_$buffered"]
+        [$best findITerm Y] connect $out
+        foreach iterm $chunk {
+            $iterm disconnect
+            $iterm connect $out
+        }
+        touch $out
+        touch $net
+        dict set mapped "buffer_$buffered" $best
+        incr buffered
+    }
+    puts "eco2: [$net getName] with [llength $loads] loads behind $groups spare buffers"
+}
+puts "eco2: $buffered spare buffers for fanout"
+
+
 # Replaced cells: start cells whose outputs now reach nothing keep their
 # places, with their inputs tied and their outputs open, found repeatedly
 # from the patch's list. Each input goes to the nearest group tie cell, low
