@@ -392,7 +392,7 @@ xcheck:
 CLOCK_CORNERS := ss ff
 # An ECO keeps the start's floorplan, and its overflow table is the ECO step's
 ROUTE_LOG     := $(LOGS)/$(if $(ECO_START_CONFIG),eco,route).log
-FLOORPLAN_DEF := $(if $(ECO_START_CONFIG),$(START),$(BUILD))/floorplan.def
+FLOORPLAN_DEF := $(if $(ECO_START_CONFIG),build/$(ECO_GRADE),$(BUILD))/floorplan.def
 clock-arrivals: finish
 	$(RERUN) $(BUILD)/clock_arrivals.sha $(foreach corner,$(CLOCK_CORNERS),--out $(BUILD)/clock_final_$(corner).csv --out $(BUILD)/sram_timing_final_$(corner).rpt) \
 	    $(BUILD)/final.odb $(SETTINGS) flow/clock_report.tcl constraints/dba_func.sdc /opt/signoff/sdc.tcl tools/tools.mk -- \

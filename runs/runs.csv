@@ -27,3 +27,5 @@ r22,4ada800,12,release 1.2: dba_eco1 from the same checkout,88.7,0,6.6,0,0,70776
 r22,4ada800,12,release 1.2: dba_1200 and dba from the same checkout,51.8,0,7.8,0,0,72014,11149,both grades 29 checks each with the record; layouts equal to R19's; dba +88.7 ps setup +6.6 ps hold
 r23,ed93bde,12,dba_1200_eco1: ECO 1 with 830 spare and tie cells; whole signoff with --record (working copy),23.4,0,7.6,0,0,73048,11278,SIGNOFF PASS 29 checks; own scripts pass; 1116 cells added (830 spares) 82 removed 0 moved; 1298 nets rerouted; clock slew 39.7 ps
 r23,ed93bde,12,dba_eco1: ECO 1 with 762 spare and tie cells; whole signoff with --record (working copy),88.4,0,6.6,0,0,71552,11105,SIGNOFF PASS 29 checks; own scripts pass; 1035 cells added (762 spares) 90 removed 0 moved; 1347 nets rerouted; clock slew 46.2 ps
+r24,e223cfd,12,dba_eco2 and dba_1200_eco2: ECO 2 mapped onto spares; whole signoff with --record (working copy),,,,0,0,,,SIGNOFF FAIL both: electrical (slew at SS 21 and 25 pins; 0.349 and 0.392 ns against 0.32); 28 checks passed; figures not committed
+r24,9c6714e,12,dba_1200_eco2: spare buffers on new nets over eight loads; whole signoff with --record (working copy),23.4,0,6.7,0,0,73048,11278,SIGNOFF PASS 29 checks; own equivalence INCONCLUSIVE; targets script floorplan path wrong; dba_eco2 signoff killed (memory)

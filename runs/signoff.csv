@@ -44,6 +44,21 @@ dba_1200_eco1,setup_slack_ns,0.023388
 dba_1200_eco1,synth_cells,64754
 dba_1200_eco1,timed_endpoints,70750
 dba_1200_eco1,wire_length_um,629346
+dba_1200_eco2,bench_side_rebuild_cycles,64
+dba_1200_eco2,bench_update_latency_cycles,90
+dba_1200_eco2,cell_area_um2,11277.5
+dba_1200_eco2,core_area_um2,43726.5
+dba_1200_eco2,die_area_um2,46063.1
+dba_1200_eco2,excepted_endpoints,2012
+dba_1200_eco2,exceptions,29
+dba_1200_eco2,hold_slack_ns,0.006674
+dba_1200_eco2,max_delays_ns,10.75
+dba_1200_eco2,period_ns,0.833
+dba_1200_eco2,power_mw,80.0783
+dba_1200_eco2,setup_slack_ns,0.023388
+dba_1200_eco2,synth_cells,65218
+dba_1200_eco2,timed_endpoints,70752
+dba_1200_eco2,wire_length_um,632469
 dba_eco1,bench_side_rebuild_cycles,64
 dba_eco1,bench_update_latency_cycles,90
 dba_eco1,cell_area_um2,11105.5

@@ -19,9 +19,21 @@ in metal only (`ID` 0x0DBA0003, OKAY on writes to `ID` and the counters,
 
 | `dba_1200_eco2`, 1.2 GHz | `dba_eco2`, 1.06 GHz |
 |---|---|
-| ![routed layout of the 1.2 GHz grade after ECO 2, the spares that it used in magenta](runs/r24-eco2-1200.png) | ![routed layout of the 1.06 GHz grade after ECO 2, the spares that it used in magenta](runs/r24-eco2.png) |
+| ![routed layout of the 1.2 GHz grade after ECO 2, the spares that it used in magenta (R24, not yet signed off)](runs/r24-eco2-1200.png) | ![routed layout of the 1.06 GHz grade after ECO 2, the spares that it used in magenta (R24, not yet signed off)](runs/r24-eco2.png) |
 
-@@RELEASE@@
+**Release 1.3 is not declared yet.** Release 1.2 (`4ada800`, R22) stands
+signed off for `dba`, `dba_1200`, `dba_eco1` and `dba_1200_eco1` as they were
+then. Of release 1.3: both ECO 1 revisions with spares give SIGNOFF PASS with
+`--record` (R23, layouts of `ed93bde`), with the scan shift, four-state,
+equivalence and targets scripts passing, and `make handoff` of both passed.
+The ECO 2 revisions' first layouts failed sign-off's `electrical` check
+(slew at SS on a high-fanout net of the patch and on tie nets; every other
+check passed); the fixes are in `9c6714e`, whose layouts the step's own slew
+check passes; on them `dba_1200_eco2` gives SIGNOFF PASS with `--record`
+but fails the flow's own equivalence proof (INCONCLUSIVE), and `dba_eco2`
+has not been judged. Neither the release run of six configurations nor the
+ECO 2 hand-off has been run (R24). The targets table below is release 1.2's; R23 gives the ECO 1
+revisions' new figures.
 
 Since release 1.2 (`4ada800`):
 
@@ -39,7 +51,8 @@ Since release 1.2 (`4ada800`):
   `make eco2-src` applies after ECO 1's to a copy in `build/eco2/src/`;
   `flow/eco2.tcl` maps each gate of the patch onto the nearest free spare of
   its kind, ties the replaced cells, and routes only the changed nets; no
-  cell is added, removed, resized or moved (R24). The interface
+  cell is added, removed, resized or moved; new nets of more than eight
+  loads go behind spare buffers (R24). The interface
   specification's section *ECO 2 revision* gives the function.
 - The patch finder reaches a net whose complement the start has through one
   inverter, ignores spare flops, and gives the AHB address every word
@@ -150,9 +163,19 @@ the whole die and reported no marker.
   to read-only registers, and sign-off's `rtl` check caught it. The directed
   addresses are the finder's only knowledge of the bus; a change that only
   another rare input value shows would again rest on the proofs.
-- The ECO 2 step repairs timing only by rewiring and spare buffers, and
-  needed neither: it stops if a changed endpoint misses setup or hold on
-  extracted wires, and does not try a spare buffer on its own.
+- Open: ECO 2 is not released. Their first layouts failed sign-off's slew
+  limit at SS (R24). On the layouts of `9c6714e`, `dba_1200_eco2` gives
+  SIGNOFF PASS with `--record`, but the flow's own equivalence proof is
+  INCONCLUSIVE (the new register stands on a spare flop of another name)
+  and the targets script looked for the floorplan in the wrong folder (the
+  Makefile is fixed, not rerun); `dba_eco2`'s sign-off was killed for want
+  of memory with two judges side by side and has not been judged. Neither
+  ECO 2 revision is handed off, and release 1.3's clean run of six
+  configurations has not been made.
+- The ECO 2 step buffers a new net of more than eight loads with spare
+  buffers, and otherwise repairs nothing: it stops if a changed endpoint
+  misses setup or hold, or any net breaks slew, load or fanout, on extracted
+  wires.
 - The plan's case of a book that waits in a result bank across an APPLY and
   then leaves with the old mask and the new VWAP settings was never seen:
   with `pub_ready` low, the waiting books left with the old set whole, and
