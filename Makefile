@@ -311,16 +311,22 @@ equivalence: place
 EQUIV_FINAL     ?= equivalence_final
 EQUIV_FINAL_DIR  = $(realpath build)/$(CONFIG)/$(EQUIV_FINAL)
 equiv_final_netlist = $(or $(NETLIST),$(BUILD)/final/dba.v)
+# In an ECO 2 revision a register stands on a spare flop of another name. The
+# proof's copy of the netlist gives the spare the register's name, from the
+# ECO step's list of used spares, so that the search pairs them (with the
+# spare's own name the proof ended INCONCLUSIVE). The proof takes registers
+# free, so a name only guides it.
+equiv_final_names   = $(if $(filter 2,$(ECO_LEVEL)),--register-names $(BUILD)/eco/used_spares.txt $(BUILD)/synth/dba.v)
 .PHONY: equivalence-final
 equivalence-final: finish
 	@test -f $(equiv_final_netlist) || { echo "equivalence-final: $(equiv_final_netlist) is missing"; exit 1; }
 	@mkdir -p $(LOGS)
 	$(RERUN) $(BUILD)/$(EQUIV_FINAL).sha --out $(BUILD)/$(EQUIV_FINAL)/report.json $(equiv_final_netlist) $(RTL) $(EQUIV_FINAL_JOB) tools/tools.mk \
-	    scripts/strip_ports.py scripts/equivalence_report.py -- \
+	    scripts/strip_ports.py scripts/equivalence_report.py $(if $(equiv_final_names),$(BUILD)/eco/used_spares.txt $(BUILD)/synth/dba.v) -- \
 	    "rm -rf $(EQUIV_FINAL_DIR) && mkdir -p $(EQUIV_FINAL_DIR)/in && \
 	     $(call equiv_ref_cmd,$(EQUIV_FINAL_DIR)/in/ref.v) > $(LOGS)/$(EQUIV_FINAL)_ref.log 2>&1 && \
 	     cp -r $(BUILD)/synth/stages $(EQUIV_FINAL_DIR)/in/stages && \
-	     $(PYTHON) scripts/strip_ports.py $(equiv_final_netlist) $(EQUIV_FINAL_DIR)/in/net.v scan_out && \
+	     $(PYTHON) scripts/strip_ports.py $(equiv_final_netlist) $(EQUIV_FINAL_DIR)/in/net.v scan_out $(equiv_final_names) && \
 	     sed -e 's|@LIBERTY@|$(subst $(eval) ,$(comma) ,$(strip $(LIBERTY)))|' -e 's|@THREADS@|$(THREADS)|' \
 	         $(EQUIV_FINAL_JOB) > $(EQUIV_FINAL_DIR)/job.yaml || \
 	         { echo \"equivalence-final: inputs not written, see $(LOGS)/$(EQUIV_FINAL)_ref.log\"; exit 1; }; \
