@@ -74,3 +74,18 @@ dba_eco1,setup_slack_ns,0.088412
 dba_eco1,synth_cells,63572
 dba_eco1,timed_endpoints,70732
 dba_eco1,wire_length_um,630997
+dba_eco2,bench_side_rebuild_cycles,64
+dba_eco2,bench_update_latency_cycles,90
+dba_eco2,cell_area_um2,11105.5
+dba_eco2,core_area_um2,43726.5
+dba_eco2,die_area_um2,46063.1
+dba_eco2,excepted_endpoints,2012
+dba_eco2,exceptions,29
+dba_eco2,hold_slack_ns,0.006591
+dba_eco2,max_delays_ns,10.75
+dba_eco2,period_ns,0.943
+dba_eco2,power_mw,73.6103
+dba_eco2,setup_slack_ns,0.088411
+dba_eco2,synth_cells,63419
+dba_eco2,timed_endpoints,70734
+dba_eco2,wire_length_um,633982
