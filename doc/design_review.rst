@@ -422,7 +422,7 @@ two cycles.
        views supersede release 1.2's. ECO 2 starts from exactly those
        databases, and its ``[frozen]`` start is that DEF.
      - ``make handoff`` of ``dba_eco1`` and ``dba_1200_eco1``; the frozen
-       check of ``dba_eco2`` and ``dba_1200_eco2`` (R24).
+       check of ``dba_eco2`` and ``dba_1200_eco2`` (R24, R25), and ``make handoff`` of both ECO 2 revisions with their LEF equal to the ECO 1 revisions' (R25).
    * - MO-2
      - ``STATUS`` at 0x090 moves all 32 read-data bits. The released read
        multiplexer gives its default item to the counters, so index 0x24
@@ -449,7 +449,7 @@ two cycles.
        it needed no other kind, and OAI22 as often as NOR2, so a group holds
        two OAI22.
      - The ECO 2 step with no cell added (goal ``cells_added`` 0) in both
-       grades (R24).
+       grades (R24, R25).
    * - MO-4
      - The released write path takes every accepted write as a shadow
        write. With read-only writes accepted, a write of 0 to ``ID`` would

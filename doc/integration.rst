@@ -682,11 +682,16 @@ revision*). ``make handoff`` writes the views of all four revisions into
   three revisions apart by ``ID``.
 - Ports, pin shapes, pin order, outline, supply straps, clocks, resets, port
   budgets and cycle timing are release 1.1's in all four revisions.
-- Spare stock left after ECO 2 (R24): ECO 2 took 113 spares in ``dba_eco2``
-  (108 by the CSR, 5 from the sweep's group nearest to the read-data
-  outputs) and 117 in ``dba_1200_eco2``, all by the CSR. Left by the CSR in
+- The ECO 2 revisions' models are optimistic by at most 0.5 ps
+  (``dba_eco2``) and 0.3 ps (``dba_1200_eco2``) at either corner, and each
+  corner's model is written in a session of its own (R25).
+- Spare stock left after ECO 2 (R24, ``scripts/spare_stock.py``): ECO 2
+  took 118 spares in ``dba_eco2`` (112 gates, the flop that holds
+  ``BUS_ERROR`` and 5 buffers for fanout; 112 by the CSR, 6 from the sweep's
+  group nearest to the read-data outputs) and 122 in ``dba_1200_eco2`` (116
+  gates, the flop and 5 buffers), all by the CSR. Left by the CSR in
   ``dba_eco2``: 11 flops, 41 NAND2, 32 NOR2, 49 INV, 7 AOI22, 16 OAI22, 12
-  XOR2 and 12 buffers; in ``dba_1200_eco2``: 13, 55, 33, 45, 8, 23, 14 and 14.
+  XOR2 and 8 buffers; in ``dba_1200_eco2``: 13, 55, 33, 45, 8, 23, 14 and 9.
   Elsewhere every group is whole. A later fix maps onto what is left, so it
   starts from the ECO 2 revision's database.
 

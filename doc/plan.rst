@@ -1421,16 +1421,23 @@ The ECO 2 step
    the most endpoints first, and connects it by the patch. A gate that finds
    no free spare of its kind stops the step: it never adds a cell.
 4. Moves the changed endpoints onto their new cones. The cells that the
-   change replaces stay in their places, their inputs on the nearest
-   group's tie-low and their outputs open.
+   change replaces stay in their places, each input on the nearest tie
+   cell, low or high, that has fewer than four inputs on it, and their
+   outputs open.
 5. Times the edit on estimates, takes the wires off every net whose pins
    changed, routes globally (held to no overflow) and in detail from the
    wires around, and writes ``build/CONFIG_eco2/final/``. Timing is repaired
-   only by rewiring and spare buffers; the ``hclk`` paths that ECO 2 touches
-   have nanoseconds to spare, and none was needed.
+   only by rewiring and spare buffers: a new net of more than eight loads
+   goes behind free spare buffers (five in each grade), and the step stops
+   on a slew, load, fanout, setup or hold miss on its own extraction. The
+   ``hclk`` paths that ECO 2 touches have nanoseconds to spare.
 
 The ECO 2 configurations' ``[frozen]`` tables keep ports, pin shapes, pin
 order, outline, base layers and the clock tree against the ECO 1 revision's
 handed-off DEF, with nothing excepted. Their goals: no cell added, removed,
 resized or moved, nets rerouted within twice the finder's estimate, and the
-final netlist proved equal to the twice-patched RTL.
+final netlist proved equal to the twice-patched RTL. For that proof the
+project's copy of the netlist gives the spare flop that holds ``bus_error``
+the register's synthesized name, from the step's list of used spares; the
+proof takes registers free, so the name guides its search and proves
+nothing by itself (R25).
