@@ -29,3 +29,5 @@ r23,ed93bde,12,dba_1200_eco1: ECO 1 with 830 spare and tie cells; whole signoff 
 r23,ed93bde,12,dba_eco1: ECO 1 with 762 spare and tie cells; whole signoff with --record (working copy),88.4,0,6.6,0,0,71552,11105,SIGNOFF PASS 29 checks; own scripts pass; 1035 cells added (762 spares) 90 removed 0 moved; 1347 nets rerouted; clock slew 46.2 ps
 r24,e223cfd,12,dba_eco2 and dba_1200_eco2: ECO 2 mapped onto spares; whole signoff with --record (working copy),,,,0,0,,,SIGNOFF FAIL both: electrical (slew at SS 21 and 25 pins; 0.349 and 0.392 ns against 0.32); 28 checks passed; figures not committed
 r24,9c6714e,12,dba_1200_eco2: spare buffers on new nets over eight loads; whole signoff with --record (working copy),23.4,0,6.7,0,0,73048,11278,SIGNOFF PASS 29 checks; own equivalence INCONCLUSIVE; targets script floorplan path wrong; dba_eco2 signoff killed (memory)
+r25,5dd0843,12,dba_eco2 and dba_1200_eco2 on 9c6714e's layouts: dba_eco2 whole signoff with --record alone; own proof with the spare flop named; targets; handoff (working copy),88.4,0,6.6,0,0,71552,11105,"dba_eco2 SIGNOFF PASS 29 checks; 0 cells changed; 285 nets rerouted; equivalence 1436/1436 in both; targets pass in both; handoff pass, LEF equal to ECO 1's, models at most 0.5 ps optimistic"
+r26,e0801a3,12,release 1.3: clean clone; make signoff SIGNOFF_ARGS=--release over six configurations and make handoff (8 threads),88.4,0,6.6,0,0,71552,11105,"all six SIGNOFF PASS, record 17/17 each; scan shift, four-state, equivalence 1436/1436 and targets pass on every final layout; six DEFs equal to the working copy's; handoff of four ECO revisions pass, ECO 2 LEFs equal to ECO 1's; 122 + 3 minutes"

@@ -19,21 +19,20 @@ in metal only (`ID` 0x0DBA0003, OKAY on writes to `ID` and the counters,
 
 | `dba_1200_eco2`, 1.2 GHz | `dba_eco2`, 1.06 GHz |
 |---|---|
-| ![routed layout of the 1.2 GHz grade after ECO 2, the spares that it used in magenta (R24, not yet signed off)](runs/r24-eco2-1200.png) | ![routed layout of the 1.06 GHz grade after ECO 2, the spares that it used in magenta (R24, not yet signed off)](runs/r24-eco2.png) |
+| ![routed layout of the 1.2 GHz grade after ECO 2, the spares that it used in magenta (R24, signed off in R24 and R25)](runs/r24-eco2-1200.png) | ![routed layout of the 1.06 GHz grade after ECO 2, the spares that it used in magenta (R24, signed off in R25)](runs/r24-eco2.png) |
 
-**Release 1.3 is not declared yet.** Release 1.2 (`4ada800`, R22) stands
-signed off for `dba`, `dba_1200`, `dba_eco1` and `dba_1200_eco1` as they were
-then. Of release 1.3: both ECO 1 revisions with spares give SIGNOFF PASS with
-`--record` (R23, layouts of `ed93bde`), with the scan shift, four-state,
-equivalence and targets scripts passing, and `make handoff` of both passed.
-The ECO 2 revisions' first layouts failed sign-off's `electrical` check
-(slew at SS on a high-fanout net of the patch and on tie nets; every other
-check passed); the fixes are in `9c6714e`, whose layouts the step's own slew
-check passes; on them `dba_1200_eco2` gives SIGNOFF PASS with `--record`
-but fails the flow's own equivalence proof (INCONCLUSIVE), and `dba_eco2`
-has not been judged. Neither the release run of six configurations nor the
-ECO 2 hand-off has been run (R24). The targets table below is release 1.2's; R23 gives the ECO 1
-revisions' new figures.
+**Release 1.3 is commit `e0801a3`.** From a clean checkout of it with an
+empty `build/`, `make signoff SIGNOFF_ARGS=--release` signed off all six
+configurations (SIGNOFF PASS, record check 17 of 17 each), and `make handoff`
+wrote the views of all four ECO revisions (R26, 8 threads). The six layouts
+equal those of the working copy (R23 to R25) DEF for DEF. On every final
+layout the scan shift through 16 chains, the four-state check, the flow's
+equivalence proof against the patched RTL (1436 of 1436) and the targets
+script pass. The ECO 1 revisions with spares (`dba_eco1`, `dba_1200_eco1`)
+supersede release 1.2's as the base that the chip freezes, and the ECO 2
+revisions (`dba_eco2`, `dba_1200_eco2`) change only metal on them. Records
+and documents landed after `e0801a3` and change only `README.md`, `doc/`
+and `runs/`.
 
 Since release 1.2 (`4ada800`):
 
@@ -52,8 +51,13 @@ Since release 1.2 (`4ada800`):
   `flow/eco2.tcl` maps each gate of the patch onto the nearest free spare of
   its kind, ties the replaced cells, and routes only the changed nets; no
   cell is added, removed, resized or moved; new nets of more than eight
-  loads go behind spare buffers (R24). The interface
+  loads go behind spare buffers (R24). Both ECO 2 revisions are signed
+  off, proved equal to the twice-patched RTL and handed off, with their LEF
+  equal to the ECO 1 revisions' (R24, R25). The interface
   specification's section *ECO 2 revision* gives the function.
+- The flow's equivalence proof of an ECO 2 netlist gives the spare flop
+  that holds the new register that register's name in its copy of the
+  netlist (`scripts/strip_ports.py --register-names`).
 - The patch finder reaches a net whose complement the start has through one
   inverter, ignores spare flops, and gives the AHB address every word
   address of the map in a quarter of its patterns, since random patterns
@@ -68,47 +72,51 @@ Since release 1.2 (`4ada800`):
 
 ## Targets and results
 
-Figures of the ECO revisions come from R21; release 1.1's are in R19 and
-R20 shows that its layouts rebuild exactly. `runs/` holds the records.
+Figures of the ECO 1 revisions with spares come from R23 and of the ECO 2
+revisions from R24 and R25 (working copy; each configuration's own
+`--record` run, whose figures are in `runs/signoff.csv`). Release 1.3's
+clean run (R26) rebuilt all six layouts DEF for DEF equal to them. Release
+1.2's ECO 1 figures are in R21 and release 1.1's in R19. `runs/` holds the
+records.
 
-| target | limit | `dba_1200_eco1` (R21) | `dba_eco1` (R21) | status |
-|---|---|---|---|---|
-| compute clock `clk`, setup at SS with 5% OCV and 28 ps uncertainty | 0.833 ns / 0.943 ns, slack >= 0 | +51.2 ps | +88.7 ps | met |
-| hold at FF (SS, TT), 8 ps uncertainty | slack >= 0 | +7.9 ps (+29.1, +16.1) | +6.6 ps (+30.5, +17.0) | met |
-| fabric clock `hclk` | 2.5 ns | no failing path | no failing path | met |
-| scan shift, both clocks | 10 ns | +5,750 ps setup, +7.9 ps hold | +5,720 ps setup, +6.6 ps hold | met |
-| port budgets (update 380 ps, publish 420 ps, pass bus 470 ps, AHB 1.25 ns, others 30%) | as the limits | sdc and constrained checks pass; port registers within 14.6 ps of the mean (at most 41.7 ps) | the same checks; within 24.8 ps (at most 47.2 ps) | met |
-| clock-domain crossings | 750 ps, functional mode | worst +234.3 ps | worst +189.8 ps | met |
-| pass bus latency | exactly 2 cycles | assertion on every cycle of all 12 bench runs | the same | met |
-| throughput, `side_rebuild_cycles` | at most 64 | 64 | 64 | met |
-| latency, `update_latency_cycles` | at most 96 | 90 | 90 | met |
-| outline | release 1.1's, die at most 46,200 um² | 262.872 x 175.230 um (46,063 um²), kept by the frozen check | the same | met |
-| SLVT share | at most 32% | 25.6% | 18.7% | met |
-| static IR drop per rail | at most 3% | 1.46% (9.2 mV) | 1.36% (8.5 mV) | met |
-| clock slew at register pins (TT) | at most 60 ps | 31.4 ps | 39.1 ps | met |
-| routing, DRC, LVS | clean | 0 router markers, 0 DRC markers beyond stock, LVS pass | the same | met |
-| global-route overflow over the arrays and the pass bus | 0 before detailed routing | 0 and 0 (0 over the die) | 0 and 0 (0 over the die) | met |
-| signal layers | M1 to M7, supply on M8 and M9 | no signal wire above M7 | the same | met |
-| clock skew at the registers, SS and FF (project target) | 40 ps | `clk` 29.1 / 22.3 ps, `hclk` 3.5 / 5.3 ps | `clk` 38.0 / 27.9 ps, `hclk` 4.4 / 3.6 ps | met |
-| clock insertion at SS (project target) | a third of the period: 278 ps / 314 ps | `clk` 231.9 ps, `hclk` 208.3 ps | `clk` 252.5 ps, `hclk` 217.5 ps | met |
-| SRAM clock lead on the registers at SS (project target) | 20 to 70 ps | 29.4 to 40.9 ps | 34.2 to 54.6 ps | met |
-| equivalence of the final netlist with the patched RTL (ECO target) | proved | 452 outputs and 984 SRAM pins, 0 undecided; sign-off's equiv against the patched synthesis passes | the same | met |
-| start cells moved (ECO target) | 0 | 0 (6 resized to SLVT) | 0 | met |
-| cells added (ECO target) | twice the patch's estimate: 418 / 412 | 274 | 259 | met |
-| nets rerouted (ECO target) | twice the patch's estimate: 1,202 / 1,194 | 943 | 1,019 | met |
-| ports, pins, pin order, outline, placement, clock tree against release 1.1 (ECO target) | unchanged but for the listed removed cells and added flops | frozen check 7 of 7 | the same | met |
-| timing models against flat timing (project target) | optimistic by at most 1 ps | 0.3 ps, pessimistic by at most 1.1 ps (R22) | 0.5 ps, pessimistic by at most 6.5 ps (R22) | met |
-| placed cells | ceiling 100,000 | 72,206 (64,754 synthesized) | 70,776 (63,572 synthesized) | met |
-| coverage | 90% lines and branches | 100% and 100% | 100% and 100% | met |
-| mutants caught, default draw | 85% of 30, 70% of 20 in control | 100% and 100% | 100% and 100% | met |
-| power on the workload at SS | reported | 80.0 mW, 56.2 mW in the SRAMs | 73.5 mW, 53.2 mW in the SRAMs | estimate |
+| target | limit | `dba_1200_eco1` | `dba_eco1` | `dba_1200_eco2` | `dba_eco2` | status |
+|---|---|---|---|---|---|---|
+| compute clock `clk`, setup at SS with 5% OCV and 28 ps uncertainty | 0.833 ns / 0.943 ns, slack >= 0 | +23.4 ps | +88.4 ps | +23.4 ps | +88.4 ps | met |
+| hold at FF (SS, TT), 8 ps uncertainty | slack >= 0 | +7.6 ps (+24.7, +15.6) | +6.6 ps (+30.5, +17.0) | +6.7 ps (+24.7, +15.6) | +6.6 ps (+30.5, +17.0) | met |
+| fabric clock `hclk` | 2.5 ns | no failing path | no failing path | no failing path | no failing path | met |
+| scan shift, both clocks | 10 ns | +5,745 ps setup, +7.6 ps hold | +5,718 ps, +6.6 ps | +5,744 ps, +6.7 ps | +5,717 ps, +6.6 ps | met |
+| port budgets (update 380 ps, publish 420 ps, pass bus 470 ps, AHB 1.25 ns, others 30%) | as the limits | sdc and constrained checks pass; port registers within 14.0 ps of the mean | within 25.3 ps | within 14.0 ps | within 25.3 ps | met |
+| clock-domain crossings | 750 ps, functional mode | every path between clocks timed or bounded; crossings check passes | the same | the same | the same | met |
+| throughput, `side_rebuild_cycles` / latency, `update_latency_cycles` | at most 64 / at most 96 | 64 / 90 | 64 / 90 | 64 / 90 | 64 / 90 | met |
+| outline | release 1.1's, die at most 46,200 um² | 262.872 x 175.230 um (46,063 um²) | the same | the same | the same | met |
+| SLVT share | at most 32% | 25.3% | 18.5% | 25.3% | 18.5% | met |
+| static IR drop per rail | at most 3% | 1.47% (9.2 mV) | 1.36% (8.5 mV) | 1.47% (9.2 mV) | 1.36% (8.5 mV) | met |
+| clock slew at register pins (TT) | at most 60 ps | 39.7 ps | 46.2 ps | 39.7 ps | 46.2 ps | met (plan's fix missed, see below) |
+| signal slew, worst of SS, TT, FF | at most 320 ps | 193.6 ps | 252.4 ps | 203.7 ps | 310.9 ps (a spare input of the patch) | met |
+| routing, DRC, LVS | clean | 0 router markers, 0 DRC markers beyond stock, LVS pass | the same | the same | the same | met |
+| global-route overflow over the arrays and the pass bus | 0 before detailed routing | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | met |
+| clock skew at the registers, SS / FF (project target) | 40 ps | `clk` 29.2 / 22.4, `hclk` 8.8 / 8.3 ps | `clk` 38.6 / 28.2, `hclk` 5.2 / 3.5 ps | `clk` 29.2 / 22.4, `hclk` 8.8 / 8.4 ps | `clk` 38.6 / 28.2, `hclk` 5.2 / 3.7 ps | met |
+| clock insertion at SS (project target) | a third of the period: 278 ps / 314 ps | `clk` 232.1, `hclk` 213.7 ps | 253.2, 218.4 ps | 232.1, 214.0 ps | 253.2, 218.5 ps | met |
+| SRAM clock lead on the registers at SS (project target) | 20 to 70 ps | 29.5 to 41.1 ps | 33.7 to 54.7 ps | 29.5 to 41.1 ps | 33.7 to 54.7 ps | met |
+| equivalence of the final netlist with the patched RTL (ECO target) | proved | 452 outputs and 984 SRAM pins, 0 undecided | the same | the same (R25) | the same (R25) | met |
+| cells added / removed / resized / moved (ECO target) | ECO 1: twice the estimate with the spares (1,248 / 1,174); ECO 2: 0 | 1,116 / 82 / 0 / 0 | 1,035 / 90 / 0 / 0 | 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0 | met |
+| nets rerouted (ECO target) | ECO 1: 1,461 / 1,429; ECO 2: twice the step's estimate, 558 / 548 | 1,298 | 1,347 | 281 | 285 | met |
+| frozen against the start (ECO target) | ECO 1: against release 1.1, spares excepted; ECO 2: against the ECO 1 revision, base layers and clock tree, nothing excepted | 7 of 7, 0 changes | 7 of 7, 0 changes | 6 of 6, 0 changes | 6 of 6, 0 changes | met |
+| timing models against flat timing (project target) | optimistic by at most 1 ps | 0.3 ps | 0.5 ps | 0.3 ps | 0.5 ps | met |
+| LEF of the ECO 2 revision (ECO target) | equal to the ECO 1 revision's | | | equal | equal | met |
+| placed cells | ceiling 100,000 | 73,048 (64,754 synthesized) | 71,552 (63,572) | 73,048 (65,218) | 71,552 (63,419) | met |
+| coverage | 90% lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | met |
+| mutants caught, default draw | 85% of 30, 70% of 20 in control | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | met |
+| power on the workload at SS | reported | 80.1 mW, 56.2 mW in the SRAMs | 73.6 mW, 53.2 mW | 80.1 mW | 73.6 mW | estimate |
 
 The project's clock targets count underated arrivals at every sink of the
 extracted final layout; the plan derives them. Paths and power that touch
 the SRAMs rest on their typical-only views and are estimates. The review
-draws of mutants (`--seed 2` and `--seed 3`) were run on the ECO revision
-under `dba_eco1`: 30 of 30 and 19 of 20 in control (seed 2), 28 of 30 and
-20 of 20 (seed 3); the three survivors are release 1.0.1's, listed below.
+draws of mutants (`--seed 2` and `--seed 3`) were run on the ECO 1 revision
+under `dba_eco1` and on the ECO 2 revision under `dba_eco2`, with equal
+counts: 30 of 30 and 19 of 20 in control (seed 2), 28 of 30 and
+20 of 20 (seed 3) in `dba`; the three survivors are release 1.0.1's, listed
+below.
 
 The sign-off's DRC deck reads a sample of the die: 98 of its 486 windows in
 each run, and found markers only in rules that stock blocks break too. The
@@ -117,8 +125,9 @@ the whole die and reported no marker.
 
 ## Known weaknesses
 
-- Hold at the fast corner keeps +7.9 ps in the 1.2 GHz grade and +6.6 ps
-  in `dba` (ECO revisions; +7.8 and +6.6 ps in release 1.1). The repair margin is the measured loss from repair to sign-off
+- Hold at the fast corner keeps +6.7 ps in the 1.2 GHz grade's ECO 2
+  revision (+7.6 in its ECO 1 revision) and +6.6 ps in both of `dba`'s
+  (+7.8 and +6.6 ps in release 1.1). The repair margin is the measured loss from repair to sign-off
   and 4 ps (R07); more SLVT in the grade made the fast corner faster.
 - The scan reorder fault of R18 was caught only by `make signoff`: CI proves
   the netlist equal to the RTL after placement, not after the tree step.
@@ -163,15 +172,16 @@ the whole die and reported no marker.
   to read-only registers, and sign-off's `rtl` check caught it. The directed
   addresses are the finder's only knowledge of the bus; a change that only
   another rare input value shows would again rest on the proofs.
-- Open: ECO 2 is not released. Their first layouts failed sign-off's slew
-  limit at SS (R24). On the layouts of `9c6714e`, `dba_1200_eco2` gives
-  SIGNOFF PASS with `--record`, but the flow's own equivalence proof is
-  INCONCLUSIVE (the new register stands on a spare flop of another name)
-  and the targets script looked for the floorplan in the wrong folder (the
-  Makefile is fixed, not rerun); `dba_eco2`'s sign-off was killed for want
-  of memory with two judges side by side and has not been judged. Neither
-  ECO 2 revision is handed off, and release 1.3's clean run of six
-  configurations has not been made.
+- ECO 2's first layouts failed sign-off's slew limit at SS (R24); the
+  fixed step holds both revisions' signal slew, but `dba_eco2`'s worst
+  pin, a spare NOR2 input of the patch, has 9 ps left (310.9 ps against
+  320 ps).
+- The flow's own proof of an ECO 2 netlist pairs the spare flop that holds
+  `bus_error` with the RTL's register only because its copy of the netlist
+  gives the spare the register's name (`scripts/strip_ports.py
+  --register-names`, from the step's list of used spares). Without the
+  name it ends INCONCLUSIVE. The name only guides the search, which takes
+  registers free, and sign-off's equiv and rtl checks pass without it.
 - The ECO 2 step buffers a new net of more than eight loads with spare
   buffers, and otherwise repairs nothing: it stops if a changed endpoint
   misses setup or hold, or any net breaks slew, load or fanout, on extracted
