@@ -37,23 +37,34 @@ $(shell mkdir -p build/$(CONFIG) && { test "$$(cat $(PERIOD_FILE) 2>/dev/null)" 
 ECO_LEVEL        := $(if $(filter %_eco2,$(CONFIG)),2,$(if $(filter %_eco1,$(CONFIG)),1))
 ECO_GRADE        := $(patsubst %_eco1,%,$(patsubst %_eco2,%,$(CONFIG)))
 ECO_START_CONFIG := $(if $(ECO_LEVEL),$(if $(filter 2,$(ECO_LEVEL)),$(ECO_GRADE)_eco1,$(ECO_GRADE)))
-ECO_SRC     := build/eco$(ECO_LEVEL)/src
+# The derivative dba_compact is the ECO 2 revision's function, built again
+# from synthesis in a smaller outline: it takes build/eco2/src/ as its source.
+DERIVED_LEVEL := $(if $(filter dba_compact,$(CONFIG)),2)
+SRC_LEVEL   := $(or $(ECO_LEVEL),$(DERIVED_LEVEL))
+ECO_SRC     := build/eco$(SRC_LEVEL)/src
 ECO1_PATCHES := $(sort $(wildcard eco/eco1_*.patch))
 ECO2_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard eco/eco2_*.patch))
 ECO_COPIED  := $(sort $(shell find rtl tb model tests -type f -not -name '*.pyc' -not -path '*/__pycache__/*'))
 RTL_BASE    := $(sort $(wildcard rtl/*.sv))
-ifeq ($(ECO_START_CONFIG),)
+ifeq ($(SRC_LEVEL),)
 RTL    := $(RTL_BASE)
 else
 RTL    := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_BASE))
+endif
+ifneq ($(ECO_START_CONFIG),)
 START  := build/$(ECO_START_CONFIG)
 endif
 BUILD  := build/$(CONFIG)
 # The benches of the scan and four-state scripts: the patched copies for ECO 1
-TB_DIR := $(if $(ECO_START_CONFIG),$(ECO_SRC)/tb,tb)
+TB_DIR := $(if $(SRC_LEVEL),$(ECO_SRC)/tb,tb)
 LOGS   := $(BUILD)/logs
 RERUN  := $(PYTHON) scripts/rerun.py
-SETTINGS := flow/settings.tcl flow/read.tcl $(PERIOD_FILE)
+# Steps that only the derivative runs, before global placement
+PRE_PLACE_STEPS := $(if $(filter dba_compact,$(CONFIG)),unit_regions spares_fixed)
+UNIT_LEFS = $(foreach vt,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+# A configuration may have settings of its own, which flow/settings.tcl reads last
+CONFIG_SETTINGS := $(wildcard flow/settings_$(CONFIG).tcl)
+SETTINGS := flow/settings.tcl flow/read.tcl $(PERIOD_FILE) $(CONFIG_SETTINGS)
 CORNERS  := $(SETTINGS) flow/corners.tcl constraints/dba_func.sdc constraints/dba_shift.sdc /opt/signoff/sdc.tcl
 comma    := ,
 
@@ -80,7 +91,7 @@ endef
 $(eval $(call eco_src_rule,1))
 $(eval $(call eco_src_rule,2))
 # The copy that CONFIG needs, if any
-eco-src: $(if $(ECO_LEVEL),eco$(ECO_LEVEL)-src)
+eco-src: $(if $(SRC_LEVEL),eco$(SRC_LEVEL)-src)
 
 # Synthesis
 synth: eco-src
@@ -107,6 +118,7 @@ floorplan: synth
 	     $(call layout_cmd,flow/io.tcl,$(LOGS)/io.log) && \
 	     $(call layout_cmd,flow/pdn.tcl,$(LOGS)/pdn.log)"
 
+ifeq ($(PRE_PLACE_STEPS),)
 # Scan swap, global placement, chain stitching and detailed placement
 place: floorplan
 	$(RERUN) $(BUILD)/place.sha --out $(BUILD)/place.def --out $(BUILD)/place.v $(BUILD)/pdn.odb $(SETTINGS) \
@@ -116,6 +128,23 @@ place: floorplan
 	     $(call layout_cmd,flow/place.tcl,$(LOGS)/place.log) && \
 	     $(call layout_cmd,flow/scan_stitch.tcl,$(LOGS)/scan_stitch.log) && \
 	     $(call layout_cmd,flow/detail_place.tcl,$(LOGS)/detail_place.log)"
+else
+# The derivative's unit regions and its fixed spare cells come between the
+# scan swap and global placement. The flat logic of synthesis takes its
+# unit from its neighbours first (scripts/unit_areas.py).
+place: floorplan
+	$(RERUN) $(BUILD)/place.sha --out $(BUILD)/place.def --out $(BUILD)/place.v $(BUILD)/pdn.odb $(SETTINGS) \
+	    constraints/dba_func.sdc flow/scan_swap.tcl flow/place.tcl flow/scan_stitch.tcl flow/detail_place.tcl \
+	    $(BUILD)/synth/dba.v scripts/unit_areas.py $(foreach step,$(PRE_PLACE_STEPS),flow/$(step).tcl) \
+	    tools/tools.mk tools/hooks/checks.tcl -- \
+	    "$(PYTHON) scripts/unit_areas.py $(BUILD)/synth/dba.v $(CONFIG_SETTINGS) $(UNIT_LEFS) --out $(BUILD)/units.tsv \
+	         > $(LOGS)/unit_areas.log || { cat $(LOGS)/unit_areas.log; exit 1; } && \
+	     $(call layout_cmd,flow/scan_swap.tcl,$(LOGS)/scan_swap.log) && \
+	     $(foreach step,$(PRE_PLACE_STEPS),UNIT_TABLE=$(BUILD)/units.tsv $(call layout_cmd,flow/$(step).tcl,$(LOGS)/$(step).log) &&) \
+	     $(call layout_cmd,flow/place.tcl,$(LOGS)/place.log) && \
+	     $(call layout_cmd,flow/scan_stitch.tcl,$(LOGS)/scan_stitch.log) && \
+	     $(call layout_cmd,flow/detail_place.tcl,$(LOGS)/detail_place.log)"
+endif
 
 # Clock trees, SRAM clocks on the register tree, repair at both corners
 cts: place
@@ -129,6 +158,12 @@ route: cts
 	$(RERUN) $(BUILD)/route.sha --out $(BUILD)/route.odb --out $(BUILD)/route.def $(BUILD)/cts.odb $(CORNERS) \
 	    flow/route.tcl scripts/route_overflow.py tools/tools.mk tools/hooks/checks.tcl -- \
 	    "$(call layout_corners_cmd,flow/route.tcl,$(LOGS)/route.log)"
+
+# Release 1.3's final DEFs by their sha256 (scripts/def_digest.py write).
+# Each ECO step starts only from its start's released DEF, and stops before
+# it changes anything when the rebuilt start differs.
+DIGESTS      := signoff/released_defs.csv
+start_digest  = $(PYTHON) scripts/def_digest.py check --table $(DIGESTS) --config $(ECO_START_CONFIG) $(START)/final/dba.def
 
 ifeq ($(ECO_START_CONFIG),)
 # Fill, final database, DEF and netlist
@@ -167,8 +202,9 @@ finish: synth eco-start eco-trial
 	$(RERUN) $(BUILD)/eco.sha --out $(BUILD)/final.odb --out $(BUILD)/final.def \
 	    --out $(BUILD)/final/dba.def --out $(BUILD)/final/dba.v $(START)/final.odb $(START)/final/dba.v $(BUILD)/synth/dba.v \
 	    $(TRIAL_NEW) $(CORNERS) flow/eco.tcl flow/spares.tcl scripts/eco_patch.py scripts/route_overflow.py \
-	    tools/tools.mk tools/eco.mk tools/hooks/checks.tcl -- \
-	    "$(PYTHON) scripts/eco_patch.py --start $(START)/final/dba.v --new $(BUILD)/synth/dba.v \
+	    $(START)/final/dba.def $(DIGESTS) scripts/def_digest.py tools/tools.mk tools/eco.mk tools/hooks/checks.tcl -- \
+	    "$(start_digest) || exit 1; \
+	     $(PYTHON) scripts/eco_patch.py --start $(START)/final/dba.v --new $(BUILD)/synth/dba.v \
 	         $(foreach lib,$(ECO_LIBERTY),--lib $(lib)) --ignore 'port:scan_out*' \
 	         --out $(BUILD)/eco/patch.json --tcl $(BUILD)/eco/patch.tcl > $(LOGS)/eco_patch.log 2>&1 || \
 	         { tail -20 $(LOGS)/eco_patch.log; exit 1; } && \
@@ -196,8 +232,10 @@ finish: synth synth-spare eco-start
 	@mkdir -p $(BUILD)/eco $(LOGS)
 	$(RERUN) $(BUILD)/eco.sha --out $(BUILD)/final.odb --out $(BUILD)/final.def \
 	    --out $(BUILD)/final/dba.def --out $(BUILD)/final/dba.v $(START)/final.odb $(START)/final/dba.v $(BUILD)/synth_spare/dba.v \
-	    $(CORNERS) flow/eco2.tcl scripts/eco_patch.py scripts/route_overflow.py tools/tools.mk tools/eco.mk tools/hooks/checks.tcl -- \
-	    "$(PYTHON) scripts/eco_patch.py --start $(START)/final/dba.v --new $(BUILD)/synth_spare/dba.v \
+	    $(CORNERS) flow/eco2.tcl scripts/eco_patch.py scripts/route_overflow.py \
+	    $(START)/final/dba.def $(DIGESTS) scripts/def_digest.py tools/tools.mk tools/eco.mk tools/hooks/checks.tcl -- \
+	    "$(start_digest) || exit 1; \
+	     $(PYTHON) scripts/eco_patch.py --start $(START)/final/dba.v --new $(BUILD)/synth_spare/dba.v \
 	         $(foreach lib,$(ECO_LIBERTY),--lib $(lib)) --ignore 'port:scan_out*' --spares 'spare_*' \
 	         --prefix eco2 --inverter INVx1_ASAP7_75t_L --patterns $(ECO2_PATTERNS) $(ECO2_PICKS) \
 	         --out $(BUILD)/eco/patch.json --tcl $(BUILD)/eco/patch.tcl > $(LOGS)/eco_patch.log 2>&1 || \
@@ -255,16 +293,17 @@ handoff_pin_order = $(if $(ECO_START_CONFIG),&& $(PYTHON) scripts/pin_order.py b
     && cmp $(HANDOFF_WORK)/start_pins.csv $(HANDOFF)/dba_pins.csv)$(if $(filter 2,$(ECO_LEVEL)), \
     && cmp $(START)/handoff/dba.lef $(HANDOFF)/dba.lef)
 
-# make handoff writes the views of the ECO revisions, each in its build
-# folder, the two grades side by side (HANDOFF_JOBS), each grade's ECO 1
+# make handoff writes the views of the ECO revisions and of dba_compact,
+# each in its build folder, two at a time (HANDOFF_JOBS), each grade's ECO 1
 # revision before its ECO 2 revision, whose LEF is compared with it;
 # handoff-config writes those of CONFIG alone.
-HANDOFF_CONFIGS ?= dba_eco1 dba_1200_eco1 dba_eco2 dba_1200_eco2
+HANDOFF_CONFIGS ?= dba_eco1 dba_1200_eco1 dba_eco2 dba_1200_eco2 dba_compact
 HANDOFF_JOBS    ?= 2
 .PHONY: handoff handoff-config
 handoff:
 	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) $(addprefix handoff-grade-,$(sort $(foreach config,$(HANDOFF_CONFIGS),$(patsubst %_eco1,%,$(patsubst %_eco2,%,$(config))))))
 handoff-grade-%:
+	$(if $(filter $*,$(HANDOFF_CONFIGS)),$(MAKE) --no-print-directory CONFIG=$* handoff-config)
 	$(if $(filter $*_eco1,$(HANDOFF_CONFIGS)),$(MAKE) --no-print-directory CONFIG=$*_eco1 handoff-config)
 	$(if $(filter $*_eco2,$(HANDOFF_CONFIGS)),$(MAKE) --no-print-directory CONFIG=$*_eco2 handoff-config)
 
@@ -361,7 +400,9 @@ endif
 
 # Floorplan and scan targets
 check: place
-	$(PYTHON) scripts/check_floorplan.py $(BUILD)/place.def flow/settings.tcl
+	$(PYTHON) scripts/check_floorplan.py $(BUILD)/place.def flow/settings.tcl $(if $(CONFIG_SETTINGS),--overlay $(CONFIG_SETTINGS)) \
+	    --start $(BUILD)/scan_swap.def $(PICTURE_LEFS) \
+	    $(if $(PRE_PLACE_STEPS),--unit-boxes $(BUILD)/unit_boxes.tsv --unit-table $(BUILD)/units.tsv)
 
 flow-ci: synth floorplan place equivalence early picture check scan-sim xcheck
 
@@ -441,12 +482,23 @@ SIGNOFF_CI_CHECKS_1200 ?= lock,design,bench
 # start from the grades' routed databases, which CI does not build.
 SIGNOFF_CI_CHECKS_ECO ?= lock,design,bench
 SIGNOFF_CI_CHECKS_ECO_MUTANTS ?= lock,design,bench,mutants
-ci: test signoff-ci flow-ci
-	$(MAKE) --no-print-directory CONFIG=dba_1200 SIGNOFF_CI_CHECKS=$(SIGNOFF_CI_CHECKS_1200) signoff-ci flow-ci
+# The derivative: the bench of the twice-patched RTL under its own
+# configuration, and its flow through placement as for dba. CI runs in two
+# lanes side by side (CI_JOBS) to stay near 20 minutes.
+SIGNOFF_CI_CHECKS_COMPACT ?= lock,design,bench
+CI_JOBS ?= 2
+.PHONY: ci-lane-dba ci-lane-1200
+ci: test eco1-src eco2-src
+	$(MAKE) --no-print-directory -j$(CI_JOBS) ci-lane-dba ci-lane-1200
+ci-lane-dba:
+	$(MAKE) --no-print-directory CONFIG=dba signoff-ci flow-ci
 	$(MAKE) --no-print-directory CONFIG=dba_eco1 SIGNOFF_CI_CHECKS=$(SIGNOFF_CI_CHECKS_ECO) signoff-ci
 	$(MAKE) --no-print-directory CONFIG=dba_1200_eco1 SIGNOFF_CI_CHECKS=$(SIGNOFF_CI_CHECKS_ECO) signoff-ci
-	$(MAKE) --no-print-directory CONFIG=dba_eco2 SIGNOFF_CI_CHECKS=$(SIGNOFF_CI_CHECKS_ECO_MUTANTS) signoff-ci
 	$(MAKE) --no-print-directory CONFIG=dba_1200_eco2 SIGNOFF_CI_CHECKS=$(SIGNOFF_CI_CHECKS_ECO) signoff-ci
+ci-lane-1200:
+	$(MAKE) --no-print-directory CONFIG=dba_1200 SIGNOFF_CI_CHECKS=$(SIGNOFF_CI_CHECKS_1200) signoff-ci flow-ci
+	$(MAKE) --no-print-directory CONFIG=dba_compact SIGNOFF_CI_CHECKS=$(SIGNOFF_CI_CHECKS_COMPACT) signoff-ci flow-ci
+	$(MAKE) --no-print-directory CONFIG=dba_eco2 SIGNOFF_CI_CHECKS=$(SIGNOFF_CI_CHECKS_ECO_MUTANTS) signoff-ci
 
 # The whole sign-off of the final layout, then the project's own scripts on
 # the final netlist. The sign-off command exits 0 on SIGNOFF OPEN; each miss
@@ -454,21 +506,27 @@ ci: test signoff-ci flow-ci
 # figures to runs/signoff.csv, which later runs are held to.
 SIGNOFF_ARGS ?=
 # make signoff builds every layout and then judges every configuration:
-# each grade's release 1.1 database, its ECO 1 revision with the spares and
-# its ECO 2 revision. The two grades' layouts are built side by side
-# (LAYOUT_JOBS), each chain in order, since each ECO starts from the one
-# before. SIGNOFF_JOBS configurations are then judged side by side, each at
-# THREADS; the judges only read the layouts. signoff-config judges CONFIG alone.
-SIGNOFF_CONFIGS ?= dba_1200 dba_1200_eco1 dba_1200_eco2 dba dba_eco1 dba_eco2
+# each grade's release 1.1 database, its ECO 1 revision with the spares, its
+# ECO 2 revision, and the derivative dba_compact. The layouts are built two
+# at a time (LAYOUT_JOBS), each grade's chain in order, since each ECO
+# starts from the one before. Every rebuilt layout of release 1.3 must equal
+# its recorded digest. SIGNOFF_JOBS configurations are then judged side by
+# side, each at THREADS; the judges only read the layouts. signoff-config
+# judges CONFIG alone.
+SIGNOFF_CONFIGS ?= dba_1200 dba_1200_eco1 dba_1200_eco2 dba dba_eco1 dba_eco2 dba_compact
 LAYOUT_JOBS     ?= 2
 SIGNOFF_JOBS    ?= 2
-.PHONY: signoff signoff-config layouts
+RELEASED        := $(shell $(PYTHON) scripts/def_digest.py list --table $(DIGESTS))
+.PHONY: signoff signoff-config layouts digest-check
 layouts: eco1-src eco2-src
 	$(MAKE) --no-print-directory -j$(LAYOUT_JOBS) $(addprefix layout-,$(filter-out %_eco1 %_eco2,$(SIGNOFF_CONFIGS)))
 layout-%:
-	$(MAKE) --no-print-directory CONFIG=$* gds
-	$(if $(filter $*_eco1,$(SIGNOFF_CONFIGS)),$(MAKE) --no-print-directory CONFIG=$*_eco1 gds)
-	$(if $(filter $*_eco2,$(SIGNOFF_CONFIGS)),$(MAKE) --no-print-directory CONFIG=$*_eco2 gds)
+	$(MAKE) --no-print-directory CONFIG=$* gds digest-check
+	$(if $(filter $*_eco1,$(SIGNOFF_CONFIGS)),$(MAKE) --no-print-directory CONFIG=$*_eco1 gds digest-check)
+	$(if $(filter $*_eco2,$(SIGNOFF_CONFIGS)),$(MAKE) --no-print-directory CONFIG=$*_eco2 gds digest-check)
+# A released configuration's rebuilt final DEF must equal its digest
+digest-check:
+	$(if $(filter $(CONFIG),$(RELEASED)),$(PYTHON) scripts/def_digest.py check --table $(DIGESTS) --config $(CONFIG) $(BUILD)/final/dba.def,@echo "digest-check: $(CONFIG) is not a released configuration")
 judge-%:
 	@echo "signoff: $*"
 	$(MAKE) --no-print-directory CONFIG=$* signoff-config > build/signoff-$*.log 2>&1; status=$$?; \

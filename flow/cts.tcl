@@ -36,9 +36,14 @@ foreach bterm [$block getBTerms] {
     set index [llength $port_buffers]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] port_buffer_$index]
     set inner [odb::dbNet_create $block port_net_$index]
+    # Spare cells are kept from repair, and move behind the buffer all the same
     foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set keep [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
         $iterm disconnect
         $iterm connect $inner
+        $inst setDoNotTouch $keep
     }
     if {[$bterm getIoType] eq "INPUT"} {
         [$buffer findITerm A] connect $net
@@ -257,13 +262,16 @@ foreach bterm [$block getBTerms] {
         foreach entry [lindex $group 1] { lappend order [lindex $entry 1] }
     }
 
-    # Restitch. A port buffer at the chain's end is kept from the repairs, and
-    # is let go for the moment of its move.
-    set held ""
+    # Restitch. A port buffer at the chain's end and the spare flops are kept
+    # from the repairs, and are let go for the moment of their move.
+    set held {}
     if {[$tail getTypeName] eq "dbITerm" && [[$tail getInst] isDoNotTouch]} {
-        set held [$tail getInst]
-        $held setDoNotTouch 0
+        lappend held [$tail getInst]
     }
+    foreach inst $order {
+        if {[$inst isDoNotTouch]} { lappend held $inst }
+    }
+    foreach inst $held { $inst setDoNotTouch 0 }
     foreach inst $order { [$inst findITerm SI] disconnect }
     $tail disconnect
     set net $head
@@ -276,7 +284,7 @@ foreach bterm [$block getBTerms] {
         set previous $leaf
     }
     $tail connect $net
-    if {$held ne ""} { $held setDoNotTouch 1 }
+    foreach inst $held { $inst setDoNotTouch 1 }
 
     # Repair buffers and inverters that served only old links go. Every old
     # link held an even number of inverters, so the new direct links keep

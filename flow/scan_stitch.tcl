@@ -86,7 +86,10 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
     set chain [lindex $chains $index]
     set net [port_net "scan_in\[$index\]"]
     foreach member $chain {
+        # Spare flops are fixed and kept from repair, and join here all the same
         set inst [lindex $member 2]
+        set keep [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
         [$inst findITerm SI] connect $net
         set output [$inst findITerm QN]
         set net [$output getNet]
@@ -94,6 +97,7 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
             set net [odb::dbNet_create $block "[$inst getName].scan_q"]
             $output connect $net
         }
+        $inst setDoNotTouch $keep
     }
     set out [$block findBTerm "scan_out\[$index\]"]
     set tie [$out getNet]

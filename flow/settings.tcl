@@ -1,8 +1,10 @@
 # Layout settings by stage, read by every flow script and by the floorplan check
 
-# Configuration: dba (1.06 GHz) or its 1.2 GHz grade dba_1200. The Makefile
-# names it and takes the compute period from its sign-off configuration;
-# the SDC reads the period from CLK_PERIOD_NS.
+# Configuration: dba (1.06 GHz), its 1.2 GHz grade dba_1200, their ECO
+# revisions, or the derivative dba_compact, whose own settings are in
+# settings_dba_compact.tcl. The Makefile names it and takes the compute
+# period from its sign-off configuration; the SDC reads the period from
+# CLK_PERIOD_NS.
 if {[info exists ::env(DBA_CONFIG)]} {
     set config $::env(DBA_CONFIG)
 } else {
@@ -100,3 +102,10 @@ set signal_layers M2-M7
 set clock_trunk_layers M5-M7
 set place_density 0.70
 set place_seed 1
+set place_from scan_swap
+
+# A configuration's own settings, where it has any
+set config_settings [file join [file dirname [info script]] settings_$config.tcl]
+if {[file exists $config_settings]} {
+    source $config_settings
+}

@@ -14,11 +14,17 @@ def read_settings(path):
     """Tcl 'set name value' lines, with braces and lists kept as text."""
     text = open(path).read()
     settings = {}
-    for match in re.finditer(r"^set\s+(\w+)\s+(\{.*?\}|\S+)", text, re.M | re.S):
-        value = match.group(2)
-        if value.startswith("{"):
-            value = value[1:-1]
-        settings[match.group(1)] = value
+    for match in re.finditer(r"^set\s+(\w+)\s+(\S)", text, re.M):
+        start = match.start(2)
+        if text[start] != "{":
+            settings[match.group(1)] = text[start:].split(None, 1)[0]
+            continue
+        depth = 0
+        for end in range(start, len(text)):
+            depth += {"{": 1, "}": -1}.get(text[end], 0)
+            if depth == 0:
+                break
+        settings[match.group(1)] = text[start + 1:end]
     return settings
 
 
@@ -28,6 +34,9 @@ def section(text, name):
 
 
 class Design:
+    def area(self, master):
+        return self.sizes[master]
+
     def __init__(self, text):
         self.dbu = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
         numbers = [float(n) / self.dbu for n in re.search(r"DIEAREA\s+\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)", text).groups()]
@@ -62,8 +71,32 @@ class Design:
             self.nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", rest.split("+")[0])
         self.supply_layers = set(re.findall(r"\b(M\d)\b", section(text, "SPECIALNETS")))
         self.regions = {}
-        for match in re.finditer(r"^\s*-\s+(\S+)\s+\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)", section(text, "REGIONS"), re.M):
-            self.regions[match.group(1)] = [float(v) / self.dbu for v in match.groups()[1:]]
+        self.region_boxes = {}
+        for match in re.finditer(r"^\s*-\s+(\S+)((?:\s*\(\s*\S+\s+\S+\s*\)\s*\(\s*\S+\s+\S+\s*\))+)", section(text, "REGIONS"), re.M):
+            numbers = [float(v) / self.dbu for v in re.findall(r"-?\d+", match.group(2))]
+            boxes = [numbers[i:i + 4] for i in range(0, len(numbers), 4)]
+            self.region_boxes[match.group(1)] = boxes
+            self.regions[match.group(1)] = [min(b[0] for b in boxes), min(b[1] for b in boxes),
+                                            max(b[2] for b in boxes), max(b[3] for b in boxes)]
+        self.groups = {}
+        for match in re.finditer(r"^\s*-\s+(\S+)(.*?);", section(text, "GROUPS"), re.M | re.S):
+            name, rest = match.groups()
+            region = re.search(r"\+\s*REGION\s+(\S+)", rest)
+            self.groups[name] = (region.group(1) if region else None, rest.split("+")[0].split())
+
+
+def lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        for line in open(path):
+            found = re.match(r"\s*MACRO\s+(\S+)", line)
+            if found:
+                macro = found.group(1)
+            found = re.match(r"\s*SIZE\s+(\S+)\s+BY\s+(\S+)", line)
+            if found and macro:
+                sizes[macro] = float(found.group(1)) * float(found.group(2))
+    return sizes
 
 
 def macros(design):
@@ -96,6 +129,9 @@ def check_outline(design, settings, fail):
     if area:
         share = area / (width * height)
         print(f"outline: macros take {100 * share:.1f}% of the core")
+    if design.start is not None:
+        cells = sum(design.area(master) for master in design.start.values() if not master.startswith("TAPCELL"))
+        print(f"outline: the starting cells and macros take {cells:.1f} um2, {100 * cells / (width * height):.1f}% of the core")
 
 
 def side(design, x, y):
@@ -218,6 +254,55 @@ def check_regions(design, settings, fail):
             if overlap(box, channel):
                 fail(f"regions: {name} overlaps a macro pin channel")
     print(f"regions: {', '.join(sorted(design.regions))}")
+    if design.start is None:
+        return
+    cap = float(settings["region_density_cap"]) if "region_density_cap" in settings else None
+    if design.unit_boxes:
+        check_units(design, settings, cap, fail)
+    stages = {"pass_stage1", "pass_stage2"}
+    for name in sorted(design.region_boxes):
+        members = [inst for group, (region, insts) in design.groups.items() if region == name for inst in insts]
+        starting = [inst for inst in members if inst in design.start]
+        area = sum(design.area(design.start[inst]) for inst in starting)
+        room = sum((b[2] - b[0]) * (b[3] - b[1]) for b in design.region_boxes[name])
+        density = area / room if room else 0.0
+        limit = float(settings["stage_density"]) if name in stages else cap
+        print(f"regions: {name:14} {len(starting):6d} starting cells, {area:8.1f} um2 in {room:8.1f} um2, "
+              f"{100 * density:5.1f}%" + (f" (cap {100 * limit:.0f}%)" if limit else ""))
+        if not starting:
+            fail(f"regions: {name} holds no starting cell")
+        if limit and density > limit + 0.005:
+            fail(f"regions: {name} starts at {100 * density:.1f}%, over its cap of {100 * limit:.0f}%")
+
+
+def check_units(design, settings, cap, fail):
+    """Every unit's boxes of the plan, fenced or not, with its starting cells."""
+    prefixes = []
+    for line in settings["unit_prefixes"].splitlines():
+        for unit, group in re.findall(r"(\w+)\s+\{(.*)\}", line):
+            prefixes += [(prefix.strip("{}"), unit) for prefix in group.split()]
+    area = defaultdict(float)
+    for name, master in design.start.items():
+        if master in MACRO_SIZE or master.startswith("TAPCELL"):
+            continue
+        unit = design.flat_units.get(name) or next((unit for prefix, unit in prefixes if name.startswith(prefix)), None)
+        if unit and unit != "none":
+            area[unit] += design.area(master)
+    room = defaultdict(float)
+    fenced = {}
+    for unit, name, fence, x1, y1, x2, y2 in design.unit_boxes:
+        room[unit] += (x2 - x1) * (y2 - y1)
+        fenced[unit] = fence
+    for unit in sorted(room):
+        density = area[unit] / room[unit]
+        limit = float(settings["stage_density"]) if unit.startswith("stage") else cap
+        print(f"units: {unit:8} {'fenced' if fenced[unit] else 'free':6} {area[unit]:8.1f} um2 of starting cells "
+              f"in {room[unit]:8.1f} um2, {100 * density:5.1f}% (cap {100 * limit:.0f}%)")
+        if density > limit + 0.005:
+            fail(f"units: {unit} starts at {100 * density:.1f}%, over its cap of {100 * limit:.0f}%")
+    missing = sorted(set(area) - set(room))
+    if missing:
+        fail(f"units: {', '.join(missing)} have cells and no box")
 
 
 def repeater(design, inst):
@@ -335,9 +420,38 @@ def main(argv):
     parser.add_argument("def_file")
     parser.add_argument("settings")
     parser.add_argument("--only", action="append", choices=CHECKS)
+    parser.add_argument("--overlay", help="a configuration's own settings, read after SETTINGS")
+    parser.add_argument("--start", help="the DEF of the scan swap, whose cells are the starting cells")
+    parser.add_argument("--lef", action="append", default=[], help="cell sizes, for --start")
+    parser.add_argument("--unit-boxes", help="the units' boxes of the plan, as the regions step wrote them")
+    parser.add_argument("--unit-table", help="the unit of each flat cell of synthesis")
     args = parser.parse_args(argv)
     design = Design(open(args.def_file).read())
     settings = read_settings(args.settings)
+    if args.overlay:
+        settings.update(read_settings(args.overlay))
+    design.start = None
+    design.unit_boxes = []
+    design.flat_units = {}
+    if args.unit_boxes:
+        for line in open(args.unit_boxes):
+            unit, name, fence, *box = line.split()
+            design.unit_boxes.append((unit, name, fence == "1", *map(float, box)))
+        if not design.unit_boxes:
+            print(f"FAIL units: {args.unit_boxes} holds no box")
+            return 1
+        if not args.unit_table:
+            parser.error("--unit-boxes needs --unit-table")
+        design.flat_units = dict(line.split() for line in open(args.unit_table) if line.strip())
+    if args.start:
+        if not args.lef:
+            parser.error("--start needs --lef")
+        design.sizes = lef_sizes(args.lef)
+        design.start = {name: master for name, (master, x, y, orient) in Design(open(args.start).read()).components.items()}
+        missing = sorted({master for master in design.start.values() if master not in design.sizes})
+        if missing:
+            print(f"FAIL outline: no size for {', '.join(missing[:5])}")
+            return 1
     failures = []
 
     def fail(message):

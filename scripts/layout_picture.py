@@ -36,6 +36,7 @@ HOLD = ((110, 30, 0), "hold buffers")
 REPAIR = ((20, 30, 120), "timing repair")
 PORT = ((0, 100, 40), "port buffers")
 TAP = ((228, 228, 228), "tap cells")
+SPARE = ((0, 160, 0), "spare cells")
 FLOW = {"tree": CLOCK, "root_delay": CLOCK, "sram_clock": CLOCK, "hold": HOLD, "repair": REPAIR,
         "port": PORT, "tap": TAP, "end_cap": TAP, "fill": None, "decap": None}
 
@@ -90,6 +91,9 @@ def classify(components, classes, sizes, connections):
             if kind not in FLOW:
                 raise Failure(f"{name}: no colour for cells of class {kind}")
             keys[name] = FLOW[kind]
+            continue
+        if name.startswith("spare_"):
+            keys[name] = SPARE
             continue
         unit = unit_of(name)
         if unit:

@@ -138,14 +138,26 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
     parser.add_argument("def_file")
     parser.add_argument("--out")
+    parser.add_argument("--same-as", metavar="DEF", help="a layout whose spares, by name and kind, this one must repeat")
     arguments = parser.parse_args(argv)
     try:
         components, nets = read_def(arguments.def_file)
         counts, ties = stock(components, nets)
+        if arguments.same_as:
+            reference, _ = read_def(arguments.same_as)
+            names = {name: NAME.match(name).group(3) for name in components if NAME.match(name)}
+            wanted = {name: NAME.match(name).group(3) for name in reference if NAME.match(name)}
+            if names != wanted:
+                missing = sorted(set(wanted) - set(names))
+                extra = sorted(set(names) - set(wanted))
+                raise Failure(f"the spares differ from {arguments.same_as}: {len(missing)} missing "
+                              f"({', '.join(missing[:3])}), {len(extra)} more ({', '.join(extra[:3])})")
     except Failure as failure:
         print(f"spare_stock: {failure}")
         return 1
     text = table(counts, ties)
+    if arguments.same_as:
+        text += f"the same {len(names)} spare and tie cells by name and kind as {arguments.same_as}\n"
     sys.stdout.write(text)
     if arguments.out:
         with open(arguments.out, "w") as handle:
