@@ -451,7 +451,8 @@ targets: clock-arrivals
 	@test -f $(ROUTE_LOG) || { echo "targets: $(ROUTE_LOG) is missing"; exit 1; }
 	awk '/^area +overflow +gcells/ {table = ""; keep = 1} keep {table = table $$0 "\n"} /^pass_bus / {keep = 0} END {printf "%s", table}' \
 	    $(ROUTE_LOG) > $(LOGS)/route_overflow.rpt
-	$(PYTHON) scripts/check_targets.py --period-ns $(CLK_PERIOD_NS) \
+	$(PYTHON) scripts/check_targets.py --period-ns $(CLK_PERIOD_NS) $(if $(CONFIG_SETTINGS),--overlay $(CONFIG_SETTINGS)) \
+	    --utilization $(if $(filter dba_compact,$(CONFIG)),0.55,0.46) \
 	    --floorplan $(FLOORPLAN_DEF) --cells $(BUILD)/final/dba.v \
 	    $(foreach corner,$(CLOCK_CORNERS),--clock-arrivals $(BUILD)/clock_final_$(corner).csv) \
 	    --overflow-report $(LOGS)/route_overflow.rpt

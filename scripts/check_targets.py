@@ -10,10 +10,11 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_floorplan import read_settings  # noqa: E402
 
-# Targets of the requirements
+# Targets of the requirements. The starting utilization (--utilization) and
+# the aspect ratio (die_aspect of the settings) are the configuration's: 46%
+# at 1.5:1 for dba, 55% at 1.25:1 for dba_compact.
 UTILIZATION = 0.46
 UTILIZATION_TOLERANCE = 0.01
-ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
 SLVT_SHARE_MAX = 0.32
 
@@ -97,16 +98,18 @@ def check_outline(path, settings, sizes, report):
         raise Missing(f"no LEF size for {', '.join(sorted(unknown)[:5])}")
 
     utilization = area / core
+    wanted = settings["utilization_target"]
     report("utilization", f"{100 * utilization:.1f} %",
-           f"{100 * (UTILIZATION - UTILIZATION_TOLERANCE):.0f} to {100 * (UTILIZATION + UTILIZATION_TOLERANCE):.0f} %",
-           abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE + 1e-9)
+           f"{100 * (wanted - UTILIZATION_TOLERANCE):.0f} to {100 * (wanted + UTILIZATION_TOLERANCE):.0f} %",
+           abs(utilization - wanted) <= UTILIZATION_TOLERANCE + 1e-9)
     die = re.search(r"^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M)
     if not die:
         raise Missing(f"{path} has no DIEAREA")
     x0, y0, x1, y1 = (float(value) / dbu for value in die.groups())
     aspect = (x1 - x0) / (y1 - y0)
-    report("aspect_ratio", f"{aspect:.3f}", f"{ASPECT} within {100 * ASPECT_TOLERANCE:.0f}%",
-           abs(aspect - ASPECT) <= ASPECT_TOLERANCE * ASPECT)
+    wanted = float(settings["die_aspect"])
+    report("aspect_ratio", f"{aspect:.3f}", f"{wanted} within {100 * ASPECT_TOLERANCE:.0f}%",
+           abs(aspect - wanted) <= ASPECT_TOLERANCE * wanted)
     fixed = (float(settings["die_width"]), float(settings["die_height"]))
     report("die", f"{x1 - x0:.3f} x {y1 - y0:.3f} um", f"{fixed[0]:.3f} x {fixed[1]:.3f} um",
            abs(x1 - x0 - fixed[0]) <= 0.0005 and abs(y1 - y0 - fixed[1]) <= 0.0005)
@@ -238,6 +241,8 @@ def main(argv):
                         help="clock arrival report of a corner (clock_final_CORNER.csv), once for each")
     parser.add_argument("--overflow-report", required=True, help="the route step's overflow table")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--overlay", help="a configuration's own settings, read after --settings")
+    parser.add_argument("--utilization", type=float, default=UTILIZATION, help="the starting utilization wanted")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     args = parser.parse_args(argv)
 
@@ -260,6 +265,9 @@ def main(argv):
     try:
         sizes = lef_sizes(lefs)
         settings = read_settings(args.settings)
+        if args.overlay:
+            settings.update(read_settings(args.overlay))
+        settings["utilization_target"] = args.utilization
     except (Missing, OSError) as missing:
         sizes, settings = None, None
         report("outline", "-", "-", False, str(missing))
