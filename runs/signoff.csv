@@ -59,6 +59,21 @@ dba_1200_eco2,setup_slack_ns,0.023388
 dba_1200_eco2,synth_cells,65218
 dba_1200_eco2,timed_endpoints,70752
 dba_1200_eco2,wire_length_um,632469
+dba_compact,bench_side_rebuild_cycles,64
+dba_compact,bench_update_latency_cycles,90
+dba_compact,cell_area_um2,11212.4
+dba_compact,core_area_um2,36627.9
+dba_compact,die_area_um2,38737.6
+dba_compact,excepted_endpoints,2012
+dba_compact,exceptions,29
+dba_compact,hold_slack_ns,0.008408
+dba_compact,max_delays_ns,10.75
+dba_compact,period_ns,0.943
+dba_compact,power_mw,74.0285
+dba_compact,setup_slack_ns,0.08615
+dba_compact,synth_cells,63419
+dba_compact,timed_endpoints,70737
+dba_compact,wire_length_um,631622
 dba_eco1,bench_side_rebuild_cycles,64
 dba_eco1,bench_update_latency_cycles,90
 dba_eco1,cell_area_um2,11105.5
