@@ -492,14 +492,14 @@ CI_JOBS ?= 2
 ci: test eco1-src eco2-src
 	$(MAKE) --no-print-directory -j$(CI_JOBS) ci-lane-dba ci-lane-1200
 ci-lane-dba:
-	$(MAKE) --no-print-directory CONFIG=dba signoff-ci flow-ci
-	$(MAKE) --no-print-directory CONFIG=dba_eco1 SIGNOFF_CI_CHECKS=$(SIGNOFF_CI_CHECKS_ECO) signoff-ci
-	$(MAKE) --no-print-directory CONFIG=dba_1200_eco1 SIGNOFF_CI_CHECKS=$(SIGNOFF_CI_CHECKS_ECO) signoff-ci
-	$(MAKE) --no-print-directory CONFIG=dba_1200_eco2 SIGNOFF_CI_CHECKS=$(SIGNOFF_CI_CHECKS_ECO) signoff-ci
+	$(MAKE) --no-print-directory -j1 CONFIG=dba signoff-ci flow-ci
+	$(MAKE) --no-print-directory -j1 CONFIG=dba_eco1 SIGNOFF_CI_CHECKS=$(SIGNOFF_CI_CHECKS_ECO) signoff-ci
+	$(MAKE) --no-print-directory -j1 CONFIG=dba_1200_eco1 SIGNOFF_CI_CHECKS=$(SIGNOFF_CI_CHECKS_ECO) signoff-ci
+	$(MAKE) --no-print-directory -j1 CONFIG=dba_1200_eco2 SIGNOFF_CI_CHECKS=$(SIGNOFF_CI_CHECKS_ECO) signoff-ci
 ci-lane-1200:
-	$(MAKE) --no-print-directory CONFIG=dba_1200 SIGNOFF_CI_CHECKS=$(SIGNOFF_CI_CHECKS_1200) signoff-ci flow-ci
-	$(MAKE) --no-print-directory CONFIG=dba_compact SIGNOFF_CI_CHECKS=$(SIGNOFF_CI_CHECKS_COMPACT) signoff-ci flow-ci
-	$(MAKE) --no-print-directory CONFIG=dba_eco2 SIGNOFF_CI_CHECKS=$(SIGNOFF_CI_CHECKS_ECO_MUTANTS) signoff-ci
+	$(MAKE) --no-print-directory -j1 CONFIG=dba_1200 SIGNOFF_CI_CHECKS=$(SIGNOFF_CI_CHECKS_1200) signoff-ci flow-ci
+	$(MAKE) --no-print-directory -j1 CONFIG=dba_compact SIGNOFF_CI_CHECKS=$(SIGNOFF_CI_CHECKS_COMPACT) signoff-ci flow-ci
+	$(MAKE) --no-print-directory -j1 CONFIG=dba_eco2 SIGNOFF_CI_CHECKS=$(SIGNOFF_CI_CHECKS_ECO_MUTANTS) signoff-ci
 
 # The whole sign-off of the final layout, then the project's own scripts on
 # the final netlist. The sign-off command exits 0 on SIGNOFF OPEN; each miss
@@ -526,7 +526,7 @@ layout-%:
 	$(if $(filter $*_eco1,$(SIGNOFF_CONFIGS)),$(MAKE) --no-print-directory CONFIG=$*_eco1 gds digest-check)
 	$(if $(filter $*_eco2,$(SIGNOFF_CONFIGS)),$(MAKE) --no-print-directory CONFIG=$*_eco2 gds digest-check)
 # A released configuration's rebuilt final DEF must equal its digest
-digest-check:
+digest-check: gds
 	$(if $(filter $(CONFIG),$(RELEASED)),$(PYTHON) scripts/def_digest.py check --table $(DIGESTS) --config $(CONFIG) $(BUILD)/final/dba.def,@echo "digest-check: $(CONFIG) is not a released configuration")
 judge-%:
 	@echo "signoff: $*"
