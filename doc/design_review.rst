@@ -15,7 +15,9 @@ specification, and EC-6 from reading release 1.1's run records. MO-1 to
 MO-7 come from a review of the first plan of the spare cells and ECO 2 by a
 reviewer who read the requirements, that plan with the sections that it
 builds on, the released interface specification, plan, ECO 1 record and
-configuration, and the released CSR RTL.
+configuration, and the released CSR RTL. CD-1 to CD-4 come from a review of
+the first plan of the derivative ``dba_compact`` by a reviewer who had not
+written it.
 
 The testbench runs named below are those of the top-level testbench. In every
 run an assertion checks on every cycle that the pass-through bus takes exactly
@@ -497,3 +499,71 @@ two cycles.
      - ECO 2 bench: ``status_clear`` (a refused 16-bit and 8-bit write of 1
        keeps the flag; a clearing write whose address phase falls in the
        ERROR's second cycle clears it) and ``status_errors``.
+
+Derivative dba_compact
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - CD-1
+     - The derivative keeps ``dba``'s macro row, so the joint that stage 1
+       stands on stays 100.9 um from the core's west edge and all of the
+       lost width falls east of it. The core is 17% narrower, but the band
+       and strip east of the joint lose about 37% of their area, and the
+       sweep, cross unit, publisher and control registers would take that
+       alone while the arrays kept their 60%.
+     - medium
+     - Every unit's region is sized from its synthesized area at one
+       density, the lowest at which the cross unit is no denser (51.7%).
+       The floorplan check recomputes each region's starting density from
+       the scan-swap DEF and fails one over its stated cap (55%, 60% for
+       the pass stages). Only the arrays and pass stages are fenced.
+     - R27: units start at 38.8% to 52.3% and the stages at 59.8% and
+       59.7%. Worst setup at placement is +14.7 ps, against -221.9 ps and
+       -426.2 ps with every unit fenced.
+   * - CD-2
+     - The derivative could change what the released configurations build,
+       through the flow scripts and settings that they share. The
+       ``[frozen]`` tables would not notice, because they compare each ECO
+       revision with a start DEF rebuilt in the same run.
+     - medium
+     - The derivative's steps and settings are new files
+       (``flow/unit_regions.tcl``, ``flow/spares_fixed.tcl``,
+       ``flow/settings_dba_compact.tcl``), and shared scripts change only
+       where ``dba`` does nothing different. ``signoff/released_defs.csv``
+       holds the sha256 of release 1.3's six final DEFs. ``make signoff``
+       compares every rebuilt released DEF with it, and each ECO step checks
+       its start's DEF first and stops before it changes anything.
+     - R28, in which each comparison was seen to fail once, and the release
+       run R29.
+   * - CD-3
+     - ``dba_eco1``'s spare grid and its stock cannot both hold in the
+       smaller area. The first plan also placed the spares before detailed
+       placement in one place and before global placement in another, and
+       tied every input, a spare flop's clock and scan pins included, which
+       would leave the flops off the clock tree and the chains.
+     - minor
+     - Each region keeps its group count and stock, and its pitch is derived
+       from the area of its unit boxes. The spares are fixed before global
+       placement, and ties take every input except a flop's clock, scan
+       input and scan enable.
+     - R27: ``scripts/spare_stock.py --same-as`` finds the stock equal to
+       ``dba_eco1``'s by name and kind, and fails against
+       ``dba_1200_eco1``'s (107 missing, 39 more). R28: scan shift through
+       the chains that hold the spare flops.
+   * - CD-4
+     - The plan's statements on releases contradicted each other, on which
+       released configurations stay buildable and on whether ``make
+       signoff`` covers six configurations or seven.
+     - minor
+     - Release 1.1's two configurations and release 1.3's four stay
+       buildable to their released DEFs, and ``make signoff`` signs off all
+       seven, ``dba_compact`` included.
+     - R29.

@@ -7,14 +7,16 @@ one block to the east. It runs on the compute clock ``clk`` at 1.06 GHz and
 has an AHB-Lite configuration port on the fabric clock ``hclk`` at 400 MHz,
 asynchronous to ``clk``. Its behaviour at the ports and registers is given in
 the interface specification, and its design, floorplan and clocking in the
-plan. These notes give what the chip must provide and what it gets, for a
-team that has only the hand-off.
+plan. A second chip of the family takes a smaller derivative of the block,
+``dba_compact`` (see `The compact derivative`_). These notes give what the
+chip must provide and what it gets, for a team that has only the hand-off.
 
 Hand-off views
 --------------
 
-The block is 262.872 x 175.230 um. Every view is built from the signed-off
-layout by ``make handoff`` into ``build/dba/handoff/``.
+The block is 262.872 x 175.230 um in every configuration except the compact
+derivative, which is 220.050 x 176.040 um. Every view is built from the
+signed-off layout by ``make handoff`` into ``build/dba/handoff/``.
 
 .. list-table::
    :header-rows: 1
@@ -695,12 +697,177 @@ revision*). ``make handoff`` writes the views of all four revisions into
   Elsewhere every group is whole. A later fix maps onto what is left, so it
   starts from the ECO 2 revision's database.
 
+The compact derivative
+----------------------
+
+The second chip takes ``dba_compact``, the ECO 2 revision's function and
+register map (``ID`` reads 0x0DBA0003) at 1.06 GHz, laid out again from
+synthesis in a smaller outline with spare cells designed in. Its clocks,
+resets, port budgets and cycle timing are those of ``dba``, and its views are
+checked by the same steps. ``make handoff`` writes them into
+``build/dba_compact/handoff/`` with those of the ECO revisions, and ``make
+handoff-config CONFIG=dba_compact`` writes them alone. What the second chip
+takes differently:
+
+- The outline is 220.050 x 176.040 um (38,737.6 um²).
+- The pins have the names, edges and layers of `Pins`_ and are spread over
+  each edge by the same rules, in proportion to its length, so the north
+  pins close up on the narrower die. The pass-bus pins stand level with the
+  macro row as in ``dba``, and the stream pins above them. On the north edge
+  the scan pins take the west 40%, the clocks and resets the middle, and the
+  AHB-Lite pins run from 60% of the width to 10 um from the east corner. The
+  derivative has its own pin order file, ``dba_pins.csv`` in
+  ``build/dba_compact/handoff/``, which gives every pin's place.
+- The views are the derivative's own, under the file names of `Hand-off
+  views`_: GDS, LEF, netlist, SPEF, Liberty at SS and FF, the SDCs of both
+  modes at both corners, pin order and figures.
+- The M9 supply straps keep their width and pitch over the narrower die, and
+  the LEF gives their number and places.
+- Chains 0 to 14 hold 842 or 843 flops and chain 15 holds 877, spare flops
+  included, so one scan load takes 877 cycles, 8.77 us.
+
+The figures of the derivative come from its sign-off, R28:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - worst setup slack inside the block, ``func``
+     - +86.2 ps
+     - +247.4 ps
+   * - worst hold slack inside the block, ``func``
+     - +22.1 ps
+     - +8.4 ps
+   * - mean clock insertion at the registers, ``clk`` and ``hclk``
+     - 217.9 ps, 206.9 ps
+     - 137.3 ps, 125.9 ps
+   * - largest optimism of the Liberty models
+     - 0.7 ps
+     - 0.9 ps
+   * - static drop, worse rail
+     - 1.35% (8.5 mV)
+     -
+   * - power on the workload
+     - 74.0 mW (estimate, typical-only SRAM views)
+     -
+
+The models are written from the layout of R28 by ``make handoff-config
+CONFIG=dba_compact``. The skew of ``clk`` at the registers is 44.6 ps at SS,
+over the block's own target of 40 ps (R28); the chip sees it only through
+the port budgets, which sign-off's port skew check holds (22.6 ps of a
+47.2 ps window).
+
+Every spare cell is free at hand-off, with its inputs tied and its outputs
+open. The groups, kinds and names are those of ``dba_eco1``
+(``spare_<region>_<group>_<kind><n>``), 762 cells in all, 678 spares and 84
+ties, placed on the derivative's own grid. The csr and ctrl groups stand by
+the configuration registers at the north edge, the ctrl groups also by the
+publisher on the east edge, the front groups by the front end in the west,
+the array groups in the array regions, and the sweep and cross groups east
+of the arrays and in the east strip. Spare flops are scan flops on ungated
+leaves of ``hclk`` (csr) or ``clk`` (the others), in the chains of their
+clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - groups
+     - flops
+     - NAND2
+     - NOR2
+     - INV
+     - AOI22
+     - OAI22
+     - XOR2
+     - BUFx4f
+     - ties
+   * - csr
+     - 12
+     - 12
+     - 72
+     - 60
+     - 84
+     - 12
+     - 24
+     - 12
+     - 12
+     - 24
+   * - ctrl
+     - 5
+     - 10
+     - 10
+     - 10
+     - 10
+     - 5
+     - 10
+     - 5
+     - 5
+     - 10
+   * - front
+     - 8
+     - 16
+     - 16
+     - 16
+     - 16
+     - 8
+     - 16
+     - 8
+     - 8
+     - 16
+   * - array
+     - 6
+     - 12
+     - 12
+     - 12
+     - 12
+     - 6
+     - 12
+     - 6
+     - 6
+     - 12
+   * - sweep
+     - 4
+     - 8
+     - 8
+     - 8
+     - 8
+     - 4
+     - 8
+     - 4
+     - 4
+     - 8
+   * - cross
+     - 7
+     - 14
+     - 14
+     - 14
+     - 14
+     - 7
+     - 14
+     - 7
+     - 7
+     - 14
+   * - total
+     - 42
+     - 72
+     - 132
+     - 120
+     - 144
+     - 42
+     - 84
+     - 42
+     - 42
+     - 84
+
 Figures of the release
 ----------------------
 
 The figures above come from the ``dba`` layout of release 1.1, whose whole
-sign-off and views are record R19, and the 1.2 GHz grade's section gives
-its own. Each ``make
+sign-off and views are record R19, and the sections of the 1.2 GHz grade
+and the compact derivative give their own. Each ``make
 handoff`` writes them again into ``dba_figures.csv`` and
 ``build/dba/handoff_work/model.rst``.
 
@@ -726,5 +893,6 @@ handoff`` writes them again into ``dba_figures.csv`` and
      - 73.9 mW (estimate, typical-only SRAM views)
      -
 
-Nothing in these notes is open at the release. The block's known weaknesses
+Apart from the compact derivative's skew of ``clk`` (R28), nothing in these
+notes is open at the release. The block's known weaknesses
 are listed in the README of the repository.

@@ -14,9 +14,11 @@ two register stages.
 The block is one level, ``dba``, closed flat on ASAP7 at 1.06 GHz with eight
 SRAM macros and about 63,000 synthesized standard cells (R01). A faster bin
 of the chip takes the same block with the compute clock at 1.2 GHz, as the
-speed grade ``dba_1200`` (see `Speed grade: 1.2 GHz`_). The layout swaps in
-scan flops and adds clock trees and hold and repair buffers, and the record
-of the final run gives the placed count. What is seen at the ports and
+speed grade ``dba_1200`` (see `Speed grade: 1.2 GHz`_), and a second chip of
+the family takes a smaller derivative, ``dba_compact`` (see
+`Derivative: dba_compact`_). The layout swaps in scan flops and adds clock
+trees and hold and repair buffers, and the record of the final run gives the
+placed count. What is seen at the ports and
 registers is given in the interface specification. This document is the design
 behind it, with its clocking and floorplan.
 
@@ -815,8 +817,8 @@ All macro pins are on one edge, on M4. Every other macro is mirrored so that
 the pins of the ladder pairs (0, 1) and (2, 3) and of the book pair face each
 other across channels of 15 to 20 um, where the address, data and hold buffers
 sit. Ladder 1 and ladder 2, and ladder 3 and book 0, stand back to back. The
-synthetic column faces west into a channel of its own against the back of
-book 1. The row is then 7 x 16.72 = 117 um of macros and four channels of
+synthetic column stands with its back against book 1's and faces east into
+a channel of its own. The row is then 7 x 16.72 = 117 um of macros and four channels of
 17 um, and it ends at x = 187.7 um, which leaves 72.4 um of core east of the
 synthetic column.
 
@@ -839,8 +841,10 @@ the 84 um row.
 The two stages are compact groups placed by the floorplan (DR-11). Stage 1 is
 north of the row, between the array regions and the sweep, above the joint
 where ladder 3 and book 0 stand back to back, so that no pin channel comes up
-beneath it. Stage 2 is east of the synthetic column. Neither region overlaps
-an array region or a macro pin channel. The global-route overflow over the
+beneath it. In ``dba``'s layouts, since release 1.1, the arrays at 60% do not
+fit beside that joint, so stage 1 stands on the joint of book 1 and the
+synthetic column (x = 154.02 um) instead. Stage 2 is east of the synthetic
+column. Neither region overlaps an array region or a macro pin channel. The global-route overflow over the
 arrays and the pass bus must reach zero before detailed routing, and each run
 record reports it.
 
@@ -1441,3 +1445,145 @@ project's copy of the netlist gives the spare flop that holds ``bus_error``
 the register's synthesized name, from the step's list of used spares; the
 proof takes registers free, so the name guides its search and proves
 nothing by itself (R25).
+
+Derivative: dba_compact
+-----------------------
+
+A second chip of the family takes the ECO 2 revision's function in a smaller,
+squarer outline. We build it again from synthesis at 1.06 GHz, with spare
+cells designed in, as the configuration ``dba_compact``, from the
+twice-patched RTL, bench and model that ``make`` writes into
+``build/eco2/src/`` (``ID`` reads 0x0DBA0003). It is a new implementation,
+not an ECO, so it has no ``[frozen]`` table. Every limit of ``dba`` holds
+except the die, at most 39,000 um².
+
+Synthesis gives 9,277.0 um² of cells, 980.1 um² more for 13,445 registers at
+scan size, and 9,831.4 um² of macros, 20,088.5 um² in all. At 55% and 1.25:1
+inside the 2.7 um margin the core would be 36,524 um² (214.1 x 170.4 um).
+Rounded up to whole rows and sites it is 214.650 x 170.640 um (632 rows,
+3,975 sites), and the die 220.050 x 176.040 um, 38,737.6 um² at 1.2500:1.
+Placement starts at 54.8%, on a die 16% smaller than ``dba``'s 46,063.1 um².
+
+The macro row is exactly ``dba``'s, at the same distances from the core's
+west edge and with 17 um channels. It ends at x = 187.74 um and the band
+starts at y = 88.02 um, so the strip east of the synthetic column is 29.6 um
+wide (to x = 217.35 um) against 72.4 um. The joint of ladder 3 and book 0,
+which stage 1 stands on, stays 100.9 um from the core's west edge (x = 103.58
+um). The core is 42.8 um (17%) narrower, all of it east of the joint, so the
+band and strip there lose about 37% of their area (CD-1). With the arrays at
+60% and the rest left to the placer, the sweep, cross unit, publisher and
+control registers would take that loss alone. Every unit therefore gets a
+region sized from its synthesized area, all at one density. Note that
+``dba`` stands stage 1 on the joint of book 1 and the synthetic column (see
+`Pass-bus route and stages`_), and ``dba_compact`` on the joint of ladder 3
+and book 0, as that section asks.
+
+A cell named in the hierarchy takes the unit of its prefix. Synthesis leaves
+most logic flat (``_12345_``), and ``scripts/unit_areas.py`` gives a flat
+cell the unit of most of its neighbours on small nets, until nothing changes
+(7 rounds). 20 tie and unconnected cells have no unit.
+``flow/unit_regions.tcl``, run only for ``dba_compact`` before global
+placement, lays out the boxes. Stage 1 is a square at 60%, ``dba``'s stage
+density, on the joint at the band's south edge, and stage 2 another east of
+the synthetic column at the strip's south end. The ask array, with the bid
+array above it, stands over stage 1 and a pocket of the front end (ingress,
+ladders, scheduler, book wrappers, memory clear), which also has a 4 um
+column along the west edge for the update pins. East of the arrays the sweep
+and the cross unit share the band under the control registers (CSR,
+configuration, reset synchronizer) at the north edge, and the cross unit also
+takes the strip above stage 2. The publisher is a box on the east edge, level
+with the middle of its pins and twice as tall as wide. The one density is
+the lowest at which the cross unit, which takes the remaining room, is no
+denser: 51.7% (reported 0.517).
+
+============  ==============  ==========  =======  ======
+unit          starting (um²)  room (um²)  density  fenced
+============  ==============  ==========  =======  ======
+cross unit    2,245.5         4,424.2     50.8%    no
+sweep         2,043.0         3,947.8     51.7%    no
+ask array     1,989.0         3,906.0     50.9%    yes
+bid array     1,972.3         3,843.5     51.3%    yes
+control       831.4           1,588.9     52.3%    no
+front end     684.4           1,764.9     38.8%    no
+publisher     249.7           486.5       51.3%    no
+pass stage 1  117.6           196.5       59.8%    yes
+pass stage 2  121.8           203.9       59.7%    yes
+============  ==============  ==========  =======  ======
+
+The floorplan check (``make check``) recomputes each density from the
+scan-swap DEF and fails a region over its cap, 55% for a unit and 60% for a
+stage. It also holds the aspect ratio within 1% and reports the starting
+utilization.
+
+We judged three placements by worst setup after placement (R27). With every
+unit fenced at a first set of boxes it was -221.9 ps, on the publisher's beat
+select across a column 7 um wide and 69 um tall and on cross unit paths.
+Fenced at the boxes above, with the cross unit's share split between the band
+and both parts of the strip, it was -426.2 ps, from the sweep to the cross
+dirty bits across a cross region 155 um tall. With only the arrays and stages
+fenced, as in ``dba``, and the timing-driven placer free inside the room that
+the other boxes define, it was +14.7 ps, TNS 0 (``dba`` +44.6 ps). This is
+the floorplan. The east units' boxes are the plan's accounting of room and
+the source of the spare grid, and they are not fences.
+
+The pins are ``dba``'s by edge and layer (see `Pins`_), spread by
+``flow/io.tcl`` in proportion to the die: the pass bus on M6 level with the
+macro row, the streams on M4 above it, scan over the west 40% of the north
+edge, clocks and resets in its middle, and AHB-Lite from 60% of the width to
+10 um from the east corner. The power grid keeps all of ``dba``'s widths and
+pitches. Its static drop on the worse rail is 1.35% (8.5 mV), the same as
+``dba``'s, at the upper synthetic macro (R28).
+
+The clock trees are built as in ``dba``. The tree of ``clk`` comes out
+30.9 ps wide on the placed design, against 18.2 ps in ``dba``, between gated
+leaves of the two arrays, and routing adds about 14 ps, so the skew at the
+registers is 44.6 ps at SS, over our 40 ps target, and 30.5 ps at FF. A
+tighter bound on the tree built the same tree, and a second pass that evened
+it out to 22 ps or 30 ps moved enough clock cells to leave one or two tracks
+of global-route overflow at the east edge of stage 1 (R28). The miss is open.
+Setup, hold and sign-off's port skew check (22.6 ps of a 47.2 ps window) are
+met with it.
+
+Spares designed in
+~~~~~~~~~~~~~~~~~~
+
+``flow/spares_fixed.tcl`` repeats ``dba_eco1``'s spares group for group, in
+regions, kinds, stock and names (``spare_<region>_<group>_<kind><n>``): 42
+groups, 762 cells, 678 spares (72 flops) and 84 ties. ``dba_eco1``'s grid
+and the same stock cannot both fit the smaller area (CD-3), so each region's
+pitch starts at the square root of its boxes' area per group and shrinks by
+5% steps until the boxes hold a point for every group.
+
+======  ======  ===============  =======  =====================
+region  groups  cells per group  pitch    unit boxes
+======  ======  ===============  =======  =====================
+csr     12      26               8.0 um   control
+ctrl    5       15               20.4 um  control and publisher
+front   8       15               14.9 um  front end
+array   6       15               35.9 um  bid and ask arrays
+sweep   4       15               26.9 um  sweep
+cross   7       15               25.1 um  cross unit
+======  ======  ===============  =======  =====================
+
+A group goes into free sites of one to three rows at its point, fixed
+(LOCKED) before global placement. It is kept from repair (dont_touch), which
+the scan stitch and the tree step lift only while they rewire ``scan_en`` and
+the scan links. Ties take every input except a flop's clock, scan input and
+scan enable, at the levels of `Spare cells`_. Spare flops hang on their
+clock's root net (``hclk`` in csr groups), so the tree builder makes them
+sinks of ungated leaves, and the stitch puts them into chains of their clock:
+842 to 843 flops on each ``clk`` chain, 877 on ``hclk``.
+``scripts/spare_stock.py --same-as`` checks that the stock is ``dba_eco1``'s
+by name and kind.
+
+Released builds
+~~~~~~~~~~~~~~~
+
+Release 1.1's two configurations (``dba``, ``dba_1200``) and release 1.3's
+four ECO revisions stay buildable to their released DEFs, and ``make
+signoff`` signs off all seven (CD-2, CD-4).
+``signoff/released_defs.csv`` holds the sha256 of release 1.3's six final
+DEFs (``e0801a3``, R26). ``make signoff`` compares each rebuilt one, and each
+ECO step checks its start's DEF first and stops before it changes anything.
+The derivative's settings and steps are files of its own, and the shared
+scripts change only where ``dba`` does nothing different.
