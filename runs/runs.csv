@@ -33,3 +33,4 @@ r25,5dd0843,12,dba_eco2 and dba_1200_eco2 on 9c6714e's layouts: dba_eco2 whole s
 r26,e0801a3,12,release 1.3: clean clone; make signoff SIGNOFF_ARGS=--release over six configurations and make handoff (8 threads),88.4,0,6.6,0,0,71552,11105,"all six SIGNOFF PASS, record 17/17 each; scan shift, four-state, equivalence 1436/1436 and targets pass on every final layout; six DEFs equal to the working copy's; handoff of four ECO revisions pass, ECO 2 LEFs equal to ECO 1's; 122 + 3 minutes"
 r27,542e6b7,12,dba_compact floorplan: three placements (a: every unit fenced; b: every unit fenced with a compact publisher; c: arrays and pass stages fenced) and global route of c (working copy),14.7,0,1.7,0,,72768,,"placement WNS a -221.9, b -426.2, c +14.7 ps; one density 51.7%, units 38.8 to 52.3%, stages 59.8/59.7%; 762 spares as dba_eco1; overflow 0 over die, arrays and pass bus; hold FF on global routes after repair"
 r28,542e6b7,12,dba_compact: route and finish; whole signoff with --record; scan shift; four-state; equivalence; targets; handoff (working copy),86.2,0,8.4,0,0,72768,11212,"SIGNOFF PASS 28 checks; equivalence 1436/1436; scan 16 chains pass; targets: clk skew SS 44.6 ps over the 40 ps target (three attempts missed); six released DEFs equal to digests; each digest comparison seen to fail once; models 0.9 ps optimistic"
+r29,000b6c5,12,release 1.4: clean clone; make signoff SIGNOFF_ARGS=--release over seven configurations and make handoff (8 threads),86.2,0,8.4,0,0,72768,11212,"all seven SIGNOFF PASS, record 17/17 each (dba_1200_eco1 and dba_1200_eco2 judged again after an out-of-memory kill in the run); six DEFs equal to their digests, dba_compact equal to R28; scan, four-state, equivalence 1436/1436 on all; targets pass but dba_compact clk skew 44.6 ps; handoff of five pass; 116.5 + 7.5 minutes"

@@ -7,77 +7,105 @@ each pair-side in two systolic insertion arrays, derives cumulative notionals
 and four VWAPs per book, builds eight synthetic cross books, and publishes
 both to the trigger engines. The decoder's raw 288-bit feed crosses the block
 in exactly two register stages. It is one flat block, `dba`, on ASAP7 with
-eight SRAM macros, built in two speed grades from one RTL: `dba` at 1.06 GHz and `dba_1200` at 1.2 GHz, with
-the same outline, pins and cycle timing at the ports. Release 1.2 added ECO 1,
-provider exclusion (`CONTROL.EXCLUDE`, `ID` 0x0DBA0002), made as a functional
-ECO on each grade's signed-off release 1.1 database: the ECO 1 revisions
-`dba_eco1` and `dba_1200_eco1`. Release 1.3 puts spare cells into both ECO 1
-revisions, which the chip team freezes as the base, and makes ECO 2 on them
-in metal only (`ID` 0x0DBA0003, OKAY on writes to `ID` and the counters,
-`STATUS.BUS_ERROR` at 0x090): the ECO 2 revisions `dba_eco2` and
-`dba_1200_eco2`.
+eight SRAM macros, built in two speed grades from one RTL: `dba` at 1.06 GHz
+and `dba_1200` at 1.2 GHz, with the same outline, pins and cycle timing at
+the ports. ECO 1 (provider exclusion, `ID` 0x0DBA0002) and ECO 2 (a
+metal-only change on spare cells, `ID` 0x0DBA0003) were made on each grade's
+signed-off database: the ECO revisions `dba_eco1`, `dba_1200_eco1`,
+`dba_eco2` and `dba_1200_eco2`. Release 1.4 adds `dba_compact`, the ECO 2
+revision's function built again from synthesis at 1.06 GHz for a second
+chip, in a 1.25:1 outline 16% smaller than `dba`'s, with its spare cells
+designed in.
 
-| `dba_1200_eco2`, 1.2 GHz | `dba_eco2`, 1.06 GHz |
+| `dba_compact`, 220.050 x 176.040 um | `dba`, 262.872 x 175.230 um |
 |---|---|
-| ![routed layout of the 1.2 GHz grade after ECO 2, the spares that it used in magenta (R24, signed off in R24 and R25)](runs/r24-eco2-1200.png) | ![routed layout of the 1.06 GHz grade after ECO 2, the spares that it used in magenta (R24, signed off in R25)](runs/r24-eco2.png) |
+| ![routed layout of dba_compact, cells coloured by unit, spare cells in green (R28)](runs/r28-compact-final.png) | ![routed layout of dba at release 1.1 (R19)](runs/r19-final.png) |
 
-**Release 1.3 is commit `e0801a3`.** From a clean checkout of it with an
-empty `build/`, `make signoff SIGNOFF_ARGS=--release` signed off all six
-configurations (SIGNOFF PASS, record check 17 of 17 each), and `make handoff`
-wrote the views of all four ECO revisions (R26, 8 threads). The six layouts
-equal those of the working copy (R23 to R25) DEF for DEF. On every final
-layout the scan shift through 16 chains, the four-state check, the flow's
-equivalence proof against the patched RTL (1436 of 1436) and the targets
-script pass. The ECO 1 revisions with spares (`dba_eco1`, `dba_1200_eco1`)
-supersede release 1.2's as the base that the chip freezes, and the ECO 2
-revisions (`dba_eco2`, `dba_1200_eco2`) change only metal on them. Records
-and documents landed after `e0801a3` and change only `README.md`, `doc/`
-and `runs/`.
+**Release 1.4 is commit `000b6c5`.** From a clean checkout of it with an
+empty `build/`, `make signoff SIGNOFF_ARGS=--release` rebuilt all seven
+layouts; the six layouts of release 1.3 equal their recorded digests, and
+`dba_compact`'s equals the working copy's (R28). `dba`, `dba_1200`,
+`dba_eco1`, `dba_eco2` and `dba_compact` gave SIGNOFF PASS in the run (record
+check 17 of 17 each); the judges of `dba_1200_eco1` and `dba_1200_eco2` were
+killed for want of memory there and gave SIGNOFF PASS when judged again in
+the same clone (R29). `make handoff` wrote and checked the views of the four
+ECO revisions and `dba_compact`. On every final layout the scan shift, the
+four-state check and the flow's equivalence proof (1436 of 1436) pass, and
+the targets script passes everywhere but `dba_compact`'s skew of `clk` at
+SS, 44.6 ps against the project's 40 ps, which stays open (see *Known
+weaknesses*). Records and documents landed after `000b6c5` and change only
+`README.md`, `doc/`, `runs/` and `tools/README.rst`.
 
-Since release 1.2 (`4ada800`):
+Since release 1.3 (`e0801a3`):
 
-- Spare cells: the ECO 1 step places 762 spare and tie cells in `dba_eco1`
-  and 830 in `dba_1200_eco1` (1.1% of the placed cells) after ECO 1's own
-  cells, with every start cell locked: groups of two scan flops, two NAND2,
-  two NOR2, two inverters, one AOI22, two OAI22, one XOR2, one 4x buffer and
-  a tie pair, on a grid denser over the control logic. By the CSR the stock
-  is twice a trial mapping of ECO 2 onto the ECO 1 netlist (112 and 116
-  gates). Spare flops stand on ungated leaves and lie in the chains of their
-  clock. `flow/spares.tcl`; the plan's section *Spare cells and ECO 2* and
-  the design review MO-1 to MO-7. Both ECO 1 revisions are signed off and
-  handed off again, and their views supersede release 1.2's (R23).
-- ECO 2: `eco/eco2_rtl.patch`, `eco2_tb.patch` and `eco2_model.patch`, which
-  `make eco2-src` applies after ECO 1's to a copy in `build/eco2/src/`;
-  `flow/eco2.tcl` maps each gate of the patch onto the nearest free spare of
-  its kind, ties the replaced cells, and routes only the changed nets; no
-  cell is added, removed, resized or moved; new nets of more than eight
-  loads go behind spare buffers (R24). Both ECO 2 revisions are signed
-  off, proved equal to the twice-patched RTL and handed off, with their LEF
-  equal to the ECO 1 revisions' (R24, R25). The interface
-  specification's section *ECO 2 revision* gives the function.
-- The flow's equivalence proof of an ECO 2 netlist gives the spare flop
-  that holds the new register that register's name in its copy of the
-  netlist (`scripts/strip_ports.py --register-names`).
-- The patch finder reaches a net whose complement the start has through one
-  inverter, ignores spare flops, and gives the AHB address every word
-  address of the map in a quarter of its patterns, since random patterns
-  twice missed a change at a few addresses that sign-off's `rtl` check
-  caught (the plan's section *The trial*).
-- `rtl/`, `tb/`, `tests/cases` and ECO 1's patches are locked and unchanged
-  (`signoff lock` compares 60 files).
-- `make signoff` judges six configurations, two at a time; `make handoff`
-  writes four ECO revisions' views, the two grades side by side; the patched
-  copies are written under a lock, so parallel makes are safe. CI runs the
-  ECO 2 benches, with the mutants in `dba_eco2`.
+- `dba_compact`: its own configuration (`signoff/dba_compact.toml` with the
+  locked `signoff/dba_compact.limits.toml`, die at most 39,000 um²) and
+  settings (`flow/settings_dba_compact.tcl`). The die, 220.050 x 176.040 um,
+  comes from 54.8% starting utilization of the twice-patched RTL's
+  20,088.5 um² at 1.25:1. `dba`'s macro row is kept, stage 1 stands on the
+  joint of ladder 3 and book 0, and every unit gets boxes sized from its
+  synthesized area at one density, 51.7% (`scripts/unit_areas.py`,
+  `flow/unit_regions.tcl`). The arrays and the pass stages are fenced as in
+  `dba`; fencing the other units cost 220 to 430 ps at placement (R27). The
+  plan's section *Derivative: dba_compact* and the design review CD-1 to
+  CD-4 give the derivation.
+- Spare cells designed in: `flow/spares_fixed.tcl` repeats `dba_eco1`'s 42
+  groups and 762 spare and tie cells by name and kind, on a grid derived from
+  each region's new area, fixed before global placement; the spare flops are
+  sinks of ungated leaves and lie in chains of their clock.
+  `scripts/spare_stock.py --same-as` holds the stock to `dba_eco1`'s.
+- Released layouts held to their digests: `signoff/released_defs.csv` has
+  the sha256 of release 1.3's six final DEFs (`scripts/def_digest.py`).
+  `make signoff` compares every rebuilt one, and each ECO step checks its
+  start's DEF first and stops before it changes anything (R28).
+- The floorplan check reports the starting utilization and every unit's
+  starting density against its cap; the targets script takes the
+  configuration's utilization, aspect ratio and die.
+- R26 gained the worst path of each class before and after ECO 2 in both
+  grades.
+- `make signoff` signs off seven configurations and `make handoff` writes
+  the views of the four ECO revisions and `dba_compact`. CI runs in two
+  lanes and adds `dba_compact`'s bench and its flow through placement.
 
 ## Targets and results
 
-Figures of the ECO 1 revisions with spares come from R23 and of the ECO 2
-revisions from R24 and R25 (working copy; each configuration's own
-`--record` run, whose figures are in `runs/signoff.csv`). Release 1.3's
-clean run (R26) rebuilt all six layouts DEF for DEF equal to them. Release
-1.2's ECO 1 figures are in R21 and release 1.1's in R19. `runs/` holds the
-records.
+`dba_compact`'s figures come from R28 (its own `--record` run in the working
+copy at `542e6b7`, whose figures are in `runs/signoff.csv`) and `dba`'s from
+R19 (release 1.1, the same layout DEF for DEF in releases 1.3 and 1.4).
+
+| target | limit | `dba` | `dba_compact` | status |
+|---|---|---|---|---|
+| compute clock `clk`, setup at SS with 5% OCV and 28 ps uncertainty | 0.943 ns, slack >= 0 | +88.7 ps | +86.2 ps | met |
+| hold at FF (SS, TT), 8 ps uncertainty | slack >= 0 | +6.6 ps (+25.5, +14.1) | +8.4 ps (+22.1, +14.4) | met |
+| fabric clock `hclk` | 2.5 ns | no failing path | no failing path | met |
+| scan shift, both clocks | 10 ns | +5,717 ps setup, +6.6 ps hold | +5,352 ps, +8.4 ps | met |
+| port budgets (update 380 ps, publish 420 ps, pass bus 470 ps, AHB 1.25 ns, others 30%) | as the limits | sdc and constrained checks pass; port registers within 24.7 ps of the mean | the same checks; within 22.6 ps | met |
+| clock-domain crossings | 750 ps, functional mode | every path between clocks timed or bounded | the same | met |
+| throughput, `side_rebuild_cycles` / latency, `update_latency_cycles` | at most 64 / at most 96 | 64 / 90 | 64 / 90 | met |
+| outline | `dba`: 1.5:1 at 46%, die at most 46,200 um²; `dba_compact`: 1.25:1 at about 55%, die at most 39,000 um² | 262.872 x 175.230 um (46,063 um²), 45.9% | 220.050 x 176.040 um (38,738 um²), 1.250, 54.8% | met |
+| unit regions at their starting density (plan's caps) | 55%, pass stages 60% | arrays 59.1%, 59.3% (no cap in `dba`) | 38.8% to 52.3%, stages 59.8% and 59.7% | met |
+| SLVT share | at most 32% | 18.8% | 14.9% | met |
+| static IR drop per rail | at most 3% | 1.35% (8.5 mV) | 1.35% (8.5 mV) | met |
+| clock slew at register pins (TT) | at most 60 ps | 30.3 ps | 30.8 ps | met |
+| signal slew, worst of SS, TT, FF | at most 320 ps | not recorded in R19 | 242.1 ps | met |
+| routing, DRC, LVS | clean | 0 router markers, 0 DRC markers beyond stock, LVS pass | the same | met |
+| global-route overflow over the arrays and the pass bus | 0 before detailed routing | 0 and 0 (0 over the die) | 0 and 0 (0 over the die) | met |
+| clock skew at the registers, SS / FF (project target) | 40 ps | `clk` 37.7 / 27.8, `hclk` 3.7 / 3.5 ps | `clk` 44.6 / 30.5, `hclk` 6.6 / 5.2 ps | missed at SS, see below |
+| clock insertion at SS (project target) | a third of the period: 314 ps | `clk` 252.2, `hclk` 216.3 ps | 242.3, 208.7 ps | met |
+| SRAM clock lead on the registers at SS (project target) | 20 to 70 ps | 34.2 to 54.5 ps | 47.3 to 59.6 ps | met |
+| equivalence of the final netlist with its RTL (project target) | proved | 452 outputs and 984 SRAM pins, 0 undecided | the same, against the twice-patched RTL | met |
+| spare stock (derivative target) | `dba_eco1`'s groups, kinds, names and stock | no spares | 42 groups, 762 cells, 72 flops, equal by name and kind; all free | met |
+| timing models against flat timing (project target) | optimistic by at most 1 ps | 0.5 ps | 0.9 ps (FF), 0.7 ps (SS) | met |
+| placed cells | ceiling 100,000 | 70,607 (63,256 synthesized) | 72,768 (63,419, and 762 spares and ties) | met |
+| coverage | 90% lines and branches | 100% and 100% | 100% and 100% | met |
+| mutants caught, default draw | 85% of 30, 70% of 20 in control | 100% and 100% | 100% and 100% | met |
+| power on the workload at SS | reported | 73.9 mW | 74.0 mW | estimate |
+
+The ECO revisions' figures come from R23 (ECO 1 with spares) and from R24
+and R25 (ECO 2), each configuration's own `--record` run in the working
+copy. Release 1.3's clean run (R26) rebuilt all six layouts DEF for DEF equal
+to them, and release 1.4's run compares them with their digests. Release
+1.2's ECO 1 figures are in R21. `runs/` holds the records.
 
 | target | limit | `dba_1200_eco1` | `dba_eco1` | `dba_1200_eco2` | `dba_eco2` | status |
 |---|---|---|---|---|---|---|
@@ -125,6 +153,31 @@ the whole die and reported no marker.
 
 ## Known weaknesses
 
+- Open: in `dba_compact` the skew of `clk` at the registers is 44.6 ps at
+  SS, over the project's 40 ps target (30.5 ps at FF). Both ends are gated
+  leaves of the arrays; the tree comes out 30.9 ps wide (18.2 ps in `dba`)
+  and routing adds about 14 ps. Three attempts missed (R28): a tighter bound
+  on the tree built the same tree, and a second pass that evened the tree to
+  22 ps or to 30 ps left one or two tracks of global-route overflow at the
+  east edge of stage 1, so detailed routing did not start. Setup, hold and
+  sign-off's port skew check are met with it. `make targets` and so
+  `make signoff-config` for `dba_compact` exit with this failure listed.
+- The gcells at the east edge of stage 1 in `dba_compact` carry the pass
+  bus's turn into the band and the sweep's pocket. The signed-off layout has
+  no overflow there, but a small change of the clock tree tipped them over
+  by one or two tracks (R28).
+- `dba_compact` fences only the arrays and the pass stages. The other units'
+  boxes size the room and the spare grid but do not hold the cells: fenced,
+  the cross unit and the publisher missed setup by 220 to 430 ps at
+  placement (R27). The check reports each unit's starting density against
+  its box, not where the placer put the unit.
+- The unit of a flat cell of synthesis is the vote of its neighbours
+  (`scripts/unit_areas.py`), which is a heuristic; it sets the boxes and
+  the spare grid, not the function.
+- `dba_compact`'s Liberty model at FF is optimistic by 0.9 ps against flat
+  timing, inside the 1 ps target by 0.1 ps.
+- CI builds `dba_compact` only through placement; its routing, sign-off and
+  hand-off run only in `make signoff` and `make handoff`.
 - Hold at the fast corner keeps +6.7 ps in the 1.2 GHz grade's ECO 2
   revision (+7.6 in its ECO 1 revision) and +6.6 ps in both of `dba`'s
   (+7.8 and +6.6 ps in release 1.1). The repair margin is the measured loss from repair to sign-off
@@ -231,25 +284,28 @@ the whole die and reported no marker.
 Most commands work on one configuration, named by `CONFIG`: `dba` (1.06
 GHz, the default) or `dba_1200` (1.2 GHz), release 1.1's layouts;
 `dba_eco1` and `dba_1200_eco1`, their ECO 1 revisions with the spare cells;
-or `dba_eco2` and `dba_1200_eco2`, the ECO 2 revisions made in metal only on
-those. Each has its sign-off configuration `signoff/CONFIG.toml`, which
+`dba_eco2` and `dba_1200_eco2`, the ECO 2 revisions made in metal only on
+those; or `dba_compact`, the derivative in the smaller outline. Each has its sign-off configuration `signoff/CONFIG.toml`, which
 gives the compute period, and its build folder `build/CONFIG/`. For an ECO
 configuration, `make CONFIG=... gds` builds the database that it starts from
 first and then runs its ECO step.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model and script tests (both patched models' too), the sign-off's lock, design, bench, coverage and mutant checks, and the flow through placement with its equivalence proof, early sign-off, floorplan check, scan shift simulation and four-state reset check; then the same for `dba_1200` without the coverage and mutant checks; then lock, design and bench of the four ECO configurations, with the mutants in `dba_eco2` (15 minutes on b4f16ac). CI leaves out every routed layout: the grades' routing, the ECO steps, the whole sign-off, the hand-off and the review draws of mutants, which only `make signoff` and `make handoff` run |
+| `make ci` | the test command: model and script tests (both patched models' too), then two lanes side by side. One: the sign-off's lock, design, bench, coverage and mutant checks of `dba` and its flow through placement with its equivalence proof, early sign-off, floorplan check, scan shift simulation and four-state reset check, then lock, design and bench of `dba_eco1`, `dba_1200_eco1` and `dba_1200_eco2`. Two: the same for `dba_1200` and `dba_compact` without coverage and mutants, then `dba_eco2`'s bench with its mutants. CI leaves out every routed layout: the grades' and the derivative's routing, the ECO steps, the whole sign-off, the hand-off and the review draws of mutants, which only `make signoff` and `make handoff` run |
 | `make place` | synthesis, floorplan, power grid, scan swap, placement and chain stitching into `build/dba/` |
 | `make cts route finish gds` | clock trees, routing, fill and the GDS |
-| `make signoff` | all six configurations (`SIGNOFF_CONFIGS` picks others): first every layout, the two grades' chains side by side (`LAYOUT_JOBS`, 2), each ECO after the layout that it starts from; then `SIGNOFF_JOBS` (2) configurations judged side by side, each with the sign-off command (`SIGNOFF_ARGS=--release` for the release bars, `--record` to write `runs/signoff.csv`) and on the final layout the scan shift, four-state, equivalence and targets scripts and the picture. Each judge's log goes to `build/signoff-CONFIG.log`. Two judges at once peak at about 44 GB of 47; three ran out of memory |
+| `make signoff` | all seven configurations (`SIGNOFF_CONFIGS` picks others): first every layout, two chains side by side (`LAYOUT_JOBS`, 2), each ECO after the layout that it starts from, and each released layout compared with its digest in `signoff/released_defs.csv`; then `SIGNOFF_JOBS` (2) configurations judged side by side, each with the sign-off command (`SIGNOFF_ARGS=--release` for the release bars, `--record` to write `runs/signoff.csv`) and on the final layout the scan shift, four-state, equivalence and targets scripts and the picture. Each judge's log goes to `build/signoff-CONFIG.log`. Two judges at once peak at about 44 GB of 47; three ran out of memory |
 | `make signoff-config` | the same for `CONFIG` alone |
-| `make handoff` | the views of the four ECO revisions (`HANDOFF_CONFIGS` picks others), the two grades side by side: GDS, LEF, netlist, SPEF, Liberty at SS and FF, SDCs per mode and corner, pin order and a figures file, with their checks; every revision's pin order must equal release 1.1's, and an ECO 2 revision's LEF its ECO 1 revision's |
+| `make handoff` | the views of the four ECO revisions and `dba_compact` (`HANDOFF_CONFIGS` picks others), two at a time: GDS, LEF, netlist, SPEF, Liberty at SS and FF, SDCs per mode and corner, pin order and a figures file, with their checks; every ECO revision's pin order must equal release 1.1's, and an ECO 2 revision's LEF its ECO 1 revision's |
 | `make handoff-config` | the same for `CONFIG` alone |
 | `make eco1-src`, `make eco2-src` | the patched copies of the RTL, bench, model and tests in `build/eco1/src/` (ECO 1's patches) and `build/eco2/src/` (ECO 1's, then ECO 2's), each written under a lock, so makes side by side are safe |
 | `make CONFIG=dba_eco1 frozen` | writes `signoff/dba_eco1_frozen.toml` from the ECO step's record, after the ECO changes |
 | `make CONFIG=dba_eco1 spare-mix` | the spare mix against the synthesis onto the spare kinds of ECO 1's cones and the ECO step's trial of ECO 2 |
 | `python3 scripts/spare_stock.py build/CONFIG/final/dba.def` | the spare stock by region and kind, free and placed |
+| `python3 scripts/spare_stock.py build/dba_compact/final/dba.def --same-as build/dba_eco1/final/dba.def` | the same, failing unless the stock equals `dba_eco1`'s by name and kind |
+| `make CONFIG=... digest-check` | a released configuration's final DEF against its digest |
+| `make check` | the floorplan check of the placed layout: outline, pins, macros, keepouts, regions and, for `dba_compact`, every unit's starting density against its cap, scan and layers |
 | `make flow-1200`, `make signoff-1200`, `make handoff-1200` | the 1.2 GHz grade's release 1.1 layout, sign-off and views (`make CONFIG=dba_1200 ...` serves every other command) |
 | `make scan-sim NETLIST=...` | scan shift through all 16 chains of a netlist |
 | `make xcheck` | four-state reset check of the RTL (or `NETLIST=...`) |
