@@ -39,14 +39,19 @@ ECO_GRADE        := $(patsubst %_eco1,%,$(patsubst %_eco2,%,$(CONFIG)))
 ECO_START_CONFIG := $(if $(ECO_LEVEL),$(if $(filter 2,$(ECO_LEVEL)),$(ECO_GRADE)_eco1,$(ECO_GRADE)))
 # The derivative dba_compact is the ECO 2 revision's function, built again
 # from synthesis in a smaller outline: it takes build/eco2/src/ as its source.
+# Its low-power revision dba_compact_lp takes build/lp/src/, the same copy
+# with the low-power patch applied after ECO 2's.
+COMPACT_CONFIGS := dba_compact dba_compact_lp
 DERIVED_LEVEL := $(if $(filter dba_compact,$(CONFIG)),2)
 SRC_LEVEL   := $(or $(ECO_LEVEL),$(DERIVED_LEVEL))
-ECO_SRC     := build/eco$(SRC_LEVEL)/src
+SRC_NAME    := $(if $(filter dba_compact_lp,$(CONFIG)),lp,$(if $(SRC_LEVEL),eco$(SRC_LEVEL)))
+ECO_SRC     := build/$(SRC_NAME)/src
 ECO1_PATCHES := $(sort $(wildcard eco/eco1_*.patch))
 ECO2_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard eco/eco2_*.patch))
+LP_PATCHES   := $(ECO2_PATCHES) eco/lp_rtl.patch
 ECO_COPIED  := $(sort $(shell find rtl tb model tests -type f -not -name '*.pyc' -not -path '*/__pycache__/*'))
 RTL_BASE    := $(sort $(wildcard rtl/*.sv))
-ifeq ($(SRC_LEVEL),)
+ifeq ($(SRC_NAME),)
 RTL    := $(RTL_BASE)
 else
 RTL    := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_BASE))
@@ -56,14 +61,15 @@ START  := build/$(ECO_START_CONFIG)
 endif
 BUILD  := build/$(CONFIG)
 # The benches of the scan and four-state scripts: the patched copies for ECO 1
-TB_DIR := $(if $(SRC_LEVEL),$(ECO_SRC)/tb,tb)
+TB_DIR := $(if $(SRC_NAME),$(ECO_SRC)/tb,tb)
 LOGS   := $(BUILD)/logs
 RERUN  := $(PYTHON) scripts/rerun.py
 # Steps that only the derivative runs, before global placement
-PRE_PLACE_STEPS := $(if $(filter dba_compact,$(CONFIG)),unit_regions spares_fixed)
+PRE_PLACE_STEPS := $(if $(filter $(COMPACT_CONFIGS),$(CONFIG)),unit_regions spares_fixed)
 UNIT_LEFS = $(foreach vt,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-# A configuration may have settings of its own, which flow/settings.tcl reads last
-CONFIG_SETTINGS := $(wildcard flow/settings_$(CONFIG).tcl)
+# A configuration may have settings of its own, which flow/settings.tcl reads
+# last. The low-power revision's own file reads the derivative's first.
+CONFIG_SETTINGS := $(wildcard $(if $(filter dba_compact_lp,$(CONFIG)),flow/settings_dba_compact.tcl) flow/settings_$(CONFIG).tcl)
 SETTINGS := flow/settings.tcl flow/read.tcl $(PERIOD_FILE) $(CONFIG_SETTINGS)
 CORNERS  := $(SETTINGS) flow/corners.tcl constraints/dba_func.sdc constraints/dba_shift.sdc /opt/signoff/sdc.tcl
 comma    := ,
@@ -78,20 +84,21 @@ include tools/eco.mk
 # is written under a lock held across the check and the copy, so that makes
 # side by side (two ECO configurations, or make signoff's parallel judges)
 # never write one copy at once: the second waits and then finds it current.
-.PHONY: eco1-src eco2-src eco-src
-define eco_src_rule
-eco$(1)-src:
-	@mkdir -p build/eco$(1)
-	flock build/eco$(1)/src.lock $$(RERUN) build/eco$(1)/src.sha $$(foreach file,$$(RTL_BASE),--out build/eco$(1)/src/$$(file)) \
-	    $$(ECO_COPIED) $$(ECO$(1)_PATCHES) -- \
-	    "rm -rf build/eco$(1)/src build/eco$(1)/src.tmp && mkdir -p build/eco$(1)/src.tmp && cp -r rtl tb model tests build/eco$(1)/src.tmp/ && \
-	     for patch in $$(ECO$(1)_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d build/eco$(1)/src.tmp < \$$$$patch || exit 1; done && \
-	     mv build/eco$(1)/src.tmp build/eco$(1)/src"
+.PHONY: eco1-src eco2-src lp-src eco-src
+define src_rule
+$(1)-src:
+	@mkdir -p build/$(1)
+	flock build/$(1)/src.lock $$(RERUN) build/$(1)/src.sha $$(foreach file,$$(RTL_BASE),--out build/$(1)/src/$$(file)) \
+	    $$(ECO_COPIED) $$($(2)) -- \
+	    "rm -rf build/$(1)/src build/$(1)/src.tmp && mkdir -p build/$(1)/src.tmp && cp -r rtl tb model tests build/$(1)/src.tmp/ && \
+	     for patch in $$($(2)); do patch -p1 -s --no-backup-if-mismatch -d build/$(1)/src.tmp < \$$$$patch || exit 1; done && \
+	     mv build/$(1)/src.tmp build/$(1)/src"
 endef
-$(eval $(call eco_src_rule,1))
-$(eval $(call eco_src_rule,2))
+$(eval $(call src_rule,eco1,ECO1_PATCHES))
+$(eval $(call src_rule,eco2,ECO2_PATCHES))
+$(eval $(call src_rule,lp,LP_PATCHES))
 # The copy that CONFIG needs, if any
-eco-src: $(if $(SRC_LEVEL),eco$(SRC_LEVEL)-src)
+eco-src: $(if $(SRC_NAME),$(SRC_NAME)-src)
 
 # Synthesis
 synth: eco-src
@@ -137,7 +144,7 @@ place: floorplan
 	    constraints/dba_func.sdc flow/scan_swap.tcl flow/place.tcl flow/scan_stitch.tcl flow/detail_place.tcl \
 	    $(BUILD)/synth/dba.v scripts/unit_areas.py $(foreach step,$(PRE_PLACE_STEPS),flow/$(step).tcl) \
 	    tools/tools.mk tools/hooks/checks.tcl -- \
-	    "$(PYTHON) scripts/unit_areas.py $(BUILD)/synth/dba.v $(CONFIG_SETTINGS) $(UNIT_LEFS) --out $(BUILD)/units.tsv \
+	    "$(PYTHON) scripts/unit_areas.py $(BUILD)/synth/dba.v $(firstword $(CONFIG_SETTINGS)) $(UNIT_LEFS) --out $(BUILD)/units.tsv \
 	         > $(LOGS)/unit_areas.log || { cat $(LOGS)/unit_areas.log; exit 1; } && \
 	     $(call layout_cmd,flow/scan_swap.tcl,$(LOGS)/scan_swap.log) && \
 	     $(foreach step,$(PRE_PLACE_STEPS),UNIT_TABLE=$(BUILD)/units.tsv $(call layout_cmd,flow/$(step).tcl,$(LOGS)/$(step).log) &&) \
@@ -400,7 +407,7 @@ endif
 
 # Floorplan and scan targets
 check: place
-	$(PYTHON) scripts/check_floorplan.py $(BUILD)/place.def flow/settings.tcl $(if $(CONFIG_SETTINGS),--overlay $(CONFIG_SETTINGS)) \
+	$(PYTHON) scripts/check_floorplan.py $(BUILD)/place.def flow/settings.tcl $(foreach file,$(CONFIG_SETTINGS),--overlay $(file)) \
 	    --start $(BUILD)/scan_swap.def $(PICTURE_LEFS) \
 	    $(if $(PRE_PLACE_STEPS),--unit-boxes $(BUILD)/unit_boxes.tsv --unit-table $(BUILD)/units.tsv)
 
@@ -451,11 +458,20 @@ targets: clock-arrivals
 	@test -f $(ROUTE_LOG) || { echo "targets: $(ROUTE_LOG) is missing"; exit 1; }
 	awk '/^area +overflow +gcells/ {table = ""; keep = 1} keep {table = table $$0 "\n"} /^pass_bus / {keep = 0} END {printf "%s", table}' \
 	    $(ROUTE_LOG) > $(LOGS)/route_overflow.rpt
-	$(PYTHON) scripts/check_targets.py --period-ns $(CLK_PERIOD_NS) $(if $(CONFIG_SETTINGS),--overlay $(CONFIG_SETTINGS)) \
-	    --utilization $(if $(filter dba_compact,$(CONFIG)),0.55,0.46) \
+	$(PYTHON) scripts/check_targets.py --period-ns $(CLK_PERIOD_NS) $(foreach file,$(CONFIG_SETTINGS),--overlay $(file)) \
+	    --utilization $(if $(filter $(COMPACT_CONFIGS),$(CONFIG)),0.55,0.46) \
 	    --floorplan $(FLOORPLAN_DEF) --cells $(BUILD)/final/dba.v \
 	    $(foreach corner,$(CLOCK_CORNERS),--clock-arrivals $(BUILD)/clock_final_$(corner).csv) \
 	    --overflow-report $(LOGS)/route_overflow.rpt
+
+# Power of the final layout by unit and kind, the SRAM clocks' shares and the
+# clock trees by level, from the sign-off's power report of CONFIG
+.PHONY: power-table
+power-table:
+	@mkdir -p $(LOGS)
+	$(PYTHON) scripts/power_table.py build/signoff/$(CONFIG) $(BUILD)/final/dba.def \
+	    $(if $(CONFIG_SETTINGS),--settings $(firstword $(CONFIG_SETTINGS))) --csv $(BUILD)/power > $(LOGS)/power_table.rpt; \
+	    status=$$?; cat $(LOGS)/power_table.rpt; exit $$status
 
 clean:
 	rm -rf $(BUILD) $(LOGS)
@@ -544,6 +560,7 @@ signoff-config: gds
 	$(MAKE) --no-print-directory equivalence-final || status=1; \
 	$(MAKE) --no-print-directory targets || status=1; \
 	$(MAKE) --no-print-directory picture-final || status=1; \
+	$(if $(filter $(COMPACT_CONFIGS),$(CONFIG)),$(MAKE) --no-print-directory power-table || status=1;) \
 	exit $$status
 
 # The 1.2 GHz grade: its layout, sign-off and hand-off views in build/dba_1200/

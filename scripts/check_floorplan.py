@@ -420,7 +420,7 @@ def main(argv):
     parser.add_argument("def_file")
     parser.add_argument("settings")
     parser.add_argument("--only", action="append", choices=CHECKS)
-    parser.add_argument("--overlay", help="a configuration's own settings, read after SETTINGS")
+    parser.add_argument("--overlay", action="append", default=[], help="a configuration's own settings, read after SETTINGS")
     parser.add_argument("--start", help="the DEF of the scan swap, whose cells are the starting cells")
     parser.add_argument("--lef", action="append", default=[], help="cell sizes, for --start")
     parser.add_argument("--unit-boxes", help="the units' boxes of the plan, as the regions step wrote them")
@@ -428,8 +428,8 @@ def main(argv):
     args = parser.parse_args(argv)
     design = Design(open(args.def_file).read())
     settings = read_settings(args.settings)
-    if args.overlay:
-        settings.update(read_settings(args.overlay))
+    for overlay in args.overlay:
+        settings.update(read_settings(overlay))
     design.start = None
     design.unit_boxes = []
     design.flat_units = {}

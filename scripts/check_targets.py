@@ -241,7 +241,7 @@ def main(argv):
                         help="clock arrival report of a corner (clock_final_CORNER.csv), once for each")
     parser.add_argument("--overflow-report", required=True, help="the route step's overflow table")
     parser.add_argument("--settings", default="flow/settings.tcl")
-    parser.add_argument("--overlay", help="a configuration's own settings, read after --settings")
+    parser.add_argument("--overlay", action="append", default=[], help="a configuration's own settings, read after --settings")
     parser.add_argument("--utilization", type=float, default=UTILIZATION, help="the starting utilization wanted")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     args = parser.parse_args(argv)
@@ -265,8 +265,8 @@ def main(argv):
     try:
         sizes = lef_sizes(lefs)
         settings = read_settings(args.settings)
-        if args.overlay:
-            settings.update(read_settings(args.overlay))
+        for overlay in args.overlay:
+            settings.update(read_settings(overlay))
         settings["utilization_target"] = args.utilization
     except (Missing, OSError) as missing:
         sizes, settings = None, None
