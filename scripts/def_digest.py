@@ -63,6 +63,20 @@ def write(args):
     print(f"def_digest: {len(files)} configurations written to {args.out}")
 
 
+def add(args):
+    table = read_table(args.table)
+    if args.config in table:
+        sys.exit(f"def_digest: {args.config} already has a row in {args.table}")
+    found = digest(args.def_file)
+    origin = f"release {args.release}, commit {args.commit}"
+    if args.run:
+        origin += f", run {args.run}"
+    with open(args.table, "a", newline="") as handle:
+        handle.write(f"# Added by scripts/def_digest.py add: {args.config} ({origin}).\n")
+        csv.writer(handle, lineterminator="\n").writerow([args.config, args.release, found])
+    print(f"def_digest: {args.config} added to {args.table} ({found[:12]})")
+
+
 def check(args):
     table = read_table(args.table)
     if args.config not in table:
@@ -85,6 +99,14 @@ def main():
     write_parser.add_argument("--run")
     write_parser.add_argument("defs", nargs="+", metavar="CONFIG=PATH")
 
+    add_parser = commands.add_parser("add")
+    add_parser.add_argument("--table", required=True)
+    add_parser.add_argument("--config", required=True)
+    add_parser.add_argument("--release", required=True)
+    add_parser.add_argument("--commit", required=True)
+    add_parser.add_argument("--run")
+    add_parser.add_argument("def_file")
+
     check_parser = commands.add_parser("check")
     check_parser.add_argument("--table", required=True)
     check_parser.add_argument("--config", required=True)
@@ -96,6 +118,8 @@ def main():
     args = parser.parse_args()
     if args.command == "write":
         write(args)
+    elif args.command == "add":
+        add(args)
     elif args.command == "check":
         check(args)
     else:
