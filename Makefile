@@ -473,6 +473,13 @@ power-table:
 	    $(if $(CONFIG_SETTINGS),--settings $(firstword $(CONFIG_SETTINGS))) --csv $(BUILD)/power > $(LOGS)/power_table.rpt; \
 	    status=$$?; cat $(LOGS)/power_table.rpt; exit $$status
 
+# Where each unit's cells ended up on the final layout against its room
+.PHONY: unit-rooms
+unit-rooms: finish
+	@mkdir -p $(LOGS)
+	$(PYTHON) scripts/unit_rooms.py $(BUILD)/final/dba.def $(BUILD)/unit_boxes.tsv $(firstword $(CONFIG_SETTINGS)) \
+	    --csv $(BUILD)/unit_rooms.csv > $(LOGS)/unit_rooms.rpt; status=$$?; cat $(LOGS)/unit_rooms.rpt; exit $$status
+
 clean:
 	rm -rf $(BUILD) $(LOGS)
 
@@ -561,6 +568,7 @@ signoff-config: gds
 	$(MAKE) --no-print-directory targets || status=1; \
 	$(MAKE) --no-print-directory picture-final || status=1; \
 	$(if $(filter $(COMPACT_CONFIGS),$(CONFIG)),$(MAKE) --no-print-directory power-table || status=1;) \
+	$(if $(filter $(COMPACT_CONFIGS),$(CONFIG)),$(MAKE) --no-print-directory unit-rooms || status=1;) \
 	exit $$status
 
 # The 1.2 GHz grade: its layout, sign-off and hand-off views in build/dba_1200/
