@@ -172,13 +172,22 @@ route: cts
 DIGESTS      := signoff/released_defs.csv
 start_digest  = $(PYTHON) scripts/def_digest.py check --table $(DIGESTS) --config $(ECO_START_CONFIG) $(START)/final/dba.def
 
+# Leakage recovery on the routed layout of the low-power revision: cells
+# with setup to spare move from SLVT to LVT
+.PHONY: recover
+recover: route
+	$(RERUN) $(BUILD)/recover.sha --out $(BUILD)/recover.odb --out $(BUILD)/recover.def $(BUILD)/route.odb $(CORNERS) \
+	    flow/recover.tcl tools/tools.mk tools/hooks/checks.tcl -- \
+	    "$(call layout_corners_cmd,flow/recover.tcl,$(LOGS)/recover.log)"
+
 ifeq ($(ECO_START_CONFIG),)
 # Fill, final database, DEF and netlist
-finish: route
+FINISH_FROM := $(if $(filter dba_compact_lp,$(CONFIG)),recover,route)
+finish: $(FINISH_FROM)
 	$(RERUN) $(BUILD)/finish.sha --out $(BUILD)/final.odb --out $(BUILD)/final.def \
-	    --out $(BUILD)/final/dba.def --out $(BUILD)/final/dba.v $(BUILD)/route.odb $(CORNERS) \
+	    --out $(BUILD)/final/dba.def --out $(BUILD)/final/dba.v $(BUILD)/$(FINISH_FROM).odb $(CORNERS) \
 	    flow/finish.tcl tools/tools.mk tools/hooks/checks.tcl -- \
-	    "$(call layout_corners_cmd,flow/finish.tcl,$(LOGS)/finish.log)"
+	    "$(if $(filter recover,$(FINISH_FROM)),FINISH_FROM=recover )$(call layout_corners_cmd,flow/finish.tcl,$(LOGS)/finish.log)"
 else
 # ECO 1: the patch from the start's final netlist and the patched synthesis,
 # then the ECO step on the start's final database. The step times the edit on

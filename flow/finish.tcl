@@ -2,7 +2,12 @@
 # of the routed design on extracted wires
 
 source [file join [file dirname [info script]] corners.tcl]
-read_stage_corners route
+# The low-power revision finishes its recovered layout (flow/recover.tcl)
+if {[info exists ::env(FINISH_FROM)]} {
+    read_stage_corners $::env(FINISH_FROM)
+} else {
+    read_stage_corners route
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
