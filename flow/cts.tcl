@@ -2,6 +2,7 @@
 # setup and hold repair in both modes at both corners
 
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] clock_even.tcl]
 read_stage_corners place
 read_modes
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
@@ -68,13 +69,31 @@ puts "cts: [llength $port_buffers] port buffers"
 # The tree builder gives macros a tree of their own, which clocks them well
 # before the registers that feed them, by an amount that nobody chose. They
 # come off the clock net here and get a buffer of their own once the tree
-# stands.
+# stands. Where a macro's clock comes through its own clock gate, the gate
+# comes off the tree instead, so that it is no balanced sink, and the buffer
+# then drives the gate.
+proc macro_clock_gate {pin} {
+    foreach iterm [[$pin getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
 set srams {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set pin [$inst findITerm clk]
-    lappend srams [list $inst [[$pin getNet] getName]]
-    $pin disconnect
+    set gate [macro_clock_gate $pin]
+    if {$gate eq ""} {
+        lappend srams [list $inst [[$pin getNet] getName] ""]
+        $pin disconnect
+    } else {
+        set gate_clock [$gate findITerm CLK]
+        lappend srams [list $inst [[$gate_clock getNet] getName] $gate]
+        $gate_clock disconnect
+    }
 }
 puts "cts: [llength $srams] SRAM clock pins taken off the tree"
 
@@ -327,15 +346,11 @@ puts [format "cts: %d buffers at the hclk root, hclk now %.1f ps before clk" $de
 # 100 ps of setup and their reads 150 ps. So each SRAM gets a buffer
 # of its own on the branch above its nearest register leaf, at the tap whose
 # arrival comes nearest the planned offset before the registers' mean.
-set sram_clock_offset 50.0
-set sram_clock_buffer BUFx6f_ASAP7_75t_SL
-
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-    }
-    return ""
+if {![info exists sram_clock_offset]} {
+    set sram_clock_offset 50.0
 }
+set sram_clock_buffer BUFx6f_ASAP7_75t_SL
+set sram_gate_buffer BUFx12_ASAP7_75t_SL
 
 proc tree_ancestors {net} {
     set nets [list $net]
@@ -348,11 +363,50 @@ proc tree_ancestors {net} {
     return $nets
 }
 
+# A gate's buffer at the tap's driver, or at the macro where the port drives the tap
+proc sram_buffer_at {buffer tap x y} {
+    set driver [net_driver $tap]
+    if {$driver ne ""} {
+        $buffer setLocation {*}[$driver getLocation]
+    } else {
+        $buffer setLocation $x $y
+    }
+}
+
+# The tap whose arrival at the macro pin comes nearest the target; the
+# buffer ends on it
+proc best_sram_tap {name buffer tap_input taps gate buffer_x pin_y target} {
+    set best ""
+    set best_error 1e18
+    foreach tap $taps {
+        $tap_input disconnect
+        $tap_input connect $tap
+        if {$gate ne ""} {
+            sram_buffer_at $buffer $tap $buffer_x $pin_y
+        }
+        estimate_parasitics -placement
+        set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+        set error [expr {abs($arrival - $target)}]
+        puts [format "cts: %s from %s arrives %.1f ps (target %.1f)" $name [$tap getName] $arrival $target]
+        if {$error < $best_error} {
+            set best $tap
+            set best_error $error
+        }
+    }
+    $tap_input disconnect
+    $tap_input connect $best
+    if {$gate ne ""} {
+        sram_buffer_at $buffer $best $buffer_x $pin_y
+    }
+    list $best $best_error
+}
+
 set register_mean [mean_clock_arrival clk ss]
 set sram_target [expr {$register_mean - $sram_clock_offset}]
+set gate_taps {}
 set index 0
 foreach sram $srams {
-    lassign $sram inst root
+    lassign $sram inst root gate
     set name [$inst getName]
     set pin [$inst findITerm clk]
     set box [$pin getBBox]
@@ -370,12 +424,31 @@ foreach sram $srams {
     }
     if {$leaf eq ""} { error "cts: no register leaf of $root for $name" }
 
-    # The buffer stands just outside the macro's pin edge.
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clock_buffer_$index]
+    # The buffer stands just outside the macro's pin edge. Where the macro
+    # has its own clock gate, the gate stands there instead and the buffer
+    # stands at the tap's driver, from where it drives the wire to the gate.
+    # Hung on a tap directly, the gate took up to 100 ps on that wire, and
+    # with the buffer at the gate the far macros' taps came 20 ps off their
+    # target. The gate adds its own delay, so the buffer may take a tap
+    # further up, but not the clock port's net: a long wire there made every
+    # register 70 ps later.
+    set buffer_master [expr {$gate eq "" ? $sram_clock_buffer : $sram_gate_buffer}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] sram_clock_buffer_$index]
     set sram_net [odb::dbNet_create $block sram_clock_net_$index]
     $sram_net setSigType CLOCK
     [$buffer findITerm Y] connect $sram_net
-    $pin connect $sram_net
+    if {$gate eq ""} {
+        $pin connect $sram_net
+        set taps [lrange [tree_ancestors $leaf] 0 3]
+    } else {
+        [$gate findITerm CLK] connect $sram_net
+        [[$gate findITerm GCLK] getNet] setSigType CLOCK
+        set taps {}
+        foreach tap [tree_ancestors $leaf] {
+            if {[net_driver $tap] ne ""} { lappend taps $tap }
+        }
+    }
+    set tap_input [$buffer findITerm A]
     set macro_box [$inst getBBox]
     if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
         set buffer_x [expr {[$macro_box xMin] - 3 * $dbu}]
@@ -384,28 +457,39 @@ foreach sram $srams {
     }
     $buffer setLocation $buffer_x $pin_y
     $buffer setPlacementStatus PLACED
-
-    set best ""
-    set best_error 1e18
-    foreach tap [lrange [tree_ancestors $leaf] 0 3] {
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect $tap
-        estimate_parasitics -placement
-        set arrival [get_property [get_pins $name/clk] arrival_max_rise]
-        set error [expr {abs($arrival - $sram_target)}]
-        puts [format "cts: %s from %s arrives %.1f ps (target %.1f)" $name [$tap getName] $arrival $sram_target]
-        if {$error < $best_error} {
-            set best $tap
-            set best_error $error
-        }
+    if {$gate ne ""} {
+        $gate setLocation $buffer_x $pin_y
+        $gate setPlacementStatus PLACED
     }
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $best
+
+    lassign [best_sram_tap $name $buffer $tap_input $taps $gate $buffer_x $pin_y $sram_target] best best_error
+    if {$gate ne ""} {
+        lappend gate_taps [list $name $buffer $tap_input $taps $gate $buffer_x $pin_y]
+    }
     puts [format "cts: %s on %s through %s, %.1f ps from the target" $name [$best getName] [$buffer getName] $best_error]
     incr index
 }
 estimate_parasitics -placement
 puts [format "cts: register mean %.1f ps, SRAM target %.1f ps" $register_mean $sram_target]
+
+# The gated macros once more, now that their buffers load the upper tree,
+# which made the registers 20 ps later
+if {[llength $gate_taps]} {
+    set register_mean [mean_clock_arrival clk ss]
+    set sram_target [expr {$register_mean - $sram_clock_offset}]
+    foreach entry $gate_taps {
+        lassign $entry name buffer tap_input taps gate buffer_x pin_y
+        lassign [best_sram_tap $name $buffer $tap_input $taps $gate $buffer_x $pin_y $sram_target] best best_error
+        puts [format "cts: %s on %s through %s, %.1f ps from the target" $name [$best getName] [$buffer getName] $best_error]
+    }
+    estimate_parasitics -placement
+    puts [format "cts: register mean %.1f ps, SRAM target %.1f ps" [mean_clock_arrival clk ss] $sram_target]
+}
+
+# The leaves evened, once the SRAM buffers load the tree
+if {[info exists clock_leaf_window]} {
+    even_clock_leaves clk $clock_leaf_window $clock_even_rounds {estimate_parasitics -placement}
+}
 
 # Timing behind the tree
 read_modes_built {estimate_parasitics -placement}

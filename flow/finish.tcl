@@ -21,6 +21,11 @@ proc count_masters {pattern} {
 }
 
 # Fill
+# A placement blockage keeps cells out of a routing channel while they move.
+# Fill fills the channel too, so the blockages go first.
+foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
 set taps [count_masters TAPCELL*]
 # Each threshold flavor gets fill of its own implant.
 set fillers {}

@@ -27,6 +27,14 @@ global_route -congestion_report_file $congestion -allow_congestion -verbose
 # Repair on the global routes
 estimate_parasitics -global_routing
 report_corners route_global
+
+# A configuration with a window for the clock leaves evens them again on the
+# global routes, which move a leaf by -17 to +4 ps from the placement
+# estimate. The buffers keep their size and place, so the routes stand.
+if {[info exists clock_route_window]} {
+    source [file join [file dirname [info script]] clock_even.tcl]
+    even_clock_leaves clk $clock_route_window $clock_even_rounds {estimate_parasitics -global_routing}
+}
 global_route -start_incremental
 repair_design
 # The extracted layout reads setup 10 to 15 ps better than these global

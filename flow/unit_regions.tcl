@@ -113,6 +113,12 @@ proc add_box {unit x1 y1 x2 y2} {
 set stage1_side [expr {sqrt([dict get $unit_area stage1] / $stage_density)}]
 set stage1_west [expr {$joint - $stage1_side / 2}]
 set stage1_north [snap_row [expr {$band_south + $stage1_side}]]
+# The pass bus leaves stage 1 on its east edge and turns south there over
+# the macro row. A configuration may keep a channel there free of cells,
+# wider than the gap between units.
+if {![info exists stage1_channel]} {
+    set stage1_channel $stage_gap
+}
 set stage2_side [expr {sqrt([dict get $unit_area stage2] / $stage_density)}]
 set stage2_west [expr {$strip_west + $stage_gap}]
 set stage2_south [snap_row [expr {$core_south + $stage_gap}]]
@@ -136,7 +142,7 @@ set array_west [expr {$core_west + $front_column}]
 
 proc east_block {density} {
     global unit_area array_area array_height array_west core_east core_north band_south
-    global stage1_west stage1_side stage_gap ask_south strip_west stage2_north stage2_east core_south
+    global stage1_west stage1_side stage_gap ask_south strip_west stage2_north stage2_east core_south stage1_channel
     set array_east [expr {$array_west + $array_area / ($density * $array_height)}]
     set width [expr {$core_east - $array_east}]
     if {$width <= 0} { return {} }
@@ -144,7 +150,7 @@ proc east_block {density} {
     set height [expr {$control_south - $band_south}]
     set publish_room [expr {[dict get $unit_area publish] / $density}]
     set publish_west [expr {$core_east - sqrt($publish_room / 2)}]
-    set pocket_west [expr {$stage1_west + $stage1_side + $stage_gap}]
+    set pocket_west [expr {$stage1_west + $stage1_side + $stage1_channel}]
     set pocket [expr {max(0.0, $array_east - $pocket_west) * ($ask_south - $band_south)}]
     set sweep_east [expr {$array_east + ([dict get $unit_area sweep] / $density - $pocket) / $height}]
     set cross_room [expr {($core_east - $sweep_east) * $height - $publish_room
@@ -187,6 +193,13 @@ add_box cross [expr {$stage2_east + $stage_gap}] $core_south $core_east [expr {$
 add_box publish $publish_west $publish_south $core_east $publish_north
 add_box control $array_east $control_south $core_east $core_north
 add_box stage2 $stage2_west $stage2_south $stage2_east $stage2_north
+
+if {$stage1_channel > $stage_gap} {
+    set channel_east [expr {$stage1_west + $stage1_side + $stage1_channel}]
+    odb::dbBlockage_create $block [dbu [expr {$stage1_west + $stage1_side}]] [dbu $band_south] [dbu $channel_east] [dbu $ask_south]
+    puts [format "regions: channel east of stage 1 from x %.2f to %.2f, y %.2f to %.2f, kept free of cells" \
+        [expr {$stage1_west + $stage1_side}] $channel_east $band_south $ask_south]
+}
 
 # Fences for the units that the settings fence, named as in dba where dba
 # has them. Every unit's boxes go to units_boxes.tsv for the spare cells and
