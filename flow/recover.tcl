@@ -59,8 +59,10 @@ lassign [power_figures] leakage_before power_before
 # Every path through a changed cell keeps 47 ps of setup at the slow corner
 # in both modes, and its hold at the fast corner no less than the routed
 # layout's worst. A pin's slack is the worst of all four scenes, so it is
-# never looser than the slow corner's setup or the fast corner's hold.
-set setup_floor 47.0
+# never looser than the slow corner's setup or the fast corner's hold. The
+# sign-off's timer read the worst setup 1 ps below this step's on the first
+# recovered layout, so the step keeps 5 ps more than the 47 ps.
+set setup_floor 52.0
 set hold_floor $hold_before
 
 proc cell_slack {inst} {
