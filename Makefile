@@ -76,6 +76,7 @@ comma    := ,
 
 include tools/tools.mk
 include tools/eco.mk
+include tools/lp.mk
 
 .PHONY: synth floorplan place cts route finish gds equivalence early picture picture-final check flow-ci clean
 
@@ -497,7 +498,7 @@ clean:
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: test ci signoff-ci
-test: eco1-src eco2-src
+test: eco1-src eco2-src lp-src
 	$(PYTHON) -m pytest -q tests
 	cd build/eco1/src && $(PYTHON) -m pytest -q tests/test_model.py
 	cd build/eco2/src && $(PYTHON) -m pytest -q tests/test_model.py
@@ -519,10 +520,14 @@ SIGNOFF_CI_CHECKS_ECO_MUTANTS ?= lock,design,bench,mutants
 # configuration, and its flow through placement as for dba. CI runs in two
 # lanes side by side (CI_JOBS) to stay near 20 minutes.
 SIGNOFF_CI_CHECKS_COMPACT ?= lock,design,bench
-CI_JOBS ?= 2
-.PHONY: ci-lane-dba ci-lane-1200
-ci: test eco1-src eco2-src
-	$(MAKE) --no-print-directory -j$(CI_JOBS) ci-lane-dba ci-lane-1200
+# The low-power revision: its bench under its own configuration, the proof of
+# its RTL against the twice-patched RTL, the macro gates' enables, and its
+# flow through placement, in a third lane.
+SIGNOFF_CI_CHECKS_COMPACT_LP ?= lock,design,bench
+CI_JOBS ?= 3
+.PHONY: ci-lane-dba ci-lane-1200 ci-lane-lp
+ci: test eco1-src eco2-src lp-src
+	$(MAKE) --no-print-directory -j$(CI_JOBS) ci-lane-dba ci-lane-1200 ci-lane-lp
 ci-lane-dba:
 	$(MAKE) --no-print-directory -j1 CONFIG=dba signoff-ci flow-ci
 	$(MAKE) --no-print-directory -j1 CONFIG=dba_eco1 SIGNOFF_CI_CHECKS=$(SIGNOFF_CI_CHECKS_ECO) signoff-ci
@@ -532,6 +537,8 @@ ci-lane-1200:
 	$(MAKE) --no-print-directory -j1 CONFIG=dba_1200 SIGNOFF_CI_CHECKS=$(SIGNOFF_CI_CHECKS_1200) signoff-ci flow-ci
 	$(MAKE) --no-print-directory -j1 CONFIG=dba_compact SIGNOFF_CI_CHECKS=$(SIGNOFF_CI_CHECKS_COMPACT) signoff-ci flow-ci
 	$(MAKE) --no-print-directory -j1 CONFIG=dba_eco2 SIGNOFF_CI_CHECKS=$(SIGNOFF_CI_CHECKS_ECO_MUTANTS) signoff-ci
+ci-lane-lp:
+	$(MAKE) --no-print-directory -j1 CONFIG=dba_compact_lp SIGNOFF_CI_CHECKS=$(SIGNOFF_CI_CHECKS_COMPACT_LP) signoff-ci flow-ci
 
 # The whole sign-off of the final layout, then the project's own scripts on
 # the final netlist. The sign-off command exits 0 on SIGNOFF OPEN; each miss
@@ -578,6 +585,7 @@ signoff-config: gds
 	$(MAKE) --no-print-directory picture-final || status=1; \
 	$(if $(filter $(COMPACT_CONFIGS),$(CONFIG)),$(MAKE) --no-print-directory power-table || status=1;) \
 	$(if $(filter $(COMPACT_CONFIGS),$(CONFIG)),$(MAKE) --no-print-directory unit-rooms || status=1;) \
+	$(if $(filter dba_compact_lp,$(CONFIG)),$(MAKE) --no-print-directory lp-gate-check LP_NETLIST=$(BUILD)/final/dba.v || status=1;) \
 	exit $$status
 
 # The 1.2 GHz grade: its layout, sign-off and hand-off views in build/dba_1200/
