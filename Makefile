@@ -288,7 +288,8 @@ HANDOFF_INPUTS  := $(HANDOFF_FROM)/final.odb $(HANDOFF_FROM)/final/dba.def $(HAN
                    constraints/dba_func.sdc constraints/dba_shift.sdc /opt/signoff/sdc.tcl \
                    $(SETTINGS) flow/handoff.tcl flow/handoff_common.tcl flow/handoff_timing.tcl flow/handoff_chip.tcl \
                    scripts/handoff_timing.py scripts/check_abstract.py scripts/pin_order.py scripts/scan_shift.py \
-                   tools/tools.mk tools/hooks/checks.tcl $(if $(filter 2,$(ECO_LEVEL)),$(START)/handoff/dba.lef)
+                   tools/tools.mk tools/hooks/checks.tcl $(if $(filter 2,$(ECO_LEVEL)),$(START)/handoff/dba.lef) \
+                   $(if $(filter dba_compact_lp,$(CONFIG)),$(COMPACT_HANDOFF)/dba.lef $(COMPACT_HANDOFF)/dba_pins.csv)
 
 # One session: SCRIPT, its settings, LOG NAME
 handoff_session = HANDOFF_FROM=$(HANDOFF_FROM) $(2) $(call layout_cmd,flow/$(1).tcl,$(HANDOFF_WORK)/$(3).log) \
@@ -306,28 +307,36 @@ handoff_chip   = $(call handoff_session,handoff_chip,HANDOFF_CORNER=$(1),chip_$(
 # An ECO revision keeps release 1.1's pin order, which the grade's final
 # layout holds: the two pin order files must be equal. ECO 2 changes metal
 # only, so its LEF must equal its ECO 1 revision's.
-handoff_pin_order = $(if $(ECO_START_CONFIG),&& $(PYTHON) scripts/pin_order.py build/$(ECO_GRADE)/final/dba.def $(HANDOFF_WORK)/start_pins.csv \
+# The low-power revision drops into dba_compact's slot: its pin order file
+# must equal dba_compact's, and its LEF dba_compact's in size, pins and layers.
+COMPACT_HANDOFF := build/dba_compact/handoff
+handoff_same_as  = $(if $(filter dba_compact_lp,$(CONFIG)),--same-as $(COMPACT_HANDOFF)/dba.lef)
+handoff_pin_order = $(if $(filter dba_compact_lp,$(CONFIG)),&& cmp $(COMPACT_HANDOFF)/dba_pins.csv $(HANDOFF)/dba_pins.csv)$(if $(ECO_START_CONFIG),&& $(PYTHON) scripts/pin_order.py build/$(ECO_GRADE)/final/dba.def $(HANDOFF_WORK)/start_pins.csv \
     && cmp $(HANDOFF_WORK)/start_pins.csv $(HANDOFF)/dba_pins.csv)$(if $(filter 2,$(ECO_LEVEL)), \
     && cmp $(START)/handoff/dba.lef $(HANDOFF)/dba.lef)
 
-# make handoff writes the views of the ECO revisions and of dba_compact,
-# each in its build folder, two at a time (HANDOFF_JOBS), each grade's ECO 1
-# revision before its ECO 2 revision, whose LEF is compared with it;
-# handoff-config writes those of CONFIG alone.
-HANDOFF_CONFIGS ?= dba_eco1 dba_1200_eco1 dba_eco2 dba_1200_eco2 dba_compact
+# make handoff writes the views of the ECO revisions, dba_compact and
+# dba_compact_lp, each in its build folder, two at a time (HANDOFF_JOBS),
+# each grade's ECO 1 revision before its ECO 2 revision, whose LEF is
+# compared with it; handoff-config writes those of CONFIG alone.
+HANDOFF_CONFIGS ?= dba_eco1 dba_1200_eco1 dba_eco2 dba_1200_eco2 dba_compact dba_compact_lp
 HANDOFF_JOBS    ?= 2
 .PHONY: handoff handoff-config
 handoff:
-	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) $(addprefix handoff-grade-,$(sort $(foreach config,$(HANDOFF_CONFIGS),$(patsubst %_eco1,%,$(patsubst %_eco2,%,$(config))))))
+	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) $(addprefix handoff-grade-,$(sort $(foreach config,$(HANDOFF_CONFIGS),$(patsubst %_lp,%,$(patsubst %_eco1,%,$(patsubst %_eco2,%,$(config)))))))
 handoff-grade-%:
 	$(if $(filter $*,$(HANDOFF_CONFIGS)),$(MAKE) --no-print-directory CONFIG=$* handoff-config)
 	$(if $(filter $*_eco1,$(HANDOFF_CONFIGS)),$(MAKE) --no-print-directory CONFIG=$*_eco1 handoff-config)
 	$(if $(filter $*_eco2,$(HANDOFF_CONFIGS)),$(MAKE) --no-print-directory CONFIG=$*_eco2 handoff-config)
+	$(if $(filter $*_lp,$(HANDOFF_CONFIGS)),$(MAKE) --no-print-directory CONFIG=$*_lp handoff-config)
 
-.PHONY: handoff-start
+.PHONY: handoff-start handoff-compact
 handoff-start:
 	$(MAKE) --no-print-directory CONFIG=$(ECO_START_CONFIG) handoff-config
-handoff-config: $(if $(filter $(BUILD),$(HANDOFF_FROM)),gds) $(if $(filter 2,$(ECO_LEVEL)),handoff-start)
+handoff-compact:
+	$(MAKE) --no-print-directory CONFIG=dba_compact handoff-config
+handoff-config: $(if $(filter $(BUILD),$(HANDOFF_FROM)),gds) $(if $(filter 2,$(ECO_LEVEL)),handoff-start) \
+    $(if $(filter dba_compact_lp,$(CONFIG)),handoff-compact)
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	$(RERUN) $(HANDOFF_WORK)/handoff.sha $(foreach file,$(HANDOFF_FILES),--out $(HANDOFF)/$(file)) $(HANDOFF_INPUTS) -- \
 	    "$(call handoff_session,handoff,HANDOFF_VIEW=abstract,abstract) && \
@@ -338,7 +347,7 @@ handoff-config: $(if $(filter $(BUILD),$(HANDOFF_FROM)),gds) $(if $(filter 2,$(E
 	     cp $(HANDOFF_FROM)/final/dba.gds $(HANDOFF)/dba.gds && \
 	     $(PYTHON) scripts/pin_order.py $(HANDOFF_FROM)/final/dba.def $(HANDOFF)/dba_pins.csv $(handoff_pin_order) && \
 	     $(KLAYOUT_PYTHON) scripts/check_abstract.py --lef $(HANDOFF)/dba.lef --gds $(HANDOFF)/dba.gds \
-	         --pins $(HANDOFF)/dba_pins.csv --def $(HANDOFF_FROM)/final/dba.def && \
+	         --pins $(HANDOFF)/dba_pins.csv --def $(HANDOFF_FROM)/final/dba.def $(handoff_same_as) && \
 	     $(PYTHON) scripts/handoff_timing.py check --work $(HANDOFF_WORK) --def $(HANDOFF_FROM)/final/dba.def \
 	         --table $(HANDOFF_WORK)/model.rst && \
 	     $(PYTHON) scripts/handoff_timing.py figures --work $(HANDOFF_WORK) --netlist $(HANDOFF)/dba.v \
@@ -547,15 +556,22 @@ ci-lane-lp:
 SIGNOFF_ARGS ?=
 # make signoff builds every layout and then judges every configuration:
 # each grade's release 1.1 database, its ECO 1 revision with the spares, its
-# ECO 2 revision, and the derivative dba_compact. The layouts are built two
-# at a time (LAYOUT_JOBS), each grade's chain in order, since each ECO
-# starts from the one before. Every rebuilt layout of release 1.3 must equal
-# its recorded digest. SIGNOFF_JOBS configurations are then judged side by
-# side, each at THREADS; the judges only read the layouts. signoff-config
-# judges CONFIG alone.
-SIGNOFF_CONFIGS ?= dba_1200 dba_1200_eco1 dba_1200_eco2 dba dba_eco1 dba_eco2 dba_compact
+# ECO 2 revision, the derivative dba_compact and its low-power revision
+# dba_compact_lp. The layouts are built two at a time (LAYOUT_JOBS), each
+# grade's chain in order, since each ECO starts from the one before. Every
+# rebuilt released layout must equal its recorded digest. The judges only
+# read the layouts, each at SIGNOFF_THREADS cores. At most SIGNOFF_JOBS of
+# them run side by side, largest first, and one starts only while its peak
+# memory (signoff/judge_memory.csv) and those of the running ones fit the
+# machine's memory less SIGNOFF_RESERVE_GB. Two judges of the 1.2 GHz grade
+# at once were killed for want of memory in release 1.4's run. Each judge's
+# own peak goes to build/signoff-memory.csv. signoff-config judges CONFIG
+# alone.
+SIGNOFF_CONFIGS ?= dba_1200 dba_1200_eco1 dba_1200_eco2 dba dba_eco1 dba_eco2 dba_compact dba_compact_lp
 LAYOUT_JOBS     ?= 2
 SIGNOFF_JOBS    ?= 2
+SIGNOFF_THREADS ?= 8
+SIGNOFF_RESERVE_GB ?= 6
 RELEASED        := $(shell $(PYTHON) scripts/def_digest.py list --table $(DIGESTS))
 .PHONY: signoff signoff-config layouts digest-check
 layouts: eco1-src eco2-src
@@ -573,11 +589,12 @@ judge-%:
 	    grep -E "^SIGNOFF (PASS|OPEN|FAIL)|^(scan|xcheck|equivalence|targets|check_targets).*(pass|fail|FAIL|PASS)" build/signoff-$*.log | tail -8; \
 	    echo "signoff: $* exit $$status, log build/signoff-$*.log"; exit $$status
 signoff: layouts
-	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(addprefix judge-,$(SIGNOFF_CONFIGS))
+	$(PYTHON) scripts/judge_schedule.py --make "$(MAKE)" --jobs $(SIGNOFF_JOBS) --reserve $(SIGNOFF_RESERVE_GB) \
+	    $(SIGNOFF_CONFIGS)
 
 signoff-config: gds
 	status=0; \
-	signoff run $(CONFIG_TOML) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(CONFIG_TOML) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory scan-sim NETLIST=$(BUILD)/final/dba.v SCAN_DIR=$(BUILD)/scan-final || status=1; \
 	$(MAKE) --no-print-directory xcheck NETLIST=$(BUILD)/final/dba.v XCHECK_DIR=$(BUILD)/xcheck-final || status=1; \
 	$(MAKE) --no-print-directory equivalence-final || status=1; \

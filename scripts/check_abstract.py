@@ -337,12 +337,31 @@ def check_pin_order(rows, def_pins, die, failures):
     return {edge: len(members) for edge, members in by_edge.items()}
 
 
+def check_same_as(macro, other, failures):
+    """Size, pins and layers equal to another abstract's, for a revision that drops into its slot."""
+    if macro["size"] != other["size"]:
+        failures.add(f"SIZE {macro['size']} differs from the other abstract's {other['size']}")
+    for name in sorted(set(macro["pins"]) ^ set(other["pins"])):
+        failures.add(f"pin {name} is in only one of the two abstracts")
+    for name in sorted(set(macro["pins"]) & set(other["pins"])):
+        pin, twin = macro["pins"][name], other["pins"][name]
+        if (pin["direction"], pin["use"]) != (twin["direction"], twin["use"]):
+            failures.add(f"pin {name} is {pin['direction']} {pin['use']}, the other abstract's {twin['direction']} {twin['use']}")
+        if sorted(pin["rects"]) != sorted(twin["rects"]):
+            failures.add(f"pin {name} has other shapes than in the other abstract")
+    layers = {layer for pin in macro["pins"].values() for layer, _ in pin["rects"]} | set(macro["obstructions"])
+    other_layers = {layer for pin in other["pins"].values() for layer, _ in pin["rects"]} | set(other["obstructions"])
+    if layers != other_layers:
+        failures.add(f"layers {sorted(layers)} differ from the other abstract's {sorted(other_layers)}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--gds", required=True)
     parser.add_argument("--pins", required=True, help="the pin order file")
     parser.add_argument("--def", dest="def_file", help="the DEF of the release, for the pin order and the supply straps")
+    parser.add_argument("--same-as", help="another abstract whose size, pins and layers this one must equal")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR") or
                         os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
     args = parser.parse_args()
@@ -361,12 +380,16 @@ def main():
     straps = check_supplies(macro, gds_shapes, def_pins, failures)
     check_signal_pins(macro, rows, gds_shapes, outline, failures)
     counts = check_pin_order(rows, def_pins, die, failures) if def_pins is not None else None
+    if args.same_as:
+        check_same_as(macro, read_lef(args.same_as), failures)
 
     width, height = macro["size"]
     print(f"check_abstract: SIZE {width} BY {height}, {straps} supply straps on {SUPPLY_LAYER}, "
           f"{len(rows)} signal pins" + (", by edge " + ", ".join(f"{counts[edge]} {edge}" for edge in EDGES) if counts else ""))
     if not args.def_file:
         print("check_abstract: no DEF given, so the pin order was not compared with it")
+    if args.same_as:
+        print(f"check_abstract: size, {len(macro['pins'])} pins and layers compared with {args.same_as}")
     for text in failures.items[:50]:
         print(f"check_abstract: FAIL {text}")
     if len(failures.items) > 50:
