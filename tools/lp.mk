@@ -20,11 +20,14 @@ lp-synth:
 lp_ref_cmd = $(SYNTH_TOOL) ref --top dba --lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
     --lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib --lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib -o $(1) $(2)
 
-# ECO 2's macros take clk and the low-power ones their gated clock, so the
-# first proof ties every macro's clock pin to 0 in both copies and compares
-# all other pins. Read data then comes from the same free values on both
-# sides, where the kit's model gives x after an edge without ce. The second
-# proof takes the netlist against its own RTL with the clock pins in place.
+# The checker takes only a netlist as its candidate, so both proofs take the
+# synthesis of the low-power RTL. ECO 2's macros run on clk and the low-power
+# ones on their gated clocks, so the first proof ties every macro's clock pin
+# to 0 in both copies and compares all other pins in every cycle. The macros'
+# read data are then the same free values on both sides, which covers read
+# data held over a closed cycle, where the kit's model gives x. The second
+# proof holds the netlist to its own RTL with the clock pins in place, and
+# lp-gate-check ties each gate's enable to its macro's ce_in.
 lp_unclocked = awk '/^[ \t]*fakeram_256x(64|128) / {macro = 1} \
     macro && /^[ \t]*\.clk\(/ {sub(/\.clk\([^)]*\)/, ".clk(1\047b0)"); macro = 0; tied++} \
     {print} END {exit (tied != 8)}' $(1) > $(2) || { echo "lp-equiv: $(1) has not eight macro clock pins"; exit 1; }
