@@ -548,6 +548,7 @@ ci-lane-1200:
 	$(MAKE) --no-print-directory -j1 CONFIG=dba_eco2 SIGNOFF_CI_CHECKS=$(SIGNOFF_CI_CHECKS_ECO_MUTANTS) signoff-ci
 ci-lane-lp:
 	$(MAKE) --no-print-directory -j1 CONFIG=dba_compact_lp SIGNOFF_CI_CHECKS=$(SIGNOFF_CI_CHECKS_COMPACT_LP) signoff-ci flow-ci
+	$(MAKE) --no-print-directory -j1 lp-equiv lp-gate-check
 
 # The whole sign-off of the final layout, then the project's own scripts on
 # the final netlist. The sign-off command exits 0 on SIGNOFF OPEN; each miss
