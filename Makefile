@@ -492,6 +492,12 @@ power-table:
 	    $(if $(CONFIG_SETTINGS),--settings $(firstword $(CONFIG_SETTINGS))) --csv $(BUILD)/power > $(LOGS)/power_table.rpt; \
 	    status=$$?; cat $(LOGS)/power_table.rpt; exit $$status
 
+# The derivatives' spares repeat dba_eco1's by name and kind
+.PHONY: spare-stock
+spare-stock: finish
+	@test -f build/dba_eco1/final/dba.def || { echo "spare-stock: build/dba_eco1/final/dba.def is missing"; exit 1; }
+	$(PYTHON) scripts/spare_stock.py $(BUILD)/final/dba.def --same-as build/dba_eco1/final/dba.def
+
 # Where each unit's cells ended up on the final layout against its room
 .PHONY: unit-rooms
 unit-rooms: finish
@@ -603,6 +609,7 @@ signoff-config: gds
 	$(MAKE) --no-print-directory picture-final || status=1; \
 	$(if $(filter $(COMPACT_CONFIGS),$(CONFIG)),$(MAKE) --no-print-directory power-table || status=1;) \
 	$(if $(filter $(COMPACT_CONFIGS),$(CONFIG)),$(MAKE) --no-print-directory unit-rooms || status=1;) \
+	$(if $(filter $(COMPACT_CONFIGS),$(CONFIG)),$(MAKE) --no-print-directory spare-stock || status=1;) \
 	$(if $(filter dba_compact_lp,$(CONFIG)),$(MAKE) --no-print-directory lp-gate-check LP_NETLIST=$(BUILD)/final/dba.v || status=1;) \
 	exit $$status
 

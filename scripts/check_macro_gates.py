@@ -98,6 +98,37 @@ def tied_low(netlist, net):
     return len(drivers) == 1 and drivers[0][1] == "L" and bool(TIE_LOW.match(netlist.masters.get(drivers[0][0], "")))
 
 
+BUFFER = re.compile(r"^(?:BUFx\w+|HB\dxp67)_ASAP7_75t_(?:L|R|SL|SRAM)$")
+INVERTER = re.compile(r"^INVx\w+_ASAP7_75t_(?:L|R|SL|SRAM)$")
+
+
+def signal_source(netlist, net):
+    """The net that a net repeats: back through buffers and pairs of inverters,
+    which repair puts on long nets, so that the gate's enable and the macro's
+    ce_in can stand on two nets of one signal."""
+    seen = set()
+    while True:
+        net = netlist.net(net)
+        if net in seen:
+            return net
+        seen.add(net)
+        drivers = netlist.drivers(net)
+        if len(drivers) != 1 or drivers[0][0] == "port":
+            return net
+        cell, pin = drivers[0]
+        master = netlist.masters.get(cell, "")
+        if BUFFER.match(master) and pin == "Y" and "A" in netlist.pins[cell]:
+            net = netlist.pins[cell]["A"]
+            continue
+        if INVERTER.match(master) and pin == "Y" and "A" in netlist.pins[cell]:
+            inner = netlist.drivers(netlist.pins[cell]["A"])
+            if len(inner) == 1 and inner[0][0] != "port" and inner[0][1] == "Y" \
+                    and INVERTER.match(netlist.masters.get(inner[0][0], "")) and "A" in netlist.pins[inner[0][0]]:
+                net = netlist.pins[inner[0][0]]["A"]
+                continue
+        return net
+
+
 def check_macro(netlist, name):
     """Problems of one macro's clock, and a description of its gate."""
     pins = netlist.pins[name]
@@ -118,8 +149,9 @@ def check_macro(netlist, name):
     gate_pins = netlist.pins[gate]
     if level < MIN_STRENGTH:
         problems.append(f"{master} is weaker than x{MIN_STRENGTH:g}")
-    if "ENA" not in gate_pins or netlist.net(gate_pins["ENA"]) != netlist.net(pins["ce_in"]):
-        problems.append(f"ENA of {gate} is {gate_pins.get('ENA')}, not ce_in's net {pins['ce_in']}")
+    if "ENA" not in gate_pins or signal_source(netlist, gate_pins["ENA"]) != signal_source(netlist, pins["ce_in"]):
+        problems.append(f"ENA of {gate} is {gate_pins.get('ENA')}, not ce_in's net {pins['ce_in']} "
+                        f"or a buffered copy of it")
     if "SE" not in gate_pins or not tied_low(netlist, gate_pins["SE"]):
         problems.append(f"SE of {gate} is {gate_pins.get('SE')}, not tied low")
     if "CLK" not in gate_pins:

@@ -66,11 +66,21 @@ def test_assigned_enable_literal_low_and_strong_gate_pass(tmp_path):
     assert result.returncode == 0, result.stdout
 
 
+def test_enable_through_repair_buffers_passes(tmp_path):
+    body = ["  BUFx2_ASAP7_75t_L buffer (.A(ce1), .Y(ce1_buffered));",
+            "  INVx1_ASAP7_75t_L first (.A(ce0), .Y(ce0_low));",
+            "  INVx2_ASAP7_75t_SL second (.A(ce0_low), .Y(ce0_again));"]
+    body += macro_lines(0, enable="ce0_again") + macro_lines(1, enable="ce1_buffered")
+    result = run(write_netlist(tmp_path / "dba.v", body, 2), "--macro", "fakeram_256x64=2")
+    assert result.returncode == 0, result.stdout
+
+
 @pytest.mark.parametrize("second, extra, message", [
     ({"gate": "ICGx1_ASAP7_75t_L"}, [], "weaker than x4"),
     ({"gate": "ICGx2p67DC_ASAP7_75t_L"}, [], "weaker than x4"),
     ({"enable": "ce0"}, [], "not ce_in's net ce1"),
-    ({"enable": "ce1_buffered"}, ["  BUFx2_ASAP7_75t_L buffer (.A(ce1), .Y(ce1_buffered));"], "not ce_in's net ce1"),
+    ({"enable": "ce1_inverted"}, ["  INVx1_ASAP7_75t_L inverter (.A(ce1), .Y(ce1_inverted));"], "not ce_in's net ce1"),
+    ({"enable": "ce0_buffered"}, ["  BUFx2_ASAP7_75t_L buffer (.A(ce0), .Y(ce0_buffered));"], "not ce_in's net ce1"),
     ({"scan": "scan_en"}, [], "SE of \\u_mem.g_side[1].u_clock_gate is scan_en, not tied low"),
     ({"scan": "high"}, ["  TIEHIx1_ASAP7_75t_L tie_high (.H(high));"], "not tied low"),
     ({"gate": None, "clock": "clk"}, [], "clk comes straight from the input clk"),
