@@ -157,14 +157,14 @@ endif
 # Clock trees, SRAM clocks on the register tree, repair at both corners
 cts: place
 	$(RERUN) $(BUILD)/cts.sha --out $(BUILD)/cts.odb --out $(BUILD)/cts.def $(BUILD)/place.odb $(CORNERS) \
-	    flow/cts.tcl tools/tools.mk tools/hooks/checks.tcl -- \
+	    flow/cts.tcl flow/clock_even.tcl tools/tools.mk tools/hooks/checks.tcl -- \
 	    "$(call layout_corners_cmd,flow/cts.tcl,$(LOGS)/cts.log)"
 
 # Global route with the overflow over the arrays and the pass bus, repair,
 # then detailed route
 route: cts
 	$(RERUN) $(BUILD)/route.sha --out $(BUILD)/route.odb --out $(BUILD)/route.def $(BUILD)/cts.odb $(CORNERS) \
-	    flow/route.tcl scripts/route_overflow.py tools/tools.mk tools/hooks/checks.tcl -- \
+	    flow/route.tcl flow/clock_even.tcl scripts/route_overflow.py tools/tools.mk tools/hooks/checks.tcl -- \
 	    "$(call layout_corners_cmd,flow/route.tcl,$(LOGS)/route.log)"
 
 # Release 1.3's final DEFs by their sha256 (scripts/def_digest.py write).

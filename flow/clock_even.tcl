@@ -131,7 +131,7 @@ proc even_clock_leaves {root window rounds parasitics} {
         set means [lsort -real [dict values $leaf_mean]]
         set first [lindex $means 0]
         set last [lindex $means end]
-        puts [format "cts: %s leaves round %d: %d leaves from %.1f to %.1f ps" $root $round [llength $means] $first $last]
+        puts [format "clock_even: %s leaves round %d: %d leaves from %.1f to %.1f ps" $root $round [llength $means] $first $last]
 
         # What the last round's swaps gave against what they were counted at
         if {[dict size $planned]} {
@@ -144,7 +144,7 @@ proc even_clock_leaves {root window rounds parasitics} {
             if {$planned_total > 0 && $moved_total > 0} {
                 set step_delay [expr {$step_delay * $moved_total / $planned_total}]
             }
-            puts [format "cts: %s leaves moved %.1f ps where %.1f ps were planned, a step now counts %.1f ps" \
+            puts [format "clock_even: %s leaves moved %.1f ps where %.1f ps were planned, a step now counts %.1f ps" \
                 $root $moved_total $planned_total $step_delay]
         }
         if {$round == 1} {
@@ -189,8 +189,8 @@ proc even_clock_leaves {root window rounds parasitics} {
                 dict set shifted $child $total
             }
         }
-        puts [format "cts: %s leaves round %d: %d threshold swaps in all" $root $round $swaps]
+        puts [format "clock_even: %s leaves round %d: %d threshold swaps in all" $root $round $swaps]
     }
-    puts [format "cts: %s leaves evened with %d threshold swaps of tree buffers" $root $swaps]
+    puts [format "clock_even: %s leaves evened with %d threshold swaps of tree buffers" $root $swaps]
 }
 
