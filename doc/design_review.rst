@@ -17,7 +17,11 @@ reviewer who read the requirements, that plan with the sections that it
 builds on, the released interface specification, plan, ECO 1 record and
 configuration, and the released CSR RTL. CD-1 to CD-4 come from a review of
 the first plan of the derivative ``dba_compact`` by a reviewer who had not
-written it.
+written it. LP-1 to LP-3 come from a review of the first plan of its
+low-power revision ``dba_compact_lp`` by a reviewer who read the
+requirements, the whole plan, ``dba_compact``'s limits, the kit's SRAM model
+and view, the sign-off's power rules and the released SRAM wrappers, memory
+units and clock gate.
 
 The testbench runs named below are those of the top-level testbench. In every
 run an assertion checks on every cycle that the pass-through bus takes exactly
@@ -567,3 +571,47 @@ Derivative dba_compact
        buildable to their released DEFs, and ``make signoff`` signs off all
        seven, ``dba_compact`` included.
      - R29.
+   * - LP-1
+     - A macro clock gate balanced as a sink of the tree loses the macros'
+       lead on the registers. The registers of ``dba_compact`` see the clock
+       at 197.7 to 242.3 ps at SS, so the macro pins need it at about 150 to
+       200 ps, and a balanced gate would add its own delay into the 25 fF
+       pin, about 52 ps for an x4 gate and 141 ps for the wrapper's x1 gate.
+       The read paths would lose that time, the macro inputs the hold margin
+       that the lead gives them, and the x1 gate's slew into the pin would be
+       about three times the 60 ps clock slew limit. The step that moves each
+       macro's clock pin onto its own early buffer would also bypass the
+       gate.
+     - serious
+     - Each macro gate is an ``ICGx4_ASAP7_75t_L``, taken off the tree before
+       it is built and so no balanced sink. After the tree the gate stands at
+       the macro's pin and a clock buffer at an early tap drives the wire to
+       it, the tap chosen for the lead. The step moves the gate and its
+       buffer, never the macro pin, and the lead is measured at the pin.
+     - R32: the targets script reads the lead at the macro pins 37.7 to
+       55.8 ps at SS, and the sign-off's clock slew is 35.0 ps.
+   * - LP-2
+     - The plan's table of the macros' power was wrong. There are six
+       256x128 macros and two 256x64, so the fixed figure of the limits is
+       29 mW, not 26 mW, and with 22.8 mW in the clock pins and 1.0 mW of
+       leakage the other pins take about 0.4 mW, not 3 mW. Holding the macros'
+       address and data inputs would save almost nothing, and the goal rests
+       on the macros' clocks running in under 67% of the cycles.
+     - medium
+     - The table is corrected and the macro inputs are left out of the
+       idle-input lever. The power table gives each macro's selected and
+       clock-running share, before and after.
+     - R30 (selected 26% to 32%), R32: each macro's clock runs in its selected share, and the
+       clock pins fall from 22.8 to 6.3 mW.
+   * - LP-3
+     - A tree built just to meet 40 ps when placed would miss it when routed,
+       if routing adds 14 to 20 ps as the tree builder's own figures
+       suggested.
+     - medium
+     - The placed ``clk`` tree is evened to about 20 ps, after the congestion
+       at stage 1's east edge is removed at its cause by a channel free of
+       cells, and the evening adds no cells. Our own clock report showed
+       that routing had added 1.6 ps to ``dba_compact``'s tree, whose placed
+       skew was 43.0 ps, not the builder's 30.9 ps.
+     - R31, R32: placed tree 19.8 ps, ``clk`` skew at SS 23.8 ps on the
+       final layout.

@@ -1534,15 +1534,20 @@ edge, clocks and resets in its middle, and AHB-Lite from 60% of the width to
 pitches. Its static drop on the worse rail is 1.35% (8.5 mV), the same as
 ``dba``'s, at the upper synthetic macro (R28).
 
-The clock trees are built as in ``dba``. The tree of ``clk`` comes out
-30.9 ps wide on the placed design, against 18.2 ps in ``dba``, between gated
-leaves of the two arrays, and routing adds about 14 ps, so the skew at the
-registers is 44.6 ps at SS, over our 40 ps target, and 30.5 ps at FF. A
-tighter bound on the tree built the same tree, and a second pass that evened
-it out to 22 ps or 30 ps moved enough clock cells to leave one or two tracks
-of global-route overflow at the east edge of stage 1 (R28). The miss is open.
-Setup, hold and sign-off's port skew check (22.6 ps of a 47.2 ps window) are
-met with it.
+The clock trees are built as in ``dba``. The skew of ``clk`` at the
+registers is 44.6 ps at SS, over our 40 ps target, and 30.5 ps at FF,
+between gated leaves of the two arrays (R28). The tree builder reported the
+placed tree 30.9 ps wide, but that is its own estimate: our clock report
+read 43.0 ps on the placed tree, so routing added 1.6 ps, not the 14 ps that
+R28 assumed, and the spread lies between leaves (R31). Of the three attempts
+in R28, the first, a tighter bound on the tree, built the same tree and so
+was no attempt of its own. The other two evened the tree to 22 ps and 30 ps
+and stopped on one or two tracks of global-route overflow at the east edge
+of stage 1, which was not treated at its cause: the pass bus turns south
+there beside the sweep's pocket. The miss stays open for ``dba_compact``,
+whose layout is released. The low-power revision takes the cause (see
+`Low-power revision: dba_compact_lp`_). Setup, hold and sign-off's port skew
+check (22.6 ps of a 47.2 ps window) are met with it.
 
 Spares designed in
 ~~~~~~~~~~~~~~~~~~
@@ -1583,7 +1588,209 @@ Release 1.1's two configurations (``dba``, ``dba_1200``) and release 1.3's
 four ECO revisions stay buildable to their released DEFs, and ``make
 signoff`` signs off all seven (CD-2, CD-4).
 ``signoff/released_defs.csv`` holds the sha256 of release 1.3's six final
-DEFs (``e0801a3``, R26). ``make signoff`` compares each rebuilt one, and each
+DEFs (``e0801a3``, R26) and, since release 1.5, of ``dba_compact``'s release
+1.4 DEF (``000b6c5``, R29). ``make signoff`` compares each rebuilt one, and each
 ECO step checks its start's DEF first and stops before it changes anything.
 The derivative's settings and steps are files of its own, and the shared
 scripts change only where ``dba`` does nothing different.
+
+Low-power revision: dba_compact_lp
+----------------------------------
+
+The second chip's power budget is tighter than the first's. ``dba_compact``
+draws 74.0 mW at SS on the workload (R28), and the revision
+``dba_compact_lp`` must draw at most 66.6 mW, 10% less, with the same
+function (``ID`` 0x0DBA0003), outline, pins, pin order, layers and spare
+stock, and every other limit of ``dba_compact``. It also meets our ``clk``
+skew target of 40 ps at SS, which ``dba_compact`` missed.
+
+``make`` builds its RTL as a further copy, ``build/lp/src/``, with
+``eco/lp_rtl.patch`` applied after ECO 1's and ECO 2's patches, so ``rtl/``
+and the patches stay as they build the released configurations. The
+configuration is ``signoff/dba_compact_lp.toml`` with the locked
+``signoff/dba_compact_lp.limits.toml``, its settings
+``flow/settings_dba_compact_lp.tcl``, read after ``dba_compact``'s, and its
+build folder ``build/dba_compact_lp/``.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``scripts/power_table.py`` splits the sign-off's power report of a final
+layout by unit and by kind, and holds its sums to the report's totals. For
+``dba_compact`` (R30):
+
+==================================  =======
+kind                                mW
+==================================  =======
+macros, fixed figure of the limits  29.0
+macro clock pins                    22.8
+macro leakage and other pins        1.4
+register internal power             6.2
+clock trees                         3.9
+logic switching                     9.4
+leakage of the cells                1.3
+total                               74.0
+==================================  =======
+
+The view charges a macro 1.345 pJ on each edge of its clock, 2.85 mW at
+1.06 GHz, in every cycle. On the workload a macro's ``ce_in`` is high in only
+26% (ladders) to 32% (books) of the cycles, so a clock that runs only in
+selected cycles saves 16.45 mW, against the 7.4 mW that the goal needs. The
+pass bus stages take 3.3 mW of the logic's switching, which the function
+needs in every cycle, and the sweep 2.2 mW.
+
+Levers
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - lever
+     - expected saving
+     - measured, R30 to R32
+   * - macro clock gates
+     - 16.45 mW less the gates' own
+     - macro clock pins 22.8 to 6.3 mW
+   * - operands held in the sweep and the cross unit
+     - about 0.5 mW
+     - left out (see below)
+   * - recovery, SLVT to LVT
+     - a sixth of the cells' leakage
+     - cell leakage 1.33 to 0.84 mW
+   * - clock trees
+     - no added cells
+     - 3.9 to 3.8 mW, gates included
+
+1. Each SRAM wrapper clocks its macro through its own ICG, an
+   ``ICGx4_ASAP7_75t_L`` strong enough for the 25 fF clock pin (LP-1). The
+   gate's enable is the wrapper's ``ce``, the signal that drives ``ce_in``,
+   so no access can fall in a closed cycle. Every consumer takes read data
+   in the cycle after its read, and the ladder's read-modify-write uses two
+   consecutive open edges, so read data that holds changes no output.
+2. The multiplier operands in the sweep and the cross unit were to hold their
+   value in the cycles whose products nothing reads, each held operand
+   transparent in every cycle in which its product's register loads, so that
+   the proof still matches every register. In the sweep each multiplier's
+   operands and product registers sit on one gated clock, and the products
+   load in every cycle of it, so a hold that is transparent there saves
+   nothing. Versions that save power (held copies of the reciprocal and of
+   F, a gated product register) left the equivalence checker undecided, and
+   the cross unit's operands change only on merge steps whose products are
+   read. The lever is left out. The macros' own inputs draw about 0.4 mW in
+   all and are left as they are.
+3. ``flow/recover.tcl`` runs on the routed layout and moves SLVT cells to
+   their LVT twins, which have the same footprint and pins, so no wire
+   changes. Every path through a changed cell keeps 47 ps (5% of the period)
+   of setup at SS, which the step holds at 52 ps by its own timer, because
+   the sign-off's timer read 1 ps less on the first recovered layout. The
+   worst hold at FF never falls below the routed layout's own.
+4. The clock trees are evened by the threshold of their buffers, which adds
+   no cells (see below). The power table gives the trees by clock and level.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+The macros are in no scan chain and there is no capture mode, so the gate's
+SE is tied low and the gate follows ``ce`` in shift too. In shift the
+registers that drive ``ce`` hold scan data, so the macros see a clock in some
+shift cycles and their contents change, which no test reads. The enable path
+from those registers to each gate's ENA is timed in both modes.
+
+A gate balanced with the registers would add its own delay at the macro pin
+and lose the macros' lead of 20 to 70 ps at SS (LP-1). So the tree step takes
+each gate's clock pin off the net before the tree is built, as it does for
+the plain SRAM clock pins, and the gate is no balanced sink. Once the tree
+stands, the gate stands beside the macro's clock pin and a ``BUFx12`` buffer
+stands at the driver of an early tap, from where it drives the wire to the
+gate. The tap is one of the ancestors of the macro's nearest register leaf,
+never the clock port's net, chosen for the arrival at the macro pin nearest
+the registers' mean less the lead. Hung directly on a tap, a gate took up to
+100 ps on the wire, with the buffer at the gate the far macros came 20 ps
+off their target, and a long wire on the port's net made every register
+70 ps later. The buffers load the upper tree and move the registers' mean,
+so the taps are chosen twice. Routing brings the gated macros' clocks up to
+30 ps earlier than the placement estimate, so the step aims at a lead of
+20 ps, and the targets script measures the lead at the macro pins: 37.7 to 55.8 ps
+at SS.
+
+Clock skew
+~~~~~~~~~~
+
+On ``dba_compact`` our own clock report (``flow/clock_report.tcl``, every
+sink, no derates) read 43.0 ps on the placed tree and 44.6 ps when routed.
+The tree builder's own figure for the placed tree, 30.9 ps, was its
+estimate, so routing did not add the 14 ps that we had assumed. Each leaf's
+registers lie within 2 ps of each other, and the spread is between leaves:
+the builder balances the branches behind clock gates against the rest only
+coarsely.
+
+The revision evens the leaves of ``clk`` by the threshold of the tree's
+buffers (``flow/clock_even.tcl``), from the fastest to the slowest flavor,
+SLVT, LVT, RVT. Top down, a branch whose leaves all lie early gets a slower
+buffer and one that lies past the latest leaf a faster one, and each step is
+counted at the delay that the last round gave. The cells keep their size and
+place, so nothing is legalized again and the global routes stand. It runs
+after the tree, to a window of 16 ps on the placement estimate, and again on
+the global routes, to 12 ps, before their repair. Delay buffers in front of
+early branches came in steps of 22 to 36 ps at SS, too coarse for the
+window, and overshot the latest leaf. A stronger driver for the latest leaves
+loaded the net above them and made their siblings later.
+
+The two evening passes of release 1.4 moved 113 and 131 clock cells and
+tipped the gcells at the east edge of stage 1 into overflow. That edge was
+the tightest spot of the global routes (115% of what detailed routing can
+fill) before any change to the tree: the pass bus leaves stage 1 there and
+turns south over the macro row, with the sweep's pocket 2 um away. The
+revision keeps a channel of 6 um east of stage 1 free of cells (a placement
+blockage, which goes before fill), and the sweep's pocket starts east of it.
+The tightest spot then moved into the arrays, and overflow stayed zero over
+the die, the arrays and the pass bus.
+
+The skew budget from placed to routed:
+
+============================  =========================  =================
+stage                         ``dba_compact`` (R28)      ``dba_compact_lp``
+============================  =========================  =================
+placed tree, our report       43.0 ps                    19.8 ps
+routed, targets script        44.6 ps                    23.8 ps (R32)
+============================  =========================  =================
+
+The recovery step and the targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/recover.tcl`` runs between the route and finish steps of
+``dba_compact_lp`` only. It reads the routed layout with extracted
+parasitics, moves SLVT cells to LVT in batches, most slack first, and sends
+back every changed cell on a path that misses a limit: 52 ps of setup at SS
+in both modes by its own timer (5% of the period and 5 ps for the sign-off's
+timer), and the routed layout's own worst hold at FF. It leaves the clock
+network, the port buffers, the SRAM clock buffers and gates, and the spares
+alone, changes no wire, and reports the cells changed by kind and the
+leakage and worst slacks before and after. On R32 it moved 7,693 cells, and
+the sign-off read +50.8 ps of setup and +8.0 ps of hold at FF.
+
+``make check`` and the targets script hold the revision to
+``dba_compact``'s outline and starting utilization, and the hand-off
+compares its pin order file and its LEF with ``dba_compact``'s. Its sign-off
+configuration also runs the power table by unit and kind with each macro's
+selected and clock-running share and the clock trees by level, the placement
+of each unit against its room (``make unit-rooms``), the spare stock against
+``dba_eco1``'s, and the macro gate check (``make lp-gate-check``, on the
+synthesized and final netlists). ``make lp-equiv`` proves the synthesis of
+the low-power RTL equal to ECO 2's RTL at every port and macro pin, with
+every macro's clock pin tied in both copies, and equal to its own RTL with
+the clock pins in place.
+
+The release run
+~~~~~~~~~~~~~~~
+
+The release run has eight configurations. Two sign-off runs of the 1.2 GHz
+grade side by side were killed for want of memory in release 1.4's run, and
+each configuration's sign-off, measured alone at 8 cores, peaks at 20.4 to
+27.0 GB (``signoff/judge_memory.csv``). ``make signoff`` therefore judges
+with ``scripts/judge_schedule.py``: largest first, at ``SIGNOFF_THREADS``
+cores, and a judge starts only while its measured peak and those of the
+running judges fit the machine's memory less ``SIGNOFF_RESERVE_GB`` (6 GB).
+With the peaks measured so far no two judges fit together, so they run one
+at a time, about 30 minutes each. The scheduler writes each judge's own peak
+to ``build/signoff-memory.csv``.

@@ -34,3 +34,6 @@ r26,e0801a3,12,release 1.3: clean clone; make signoff SIGNOFF_ARGS=--release ove
 r27,542e6b7,12,dba_compact floorplan: three placements (a: every unit fenced; b: every unit fenced with a compact publisher; c: arrays and pass stages fenced) and global route of c (working copy),14.7,0,1.7,0,,72768,,"placement WNS a -221.9, b -426.2, c +14.7 ps; one density 51.7%, units 38.8 to 52.3%, stages 59.8/59.7%; 762 spares as dba_eco1; overflow 0 over die, arrays and pass bus; hold FF on global routes after repair"
 r28,542e6b7,12,dba_compact: route and finish; whole signoff with --record; scan shift; four-state; equivalence; targets; handoff (working copy),86.2,0,8.4,0,0,72768,11212,"SIGNOFF PASS 28 checks; equivalence 1436/1436; scan 16 chains pass; targets: clk skew SS 44.6 ps over the 40 ps target (three attempts missed); six released DEFs equal to digests; each digest comparison seen to fail once; models 0.9 ps optimistic"
 r29,000b6c5,12,release 1.4: clean clone; make signoff SIGNOFF_ARGS=--release over seven configurations and make handoff (8 threads),86.2,0,8.4,0,0,72768,11212,"all seven SIGNOFF PASS, record 17/17 each (dba_1200_eco1 and dba_1200_eco2 judged again after an out-of-memory kill in the run); six DEFs equal to their digests, dba_compact equal to R28; scan, four-state, equivalence 1436/1436 on all; targets pass but dba_compact clk skew 44.6 ps; handoff of five pass; 116.5 + 7.5 minutes"
+r30,a965599,12,dba_compact power by unit and kind from its release 1.4 sign-off report (power table script),86.2,0,8.4,0,0,72768,11212,"74.029 mW: macros 53.2 (fixed 29.0, clock pins 22.8), logic 9.4, registers 6.2, clock trees 3.9, leakage 1.3; macros selected in 26 to 32% of cycles, gates on ce_in would save 16.45 mW"
+r31,7c1fbc7,12,dba_compact and dba_compact_lp trials (working copy): channel east of stage 1; clock leaf evening by delay buffers and by threshold swaps; macro gate taps LP1 to LP8,46.0,0,8.0,0,,73786,,"tightest global-route spot 115% at stage 1 east edge moves away with a 6 um channel; threshold swaps even placed leaves to 16 ps with no cell added; LP7 clk skew SS 23.8 ps, SRAM lead 37.7 to 55.8 ps, power 55.8 mW, setup +46.0 ps at sign-off (power and timing groups only)"
+r32,dbe851e,12,dba_compact_lp: synthesis to GDS; whole signoff with --record; scan shift; four-state; equivalence; targets; power table; unit rooms; spare stock; macro gate check (working copy),50.8,0,8.0,0,0,73786,11256,"SIGNOFF PASS 28 checks; power 55.821 mW (goal 66.6); clk skew SS 23.8 ps, placed tree 19.8 ps; SRAM lead 37.7 to 55.8 ps; equivalence 1436/1436; 7693 cells SLVT to LVT; judge peak 25.2 GB; macro gate check failed on a buffered enable until d4c29b5"

@@ -74,6 +74,21 @@ dba_compact,setup_slack_ns,0.08615
 dba_compact,synth_cells,63419
 dba_compact,timed_endpoints,70737
 dba_compact,wire_length_um,631622
+dba_compact_lp,bench_side_rebuild_cycles,64
+dba_compact_lp,bench_update_latency_cycles,90
+dba_compact_lp,cell_area_um2,11255.9
+dba_compact_lp,core_area_um2,36627.9
+dba_compact_lp,die_area_um2,38737.6
+dba_compact_lp,excepted_endpoints,2012
+dba_compact_lp,exceptions,29
+dba_compact_lp,hold_slack_ns,0.008026
+dba_compact_lp,max_delays_ns,10.75
+dba_compact_lp,period_ns,0.943
+dba_compact_lp,power_mw,55.821
+dba_compact_lp,setup_slack_ns,0.050811
+dba_compact_lp,synth_cells,63947
+dba_compact_lp,timed_endpoints,70753
+dba_compact_lp,wire_length_um,620726
 dba_eco1,bench_side_rebuild_cycles,64
 dba_eco1,bench_update_latency_cycles,90
 dba_eco1,cell_area_um2,11105.5
