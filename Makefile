@@ -281,6 +281,7 @@ HANDOFF_FROM    ?= $(BUILD)
 HANDOFF         := $(HANDOFF_FROM)/handoff
 HANDOFF_WORK    := $(HANDOFF_FROM)/handoff_work
 HANDOFF_CORNERS := SS FF
+COMPACT_HANDOFF := build/dba_compact/handoff
 HANDOFF_MODES   := func shift
 HANDOFF_FILES   := dba.gds dba.lef dba.v dba.spef dba_SS.lib dba_FF.lib dba_pins.csv dba_figures.csv \
                    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),dba_$(mode)_$(corner).sdc))
@@ -309,7 +310,6 @@ handoff_chip   = $(call handoff_session,handoff_chip,HANDOFF_CORNER=$(1),chip_$(
 # only, so its LEF must equal its ECO 1 revision's.
 # The low-power revision drops into dba_compact's slot: its pin order file
 # must equal dba_compact's, and its LEF dba_compact's in size, pins and layers.
-COMPACT_HANDOFF := build/dba_compact/handoff
 handoff_same_as  = $(if $(filter dba_compact_lp,$(CONFIG)),--same-as $(COMPACT_HANDOFF)/dba.lef)
 handoff_pin_order = $(if $(filter dba_compact_lp,$(CONFIG)),&& cmp $(COMPACT_HANDOFF)/dba_pins.csv $(HANDOFF)/dba_pins.csv)$(if $(ECO_START_CONFIG),&& $(PYTHON) scripts/pin_order.py build/$(ECO_GRADE)/final/dba.def $(HANDOFF_WORK)/start_pins.csv \
     && cmp $(HANDOFF_WORK)/start_pins.csv $(HANDOFF)/dba_pins.csv)$(if $(filter 2,$(ECO_LEVEL)), \
