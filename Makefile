@@ -303,6 +303,12 @@ each_mode_corner = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_
 handoff_layout = $(call handoff_session,handoff_timing,HANDOFF_CORNER=$(2) HANDOFF_MODE=$(1) HANDOFF_TIMING=layout,layout_$(1)_$(2))
 handoff_alone  = $(call handoff_session,handoff_timing,HANDOFF_CORNER=$(2) HANDOFF_MODE=$(1) HANDOFF_TIMING=handoff,handoff_$(1)_$(2))
 handoff_model  = $(call handoff_session,handoff,HANDOFF_VIEW=model HANDOFF_CORNER=$(1),model_$(1))
+# dba_compact_lp's model asked 1.0 to 1.1 ps less hold at four scan inputs
+# than its layout (R32), where the limit is 1 ps: its hold constraints carry
+# a margin, which the check then measures with the rest.
+HANDOFF_HOLD_MARGIN_PS := $(if $(filter dba_compact_lp,$(CONFIG)),1.0)
+handoff_margin = $(if $(HANDOFF_HOLD_MARGIN_PS),$(PYTHON) scripts/handoff_timing.py margin $(HANDOFF)/dba_$(1).lib \
+    --hold-ps $(HANDOFF_HOLD_MARGIN_PS),true)
 handoff_chip   = $(call handoff_session,handoff_chip,HANDOFF_CORNER=$(1),chip_$(1))
 
 # An ECO revision keeps release 1.1's pin order, which the grade's final
@@ -341,7 +347,7 @@ handoff-config: $(if $(filter $(BUILD),$(HANDOFF_FROM)),gds) $(if $(filter 2,$(E
 	$(RERUN) $(HANDOFF_WORK)/handoff.sha $(foreach file,$(HANDOFF_FILES),--out $(HANDOFF)/$(file)) $(HANDOFF_INPUTS) -- \
 	    "$(call handoff_session,handoff,HANDOFF_VIEW=abstract,abstract) && \
 	     $(call each_mode_corner,handoff_layout) $(call each_mode_corner,handoff_sdc) \
-	     $(call each_corner,handoff_model) $(call each_mode_corner,handoff_alone) \
+	     $(call each_corner,handoff_model) $(call each_corner,handoff_margin) $(call each_mode_corner,handoff_alone) \
 	     $(PYTHON) scripts/handoff_timing.py wrapper --netlist $(HANDOFF)/dba.v --out $(HANDOFF_WORK)/dba_chip.v && \
 	     $(call each_corner,handoff_chip) \
 	     cp $(HANDOFF_FROM)/final/dba.gds $(HANDOFF)/dba.gds && \

@@ -438,6 +438,54 @@ def command_figures(args):
     print(f"handoff_timing: wrote {args.out}, {len(rows)} figures")
 
 
+def add_hold_margin(text, margin):
+    """The Liberty text with every hold constraint of its timing groups raised by margin ps."""
+    if not re.search(r'time_unit\s*:\s*"1ps"', text):
+        sys.exit("handoff_timing: the model's time unit is not 1ps")
+    lines = text.split("\n")
+    out = []
+    depth = 0
+    timing_depth = None
+    hold = False
+    in_values = False
+    raised = 0
+    number = re.compile(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?")
+    for line in lines:
+        stripped = line.strip()
+        if timing_depth is None and re.match(r"timing\s*\(\s*\)\s*\{", stripped):
+            timing_depth = depth
+            hold = False
+        elif timing_depth is not None and re.match(r"timing_type\s*:\s*hold_(rising|falling)\s*;", stripped):
+            hold = True
+        if hold and (in_values or stripped.startswith("values(")):
+            head, _, body = line.partition("values(") if not in_values else ("", "", line)
+            prefix = head + "values(" if not in_values else ""
+            body = re.sub(r'"[^"]*"', lambda quoted: number.sub(
+                lambda value: f"{float(value.group()) + margin:g}", quoted.group()), body)
+            line = prefix + body
+            in_values = not stripped.endswith(");")
+            raised += 1
+        depth += line.count("{") - line.count("}")
+        if timing_depth is not None and depth <= timing_depth:
+            timing_depth = None
+            hold = False
+        out.append(line)
+    if not raised:
+        sys.exit("handoff_timing: the model has no hold constraint to raise")
+    return "\n".join(out), raised
+
+
+def command_margin(args):
+    with open(args.lib) as handle:
+        text = handle.read()
+    text, raised = add_hold_margin(text, args.hold_ps)
+    text = re.sub(r"(library\s*\([^)]*\)\s*\{)", lambda found: found.group(1) +
+                  f"\n  /* every hold constraint carries {args.hold_ps:g} ps of margin over the layout's */", text, count=1)
+    with open(args.lib, "w") as handle:
+        handle.write(text)
+    print(f"handoff_timing: {args.lib}: hold constraints raised by {args.hold_ps:g} ps ({raised} lines of values)")
+
+
 def main(argv):
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -473,8 +521,13 @@ def main(argv):
     figures.add_argument("--shift-period", type=float, default=10.0, help="ns")
     figures.add_argument("--out", required=True)
 
+    margin = commands.add_parser("margin", help="raise every hold constraint of a timing model")
+    margin.add_argument("lib")
+    margin.add_argument("--hold-ps", type=float, required=True)
+
     args = parser.parse_args(argv)
-    {"sdc": command_sdc, "wrapper": command_wrapper, "check": command_check, "figures": command_figures}[args.command](args)
+    {"sdc": command_sdc, "wrapper": command_wrapper, "check": command_check, "figures": command_figures,
+     "margin": command_margin}[args.command](args)
 
 
 if __name__ == "__main__":

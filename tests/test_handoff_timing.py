@@ -3,6 +3,8 @@ import json
 import os
 import sys
 
+import pytest
+
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "scripts"))
 
 import handoff_timing  # noqa: E402
@@ -87,3 +89,42 @@ def test_setting_that_is_no_number_fails():
     import pytest
     with pytest.raises(SystemExit, match="does not work out to a number"):
         handoff_timing.settle(["set clk_period [expr {[get_property x period]}]"], {})
+
+
+LIBERTY = """library(dba_SS) {
+  time_unit : "1ps";
+  cell(dba) {
+    pin(a) {
+      timing() {
+        related_pin : "clk";
+        timing_type : hold_rising;
+        rise_constraint(template_1) {
+ values("1.5,2",\\
+ "-3,4");
+        }
+      }
+      timing() {
+        related_pin : "clk";
+        timing_type : setup_rising;
+        rise_constraint(template_1) {
+ values("10,20");
+        }
+      }
+    }
+  }
+}
+"""
+
+
+def test_hold_margin_raises_hold_only():
+    text, raised = handoff_timing.add_hold_margin(LIBERTY, 1.0)
+    assert raised == 2
+    assert '"2.5,3"' in text and '"-2,5"' in text
+    assert '"10,20"' in text
+
+
+def test_hold_margin_refuses_a_model_without_hold_or_in_ns():
+    with pytest.raises(SystemExit):
+        handoff_timing.add_hold_margin(LIBERTY.replace("hold_rising", "setup_falling"), 1.0)
+    with pytest.raises(SystemExit):
+        handoff_timing.add_hold_margin(LIBERTY.replace('"1ps"', '"1ns"'), 1.0)
