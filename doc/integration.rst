@@ -862,12 +862,72 @@ clock.
      - 42
      - 84
 
+The low-power revision
+----------------------
+
+The second chip can take ``dba_compact_lp`` in place of ``dba_compact``. It
+is the same function and register map (``ID`` reads 0x0DBA0003) with each
+SRAM macro's clock gated by the macro's own select, and it drops into the
+same slot: its outline (220.050 x 176.040 um), pins, pin order and layers
+are ``dba_compact``'s, which ``make handoff`` checks by comparing its pin
+order file and its LEF (size, pins and layers) with ``dba_compact``'s. Its
+clocks, resets, port budgets and cycle timing are unchanged. Its views are
+its own, under the file names of `Hand-off views`_, in
+``build/dba_compact_lp/handoff/``. What changes for the chip is power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``dba_compact`` (R28)
+     - ``dba_compact_lp`` (R32)
+   * - worst setup slack inside the block, ``func``, SS / FF
+     - +86.2 / +247.4 ps
+     - +50.8 / +244.0 ps
+   * - worst hold slack inside the block, ``func``, SS / FF
+     - +22.1 / +8.4 ps
+     - +17.3 / +8.0 ps
+   * - mean clock insertion at the registers at SS, ``clk`` and ``hclk``
+     - 217.9 ps, 206.9 ps
+     - 239.3 ps, 212.5 ps
+   * - mean clock insertion at the registers at FF, ``clk`` and ``hclk``
+     - 137.3 ps, 125.9 ps
+     - 152.5 ps, 125.7 ps
+   * - largest optimism of the Liberty models, SS / FF
+     - 0.7 / 0.9 ps
+     - 0.2 / 0.2 ps, with 1 ps of margin on its hold constraints
+   * - power on the workload at SS
+     - 74.0 mW, 53.2 mW of it in the macros
+     - 55.8 mW, 36.6 mW of it in the macros
+   * - rail current at SS (0.63 V)
+     - 117.5 mA
+     - 88.6 mA
+   * - static drop, worse rail
+     - 1.35% (8.5 mV)
+     - 1.13% (7.1 mV)
+
+The power is the sign-off's estimate at SS on the workload, with extracted
+parasitics, and the SRAMs' part rests on their typical-only views and the
+fixed figure of the limits (4 mW for each 256x128 macro and 2.5 mW for each
+256x64). The rail current is the power over the supply at SS, and the
+static drop of the worse rail is the sign-off's. The SRAM macros no longer
+see a clock in cycles without ``ce``, so their contents change in shift only
+where scan data selects them, and no test reads them there. Scan shift,
+``scan_en`` and the chains are as in ``dba_compact``.
+
+Every hold constraint of the revision's Liberty models carries 1 ps of
+margin over its layout's, which the models' header says. Without it the
+models asked 1.0 to 1.1 ps less hold than flat timing at four scan inputs,
+from the interpolation of their tables, where the hand-off allows 1 ps. With
+it they are at most 0.2 ps optimistic and 1.3 ps pessimistic against flat
+timing (R32).
+
 Figures of the release
 ----------------------
 
 The figures above come from the ``dba`` layout of release 1.1, whose whole
 sign-off and views are record R19, and the sections of the 1.2 GHz grade
-and the compact derivative give their own. Each ``make
+the compact derivative and its low-power revision give their own. Each ``make
 handoff`` writes them again into ``dba_figures.csv`` and
 ``build/dba/handoff_work/model.rst``.
 
@@ -893,6 +953,6 @@ handoff`` writes them again into ``dba_figures.csv`` and
      - 73.9 mW (estimate, typical-only SRAM views)
      -
 
-Apart from the compact derivative's skew of ``clk`` (R28), nothing in these
-notes is open at the release. The block's known weaknesses
+Apart from the compact derivative's skew of ``clk`` (R28), which its
+low-power revision meets (R32), nothing in these notes is open. The block's known weaknesses
 are listed in the README of the repository.

@@ -180,6 +180,40 @@ the publisher sits almost wholly in the sweep's room. Of the stages' cells
 outside their fences, the port and repair buffers make up the most; every
 member of the fence groups lies inside its fence.
 
+Hand-off
+--------
+
+``make CONFIG=dba_compact_lp handoff-config`` wrote GDS, LEF, netlist, SPEF,
+Liberty at SS and FF, the SDCs of both modes at both corners, pin order and
+figures, after rebuilding ``dba_compact``'s views, which it compares with.
+The pin order file equals ``dba_compact``'s and the LEF equals it in size,
+pins and layers (``scripts/check_abstract.py --same-as``, seen to fail on a
+copy with one pin moved by 8 nm). The first models were 1.0 to 1.1 ps
+optimistic at four scan inputs:
+
+.. code-block:: text
+
+   handoff_timing: FAIL model SS: scan_in[11] hold -8.8 ps against -7.8 ps flat, optimistic by 1.0 ps
+   handoff_timing: FAIL model SS: scan_in[12] hold 59.0 ps against 60.0 ps flat, optimistic by 1.0 ps
+   handoff_timing: FAIL model SS: scan_in[15] hold 114.7 ps against 115.8 ps flat, optimistic by 1.1 ps
+   handoff_timing: FAIL model FF: scan_in[15] hold 77.6 ps against 78.7 ps flat, optimistic by 1.1 ps
+
+A hold constraint of the model is a table over the input and clock slews,
+and the chip's slews fall between its points. The revision's models now
+carry 1 ps of margin on every hold constraint (``effbf58``):
+
+.. code-block:: text
+
+   check_abstract: size, 961 pins and layers compared with build/dba_compact/handoff/dba.lef
+   check_abstract: pass
+   handoff_timing: model SS: 1908 port checks, most optimistic 0.2 ps (scan_out[0] clock-to-output max), most pessimistic 1.2 ps (upd_data[62] hold)
+   handoff_timing: model FF: 1908 port checks, most optimistic 0.2 ps (upd_valid setup), most pessimistic 1.3 ps (scan_in[11] setup)
+   handoff_timing: pass
+
+The revision's layout was built a second time in the working copy after the
+tree and route steps took ``flow/clock_even.tcl`` as an input: both steps
+reran and the final DEF came out the same (``3a80bbcbde92``).
+
 What was not done
 -----------------
 

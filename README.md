@@ -12,94 +12,107 @@ and `dba_1200` at 1.2 GHz, with the same outline, pins and cycle timing at
 the ports. ECO 1 (provider exclusion, `ID` 0x0DBA0002) and ECO 2 (a
 metal-only change on spare cells, `ID` 0x0DBA0003) were made on each grade's
 signed-off database: the ECO revisions `dba_eco1`, `dba_1200_eco1`,
-`dba_eco2` and `dba_1200_eco2`. Release 1.4 adds `dba_compact`, the ECO 2
-revision's function built again from synthesis at 1.06 GHz for a second
-chip, in a 1.25:1 outline 16% smaller than `dba`'s, with its spare cells
-designed in.
+`dba_eco2` and `dba_1200_eco2`. `dba_compact` (release 1.4) is the ECO 2
+revision's function built again from synthesis for a second chip, in a
+1.25:1 outline 16% smaller than `dba`'s, with its spare cells designed in.
+`dba_compact_lp` is its low-power revision for that chip: the same function,
+outline, pins and spare stock, with each SRAM macro's clock gated by the
+macro's own select, leakage recovered after routing and the clock tree
+evened, at 55.8 mW on the workload against 74.0 mW.
 
-| `dba_compact`, 220.050 x 176.040 um | `dba`, 262.872 x 175.230 um |
+| `dba_compact_lp`, 220.050 x 176.040 um | `dba_compact`, the same outline |
 |---|---|
-| ![routed layout of dba_compact, cells coloured by unit, spare cells in green (R28)](runs/r28-compact-final.png) | ![routed layout of dba at release 1.1 (R19)](runs/r19-final.png) |
+| ![routed layout of dba_compact_lp, cells coloured by unit (R32)](runs/r32-lp-final.png) | ![routed layout of dba_compact (R28)](runs/r28-compact-final.png) |
 
-**Release 1.4 is commit `000b6c5`.** From a clean checkout of it with an
-empty `build/`, `make signoff SIGNOFF_ARGS=--release` rebuilt all seven
-layouts; the six layouts of release 1.3 equal their recorded digests, and
-`dba_compact`'s equals the working copy's (R28). `dba`, `dba_1200`,
-`dba_eco1`, `dba_eco2` and `dba_compact` gave SIGNOFF PASS in the run (record
-check 17 of 17 each); the judges of `dba_1200_eco1` and `dba_1200_eco2` were
-killed for want of memory there and gave SIGNOFF PASS when judged again in
-the same clone (R29). `make handoff` wrote and checked the views of the four
-ECO revisions and `dba_compact`. On every final layout the scan shift, the
-four-state check and the flow's equivalence proof (1436 of 1436) pass, and
-the targets script passes everywhere but `dba_compact`'s skew of `clk` at
-SS, 44.6 ps against the project's 40 ps, which stays open (see *Known
-weaknesses*). Records and documents landed after `000b6c5` and change only
-`README.md`, `doc/`, `runs/` and `tools/README.rst`.
+**Release 1.4 is commit `000b6c5`; release 1.5 is not declared yet.**
+`dba_compact_lp` gives SIGNOFF PASS with the record (R32), with its scan
+shift, four-state check, equivalence proof (1436 of 1436) and every target
+passing, the `clk` skew of 40 ps at SS included. Release 1.5's clean run of
+all eight configurations with `--release` has not been made: with the
+sign-off peaks measured so far its judges run one at a time, and the run
+takes about five hours (see *Known weaknesses*). The scripts that the
+released configurations share changed for the revision; `dba`'s and
+`dba_compact`'s layouts were rebuilt with them equal to their digests.
 
-Since release 1.3 (`e0801a3`):
+Since release 1.4 (`000b6c5`):
 
-- `dba_compact`: its own configuration (`signoff/dba_compact.toml` with the
-  locked `signoff/dba_compact.limits.toml`, die at most 39,000 um²) and
-  settings (`flow/settings_dba_compact.tcl`). The die, 220.050 x 176.040 um,
-  comes from 54.8% starting utilization of the twice-patched RTL's
-  20,088.5 um² at 1.25:1. `dba`'s macro row is kept, stage 1 stands on the
-  joint of ladder 3 and book 0, and every unit gets boxes sized from its
-  synthesized area at one density, 51.7% (`scripts/unit_areas.py`,
-  `flow/unit_regions.tcl`). The arrays and the pass stages are fenced as in
-  `dba`; fencing the other units cost 220 to 430 ps at placement (R27). The
-  plan's section *Derivative: dba_compact* and the design review CD-1 to
-  CD-4 give the derivation.
-- Spare cells designed in: `flow/spares_fixed.tcl` repeats `dba_eco1`'s 42
-  groups and 762 spare and tie cells by name and kind, on a grid derived from
-  each region's new area, fixed before global placement; the spare flops are
-  sinks of ungated leaves and lie in chains of their clock.
-  `scripts/spare_stock.py --same-as` holds the stock to `dba_eco1`'s.
-- Released layouts held to their digests: `signoff/released_defs.csv` has
-  the sha256 of release 1.3's six final DEFs (`scripts/def_digest.py`).
-  `make signoff` compares every rebuilt one, and each ECO step checks its
-  start's DEF first and stops before it changes anything (R28).
-- The floorplan check reports the starting utilization and every unit's
-  starting density against its cap; the targets script takes the
-  configuration's utilization, aspect ratio and die.
-- R26 gained the worst path of each class before and after ECO 2 in both
-  grades.
-- `make signoff` signs off seven configurations and `make handoff` writes
-  the views of the four ECO revisions and `dba_compact`. CI runs in two
-  lanes and adds `dba_compact`'s bench and its flow through placement.
+- `dba_compact_lp`: its configuration (`signoff/dba_compact_lp.toml` with the
+  locked `signoff/dba_compact_lp.limits.toml`, power at most 66.6 mW),
+  settings read after `dba_compact`'s, and its RTL as a further patched copy
+  (`make lp-src`: ECO 1's, ECO 2's and `eco/lp_rtl.patch` into
+  `build/lp/src/`). Each SRAM wrapper clocks its macro through an
+  `ICGx4_ASAP7_75t_L` whose enable is the macro's `ce`. `make lp-equiv`
+  proves the revision's RTL equal to ECO 2's at every port and macro pin but
+  the clock pins, and `make lp-gate-check` checks each gate's enable on the
+  synthesized and final netlists.
+- Power analysis first (R30): `scripts/power_table.py` splits the sign-off's
+  power by unit and kind and gives each macro's selected and clock-running
+  share; `dba_compact`'s macros are selected in 26% to 32% of the cycles.
+- Floorplan and clocks (R31): a 6 um channel free of cells east of stage 1
+  for the pass bus's turn, the tightest spot of the global routes before;
+  the macro gates taken off the tree and hung on their own buffer at an
+  early tap; the `clk` leaves evened by the threshold of the tree buffers
+  after the tree and again on the global routes (`flow/clock_even.tcl`).
+- `flow/recover.tcl`: SLVT to LVT on the routed layout with 52 ps of setup
+  kept on every path it touches and the layout's own hold.
+- `make unit-rooms`: each unit's share of cells in its room and its placed
+  extent; `make spare-stock` holds the derivatives' spares to `dba_eco1`'s.
+- `signoff/released_defs.csv` holds `dba_compact`'s release 1.4 DEF too.
+- `make signoff` judges by measured peak memory (`scripts/judge_schedule.py`,
+  `signoff/judge_memory.csv`) and records each judge's peak; `make handoff`
+  adds `dba_compact_lp` and compares its pin order and LEF with
+  `dba_compact`'s; CI runs a third lane for the revision.
+- The account of `dba_compact`'s skew miss is corrected: routing added
+  1.6 ps, not 14 ps, and the first of R28's three attempts built the same
+  tree.
 
 ## Targets and results
 
-`dba_compact`'s figures come from R28 (its own `--record` run in the working
-copy at `542e6b7`, whose figures are in `runs/signoff.csv`) and `dba`'s from
-R19 (release 1.1, the same layout DEF for DEF in releases 1.3 and 1.4).
+`dba_compact_lp`'s figures come from R32 (its own `--record` run in the
+working copy at `dbe851e`, whose figures are in `runs/signoff.csv`),
+`dba_compact`'s from R28 and `dba`'s from R19 (release 1.1, the same layout
+DEF for DEF in releases 1.3 and 1.4).
 
-| target | limit | `dba` | `dba_compact` | status |
-|---|---|---|---|---|
-| compute clock `clk`, setup at SS with 5% OCV and 28 ps uncertainty | 0.943 ns, slack >= 0 | +88.7 ps | +86.2 ps | met |
-| hold at FF (SS, TT), 8 ps uncertainty | slack >= 0 | +6.6 ps (+25.5, +14.1) | +8.4 ps (+22.1, +14.4) | met |
-| fabric clock `hclk` | 2.5 ns | no failing path | no failing path | met |
-| scan shift, both clocks | 10 ns | +5,717 ps setup, +6.6 ps hold | +5,352 ps, +8.4 ps | met |
-| port budgets (update 380 ps, publish 420 ps, pass bus 470 ps, AHB 1.25 ns, others 30%) | as the limits | sdc and constrained checks pass; port registers within 24.7 ps of the mean | the same checks; within 22.6 ps | met |
-| clock-domain crossings | 750 ps, functional mode | every path between clocks timed or bounded | the same | met |
-| throughput, `side_rebuild_cycles` / latency, `update_latency_cycles` | at most 64 / at most 96 | 64 / 90 | 64 / 90 | met |
-| outline | `dba`: 1.5:1 at 46%, die at most 46,200 um²; `dba_compact`: 1.25:1 at about 55%, die at most 39,000 um² | 262.872 x 175.230 um (46,063 um²), 45.9% | 220.050 x 176.040 um (38,738 um²), 1.250, 54.8% | met |
-| unit regions at their starting density (plan's caps) | 55%, pass stages 60% | arrays 59.1%, 59.3% (no cap in `dba`) | 38.8% to 52.3%, stages 59.8% and 59.7% | met |
-| SLVT share | at most 32% | 18.8% | 14.9% | met |
-| static IR drop per rail | at most 3% | 1.35% (8.5 mV) | 1.35% (8.5 mV) | met |
-| clock slew at register pins (TT) | at most 60 ps | 30.3 ps | 30.8 ps | met |
-| signal slew, worst of SS, TT, FF | at most 320 ps | not recorded in R19 | 242.1 ps | met |
-| routing, DRC, LVS | clean | 0 router markers, 0 DRC markers beyond stock, LVS pass | the same | met |
-| global-route overflow over the arrays and the pass bus | 0 before detailed routing | 0 and 0 (0 over the die) | 0 and 0 (0 over the die) | met |
-| clock skew at the registers, SS / FF (project target) | 40 ps | `clk` 37.7 / 27.8, `hclk` 3.7 / 3.5 ps | `clk` 44.6 / 30.5, `hclk` 6.6 / 5.2 ps | missed at SS, see below |
-| clock insertion at SS (project target) | a third of the period: 314 ps | `clk` 252.2, `hclk` 216.3 ps | 242.3, 208.7 ps | met |
-| SRAM clock lead on the registers at SS (project target) | 20 to 70 ps | 34.2 to 54.5 ps | 47.3 to 59.6 ps | met |
-| equivalence of the final netlist with its RTL (project target) | proved | 452 outputs and 984 SRAM pins, 0 undecided | the same, against the twice-patched RTL | met |
-| spare stock (derivative target) | `dba_eco1`'s groups, kinds, names and stock | no spares | 42 groups, 762 cells, 72 flops, equal by name and kind; all free | met |
-| timing models against flat timing (project target) | optimistic by at most 1 ps | 0.5 ps | 0.9 ps (FF), 0.7 ps (SS) | met |
-| placed cells | ceiling 100,000 | 70,607 (63,256 synthesized) | 72,768 (63,419, and 762 spares and ties) | met |
-| coverage | 90% lines and branches | 100% and 100% | 100% and 100% | met |
-| mutants caught, default draw | 85% of 30, 70% of 20 in control | 100% and 100% | 100% and 100% | met |
-| power on the workload at SS | reported | 73.9 mW | 74.0 mW | estimate |
+| target | limit | `dba` | `dba_compact` | `dba_compact_lp` | status |
+|---|---|---|---|---|---|
+| compute clock `clk`, setup at SS with 5% OCV and 28 ps uncertainty | 0.943 ns, slack >= 0 | +88.7 ps | +86.2 ps | +50.8 ps | met |
+| hold at FF (SS, TT), 8 ps uncertainty | slack >= 0 | +6.6 ps (+25.5, +14.1) | +8.4 ps (+22.1, +14.4) | +8.0 ps (+17.3, +11.5) | met |
+| fabric clock `hclk` | 2.5 ns | no failing path | no failing path | no failing path | met |
+| scan shift, both clocks | 10 ns | +5,717 ps setup, +6.6 ps hold | +5,352 ps, +8.4 ps | +5,384 ps, +8.0 ps | met |
+| port budgets (update 380 ps, publish 420 ps, pass bus 470 ps, AHB 1.25 ns, others 30%) | as the limits | sdc and constrained checks pass; port registers within 24.7 ps of the mean | the same checks; within 22.6 ps | the same checks; within 12.9 ps | met |
+| clock-domain crossings | 750 ps, functional mode | every path between clocks timed or bounded | the same | the same | met |
+| throughput, `side_rebuild_cycles` / latency, `update_latency_cycles` | at most 64 / at most 96 | 64 / 90 | 64 / 90 | 64 / 90 | met |
+| outline | `dba`: 1.5:1 at 46%, die at most 46,200 um²; derivatives: 1.25:1 at about 55%, die at most 39,000 um² | 262.872 x 175.230 um (46,063 um²), 45.9% | 220.050 x 176.040 um (38,738 um²), 1.250, 54.8% | the same, 55.0%; LEF equal to `dba_compact`'s in size, pins and layers (hand-off) | met |
+| power on the workload at SS | `dba_compact_lp`: at most 66.6 mW | 73.9 mW | 74.0 mW | 55.8 mW | met |
+| SLVT share | at most 32% | 18.8% | 14.9% | 2.4% | met |
+| static IR drop per rail | at most 3% | 1.35% (8.5 mV) | 1.35% (8.5 mV) | 1.13% (7.1 mV) | met |
+| clock slew at register pins (TT) | at most 60 ps | 30.3 ps | 30.8 ps | 35.0 ps | met |
+| routing, DRC, LVS | clean | 0 router markers, 0 DRC markers beyond stock, LVS pass | the same | the same | met |
+| global-route overflow over the arrays and the pass bus | 0 before detailed routing | 0 and 0 (0 over the die) | 0 and 0 (0 over the die) | 0 and 0 (0 over the die) | met |
+| clock skew at the registers, SS / FF (project target) | 40 ps | `clk` 37.7 / 27.8, `hclk` 3.7 / 3.5 ps | `clk` 44.6 / 30.5, `hclk` 6.6 / 5.2 ps | `clk` 23.8 / 19.0, `hclk` 7.6 / 6.1 ps (placed `clk` tree 19.8 ps) | missed in `dba_compact` at SS, see below |
+| clock insertion at SS (project target) | a third of the period: 314 ps | `clk` 252.2, `hclk` 216.3 ps | 242.3, 208.7 ps | 257.9, 220.8 ps | met |
+| SRAM clock lead on the registers at SS (project target) | 20 to 70 ps | 34.2 to 54.5 ps | 47.3 to 59.6 ps | 37.7 to 55.8 ps, at the gated macro pins | met |
+| equivalence of the final netlist with its RTL (project target) | proved | 452 outputs and 984 SRAM pins, 0 undecided | the same, against the twice-patched RTL | the same, against the low-power RTL; its RTL against the twice-patched one at every port and macro pin but the clock pins | met |
+| macro clock gates (revision target) | each macro's own gate, x4 or stronger, enable = `ce_in` | no gates | no gates | 8 of 8 on the synthesized and final netlists | met |
+| spare stock (derivative target) | `dba_eco1`'s groups, kinds, names and stock | no spares | 42 groups, 762 cells, 72 flops, equal by name and kind; all free | the same | met |
+| timing models against flat timing (project target) | optimistic by at most 1 ps | 0.5 ps | 0.9 ps (FF), 0.7 ps (SS) | 0.2 ps, with 1 ps of margin on the hold constraints | met |
+| placed cells | ceiling 100,000 | 70,607 (63,256 synthesized) | 72,768 (63,419, and 762 spares and ties) | 73,786 (63,947) | met |
+| coverage | 90% lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | met |
+| mutants caught, default draw | 85% of 30, 70% of 20 in control | 100% and 100% | 100% and 100% | 96.7% (29 of 30, a power-only survivor) and 100% | met |
+
+Power on the workload at SS by kind, from the sign-off's report
+(`make CONFIG=... power-table`, R30 and R32):
+
+| kind | `dba_compact` | `dba_compact_lp` |
+|---|---|---|
+| macros, fixed figure of the limits | 29.0 mW | 29.0 mW |
+| macro clock pins | 22.8 mW | 6.3 mW |
+| macro leakage and other pins | 1.4 mW | 1.2 mW |
+| registers (internal) | 6.2 mW | 6.1 mW |
+| clock trees (with the macro gates) | 3.9 mW | 3.8 mW |
+| logic switching | 9.4 mW | 8.5 mW |
+| cell leakage | 1.3 mW | 0.8 mW |
+| total | 74.0 mW | 55.8 mW |
 
 The ECO revisions' figures come from R23 (ECO 1 with spares) and from R24
 and R25 (ECO 2), each configuration's own `--record` run in the working
@@ -153,31 +166,61 @@ the whole die and reported no marker.
 
 ## Known weaknesses
 
+- Open: release 1.5 is not declared. Its clean run of eight
+  configurations with `--release` has not been made. Each sign-off peaks at
+  20.4 to 27.0 GB alone at 8 cores (four configurations measured on
+  release 1.4's layouts, `signoff/judge_memory.csv`), so no two fit the
+  machine's 47 GB less 6 together and `make signoff` judges them one at a
+  time: about an hour of layouts and four hours of judges. A measurement at
+  4 cores was stopped for want of memory beside other runs; the other four
+  configurations take the largest measured peak.
 - Open: in `dba_compact` the skew of `clk` at the registers is 44.6 ps at
-  SS, over the project's 40 ps target (30.5 ps at FF). Both ends are gated
-  leaves of the arrays; the tree comes out 30.9 ps wide (18.2 ps in `dba`)
-  and routing adds about 14 ps. Three attempts missed (R28): a tighter bound
-  on the tree built the same tree, and a second pass that evened the tree to
-  22 ps or to 30 ps left one or two tracks of global-route overflow at the
-  east edge of stage 1, so detailed routing did not start. Setup, hold and
-  sign-off's port skew check are met with it. `make targets` and so
-  `make signoff-config` for `dba_compact` exit with this failure listed.
-- The gcells at the east edge of stage 1 in `dba_compact` carry the pass
-  bus's turn into the band and the sweep's pocket. The signed-off layout has
-  no overflow there, but a small change of the clock tree tipped them over
-  by one or two tracks (R28).
-- `dba_compact` fences only the arrays and the pass stages. The other units'
-  boxes size the room and the spare grid but do not hold the cells: fenced,
-  the cross unit and the publisher missed setup by 220 to 430 ps at
-  placement (R27). The check reports each unit's starting density against
-  its box, not where the placer put the unit.
+  SS, over the project's 40 ps target (30.5 ps at FF); its layout is
+  released and stays as it is. Both ends are gated leaves of the arrays.
+  Our clock report reads the placed tree 43.0 ps wide (the tree builder's
+  own estimate said 30.9 ps), so routing added 1.6 ps. Of R28's three
+  attempts the first, a tighter bound, built the same tree, and the other
+  two evened the tree and stopped on global-route overflow at the east edge
+  of stage 1 that was not treated at its cause: the pass bus turns south
+  there beside the sweep's pocket. `dba_compact_lp` removes that cause with
+  a channel free of cells and meets 40 ps (23.8 ps, R32). `make targets` and
+  so `make signoff-config` for `dba_compact` exit with this failure listed.
+- The derivatives fence only the arrays and the pass stages. The other
+  units' boxes size the room and the spare grid but do not hold the cells
+  (fenced, the cross unit and the publisher missed setup by 220 to 430 ps at
+  placement, R27). In `dba_compact_lp` 26.1% of the cross unit's cells lie
+  in its room and 57.5% in no unit's room, on both sides of the synthetic
+  column, and 3.1% of the publisher's in its own (R32, `make unit-rooms`).
+- `dba_compact_lp` does not hold the multiplier operands of the sweep and
+  the cross unit. In the sweep each multiplier's operands and products sit
+  on one gated clock and the products load in every cycle of it, so a hold
+  that is transparent in the load cycles saves nothing, and every version
+  that saves power left the equivalence checker undecided. The cross unit's
+  operands change only on merge steps whose products are read.
+- One mutant of `dba_compact_lp`'s general draw survives (29 of 30):
+  `walk_grant` stuck at 1 in the book memory adds macro reads that nothing
+  uses, which changes power alone. The locked bench cannot see it.
+- The macro gate check accepts buffers and pairs of inverters between a
+  macro's `ce_in` and its gate's enable, since repair puts them on long nets
+  (one ladder's enable in R32).
+- The gated macros' clock lead is aimed at 20 ps on the placement estimate,
+  because routing brought their clocks up to 30 ps earlier than estimated;
+  the lead at the pins is 37.7 to 55.8 ps (R32). The SRAM gate buffers hang
+  on taps near the root of the tree.
+- `dba_compact_lp`'s Liberty models carry 1 ps of margin on every hold
+  constraint: without it they were 1.0 to 1.1 ps optimistic at four scan
+  inputs (limit 1 ps), from their tables' interpolation.
+- The recovery step keeps 52 ps of setup by its own timer for the 47 ps of
+  the plan; the sign-off read +50.8 ps after it (R32). Its power report uses
+  the timer's default activity, not the workload.
 - The unit of a flat cell of synthesis is the vote of its neighbours
   (`scripts/unit_areas.py`), which is a heuristic; it sets the boxes and
   the spare grid, not the function.
 - `dba_compact`'s Liberty model at FF is optimistic by 0.9 ps against flat
   timing, inside the 1 ps target by 0.1 ps.
-- CI builds `dba_compact` only through placement; its routing, sign-off and
-  hand-off run only in `make signoff` and `make handoff`.
+- CI builds `dba_compact` and `dba_compact_lp` only through placement; their
+  routing, sign-off and hand-off run only in `make signoff` and `make
+  handoff`.
 - Hold at the fast corner keeps +6.7 ps in the 1.2 GHz grade's ECO 2
   revision (+7.6 in its ECO 1 revision) and +6.6 ps in both of `dba`'s
   (+7.8 and +6.6 ps in release 1.1). The repair margin is the measured loss from repair to sign-off
@@ -285,21 +328,25 @@ Most commands work on one configuration, named by `CONFIG`: `dba` (1.06
 GHz, the default) or `dba_1200` (1.2 GHz), release 1.1's layouts;
 `dba_eco1` and `dba_1200_eco1`, their ECO 1 revisions with the spare cells;
 `dba_eco2` and `dba_1200_eco2`, the ECO 2 revisions made in metal only on
-those; or `dba_compact`, the derivative in the smaller outline. Each has its sign-off configuration `signoff/CONFIG.toml`, which
-gives the compute period, and its build folder `build/CONFIG/`. For an ECO
-configuration, `make CONFIG=... gds` builds the database that it starts from
-first and then runs its ECO step.
+those; `dba_compact`, the derivative in the smaller outline; or
+`dba_compact_lp`, its low-power revision. Each has its sign-off
+configuration `signoff/CONFIG.toml`, which gives the compute period, and its
+build folder `build/CONFIG/`. For an ECO configuration, `make CONFIG=... gds`
+builds the database that it starts from first and then runs its ECO step.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model and script tests (both patched models' too), then two lanes side by side. One: the sign-off's lock, design, bench, coverage and mutant checks of `dba` and its flow through placement with its equivalence proof, early sign-off, floorplan check, scan shift simulation and four-state reset check, then lock, design and bench of `dba_eco1`, `dba_1200_eco1` and `dba_1200_eco2`. Two: the same for `dba_1200` and `dba_compact` without coverage and mutants, then `dba_eco2`'s bench with its mutants. CI leaves out every routed layout: the grades' and the derivative's routing, the ECO steps, the whole sign-off, the hand-off and the review draws of mutants, which only `make signoff` and `make handoff` run |
+| `make ci` | the test command: model and script tests (the patched models' too), then three lanes side by side. One: the sign-off's lock, design, bench, coverage and mutant checks of `dba` and its flow through placement with its equivalence proof, early sign-off, floorplan check, scan shift simulation and four-state reset check, then lock, design and bench of `dba_eco1`, `dba_1200_eco1` and `dba_1200_eco2`. Two: the same for `dba_1200` and `dba_compact` without coverage and mutants, then `dba_eco2`'s bench with its mutants. Three: the same for `dba_compact_lp`, then `make lp-equiv lp-gate-check`. CI leaves out every routed layout: the grades' and the derivatives' routing, the recovery step, the ECO steps, the whole sign-off, the hand-off and the review draws of mutants, which only `make signoff` and `make handoff` run |
 | `make place` | synthesis, floorplan, power grid, scan swap, placement and chain stitching into `build/dba/` |
 | `make cts route finish gds` | clock trees, routing, fill and the GDS |
-| `make signoff` | all seven configurations (`SIGNOFF_CONFIGS` picks others): first every layout, two chains side by side (`LAYOUT_JOBS`, 2), each ECO after the layout that it starts from, and each released layout compared with its digest in `signoff/released_defs.csv`; then `SIGNOFF_JOBS` (2) configurations judged side by side, each with the sign-off command (`SIGNOFF_ARGS=--release` for the release bars, `--record` to write `runs/signoff.csv`) and on the final layout the scan shift, four-state, equivalence and targets scripts and the picture. Each judge's log goes to `build/signoff-CONFIG.log`. Two judges at once peak at about 44 GB of 47; three ran out of memory |
+| `make signoff` | all eight configurations (`SIGNOFF_CONFIGS` picks others): first every layout, two chains side by side (`LAYOUT_JOBS`, 2), each ECO after the layout that it starts from, and each released layout compared with its digest in `signoff/released_defs.csv`; then the judges, each at `SIGNOFF_THREADS` (8) cores, largest first and side by side (at most `SIGNOFF_JOBS`, 2) only while their measured peaks in `signoff/judge_memory.csv` fit the memory less `SIGNOFF_RESERVE_GB` (6). Each runs the sign-off command (`SIGNOFF_ARGS=--release` for the release bars, `--record` to write `runs/signoff.csv`) and on the final layout the scan shift, four-state, equivalence and targets scripts and the picture, and for the derivatives the power table, unit rooms and spare stock (and the macro gate check for `dba_compact_lp`). Each judge's log goes to `build/signoff-CONFIG.log` and its peak memory to `build/signoff-memory.csv` |
 | `make signoff-config` | the same for `CONFIG` alone |
-| `make handoff` | the views of the four ECO revisions and `dba_compact` (`HANDOFF_CONFIGS` picks others), two at a time: GDS, LEF, netlist, SPEF, Liberty at SS and FF, SDCs per mode and corner, pin order and a figures file, with their checks; every ECO revision's pin order must equal release 1.1's, and an ECO 2 revision's LEF its ECO 1 revision's |
+| `make handoff` | the views of the four ECO revisions, `dba_compact` and `dba_compact_lp` (`HANDOFF_CONFIGS` picks others), two at a time: GDS, LEF, netlist, SPEF, Liberty at SS and FF, SDCs per mode and corner, pin order and a figures file, with their checks; every ECO revision's pin order must equal release 1.1's, an ECO 2 revision's LEF its ECO 1 revision's, and `dba_compact_lp`'s pin order and LEF (size, pins, layers) `dba_compact`'s |
 | `make handoff-config` | the same for `CONFIG` alone |
-| `make eco1-src`, `make eco2-src` | the patched copies of the RTL, bench, model and tests in `build/eco1/src/` (ECO 1's patches) and `build/eco2/src/` (ECO 1's, then ECO 2's), each written under a lock, so makes side by side are safe |
+| `make eco1-src`, `make eco2-src`, `make lp-src` | the patched copies of the RTL, bench, model and tests in `build/eco1/src/` (ECO 1's patches), `build/eco2/src/` (ECO 1's, then ECO 2's) and `build/lp/src/` (those, then `eco/lp_rtl.patch`), each written under a lock, so makes side by side are safe |
+| `make lp-equiv`, `make lp-gate-check` | the low-power RTL's synthesis proved against ECO 2's RTL (macro clock pins tied) and its own, and each macro's gate checked (`LP_NETLIST=...` for another netlist) |
+| `make CONFIG=... power-table` | power of the final layout by unit and kind, each macro's selected and clock-running share, and the clock trees by level, from the sign-off's report |
+| `make CONFIG=... unit-rooms`, `make CONFIG=... spare-stock` | where each unit's cells ended up against its room; a derivative's spares against `dba_eco1`'s |
 | `make CONFIG=dba_eco1 frozen` | writes `signoff/dba_eco1_frozen.toml` from the ECO step's record, after the ECO changes |
 | `make CONFIG=dba_eco1 spare-mix` | the spare mix against the synthesis onto the spare kinds of ECO 1's cones and the ECO step's trial of ECO 2 |
 | `python3 scripts/spare_stock.py build/CONFIG/final/dba.def` | the spare stock by region and kind, free and placed |
