@@ -27,12 +27,15 @@ evened, at 55.8 mW on the workload against 74.0 mW.
 **Release 1.4 is commit `000b6c5`; release 1.5 is not declared yet.**
 `dba_compact_lp` gives SIGNOFF PASS with the record (R32), with its scan
 shift, four-state check, equivalence proof (1436 of 1436) and every target
-passing, the `clk` skew of 40 ps at SS included. Release 1.5's clean run of
+passing, the `clk` skew of 40 ps at SS included, and its hand-off checks
+pass. Release 1.5's clean run of
 all eight configurations with `--release` has not been made: with the
 sign-off peaks measured so far its judges run one at a time, and the run
 takes about five hours (see *Known weaknesses*). The scripts that the
-released configurations share changed for the revision; `dba`'s and
-`dba_compact`'s layouts were rebuilt with them equal to their digests.
+released configurations share changed for the revision; `dba`'s,
+`dba_1200`'s and `dba_compact`'s layouts were rebuilt with them in a second
+working copy, each equal to its digest, and the ECO revisions start from
+those DEFs with scripts that did not change.
 
 Since release 1.4 (`000b6c5`):
 
