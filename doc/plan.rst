@@ -1792,5 +1792,7 @@ with ``scripts/judge_schedule.py``: largest first, at ``SIGNOFF_THREADS``
 cores, and a judge starts only while its measured peak and those of the
 running judges fit the machine's memory less ``SIGNOFF_RESERVE_GB`` (6 GB).
 With the peaks measured so far no two judges fit together, so they run one
-at a time, about 30 minutes each. The scheduler writes each judge's own peak
-to ``build/signoff-memory.csv``.
+at a time, about 30 minutes each. At 4 cores two judges side by side peaked
+at 34.6 and 36.7 GB and took 42 to 49 minutes (R33), so once every
+configuration is measured at 4 cores the run can judge in pairs. The
+scheduler writes each judge's own peak to ``build/signoff-memory.csv``.

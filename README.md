@@ -174,9 +174,11 @@ the whole die and reported no marker.
   20.4 to 27.0 GB alone at 8 cores (four configurations measured on
   release 1.4's layouts, `signoff/judge_memory.csv`), so no two fit the
   machine's 47 GB less 6 together and `make signoff` judges them one at a
-  time: about an hour of layouts and four hours of judges. A measurement at
-  4 cores was stopped for want of memory beside other runs; the other four
-  configurations take the largest measured peak.
+  time: about an hour of layouts and four hours of judges. At 4 cores two
+  judges side by side peaked at 36.7 GB (`dba_1200_eco2` with
+  `dba_compact`) and 34.6 GB (`dba_1200` with `dba`) and took 42 to 49
+  minutes, which would save about 40 minutes, but the other four
+  configurations are not measured at 4 cores (R33).
 - Open: in `dba_compact` the skew of `clk` at the registers is 44.6 ps at
   SS, over the project's 40 ps target (30.5 ps at FF); its layout is
   released and stays as it is. Both ends are gated leaves of the arrays.
