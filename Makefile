@@ -487,7 +487,7 @@ targets: clock-arrivals
 	    --utilization $(if $(filter $(COMPACT_CONFIGS),$(CONFIG)),0.55,0.46) \
 	    --floorplan $(FLOORPLAN_DEF) --cells $(BUILD)/final/dba.v \
 	    $(foreach corner,$(CLOCK_CORNERS),--clock-arrivals $(BUILD)/clock_final_$(corner).csv) \
-	    --overflow-report $(LOGS)/route_overflow.rpt
+	    --overflow-report $(LOGS)/route_overflow.rpt --misses signoff/target_misses.csv --config $(CONFIG)
 
 # Power of the final layout by unit and kind, the SRAM clocks' shares and the
 # clock trees by level, from the sign-off's power report of CONFIG

@@ -1,6 +1,17 @@
 #!/usr/bin/env python3
-"""Targets that the sign-off command does not measure: outline, SLVT share, clock trees, overflow."""
+"""Targets that the sign-off command does not measure: outline, SLVT share, clock trees, overflow.
+
+A released layout that misses a target after three attempts keeps the miss,
+listed in a table of listed misses (--misses, signoff/target_misses.csv) for
+its configuration (--config), with the released figure and the reason. The
+target and its limit stay as they are: the miss is printed as MISS with its
+reason, and is counted as a failure unless its figure is no worse than the
+listed one. A listed target that now passes is printed as a pass with a
+note. An unreadable table, or a row without a figure or a reason, fails the
+check.
+"""
 import argparse
+import csv
 import glob
 import json
 import os
@@ -231,6 +242,32 @@ def check_overflow(path, report):
             report(name, str(groups[group]), "0", groups[group] == 0)
 
 
+def read_misses(path, config):
+    """Listed misses of config: target -> (figure, reason)."""
+    try:
+        handle = open(path, newline="")
+    except OSError as error:
+        raise Missing(f"the table of listed misses {path} cannot be read: {error.strerror}")
+    misses = {}
+    with handle:
+        rows = csv.reader(line for line in handle if line.strip() and not line.startswith("#"))
+        header = next(rows, None)
+        if header != ["config", "target", "figure", "reason"]:
+            raise Missing(f"{path}: the first row must be config,target,figure,reason")
+        for row in rows:
+            if len(row) != 4 or not row[3].strip():
+                raise Missing(f"{path}: the row {','.join(row)} has no reason")
+            try:
+                figure = float(row[2])
+            except ValueError:
+                raise Missing(f"{path}: the row {','.join(row)} has no figure")
+            if row[0] == config:
+                if row[1] in misses:
+                    raise Missing(f"{path}: {row[1]} of {config} is listed twice")
+                misses[row[1]] = (figure, row[3].strip())
+    return misses
+
+
 def main(argv):
     parser = argparse.ArgumentParser()
     parser.add_argument("--period-ns", type=float, required=True,
@@ -244,14 +281,38 @@ def main(argv):
     parser.add_argument("--overlay", action="append", default=[], help="a configuration's own settings, read after --settings")
     parser.add_argument("--utilization", type=float, default=UTILIZATION, help="the starting utilization wanted")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
+    parser.add_argument("--misses", help="table of listed misses (config,target,figure,reason)")
+    parser.add_argument("--config", help="the configuration whose listed misses apply (with --misses)")
     args = parser.parse_args(argv)
+    if bool(args.misses) != bool(args.config):
+        parser.error("--misses and --config go together")
 
     failures = []
+    missed = []
+    misses = {}
+    if args.misses:
+        try:
+            misses = read_misses(args.misses, args.config)
+        except Missing as missing:
+            print(f"{'listed_misses':18s} {'-':28s} limit {'-':18s} FAIL  {missing}")
+            failures.append("listed_misses")
 
     def report(name, value, limit, passed, note=""):
         verdict = "PASS" if passed else "FAIL"
+        if name in misses:
+            figure, reason = misses[name]
+            if passed:
+                note = (note + "  " if note else "") + f"listed as a miss of {args.config}, now met"
+            else:
+                number = re.match(r"\s*(-?\d+(?:\.\d+)?)", value)
+                if number and float(number.group(1)) <= figure:
+                    verdict = "MISS"
+                    note = (note + "  " if note else "") + f"listed miss of {args.config} (released {figure:g}): {reason}"
+                    missed.append(f"{name} {value.split(' (')[0]}")
+                else:
+                    note = (note + "  " if note else "") + f"worse than the listed miss of {args.config} ({figure:g})"
         print(f"{name:18s} {value:28s} limit {limit:18s} {verdict}{'  ' + note if note else ''}")
-        if not passed:
+        if verdict == "FAIL":
             failures.append(name)
 
     def guarded(name, check, *check_args):
@@ -279,7 +340,10 @@ def main(argv):
     guarded("clocks", check_clocks, args.clock_arrivals, args.period_ns)
     guarded("overflow", check_overflow, args.overflow_report)
 
-    print("check_targets: " + (f"{len(failures)} failures" if failures else "pass"))
+    summary = f"{len(failures)} failures" if failures or missed else "pass"
+    if missed:
+        summary += f"; {len(missed)} listed miss{'es' if len(missed) > 1 else ''} ({', '.join(missed)}), not met"
+    print("check_targets: " + summary)
     return 1 if failures else 0
 
 

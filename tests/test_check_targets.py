@@ -92,7 +92,7 @@ def settings(folder, die=(38.07, 25.38)):
     return path
 
 
-def run(inputs, period_ns=0.943, die=(38.07, 25.38), **changes):
+def run(inputs, period_ns=0.943, die=(38.07, 25.38), extra=(), **changes):
     folder, platform, files = inputs
     files = dict(files, **changes)
     paths = {}
@@ -107,7 +107,7 @@ def run(inputs, period_ns=0.943, die=(38.07, 25.38), **changes):
     for corner in ("ss", "ff"):
         if f"clock_final_{corner}" in paths:
             command += ["--clock-arrivals", str(paths[f"clock_final_{corner}"])]
-    command += ["--overflow-report", str(paths.get("overflow", folder / "absent.rpt"))]
+    command += ["--overflow-report", str(paths.get("overflow", folder / "absent.rpt"))] + list(extra)
     result = subprocess.run(command, capture_output=True, text=True, cwd=folder)
     verdicts = {line.split()[0]: line.split()[-1] if "FAIL" not in line else "FAIL"
                 for line in result.stdout.splitlines() if not line.startswith("check_targets")}
@@ -204,3 +204,64 @@ def test_die_off_the_fixed_outline_fails(inputs):
     result, verdicts = run(inputs, die=(38.61, 25.38))
     assert result.returncode == 1, result.stdout
     assert verdicts["die"] == "FAIL", result.stdout
+
+
+def misses_table(folder, rows):
+    path = folder / "misses.csv"
+    path.write_text("# listed misses\nconfig,target,figure,reason\n" + "".join(row + "\n" for row in rows))
+    return path
+
+
+def run_listed(inputs, rows, config="small", **changes):
+    folder, platform, files = inputs
+    table = misses_table(folder, rows)
+    return run(inputs, extra=["--misses", str(table), "--config", config], **changes)
+
+
+def test_listed_miss_within_its_figure_is_a_miss_not_a_failure(inputs):
+    report = clock_report(clk=(200.0, 44.6))
+    result, verdicts = run_listed(inputs, ["small,clk_skew_ss,44.6,tree evening stopped on overflow"],
+                                  clock_final_ss=report)
+    assert result.returncode == 0, result.stdout
+    assert re.search(r"^clk_skew_ss +44\.6 ps .* MISS  listed", result.stdout, re.M), result.stdout
+    assert "listed miss of small (released 44.6): tree evening stopped on overflow" in result.stdout
+    assert "check_targets: 0 failures; 1 listed miss (clk_skew_ss 44.6 ps), not met" in result.stdout
+
+
+def test_listed_miss_worse_than_its_figure_fails(inputs):
+    report = clock_report(clk=(200.0, 44.7))
+    result, verdicts = run_listed(inputs, ["small,clk_skew_ss,44.6,tree evening stopped on overflow"],
+                                  clock_final_ss=report)
+    assert result.returncode == 1, result.stdout
+    assert verdicts["clk_skew_ss"] == "FAIL", result.stdout
+    assert "worse than the listed miss" in result.stdout
+
+
+def test_listed_miss_of_another_configuration_does_not_apply(inputs):
+    report = clock_report(clk=(200.0, 44.6))
+    result, verdicts = run_listed(inputs, ["other,clk_skew_ss,44.6,its own miss"], clock_final_ss=report)
+    assert result.returncode == 1, result.stdout
+    assert verdicts["clk_skew_ss"] == "FAIL", result.stdout
+
+
+def test_listed_miss_that_is_met_passes_with_a_note(inputs):
+    result, verdicts = run_listed(inputs, ["small,clk_skew_ss,44.6,tree evening stopped on overflow"])
+    assert result.returncode == 0, result.stdout
+    assert "now met" in result.stdout
+    assert "check_targets: pass" in result.stdout
+
+
+@pytest.mark.parametrize("row", ["small,clk_skew_ss,44.6,", "small,clk_skew_ss,wide,a reason", "small,clk_skew_ss"])
+def test_unreadable_listed_miss_fails(inputs, row):
+    result, verdicts = run_listed(inputs, [row])
+    assert result.returncode == 1, result.stdout
+    assert verdicts["listed_misses"] == "FAIL", result.stdout
+
+
+def test_misses_need_a_configuration(inputs):
+    folder, platform, files = inputs
+    result = subprocess.run([sys.executable, str(SCRIPT), "--period-ns", "0.943", "--floorplan", "a",
+                             "--cells", "b", "--overflow-report", "c", "--misses", "m.csv"],
+                            capture_output=True, text=True, cwd=folder)
+    assert result.returncode == 2
+    assert "go together" in result.stderr
