@@ -464,6 +464,42 @@ xcheck:
 	    grep -E '^(xcheck:|ERROR|FATAL)' $(XCHECK_DIR)/sim.log | head -40; \
 	    test $$status -eq 0 && grep -q 'XCHECK PASS' $(XCHECK_DIR)/sim.log || { echo "xcheck: fail, see $(XCHECK_DIR)/sim.log"; exit 1; }
 
+# Macro activity (tb/activity/): every run of the configuration's bench with
+# a check that each book and synthetic-ladder macro is selected only when its
+# unit asks. The outputs do not show a select that nothing asked for, so the
+# sign-off's mutant draw of dba_compact_lp left one such survivor (the book
+# memory's walk grant stuck at 1 in a macro's select). activity-mutant runs
+# the check on a copy of the RTL with that mutant put in, where it must fail.
+ACTIVITY_DIR    ?= $(BUILD)/activity
+ACTIVITY_RTL    ?= $(RTL)
+ACTIVITY_EXPECT ?= pass
+ACTIVITY_MUTANT  = $(BUILD)/activity-mutant
+.PHONY: activity activity-mutant
+activity: eco-src
+	@rm -rf $(ACTIVITY_DIR) && mkdir -p $(ACTIVITY_DIR)
+	$(PYTHON) scripts/scan_shift.py models $(ACTIVITY_DIR)/models --gate-model $(TB_DIR)/cells/ICGx1_ASAP7_75t_L.v
+	printf '%s\n' "-f $(ACTIVITY_DIR)/models/models.f" \
+	    $(foreach cell,$(filter-out %/ICGx1_ASAP7_75t_L.v,$(wildcard $(TB_DIR)/cells/*.v)),"-v $(cell)") \
+	    $(ACTIVITY_RTL) $(TB_DIR)/dba_tb_pkg.sv $(TB_DIR)/dba_tb.sv $(TB_DIR)/activity/dba_activity_tb.sv > $(ACTIVITY_DIR)/files.f
+	$(PYTHON) scripts/activity.py runs $(CONFIG_TOML) > $(ACTIVITY_DIR)/runs
+	number=0; while read -r args; do number=$$((number + 1)); \
+	    $(call sim_cmd,$(ACTIVITY_DIR)/files.f,dba_activity_tb,$$args +period_ns=$(CLK_PERIOD_NS)) \
+	        > $(ACTIVITY_DIR)/run$$number.log 2>&1; echo $$? > $(ACTIVITY_DIR)/run$$number.status; \
+	done < $(ACTIVITY_DIR)/runs
+	$(PYTHON) scripts/activity.py check $(ACTIVITY_DIR) --expect $(ACTIVITY_EXPECT)
+# The bad copies: book, the survivor in each book macro's select; syn, each
+# synthetic macro selected on every publisher read of either side
+activity_edit_book = sed -i "s/assign walk_access = walk_grant && walk_side == side;/assign walk_access = 1'b1 \&\& walk_side == side;/" \
+    $(1)/dba_book_mem.sv && grep -q "walk_access = 1'b1 && walk_side == side;" $(1)/dba_book_mem.sv
+activity_edit_syn = sed -i "s/\.ce    (write || read),/.ce    (write || read || syn_re),/" \
+    $(1)/dba_syn_mem.sv && grep -q "(write || read || syn_re)" $(1)/dba_syn_mem.sv
+activity-mutant: eco-src
+	$(foreach bad,book syn,rm -rf $(ACTIVITY_MUTANT)/$(bad) && mkdir -p $(ACTIVITY_MUTANT)/$(bad) && \
+	    cp -r $(dir $(firstword $(RTL))) $(ACTIVITY_MUTANT)/$(bad)/rtl && \
+	    { $(call activity_edit_$(bad),$(ACTIVITY_MUTANT)/$(bad)/rtl) || { echo "activity-mutant: the $(bad) edit found no line"; exit 1; }; } && \
+	    $(MAKE) --no-print-directory activity ACTIVITY_DIR=$(ACTIVITY_MUTANT)/$(bad)/run ACTIVITY_EXPECT=fail \
+	        ACTIVITY_RTL="$(patsubst $(dir $(firstword $(RTL)))%,$(ACTIVITY_MUTANT)/$(bad)/rtl/%,$(RTL))" &&) true
+
 # Targets that the sign-off command does not measure, on the final layout
 # The clock figures come from the arrival at every sink on the extracted
 # final layout, one session a corner, and the overflow from the last table
@@ -561,6 +597,7 @@ ci-lane-1200:
 ci-lane-lp:
 	$(MAKE) --no-print-directory -j1 CONFIG=dba_compact_lp SIGNOFF_CI_CHECKS=$(SIGNOFF_CI_CHECKS_COMPACT_LP) signoff-ci flow-ci
 	$(MAKE) --no-print-directory -j1 lp-equiv lp-gate-check
+	$(MAKE) --no-print-directory -j1 CONFIG=dba_compact_lp activity activity-mutant
 
 # The whole sign-off of the final layout, then the project's own scripts on
 # the final netlist. The sign-off command exits 0 on SIGNOFF OPEN; each miss
@@ -612,6 +649,7 @@ signoff-config: gds
 	$(MAKE) --no-print-directory xcheck NETLIST=$(BUILD)/final/dba.v XCHECK_DIR=$(BUILD)/xcheck-final || status=1; \
 	$(MAKE) --no-print-directory equivalence-final || status=1; \
 	$(MAKE) --no-print-directory targets || status=1; \
+	$(MAKE) --no-print-directory activity || status=1; \
 	$(MAKE) --no-print-directory picture-final || status=1; \
 	$(if $(filter $(COMPACT_CONFIGS),$(CONFIG)),$(MAKE) --no-print-directory power-table || status=1;) \
 	$(if $(filter $(COMPACT_CONFIGS),$(CONFIG)),$(MAKE) --no-print-directory unit-rooms || status=1;) \

@@ -341,7 +341,7 @@ builds the database that it starts from first and then runs its ECO step.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model and script tests (the patched models' too), then three lanes side by side. One: the sign-off's lock, design, bench, coverage and mutant checks of `dba` and its flow through placement with its equivalence proof, early sign-off, floorplan check, scan shift simulation and four-state reset check, then lock, design and bench of `dba_eco1`, `dba_1200_eco1` and `dba_1200_eco2`. Two: the same for `dba_1200` and `dba_compact` without coverage and mutants, then `dba_eco2`'s bench with its mutants. Three: the same for `dba_compact_lp`, then `make lp-equiv lp-gate-check`. CI leaves out every routed layout: the grades' and the derivatives' routing, the recovery step, the ECO steps, the whole sign-off, the hand-off and the review draws of mutants, which only `make signoff` and `make handoff` run |
+| `make ci` | the test command: model and script tests (the patched models' too), then three lanes side by side. One: the sign-off's lock, design, bench, coverage and mutant checks of `dba` and its flow through placement with its equivalence proof, early sign-off, floorplan check, scan shift simulation and four-state reset check, then lock, design and bench of `dba_eco1`, `dba_1200_eco1` and `dba_1200_eco2`. Two: the same for `dba_1200` and `dba_compact` without coverage and mutants, then `dba_eco2`'s bench with its mutants. Three: the same for `dba_compact_lp`, then `make lp-equiv lp-gate-check` and its macro activity check with the bad copies (`make activity activity-mutant`). CI leaves out every routed layout: the grades' and the derivatives' routing, the recovery step, the ECO steps, the whole sign-off, the hand-off and the review draws of mutants, which only `make signoff` and `make handoff` run |
 | `make place` | synthesis, floorplan, power grid, scan swap, placement and chain stitching into `build/dba/` |
 | `make cts route finish gds` | clock trees, routing, fill and the GDS |
 | `make signoff` | all eight configurations (`SIGNOFF_CONFIGS` picks others): first every layout, two chains side by side (`LAYOUT_JOBS`, 2), each ECO after the layout that it starts from, and each released layout compared with its digest in `signoff/released_defs.csv`; then the judges, each at `SIGNOFF_THREADS` (8) cores, largest first and side by side (at most `SIGNOFF_JOBS`, 2) only while their measured peaks in `signoff/judge_memory.csv` fit the memory less `SIGNOFF_RESERVE_GB` (6). Each runs the sign-off command (`SIGNOFF_ARGS=--release` for the release bars, `--record` to write `runs/signoff.csv`) and on the final layout the scan shift, four-state, equivalence and targets scripts and the picture, and for the derivatives the power table, unit rooms and spare stock (and the macro gate check for `dba_compact_lp`). Each judge's log goes to `build/signoff-CONFIG.log` and its peak memory to `build/signoff-memory.csv` |
@@ -350,6 +350,7 @@ builds the database that it starts from first and then runs its ECO step.
 | `make handoff-config` | the same for `CONFIG` alone |
 | `make eco1-src`, `make eco2-src`, `make lp-src` | the patched copies of the RTL, bench, model and tests in `build/eco1/src/` (ECO 1's patches), `build/eco2/src/` (ECO 1's, then ECO 2's) and `build/lp/src/` (those, then `eco/lp_rtl.patch`), each written under a lock, so makes side by side are safe |
 | `make lp-equiv`, `make lp-gate-check` | the low-power RTL's synthesis proved against ECO 2's RTL (macro clock pins tied) and its own, and each macro's gate checked (`LP_NETLIST=...` for another netlist) |
+| `make CONFIG=... activity`, `make CONFIG=... activity-mutant` | every run of the configuration's bench with a check of our own that each book and synthetic-ladder macro is selected only when its unit asks (`tb/activity/`); the second runs it on two bad copies of the RTL, the book memory's survivor of the mutant draw and a synthetic macro selected on every read, and passes only when both are caught. `make signoff-config` runs the first for each configuration |
 | `make CONFIG=... power-table` | power of the final layout by unit and kind, each macro's selected and clock-running share, and the clock trees by level, from the sign-off's report |
 | `make CONFIG=... unit-rooms`, `make CONFIG=... spare-stock` | where each unit's cells ended up against its room; a derivative's spares against `dba_eco1`'s |
 | `make CONFIG=dba_eco1 frozen` | writes `signoff/dba_eco1_frozen.toml` from the ECO step's record, after the ECO changes |
