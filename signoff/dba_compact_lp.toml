@@ -1,7 +1,8 @@
 # Petrolina-DBA compact derivative, low-power revision, at 1.06 GHz: sign-off
-# configuration. It is dba_compact's function with the macro clocks gated and
-# the idle multiplier operands held (the copy that make lp-src patches into
-# build/lp/src/), in dba_compact's outline, pins and spare stock.
+# configuration. It is dba_compact's function with each macro's clock gated by
+# its own select (the copy that make lp-src patches into build/lp/src/), in
+# dba_compact's outline, pins and spare stock. The multiplier operands are not
+# held; the README says why.
 include = ["signoff/dba_compact_lp.limits.toml", "signoff/dba_common.toml"]
 design = "design_compact_lp.json"
 
