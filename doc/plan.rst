@@ -1545,7 +1545,9 @@ was no attempt of its own. The other two evened the tree to 22 ps and 30 ps
 and stopped on one or two tracks of global-route overflow at the east edge
 of stage 1, which was not treated at its cause: the pass bus turns south
 there beside the sweep's pocket. The miss stays open for ``dba_compact``,
-whose layout is released. The low-power revision takes the cause (see
+whose layout is released; ``signoff/target_misses.csv`` lists it with the
+released figure, and the targets script prints it as a miss and fails a
+worse figure. The low-power revision takes the cause (see
 `Low-power revision: dba_compact_lp`_). Setup, hold and sign-off's port skew
 check (22.6 ps of a 47.2 ps window) are met with it.
 
