@@ -39,3 +39,4 @@ r31,7c1fbc7,12,dba_compact and dba_compact_lp trials (working copy): channel eas
 r32,dbe851e,12,dba_compact_lp: synthesis to GDS; whole signoff with --record; scan shift; four-state; equivalence; targets; power table; unit rooms; spare stock; macro gate check (working copy),50.8,0,8.0,0,0,73786,11256,"SIGNOFF PASS 28 checks; power 55.821 mW (goal 66.6); clk skew SS 23.8 ps, placed tree 19.8 ps; SRAM lead 37.7 to 55.8 ps; equivalence 1436/1436; 7693 cells SLVT to LVT; judge peak 25.2 GB; macro gate check failed on a buffered enable until d4c29b5"
 r33,000b6c5,12,sign-off peak memory on release 1.4's layouts (clean clone): four judges alone at 8 cores; two pairs at 4 cores,,,,,,,,"alone at -j 8: dba_1200_eco2 26.9, dba_compact 23.8, dba_1200 22.2, dba 20.4 GB, 29 to 33 min; pairs at -j 4: dba_1200_eco2 + dba_compact 36.7 GB, dba_1200 + dba 34.6 GB, 42 to 49 min, all SIGNOFF PASS; the release run judges one at a time at 8 cores until the other four are measured at 4"
 r35,53f6e78,12,dba_compact_lp: macro activity check of our own for the surviving mutant (walk grant stuck at 1 in a book macro select); bench runs and two bad copies (working copy),,,,,,,,"activity pass 12/12 runs on dba_compact_lp and dba RTL; the survivor copy caught in 12/12 runs, a synthetic-select copy in 9/12; the sign-off mutant count stays 29/30"
+r34,abfff3e,12,"release 1.5: clean clone; make signoff SIGNOFF_ARGS=--release over eight configurations and make handoff (8 threads, judges one at a time)",50.8,0,8.0,0,0,73786,11256,"exit 0; all eight SIGNOFF PASS, record 17/17 each; seven DEFs equal their digests, dba_compact_lp equal to R32; scan, four-state, equivalence 1436/1436 on all; targets pass, dba_compact a listed miss (clk skew 44.6 ps); judge peaks 20.5 to 26.1 GB; handoff of six pass; 226.3 + 5.1 minutes"
