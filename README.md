@@ -24,18 +24,19 @@ evened, at 55.8 mW on the workload against 74.0 mW.
 |---|---|
 | ![routed layout of dba_compact_lp, cells coloured by unit (R32)](runs/r32-lp-final.png) | ![routed layout of dba_compact (R28)](runs/r28-compact-final.png) |
 
-**Release 1.4 is commit `000b6c5`; release 1.5 is not declared yet.**
-`dba_compact_lp` gives SIGNOFF PASS with the record (R32), with its scan
-shift, four-state check, equivalence proof (1436 of 1436) and every target
-passing, the `clk` skew of 40 ps at SS included, and its hand-off checks
-pass. Release 1.5's clean run of
-all eight configurations with `--release` has not been made: with the
-sign-off peaks measured so far its judges run one at a time, and the run
-takes about five hours (see *Known weaknesses*). The scripts that the
-released configurations share changed for the revision; `dba`'s,
-`dba_1200`'s and `dba_compact`'s layouts were rebuilt with them in a second
-working copy, each equal to its digest, and the ECO revisions start from
-those DEFs with scripts that did not change.
+**Release 1.5 is commit `abfff3e`** (release 1.4 was `000b6c5`). From a
+clean checkout with an empty `build/`, `make signoff SIGNOFF_ARGS=--release`
+built every layout and signed off all eight configurations in one command
+with exit 0: SIGNOFF PASS for `dba`, `dba_1200`, `dba_eco1`,
+`dba_1200_eco1`, `dba_eco2`, `dba_1200_eco2`, `dba_compact` and
+`dba_compact_lp`, with the seven released DEFs equal to their digests and
+`dba_compact_lp`'s equal to its own record run's; `make handoff` then built
+and checked the views of the four ECO revisions, `dba_compact` and
+`dba_compact_lp` (R34, 226 + 5 minutes). `dba_compact_lp` draws 55.8 mW on
+the workload against its 66.6 mW limit, meets the 40 ps `clk` skew at SS
+(23.8 ps), and its LEF equals `dba_compact`'s in size, pins and layers.
+Release 1.5 keeps one listed miss: `dba_compact`'s released `clk` skew of
+44.6 ps at SS (see *Known weaknesses*).
 
 Since release 1.4 (`000b6c5`):
 
@@ -68,13 +69,21 @@ Since release 1.4 (`000b6c5`):
 - The account of `dba_compact`'s skew miss is corrected: routing added
   1.6 ps, not 14 ps, and the first of R28's three attempts built the same
   tree.
+- `signoff/target_misses.csv`: the targets script prints a listed miss as
+  MISS with its released figure and cause and fails a worse figure; it holds
+  `dba_compact`'s skew, so the release run exits 0 with the miss shown.
+- After the release (`53f6e78` on): a macro activity check of our own
+  (`make activity`, `tb/activity/`) answers `dba_compact_lp`'s surviving
+  mutant (R35); `signoff/judge_memory.csv` holds every configuration's
+  measured peak and `signoff/released_defs.csv` `dba_compact_lp`'s DEF.
 
 ## Targets and results
 
 `dba_compact_lp`'s figures come from R32 (its own `--record` run in the
 working copy at `dbe851e`, whose figures are in `runs/signoff.csv`),
 `dba_compact`'s from R28 and `dba`'s from R19 (release 1.1, the same layout
-DEF for DEF in releases 1.3 and 1.4).
+DEF for DEF in releases 1.3 and 1.4). Release 1.5's run (R34, `abfff3e`)
+rebuilt all three DEF for DEF and its judges read the same figures.
 
 | target | limit | `dba` | `dba_compact` | `dba_compact_lp` | status |
 |---|---|---|---|---|---|
@@ -169,16 +178,12 @@ the whole die and reported no marker.
 
 ## Known weaknesses
 
-- Open: release 1.5 is not declared. Its clean run of eight
-  configurations with `--release` has not been made. Each sign-off peaks at
-  20.4 to 27.0 GB alone at 8 cores (four configurations measured on
-  release 1.4's layouts, `signoff/judge_memory.csv`), so no two fit the
-  machine's 47 GB less 6 together and `make signoff` judges them one at a
-  time: about an hour of layouts and four hours of judges. At 4 cores two
-  judges side by side peaked at 36.7 GB (`dba_1200_eco2` with
-  `dba_compact`) and 34.6 GB (`dba_1200` with `dba`) and took 42 to 49
-  minutes, which would save about 40 minutes, but the other four
-  configurations are not measured at 4 cores (R33).
+- The release run judges one configuration at a time at 8 cores: each
+  judge peaks at 20.5 to 26.2 GB (R33, R34; `signoff/judge_memory.csv`), so
+  no two fit the machine's 47 GB less 6 together, and the judging takes
+  about 3.4 hours. Two judges at 4 cores each fitted in 34.6 and 36.7 GB
+  (R33) but were not measured for every pair, so the schedule does not use
+  them.
 - Open: in `dba_compact` the skew of `clk` at the registers is 44.6 ps at
   SS, over the project's 40 ps target (30.5 ps at FF); its layout is
   released and stays as it is. Both ends are gated leaves of the arrays.
@@ -207,7 +212,10 @@ the whole die and reported no marker.
   operands change only on merge steps whose products are read.
 - One mutant of `dba_compact_lp`'s general draw survives (29 of 30):
   `walk_grant` stuck at 1 in the book memory adds macro reads that nothing
-  uses, which changes power alone. The locked bench cannot see it.
+  uses, which changes power alone. The locked bench cannot see it, since
+  it reads the ports only; our macro activity check (`make activity`) does
+  and catches it on a copy with the mutant put in (R35), but the sign-off's
+  count stays 29 of 30. The activity check leaves the ladder macros out.
 - The macro gate check accepts buffers and pairs of inverters between a
   macro's `ce_in` and its gate's enable, since repair puts them on long nets
   (one ladder's enable in R32).
