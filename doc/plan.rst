@@ -1798,3 +1798,7 @@ at a time, about 30 minutes each. At 4 cores two judges side by side peaked
 at 34.6 and 36.7 GB and took 42 to 49 minutes (R33), so once every
 configuration is measured at 4 cores the run can judge in pairs. The
 scheduler writes each judge's own peak to ``build/signoff-memory.csv``.
+Release 1.5's run (R34) judged the eight one at a time in 201 minutes, each
+peaking at 20.5 to 26.1 GB and taking 21 to 29 minutes, and exited 0; its
+peaks now stand in the table for the four configurations that R33 had not
+measured.
