@@ -76,6 +76,12 @@ Since release 1.4 (`000b6c5`):
   (`make activity`, `tb/activity/`) answers `dba_compact_lp`'s surviving
   mutant (R35); `signoff/judge_memory.csv` holds every configuration's
   measured peak and `signoff/released_defs.csv` `dba_compact_lp`'s DEF.
+- `94d815d` had put the activity bench's description into `tb/README.rst`,
+  a locked file, so the sign-off's lock check failed from that commit on;
+  `e9fd823` restores the locked text and moves the description to
+  `tb/activity/README.rst` (lock 3 of 3 again). Release 1.5's commit
+  `abfff3e` predates the edit, and its run passed the lock check in all
+  eight configurations.
 
 ## Targets and results
 
