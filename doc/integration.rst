@@ -219,7 +219,7 @@ Resets
        it ends.
    * - ``hresetn``
      - active low, synchronous to ``hclk`` (asserted and released on ``hclk``
-       edges, as AMBA gives it), no synchronizer
+       edges), no synchronizer
      - 4 ``hclk`` cycles
      - the fabric domain: shadow set, busy flags and counter registers
 
@@ -525,7 +525,8 @@ in the compute domain sees them until APPLY. To configure the block:
 1. Write the shadow set: ``CONTROL``, ``VWAP_SIZE[q]``, ``VWAP_RECIP[q]``,
    ``VWAP_SHIFT[q]`` and ``CROSS[c]``.
 2. Write 1 to ``APPLY``.
-3. Read ``APPLY`` until bit 0 reads 0, which takes 4 to 8 ``hclk`` cycles.
+3. Read ``APPLY`` until bit 0 reads 0. Without a compute reset, that is 4 to
+   8 ``hclk`` cycles after the edge that ends the write's data phase.
    A write to the shadow set or to ``APPLY`` while it reads busy is answered
    with ERROR and changes nothing.
 

@@ -160,10 +160,12 @@ levels of a pair-side as a set, and a level with size 0 as absent, whatever its
 price.
 
 ``upd_ready`` is low while the compute domain is in reset and while it clears
-its memories after reset (see *Resets*). Otherwise it falls only when the
-ladder memory that the beat's word lives in has no free slot yet. A burst to
-one ladder memory is taken at 24 beats in 64 cycles, and traffic spread over
-the four at up to one beat a cycle. A provider level lives in memory
+its memories after reset (see *Resets*). Otherwise it is low only while the
+beat that the block took last still waits for its ladder memory. A burst to
+one ladder memory is taken at 24 beats in 64 cycles, and beats that rotate
+over the four memories at one a cycle. Each memory holds one beat waiting for
+its slot, and a beat whose memory already holds one waits at the input, so
+other mixes are taken more slowly. A provider level lives in memory
 ``(provider + level/2) mod 4``.
 
 Consolidated book
@@ -358,7 +360,8 @@ further rebuild follows. So:
 - A cross message is the cross book of two leg books as the book memory held
   them when its walk started, with the cross's legs and enable as they were
   live then. Each leg book is one that its pair-side published, or will
-  publish, as a book message (with ``PUBLISH_BOOKS`` set).
+  publish, as a book message (with ``PUBLISH_BOOKS`` set), unless a compute
+  reset empties the queues first.
 - An enabled cross-side is walked again whenever one of its legs' books has
   been rewritten, and when an APPLY changes its definition. Once updates stop,
   its last message is the cross book of its legs' final books.
@@ -374,7 +377,9 @@ Throughput and latency
 Each side's array starts a new rebuild every 64 cycles while dirty pair-sides
 of its side wait and ``pub_ready`` is high. With every pair-side dirty, the
 bid books of successive rebuilds leave 64 cycles apart on average. From the
-cycle in which an update moves on an idle block to the cycle in which the
+cycle in which an update moves on an idle block (no dirty pair-side or
+cross-side, no rebuild, sweep or walk in flight, and no message waiting or
+being sent; crosses may be enabled) to the cycle in which the
 header of its pair-side's book moves, with ``pub_ready`` high, is at most 96
 cycles.
 
@@ -473,7 +478,9 @@ The registers sit on AHB-Lite, ``hclk`` domain, 32-bit words at byte addresses.
 was written, and unused bits read 0. Nothing in the compute domain sees a
 shadow register until APPLY. The counters count in the compute domain, wrap at
 2^32, and clear with a compute reset; the four registers show the values of the
-last snapshot, all taken on one ``clk`` edge.
+last snapshot, all taken on one ``clk`` edge. A snapshot holds, for one
+``clk`` edge, the number of update beats and of message headers that moved
+before it.
 
 Transfers
 ~~~~~~~~~
@@ -489,6 +496,9 @@ changes nothing, when:
 - it writes a shadow register or ``APPLY`` while ``APPLY`` reads busy;
 - it writes ``SNAPSHOT`` while ``SNAPSHOT`` reads busy.
 
+Outside the data phases and ERROR responses of the transfers that it takes,
+the slave drives ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY.
+
 Writing 0 to ``APPLY`` or ``SNAPSHOT`` while it is not busy does nothing and
 is OKAY. The busy rules above apply whatever the data, and a ``SNAPSHOT``
 write does not depend on ``APPLY`` being busy.
@@ -500,8 +510,11 @@ Writing 1 to ``APPLY`` copies the shadow set, on that ``hclk`` edge, into
 holding registers, and starts a four-phase handshake into the compute domain.
 The compute domain copies the held set into its live registers on one ``clk``
 edge, and from then on every new book sweep and cross walk uses it. ``APPLY``
-reads busy from the write until the handshake has fully returned, 4 to 8
-``hclk`` cycles later, depending on the clock ratio. An APPLY that changes a
+reads busy from the ``hclk`` edge that ends the write's data phase, so a
+transfer whose address phase is on that edge already finds it busy, until the
+handshake has returned, 4 to 8 ``hclk`` cycles after that edge depending on
+the clock ratio. A compute reset during the handshake can end it sooner, from
+3 cycles, or hold it until after the reset. An APPLY that changes a
 cross's legs or enable marks that cross's two sides dirty, and every APPLY
 marks all 32 pair-sides dirty.
 
@@ -619,7 +632,9 @@ Compute reset alone
 
 - ``upd_ready`` and ``pub_valid`` fall and stay low while the reset lasts and
   for 256 ``clk`` cycles after it ends, while every ladder and book memory
-  word is cleared. A message in progress is cut off; the trigger engines drop
+  word is cleared. Counting the first ``clk`` edge that samples ``rst_n`` high
+  as edge 1, the synchronized reset ends on edge 2, and ``upd_ready`` is high
+  from edge 259. A message in progress is cut off; the trigger engines drop
   a message that has not reached its last beat.
 - Dirty marks, arrays, result banks, queues and the cross unit empty. All
   ladders and books are empty, and every cross book has no levels.
@@ -632,7 +647,7 @@ Compute reset alone
   is in reset completes after the reset. If ``rst_n`` falls while ``APPLY``
   reads busy, the compute domain ends either on the reset values or on the set
   being applied; software applies again after a compute reset. A SNAPSHOT in
-  flight completes once the compute domain is out of reset. The counter
+  flight completes during the reset or after it. The counter
   registers then hold either the counts from before the reset or the counts
   after it, all four from one ``clk`` edge.
 - The pass-through bus carries on.
@@ -641,8 +656,9 @@ Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
 
 - The shadow set, the busy flags and the counter registers return to their
-  reset values. ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY while
-  ``hresetn`` is low, and no transfer is taken. The first transfer whose
+  reset values. ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY from the
+  first ``hclk`` edge at which ``hresetn`` is low until it rises, and no
+  transfer is taken. The first transfer whose
   address phase is on the first ``hclk`` edge after ``hresetn`` rises is taken.
 - The compute domain keeps its live configuration and goes on. If an APPLY was
   in flight, the compute domain ends on either the old or the new set, never a
