@@ -34,21 +34,34 @@ $(shell mkdir -p build/$(CONFIG) && { test "$$(cat $(PERIOD_FILE) 2>/dev/null)" 
 # build/dba_1200_eco1/. Each ECO's RTL, bench and model are copies in
 # build/ecoN/src/ with the patches of eco/ applied in order (ECO 1's, then
 # ECO 2's), so that rtl/ and tb/ stay release 1.1's.
-ECO_LEVEL        := $(if $(filter %_eco2,$(CONFIG)),2,$(if $(filter %_eco1,$(CONFIG)),1))
-ECO_GRADE        := $(patsubst %_eco1,%,$(patsubst %_eco2,%,$(CONFIG)))
-ECO_START_CONFIG := $(if $(ECO_LEVEL),$(if $(filter 2,$(ECO_LEVEL)),$(ECO_GRADE)_eco1,$(ECO_GRADE)))
 # The derivative dba_compact is the ECO 2 revision's function, built again
 # from synthesis in a smaller outline: it takes build/eco2/src/ as its source.
 # Its low-power revision dba_compact_lp takes build/lp/src/, the same copy
 # with the low-power patch applied after ECO 2's.
+# ECO 3 (cross walks while their legs are rebuilt back to back) goes into
+# every layout that ships, each built again from synthesis with the flow and
+# settings of the layout that it replaces: dba_eco3 as dba, dba_1200_eco3 as
+# dba_1200, dba_compact_eco3 as dba_compact and dba_compact_lp_eco3 as
+# dba_compact_lp. Its sources are build/eco3/src/ (ECO 2's copy with
+# eco/eco3_*.patch) and build/lp3/src/ (the low-power copy with the same
+# patches).
+ECO3_CONFIGS     := dba_eco3 dba_1200_eco3 dba_compact_eco3 dba_compact_lp_eco3
+ECO_LEVEL        := $(if $(filter %_eco2,$(CONFIG)),2,$(if $(filter %_eco1,$(CONFIG)),1))
+ECO_GRADE        := $(patsubst %_eco1,%,$(patsubst %_eco2,%,$(CONFIG)))
+ECO_START_CONFIG := $(if $(ECO_LEVEL),$(if $(filter 2,$(ECO_LEVEL)),$(ECO_GRADE)_eco1,$(ECO_GRADE)))
+# The layout family whose flow, settings and checks apply: for an ECO 3
+# revision the layout's that it replaces, CONFIG's own otherwise
 COMPACT_CONFIGS := dba_compact dba_compact_lp
-DERIVED_LEVEL := $(if $(filter dba_compact,$(CONFIG)),2)
+FAMILY          := $(if $(filter $(ECO3_CONFIGS),$(CONFIG)),$(patsubst %_eco3,%,$(CONFIG)),$(CONFIG))
+DERIVED_LEVEL   := $(if $(filter dba_compact,$(CONFIG)),2,$(if $(filter $(ECO3_CONFIGS),$(CONFIG)),3))
 SRC_LEVEL   := $(or $(ECO_LEVEL),$(DERIVED_LEVEL))
-SRC_NAME    := $(if $(filter dba_compact_lp,$(CONFIG)),lp,$(if $(SRC_LEVEL),eco$(SRC_LEVEL)))
+SRC_NAME    := $(if $(filter dba_compact_lp,$(CONFIG)),lp,$(if $(filter dba_compact_lp_eco3,$(CONFIG)),lp3,$(if $(SRC_LEVEL),eco$(SRC_LEVEL))))
 ECO_SRC     := build/$(SRC_NAME)/src
 ECO1_PATCHES := $(sort $(wildcard eco/eco1_*.patch))
 ECO2_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard eco/eco2_*.patch))
 LP_PATCHES   := $(ECO2_PATCHES) eco/lp_rtl.patch
+ECO3_PATCHES := $(ECO2_PATCHES) $(sort $(wildcard eco/eco3_*.patch))
+LP3_PATCHES  := $(LP_PATCHES) $(sort $(wildcard eco/eco3_*.patch))
 ECO_COPIED  := $(sort $(shell find rtl tb model tests -type f -not -name '*.pyc' -not -path '*/__pycache__/*'))
 RTL_BASE    := $(sort $(wildcard rtl/*.sv))
 ifeq ($(SRC_NAME),)
@@ -65,11 +78,13 @@ TB_DIR := $(if $(SRC_NAME),$(ECO_SRC)/tb,tb)
 LOGS   := $(BUILD)/logs
 RERUN  := $(PYTHON) scripts/rerun.py
 # Steps that only the derivative runs, before global placement
-PRE_PLACE_STEPS := $(if $(filter $(COMPACT_CONFIGS),$(CONFIG)),unit_regions spares_fixed)
+PRE_PLACE_STEPS := $(if $(filter $(COMPACT_CONFIGS),$(FAMILY)),unit_regions spares_fixed)
 UNIT_LEFS = $(foreach vt,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 # A configuration may have settings of its own, which flow/settings.tcl reads
 # last. The low-power revision's own file reads the derivative's first.
-CONFIG_SETTINGS := $(wildcard $(if $(filter dba_compact_lp,$(CONFIG)),flow/settings_dba_compact.tcl) flow/settings_$(CONFIG).tcl)
+# An ECO 3 revision reads its family's settings, as its own file does.
+CONFIG_SETTINGS := $(wildcard $(if $(filter dba_compact_lp,$(FAMILY)),flow/settings_dba_compact.tcl) \
+                     $(if $(filter-out $(CONFIG),$(FAMILY)),flow/settings_$(FAMILY).tcl) flow/settings_$(CONFIG).tcl)
 SETTINGS := flow/settings.tcl flow/read.tcl $(PERIOD_FILE) $(CONFIG_SETTINGS)
 CORNERS  := $(SETTINGS) flow/corners.tcl constraints/dba_func.sdc constraints/dba_shift.sdc /opt/signoff/sdc.tcl
 comma    := ,
@@ -85,7 +100,7 @@ include tools/lp.mk
 # is written under a lock held across the check and the copy, so that makes
 # side by side (two ECO configurations, or make signoff's parallel judges)
 # never write one copy at once: the second waits and then finds it current.
-.PHONY: eco1-src eco2-src lp-src eco-src
+.PHONY: eco1-src eco2-src lp-src eco3-src lp3-src eco-src
 define src_rule
 $(1)-src:
 	@mkdir -p build/$(1)
@@ -98,6 +113,8 @@ endef
 $(eval $(call src_rule,eco1,ECO1_PATCHES))
 $(eval $(call src_rule,eco2,ECO2_PATCHES))
 $(eval $(call src_rule,lp,LP_PATCHES))
+$(eval $(call src_rule,eco3,ECO3_PATCHES))
+$(eval $(call src_rule,lp3,LP3_PATCHES))
 # The copy that CONFIG needs, if any
 eco-src: $(if $(SRC_NAME),$(SRC_NAME)-src)
 
@@ -183,7 +200,7 @@ recover: route
 
 ifeq ($(ECO_START_CONFIG),)
 # Fill, final database, DEF and netlist
-FINISH_FROM := $(if $(filter dba_compact_lp,$(CONFIG)),recover,route)
+FINISH_FROM := $(if $(filter dba_compact_lp,$(FAMILY)),recover,route)
 finish: $(FINISH_FROM)
 	$(RERUN) $(BUILD)/finish.sha --out $(BUILD)/final.odb --out $(BUILD)/final.def \
 	    --out $(BUILD)/final/dba.def --out $(BUILD)/final/dba.v $(BUILD)/$(FINISH_FROM).odb $(CORNERS) \
@@ -282,6 +299,12 @@ HANDOFF         := $(HANDOFF_FROM)/handoff
 HANDOFF_WORK    := $(HANDOFF_FROM)/handoff_work
 HANDOFF_CORNERS := SS FF
 COMPACT_HANDOFF := build/dba_compact/handoff
+# Revisions of the derivative whose views must equal dba_compact's
+COMPACT_SAME    := dba_compact_lp dba_compact_eco3 dba_compact_lp_eco3
+# A grade's ECO 3 revision must match release 1.1's abstract and pin order,
+# which its ECO revisions kept
+GRADE_ECO3      := dba_eco3 dba_1200_eco3
+GRADE_HANDOFF   := $(if $(filter $(GRADE_ECO3),$(CONFIG)),build/$(FAMILY)/handoff)
 HANDOFF_MODES   := func shift
 HANDOFF_FILES   := dba.gds dba.lef dba.v dba.spef dba_SS.lib dba_FF.lib dba_pins.csv dba_figures.csv \
                    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),dba_$(mode)_$(corner).sdc))
@@ -289,8 +312,8 @@ HANDOFF_INPUTS  := $(HANDOFF_FROM)/final.odb $(HANDOFF_FROM)/final/dba.def $(HAN
                    constraints/dba_func.sdc constraints/dba_shift.sdc /opt/signoff/sdc.tcl \
                    $(SETTINGS) flow/handoff.tcl flow/handoff_common.tcl flow/handoff_timing.tcl flow/handoff_chip.tcl \
                    scripts/handoff_timing.py scripts/check_abstract.py scripts/pin_order.py scripts/scan_shift.py \
-                   tools/tools.mk tools/hooks/checks.tcl $(if $(filter 2,$(ECO_LEVEL)),$(START)/handoff/dba.lef) \
-                   $(if $(filter dba_compact_lp,$(CONFIG)),$(COMPACT_HANDOFF)/dba.lef $(COMPACT_HANDOFF)/dba_pins.csv)
+                   tools/tools.mk tools/hooks/checks.tcl $(if $(filter 2,$(ECO_LEVEL)),$(START)/handoff/dba.lef) $(if $(GRADE_HANDOFF),$(GRADE_HANDOFF)/dba.lef) \
+                   $(if $(filter $(COMPACT_SAME),$(CONFIG)),$(COMPACT_HANDOFF)/dba.lef $(COMPACT_HANDOFF)/dba_pins.csv)
 
 # One session: SCRIPT, its settings, LOG NAME
 handoff_session = HANDOFF_FROM=$(HANDOFF_FROM) $(2) $(call layout_cmd,flow/$(1).tcl,$(HANDOFF_WORK)/$(3).log) \
@@ -306,43 +329,53 @@ handoff_model  = $(call handoff_session,handoff,HANDOFF_VIEW=model HANDOFF_CORNE
 # dba_compact_lp's model asked 1.0 to 1.1 ps less hold at four scan inputs
 # than its layout (R32), where the limit is 1 ps: its hold constraints carry
 # a margin, which the check then measures with the rest.
-HANDOFF_HOLD_MARGIN_PS := $(if $(filter dba_compact_lp,$(CONFIG)),1.0)
+HANDOFF_HOLD_MARGIN_PS := $(if $(filter dba_compact_lp,$(FAMILY)),1.0)
 handoff_margin = $(if $(HANDOFF_HOLD_MARGIN_PS),$(PYTHON) scripts/handoff_timing.py margin $(HANDOFF)/dba_$(1).lib \
     --hold-ps $(HANDOFF_HOLD_MARGIN_PS),true)
 handoff_chip   = $(call handoff_session,handoff_chip,HANDOFF_CORNER=$(1),chip_$(1))
 
 # An ECO revision keeps release 1.1's pin order, which the grade's final
 # layout holds: the two pin order files must be equal. ECO 2 changes metal
-# only, so its LEF must equal its ECO 1 revision's.
+# only, so its LEF must equal its ECO 1 revision's. A grade's ECO 3 revision,
+# built again, must equal release 1.1's LEF in size, pins and layers.
 # The low-power revision drops into dba_compact's slot: its pin order file
 # must equal dba_compact's, and its LEF dba_compact's in size, pins and layers.
-handoff_same_as  = $(if $(filter dba_compact_lp,$(CONFIG)),--same-as $(COMPACT_HANDOFF)/dba.lef)
-handoff_pin_order = $(if $(filter dba_compact_lp,$(CONFIG)),&& cmp $(COMPACT_HANDOFF)/dba_pins.csv $(HANDOFF)/dba_pins.csv)$(if $(ECO_START_CONFIG),&& $(PYTHON) scripts/pin_order.py build/$(ECO_GRADE)/final/dba.def $(HANDOFF_WORK)/start_pins.csv \
+handoff_same_as  = $(if $(filter $(COMPACT_SAME),$(CONFIG)),--same-as $(COMPACT_HANDOFF)/dba.lef)$(if $(GRADE_HANDOFF),--same-as $(GRADE_HANDOFF)/dba.lef)
+handoff_pin_order = $(if $(filter $(COMPACT_SAME),$(CONFIG)),&& cmp $(COMPACT_HANDOFF)/dba_pins.csv $(HANDOFF)/dba_pins.csv)$(if $(ECO_START_CONFIG),&& $(PYTHON) scripts/pin_order.py build/$(ECO_GRADE)/final/dba.def $(HANDOFF_WORK)/start_pins.csv \
     && cmp $(HANDOFF_WORK)/start_pins.csv $(HANDOFF)/dba_pins.csv)$(if $(filter 2,$(ECO_LEVEL)), \
-    && cmp $(START)/handoff/dba.lef $(HANDOFF)/dba.lef)
+    && cmp $(START)/handoff/dba.lef $(HANDOFF)/dba.lef)$(if $(GRADE_HANDOFF), \
+    && $(PYTHON) scripts/pin_order.py build/$(FAMILY)/final/dba.def $(HANDOFF_WORK)/start_pins.csv \
+    && cmp $(HANDOFF_WORK)/start_pins.csv $(HANDOFF)/dba_pins.csv)
 
-# make handoff writes the views of the ECO revisions, dba_compact and
-# dba_compact_lp, each in its build folder, two at a time (HANDOFF_JOBS),
-# each grade's ECO 1 revision before its ECO 2 revision, whose LEF is
-# compared with it; handoff-config writes those of CONFIG alone.
-HANDOFF_CONFIGS ?= dba_eco1 dba_1200_eco1 dba_eco2 dba_1200_eco2 dba_compact dba_compact_lp
+# make handoff writes the views of the ECO 3 revisions that ship, and of
+# dba_compact and dba_compact_lp, each in its build folder, two at a time
+# (HANDOFF_JOBS), each revision after the views that it is compared with
+# (a grade's release 1.1 views, dba_compact's); handoff-config writes those
+# of CONFIG alone. The ECO 1 and ECO 2 revisions' views are outside the build
+# (see SIGNOFF_CONFIGS).
+HANDOFF_CONFIGS ?= dba_compact dba_compact_lp dba_eco3 dba_1200_eco3 dba_compact_eco3 dba_compact_lp_eco3
 HANDOFF_JOBS    ?= 2
 .PHONY: handoff handoff-config
 handoff:
-	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) $(addprefix handoff-grade-,$(sort $(foreach config,$(HANDOFF_CONFIGS),$(patsubst %_lp,%,$(patsubst %_eco1,%,$(patsubst %_eco2,%,$(config)))))))
+	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) $(addprefix handoff-grade-,$(sort $(foreach config,$(HANDOFF_CONFIGS),$(patsubst %_lp,%,$(patsubst %_eco1,%,$(patsubst %_eco2,%,$(patsubst %_eco3,%,$(config))))))))
 handoff-grade-%:
 	$(if $(filter $*,$(HANDOFF_CONFIGS)),$(MAKE) --no-print-directory CONFIG=$* handoff-config)
 	$(if $(filter $*_eco1,$(HANDOFF_CONFIGS)),$(MAKE) --no-print-directory CONFIG=$*_eco1 handoff-config)
 	$(if $(filter $*_eco2,$(HANDOFF_CONFIGS)),$(MAKE) --no-print-directory CONFIG=$*_eco2 handoff-config)
 	$(if $(filter $*_lp,$(HANDOFF_CONFIGS)),$(MAKE) --no-print-directory CONFIG=$*_lp handoff-config)
+	$(if $(filter $*_eco3,$(HANDOFF_CONFIGS)),$(MAKE) --no-print-directory CONFIG=$*_eco3 handoff-config)
+	$(if $(filter $*_lp_eco3,$(HANDOFF_CONFIGS)),$(MAKE) --no-print-directory CONFIG=$*_lp_eco3 handoff-config)
 
-.PHONY: handoff-start handoff-compact
+.PHONY: handoff-start handoff-compact handoff-family
+handoff-family:
+	$(MAKE) --no-print-directory CONFIG=$(FAMILY) handoff-config
 handoff-start:
 	$(MAKE) --no-print-directory CONFIG=$(ECO_START_CONFIG) handoff-config
 handoff-compact:
 	$(MAKE) --no-print-directory CONFIG=dba_compact handoff-config
 handoff-config: $(if $(filter $(BUILD),$(HANDOFF_FROM)),gds) $(if $(filter 2,$(ECO_LEVEL)),handoff-start) \
-    $(if $(filter dba_compact_lp,$(CONFIG)),handoff-compact)
+    $(if $(GRADE_HANDOFF),handoff-family) \
+    $(if $(filter $(COMPACT_SAME),$(CONFIG)),handoff-compact)
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	$(RERUN) $(HANDOFF_WORK)/handoff.sha $(foreach file,$(HANDOFF_FILES),--out $(HANDOFF)/$(file)) $(HANDOFF_INPUTS) -- \
 	    "$(call handoff_session,handoff,HANDOFF_VIEW=abstract,abstract) && \
@@ -520,7 +553,7 @@ targets: clock-arrivals
 	awk '/^area +overflow +gcells/ {table = ""; keep = 1} keep {table = table $$0 "\n"} /^pass_bus / {keep = 0} END {printf "%s", table}' \
 	    $(ROUTE_LOG) > $(LOGS)/route_overflow.rpt
 	$(PYTHON) scripts/check_targets.py --period-ns $(CLK_PERIOD_NS) $(foreach file,$(CONFIG_SETTINGS),--overlay $(file)) \
-	    --utilization $(if $(filter $(COMPACT_CONFIGS),$(CONFIG)),0.55,0.46) \
+	    --utilization $(if $(filter $(COMPACT_CONFIGS),$(FAMILY)),0.55,0.46) \
 	    --floorplan $(FLOORPLAN_DEF) --cells $(BUILD)/final/dba.v \
 	    $(foreach corner,$(CLOCK_CORNERS),--clock-arrivals $(BUILD)/clock_final_$(corner).csv) \
 	    --overflow-report $(LOGS)/route_overflow.rpt --misses signoff/target_misses.csv --config $(CONFIG)
@@ -534,11 +567,20 @@ power-table:
 	    $(if $(CONFIG_SETTINGS),--settings $(firstword $(CONFIG_SETTINGS))) --csv $(BUILD)/power > $(LOGS)/power_table.rpt; \
 	    status=$$?; cat $(LOGS)/power_table.rpt; exit $$status
 
-# The derivatives' spares repeat dba_eco1's by name and kind
+# The derivatives' spares repeat dba_eco1's by name and kind. dba_compact's
+# stock was held to dba_eco1's in releases 1.4 and 1.5 (R28, R34); dba_eco1 is
+# outside the build now, so dba_compact's final DEF is held to its release
+# 1.4 digest, which fixes its stock, and every other derivative's stock to
+# dba_compact's.
 .PHONY: spare-stock
 spare-stock: finish
-	@test -f build/dba_eco1/final/dba.def || { echo "spare-stock: build/dba_eco1/final/dba.def is missing"; exit 1; }
-	$(PYTHON) scripts/spare_stock.py $(BUILD)/final/dba.def --same-as build/dba_eco1/final/dba.def
+ifeq ($(CONFIG),dba_compact)
+	$(PYTHON) scripts/spare_stock.py $(BUILD)/final/dba.def
+	$(PYTHON) scripts/def_digest.py check --table $(DIGESTS) --config dba_compact $(BUILD)/final/dba.def
+else
+	@test -f build/dba_compact/final/dba.def || { echo "spare-stock: build/dba_compact/final/dba.def is missing"; exit 1; }
+	$(PYTHON) scripts/spare_stock.py $(BUILD)/final/dba.def --same-as build/dba_compact/final/dba.def
+endif
 
 # Where each unit's cells ended up on the final layout against its room
 .PHONY: unit-rooms
@@ -555,8 +597,9 @@ clean:
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: test ci signoff-ci
+ECO_STEP_TESTS := tests/test_eco_patch.py tests/test_spare_mix.py
 test: eco1-src eco2-src lp-src
-	$(PYTHON) -m pytest -q tests
+	$(PYTHON) -m pytest -q tests $(addprefix --ignore=,$(ECO_STEP_TESTS))
 	cd build/eco1/src && $(PYTHON) -m pytest -q tests/test_model.py
 	cd build/eco2/src && $(PYTHON) -m pytest -q tests/test_model.py
 
@@ -568,9 +611,11 @@ signoff-ci: eco-src
 # sign-off. The mutants are drawn in dba only, since the RTL and the bench
 # are the same.
 SIGNOFF_CI_CHECKS_1200 ?= lock,design,bench
-# The ECO revisions: the patched bench under each grade, with the mutants
-# drawn in dba_eco2 only, whose RTL holds both ECOs' logic. Their layouts
-# start from the grades' routed databases, which CI does not build.
+# The ECO 3 revisions: the patched bench under each grade and derivative,
+# with the mutants drawn in dba_eco3, whose RTL holds all three ECOs' logic.
+# The ECO 1 and ECO 2 revisions, their ECO steps and the tests of those
+# steps' scripts (tests/test_eco_patch.py, tests/test_spare_mix.py) are
+# outside CI, as they are outside the build (see SIGNOFF_CONFIGS).
 SIGNOFF_CI_CHECKS_ECO ?= lock,design,bench
 SIGNOFF_CI_CHECKS_ECO_MUTANTS ?= lock,design,bench,mutants
 # The derivative: the bench of the twice-patched RTL under its own
@@ -583,21 +628,21 @@ SIGNOFF_CI_CHECKS_COMPACT ?= lock,design,bench
 SIGNOFF_CI_CHECKS_COMPACT_LP ?= lock,design,bench
 CI_JOBS ?= 3
 .PHONY: ci-lane-dba ci-lane-1200 ci-lane-lp
-ci: test eco1-src eco2-src lp-src
+ci: test eco1-src eco2-src lp-src eco3-src lp3-src
 	$(MAKE) --no-print-directory -j$(CI_JOBS) ci-lane-dba ci-lane-1200 ci-lane-lp
 ci-lane-dba:
 	$(MAKE) --no-print-directory -j1 CONFIG=dba signoff-ci flow-ci
-	$(MAKE) --no-print-directory -j1 CONFIG=dba_eco1 SIGNOFF_CI_CHECKS=$(SIGNOFF_CI_CHECKS_ECO) signoff-ci
-	$(MAKE) --no-print-directory -j1 CONFIG=dba_1200_eco1 SIGNOFF_CI_CHECKS=$(SIGNOFF_CI_CHECKS_ECO) signoff-ci
-	$(MAKE) --no-print-directory -j1 CONFIG=dba_1200_eco2 SIGNOFF_CI_CHECKS=$(SIGNOFF_CI_CHECKS_ECO) signoff-ci
+	$(MAKE) --no-print-directory -j1 CONFIG=dba_1200_eco3 SIGNOFF_CI_CHECKS=$(SIGNOFF_CI_CHECKS_ECO) signoff-ci
 ci-lane-1200:
 	$(MAKE) --no-print-directory -j1 CONFIG=dba_1200 SIGNOFF_CI_CHECKS=$(SIGNOFF_CI_CHECKS_1200) signoff-ci flow-ci
 	$(MAKE) --no-print-directory -j1 CONFIG=dba_compact SIGNOFF_CI_CHECKS=$(SIGNOFF_CI_CHECKS_COMPACT) signoff-ci flow-ci
-	$(MAKE) --no-print-directory -j1 CONFIG=dba_eco2 SIGNOFF_CI_CHECKS=$(SIGNOFF_CI_CHECKS_ECO_MUTANTS) signoff-ci
+	$(MAKE) --no-print-directory -j1 CONFIG=dba_eco3 SIGNOFF_CI_CHECKS=$(SIGNOFF_CI_CHECKS_ECO_MUTANTS) signoff-ci
 ci-lane-lp:
 	$(MAKE) --no-print-directory -j1 CONFIG=dba_compact_lp SIGNOFF_CI_CHECKS=$(SIGNOFF_CI_CHECKS_COMPACT_LP) signoff-ci flow-ci
 	$(MAKE) --no-print-directory -j1 lp-equiv lp-gate-check
 	$(MAKE) --no-print-directory -j1 CONFIG=dba_compact_lp activity activity-mutant
+	$(MAKE) --no-print-directory -j1 CONFIG=dba_compact_eco3 SIGNOFF_CI_CHECKS=$(SIGNOFF_CI_CHECKS_ECO) signoff-ci
+	$(MAKE) --no-print-directory -j1 CONFIG=dba_compact_lp_eco3 SIGNOFF_CI_CHECKS=$(SIGNOFF_CI_CHECKS_ECO) signoff-ci
 
 # The whole sign-off of the final layout, then the project's own scripts on
 # the final netlist. The sign-off command exits 0 on SIGNOFF OPEN; each miss
@@ -617,19 +662,27 @@ SIGNOFF_ARGS ?=
 # at once were killed for want of memory in release 1.4's run. Each judge's
 # own peak goes to build/signoff-memory.csv. signoff-config judges CONFIG
 # alone.
-SIGNOFF_CONFIGS ?= dba_1200 dba_1200_eco1 dba_1200_eco2 dba dba_eco1 dba_eco2 dba_compact dba_compact_lp
+# The ECO 1 and ECO 2 revisions (dba_eco1, dba_1200_eco1, dba_eco2,
+# dba_1200_eco2) are outside the build: the layouts that ship are built
+# again from synthesis with ECO 3, so no shipping layout needs their ECO
+# steps. Their steps, scripts and configurations stay in the tree, and
+# CONFIG=dba_eco1 and the like still name them, but make signoff, make
+# handoff and make ci leave them out.
+SIGNOFF_CONFIGS ?= dba_1200 dba_1200_eco3 dba dba_eco3 \
+                   dba_compact dba_compact_eco3 dba_compact_lp dba_compact_lp_eco3
 LAYOUT_JOBS     ?= 2
 SIGNOFF_JOBS    ?= 2
 SIGNOFF_THREADS ?= 8
 SIGNOFF_RESERVE_GB ?= 6
 RELEASED        := $(shell $(PYTHON) scripts/def_digest.py list --table $(DIGESTS))
 .PHONY: signoff signoff-config layouts digest-check
-layouts: eco1-src eco2-src
-	$(MAKE) --no-print-directory -j$(LAYOUT_JOBS) $(addprefix layout-,$(filter-out %_eco1 %_eco2,$(SIGNOFF_CONFIGS)))
+layouts: eco1-src eco2-src lp-src eco3-src lp3-src
+	$(MAKE) --no-print-directory -j$(LAYOUT_JOBS) $(addprefix layout-,$(filter-out %_eco1 %_eco2 %_eco3,$(SIGNOFF_CONFIGS)))
 layout-%:
 	$(MAKE) --no-print-directory CONFIG=$* gds digest-check
 	$(if $(filter $*_eco1,$(SIGNOFF_CONFIGS)),$(MAKE) --no-print-directory CONFIG=$*_eco1 gds digest-check)
 	$(if $(filter $*_eco2,$(SIGNOFF_CONFIGS)),$(MAKE) --no-print-directory CONFIG=$*_eco2 gds digest-check)
+	$(if $(filter $*_eco3,$(SIGNOFF_CONFIGS)),$(MAKE) --no-print-directory CONFIG=$*_eco3 gds digest-check)
 # A released configuration's rebuilt final DEF must equal its digest
 digest-check: gds
 	$(if $(filter $(CONFIG),$(RELEASED)),$(PYTHON) scripts/def_digest.py check --table $(DIGESTS) --config $(CONFIG) $(BUILD)/final/dba.def,@echo "digest-check: $(CONFIG) is not a released configuration")
@@ -651,10 +704,10 @@ signoff-config: gds
 	$(MAKE) --no-print-directory targets || status=1; \
 	$(MAKE) --no-print-directory activity || status=1; \
 	$(MAKE) --no-print-directory picture-final || status=1; \
-	$(if $(filter $(COMPACT_CONFIGS),$(CONFIG)),$(MAKE) --no-print-directory power-table || status=1;) \
-	$(if $(filter $(COMPACT_CONFIGS),$(CONFIG)),$(MAKE) --no-print-directory unit-rooms || status=1;) \
-	$(if $(filter $(COMPACT_CONFIGS),$(CONFIG)),$(MAKE) --no-print-directory spare-stock || status=1;) \
-	$(if $(filter dba_compact_lp,$(CONFIG)),$(MAKE) --no-print-directory lp-gate-check LP_NETLIST=$(BUILD)/final/dba.v || status=1;) \
+	$(if $(filter $(COMPACT_CONFIGS),$(FAMILY)),$(MAKE) --no-print-directory power-table || status=1;) \
+	$(if $(filter $(COMPACT_CONFIGS),$(FAMILY)),$(MAKE) --no-print-directory unit-rooms || status=1;) \
+	$(if $(filter $(COMPACT_CONFIGS),$(FAMILY)),$(MAKE) --no-print-directory spare-stock || status=1;) \
+	$(if $(filter dba_compact_lp,$(FAMILY)),$(MAKE) --no-print-directory lp-gate-check LP_NETLIST=$(BUILD)/final/dba.v || status=1;) \
 	exit $$status
 
 # The 1.2 GHz grade: its layout, sign-off and hand-off views in build/dba_1200/

@@ -365,6 +365,14 @@ further rebuild follows. So:
 - An enabled cross-side is walked again whenever one of its legs' books has
   been rewritten, and when an APPLY changes its definition. Once updates stop,
   its last message is the cross book of its legs' final books.
+- However often its legs are rebuilt, with ``pub_ready`` high and no other
+  cross-side dirty, the walk starts within 256 cycles of the rewrite. A
+  message of that cross-side that reflects the rewritten book, or a later
+  book of the same leg, then has its header move at most 384 cycles after
+  the header of that book's own message (with ``PUBLISH_BOOKS`` and
+  ``PUBLISH_CROSSES`` set). When other cross-sides are dirty too, they are
+  walked round-robin, and each walk taken first adds its own walk and
+  message.
 - When an APPLY completes, every pair-side is marked dirty, so every book is
   republished with the new VWAP settings, and the crosses follow.
 
@@ -375,7 +383,8 @@ Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Each side's array starts a new rebuild every 64 cycles while dirty pair-sides
-of its side wait and ``pub_ready`` is high. With every pair-side dirty, the
+of its side wait and ``pub_ready`` is high, unless every one of them is a leg
+held for a cross walk (see *Shared resources*). With every pair-side dirty, the
 bid books of successive rebuilds leave 64 cycles apart on average. From the
 cycle in which an update moves on an idle block (no dirty pair-side or
 cross-side, no rebuild, sweep or walk in flight, and no message waiting or
@@ -702,7 +711,9 @@ Where requests meet on one resource, this is the outcome.
      - sweep writes and cross walk reads
      - the sweep never waits; a walk reads in the other cycles, and starts
        only when neither leg's pair-side has a rebuild or sweep in flight, so
-       it never reads a half-written book
+       it never reads a half-written book. A cross-side that could not be
+       walked for 64 to 128 cycles, because a leg stayed busy or its side
+       was not free, holds the next rebuild of each leg until the walk starts
    * - one synthetic memory (bid or ask)
      - a cross walk and the publisher
      - no walk starts on a side while a cross message of that side waits or
@@ -873,3 +884,18 @@ already set.
 
 ``hresetn`` clears ``BUS_ERROR``. A compute reset (``rst_n``) does not touch
 it.
+
+ECO 3 revision: cross walks under back-to-back rebuilds
+-------------------------------------------------------
+
+The ECO 3 revision is what ships: the ECO 2 revision's function with the
+walk bound and the leg hold of *What a message reflects* and of the book
+memory row in *Shared resources*, built for both grades, for ``dba_compact``
+and for ``dba_compact_lp``. The ports, registers, message formats, the
+rebuild rate and the idle latency are those of the layout that it replaces,
+and ``ID`` still reads 0x0DBA0003.
+
+The revisions before it lack the hold. On them a cross-side is walked only
+while neither leg has a rebuild in flight, so a leg whose pair-side is marked
+dirty again within about 64 + ``DEPTH`` + 9 cycles of its last rebuild start
+keeps the cross from being walked until its updates stop.

@@ -334,8 +334,10 @@ dirty bit clears when its rebuild starts, and a set in the same cycle wins, so
 an update during a rebuild causes one more rebuild.
 
 A rebuild starts when the array's input is free, its target result bank has
-been released and the memories are not clearing. Back-to-back rebuilds of one
-array start 64 cycles apart with no gap. A rebuild may begin with whichever
+been released and the memories are not clearing. A dirty pair-side that the
+cross unit holds (``leg_hold``) is passed over, and the array takes the next
+dirty one of its side. Back-to-back rebuilds of one array start 64 cycles
+apart with no gap. A rebuild may begin with whichever
 macro's slot comes first, because the order of levels into the array does not
 matter.
 
@@ -453,7 +455,9 @@ to sweep writes of its side, so it finishes its reads within
 3 x 12 + 2 = 38 cycles, 26 inside the 64-cycle limit (50 cycles at ``DEPTH``
 16). A walk starts only when neither leg's ``side_busy`` is high, and the next
 book write of either leg is then at least 66 cycles away. So a walk never reads
-a half-written book and never delays the sweep (DR-10).
+a half-written book and never delays the sweep (DR-10). A leg that is rebuilt
+back to back keeps its ``side_busy`` high, so the cross unit holds such a leg's
+next rebuild once a walk has waited long enough (see `Cross unit`_).
 
 Cross unit
 ~~~~~~~~~~
@@ -468,6 +472,60 @@ its side is free of the publisher (see `Synthetic memory`_). The dirty bit
 clears when the walk starts, and the walk takes leg A, leg B, the enable and
 ``PUBLISH_CROSSES`` at that moment. A disabled cross has its bit cleared and
 gets no walk and no message, and its count stays as it was.
+
+With two result banks, the next rebuild of a pair-side starts 64 cycles after
+the last one, about ``DEPTH`` + 11 cycles before that one's ``book_done``. A
+leg that is marked dirty again within about 64 + ``DEPTH`` + 9 cycles of its
+last rebuild start therefore never drops ``side_busy``. So each cross-side has
+an age: a free-running counter ticks once every 64 cycles, and each tick that
+finds the cross-side dirty, and finds that it has not been a candidate since
+the tick before, adds one, up to 2. The age returns to 0 when the walk starts
+or the bit clears. A cross-side that was a candidate and was not taken waits
+for the round robin, which a hold would not speed up, so it does not age. At
+age 2 the cross-side is overdue, and the unit raises ``leg_hold`` (a register)
+for both legs' pair-sides, so the scheduler starts no new rebuild of them. The rebuilds in flight end, the legs
+drop ``side_busy``, the walk starts, and the hold falls. The walk's start rule
+is unchanged, so a rebuild that starts after the hold falls still writes its
+first book word at least 66 cycles after the leg check.
+
+The bound, counted from the cycle ``t`` in which the dirty bit is set, with
+``pub_ready`` high and no other cross-side dirty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles after ``t``
+   * - second tick that finds the bit set and no candidate cycle, age 2
+     - at most 128
+   * - ``leg_hold`` registered; a leg rebuild may start up to this cycle
+     - 129
+   * - that rebuild's ``book_done`` (start + 64 + ``DEPTH`` + 11) and
+       ``side_busy`` low
+     - 205 + ``DEPTH``
+   * - ``leg_busy_q``, the pick and the walk start
+     - 207 + ``DEPTH``, 219 at ``DEPTH`` 12 and 223 at 16
+
+The interface specification gives 256 cycles. With no other cross-side
+dirty, a cycle in which the cross-side is a candidate starts its walk at
+once, so every tick period after ``t`` ages it. Its side is free by the walk,
+because the cross-side's own earlier message left within about 120 cycles
+of its walk, and the bit is set at least 76 + ``DEPTH`` cycles after that
+walk started. The walk then reads for at most 3 x ``DEPTH`` + 2 cycles, its
+pipeline ends within 8 more, and the message waits behind the message in
+progress and at most two books (`Publisher`_), so its header moves within
+6 x ``DEPTH`` + 19 cycles of the walk start. A book's header moves about 6
+cycles before its ``book_done``, which gives at most 315 cycles from the leg
+book's header to the cross message's header at ``DEPTH`` 12 and 345 at 16,
+inside the 384 of the specification. With other cross-sides dirty, each walk
+that the round robin takes first adds its own walk and the wait for its side.
+
+The hold costs a held leg at most one rebuild's length, about 90 cycles, once
+in every 64 to 128 cycles of the cross's wait. The array meanwhile rebuilds
+the other dirty pair-sides of its side, so its rate holds unless every dirty
+pair-side of the side is a held leg. In the workload run, with every
+pair-side dirty, the arrays started a rebuild every 64 cycles with and
+without the hold, and the book headers left 64.00 cycles apart.
 
 A walk reads both legs' words from the side's book memory with two words of
 read-ahead per leg, so the merge never waits on the memory. It merges the legs
@@ -638,7 +696,9 @@ A low ``pub_ready`` holds the result banks unreleased, so the scheduler
 waits. Back-pressure delays rebuilds and loses nothing, because updates keep
 landing in the ladders and setting dirty bits. The cross unit shares the book
 memory ports and one unit serves both sides, so under full load cross refresh
-slows while the rebuild rate holds.
+slows while the rebuild rate holds. A cross never stops while its legs are
+rebuilt back to back, because an overdue walk holds its legs' next rebuilds
+(see `Cross unit`_).
 
 Clock crossings
 ---------------
@@ -1802,3 +1862,47 @@ Release 1.5's run (R34) judged the eight one at a time in 201 minutes, each
 peaking at 20.5 to 26.1 GB and taking 21 to 29 minutes, and exited 0; its
 peaks now stand in the table for the four configurations that R33 had not
 measured.
+
+ECO 3: cross walks under back-to-back rebuilds
+----------------------------------------------
+
+ECO 3 goes into every layout that ships. Its RTL and bench are patches
+(``eco/eco3_rtl.patch``, ``eco/eco3_tb.patch``) that ``make eco3-src`` applies
+after ECO 2's to a copy in ``build/eco3/src/``, and ``make lp3-src`` after the
+low-power patch in ``build/lp3/src/``. The logic is the age and the leg hold
+of `Cross unit`_ and the scheduler's pass-over of held pair-sides
+(`Scheduler`_): 86 registers (the 6-bit tick, 16 candidate flags, 16 two-bit
+ages and 32 hold bits) and their cones, about 1% of the cells.
+
+Each layout is built again from synthesis, with the flow and settings of the
+layout that it replaces: ``dba_eco3`` as ``dba``, ``dba_1200_eco3`` as
+``dba_1200``, ``dba_compact_eco3`` as ``dba_compact`` and
+``dba_compact_lp_eco3`` as ``dba_compact_lp``. Each has its own sign-off
+configuration with the limits of the layout that it replaces. A functional
+ECO on the released databases does not fit: it has to rebuild the
+scheduler's start and pick logic downstream of the masked dirty bits, about
+1,200 cells round a few anchors by the scheduler, and the ECO step's global
+route of them kept overflow on every layout (R36).
+
+The grades' ECO 3 revisions are built in release 1.1's outline with its pin
+placement, so the hand-off checks their pin order and their LEF (size, pins
+and layers) against release 1.1's, which the ECO 1 and ECO 2 revisions kept.
+They have no spare cells: the grades' spares came with the ECO 1 step, which
+places them on a routed layout.
+
+No layout that ships needs the ECO 1 and ECO 2 steps any more, so ``make
+signoff``, ``make handoff`` and ``make ci`` leave out ``dba_eco1``,
+``dba_1200_eco1``, ``dba_eco2`` and ``dba_1200_eco2``, their steps
+(``flow/eco.tcl``, ``flow/eco2.tcl``, ``flow/spares.tcl``,
+``tools/eco.mk``, ``tools/synth_spare.tcl``), their scripts
+(``scripts/eco_patch.py``, ``scripts/eco_frozen.py``,
+``scripts/spare_mix.py``, ``scripts/eco_picture.py``) and those scripts'
+tests. They stay in the tree; release 1.5's commit ``abfff3e`` is where they
+last ran whole (R34). ECO 1's and ECO 2's RTL, model and bench patches stay
+in the build, since ECO 3's copies start from them. ``dba_compact``'s spares
+were held to ``dba_eco1``'s in R28 and R34; its final DEF is now held to its
+release 1.4 digest, and the other derivatives' spares to ``dba_compact``'s. ``dba_compact_eco3`` takes the low-power revision's
+cures of ``dba_compact``'s skew (the channel east of stage 1 and the evened
+leaves, `Clock skew`_), since its first build left ``clk`` 40.7 ps wide at SS
+(R36). The derivatives' ECO 3 revisions keep their designed-in spares, which
+``make spare-stock`` holds to ``dba_eco1``'s.

@@ -350,28 +350,39 @@ Most commands work on one configuration, named by `CONFIG`: `dba` (1.06
 GHz, the default) or `dba_1200` (1.2 GHz), release 1.1's layouts;
 `dba_eco1` and `dba_1200_eco1`, their ECO 1 revisions with the spare cells;
 `dba_eco2` and `dba_1200_eco2`, the ECO 2 revisions made in metal only on
-those; `dba_compact`, the derivative in the smaller outline; or
-`dba_compact_lp`, its low-power revision. Each has its sign-off
-configuration `signoff/CONFIG.toml`, which gives the compute period, and its
-build folder `build/CONFIG/`. For an ECO configuration, `make CONFIG=... gds`
+those; `dba_compact`, the derivative in the smaller outline;
+`dba_compact_lp`, its low-power revision; or the ECO 3 revisions that ship,
+`dba_eco3`, `dba_1200_eco3`, `dba_compact_eco3` and `dba_compact_lp_eco3`,
+each built from synthesis with ECO 3's RTL and the flow and settings of the
+layout that it replaces. Each has its sign-off configuration
+`signoff/CONFIG.toml`, which gives the compute period, and its build folder
+`build/CONFIG/`. For an ECO 1 or ECO 2 configuration, `make CONFIG=... gds`
 builds the database that it starts from first and then runs its ECO step.
+No layout that ships needs those steps any more, so `make signoff`, `make
+handoff` and `make ci` leave the four ECO 1 and ECO 2 revisions out; their
+steps (`flow/eco.tcl`, `flow/eco2.tcl`, `flow/spares.tcl`, `tools/eco.mk`,
+`tools/synth_spare.tcl`), scripts (`scripts/eco_patch.py`,
+`scripts/eco_frozen.py`, `scripts/spare_mix.py`, `scripts/eco_picture.py`),
+configurations and the tests of those scripts stay in the tree. They run at
+release 1.5's commit `abfff3e`, whose release run (R34) built and signed
+them off; from the ECO 3 commits on they are not run.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model and script tests (the patched models' too), then three lanes side by side. One: the sign-off's lock, design, bench, coverage and mutant checks of `dba` and its flow through placement with its equivalence proof, early sign-off, floorplan check, scan shift simulation and four-state reset check, then lock, design and bench of `dba_eco1`, `dba_1200_eco1` and `dba_1200_eco2`. Two: the same for `dba_1200` and `dba_compact` without coverage and mutants, then `dba_eco2`'s bench with its mutants. Three: the same for `dba_compact_lp`, then `make lp-equiv lp-gate-check` and its macro activity check with the bad copies (`make activity activity-mutant`). CI leaves out every routed layout: the grades' and the derivatives' routing, the recovery step, the ECO steps, the whole sign-off, the hand-off and the review draws of mutants, which only `make signoff` and `make handoff` run |
+| `make ci` | the test command: model and script tests (the patched models' too), then three lanes side by side. One: the sign-off's lock, design, bench, coverage and mutant checks of `dba` and its flow through placement with its equivalence proof, early sign-off, floorplan check, scan shift simulation and four-state reset check, then lock, design and bench of `dba_1200_eco3`. Two: the same for `dba_1200` and `dba_compact` without coverage and mutants, then `dba_eco3`'s bench with its mutants. Three: the same for `dba_compact_lp`, then `make lp-equiv lp-gate-check`, its macro activity check with the bad copies (`make activity activity-mutant`), and lock, design and bench of `dba_compact_eco3` and `dba_compact_lp_eco3`. CI leaves out every routed layout: the grades' and the derivatives' routing, the recovery step, the whole sign-off, the hand-off and the review draws of mutants, which only `make signoff` and `make handoff` run |
 | `make place` | synthesis, floorplan, power grid, scan swap, placement and chain stitching into `build/dba/` |
 | `make cts route finish gds` | clock trees, routing, fill and the GDS |
-| `make signoff` | all eight configurations (`SIGNOFF_CONFIGS` picks others): first every layout, two chains side by side (`LAYOUT_JOBS`, 2), each ECO after the layout that it starts from, and each released layout compared with its digest in `signoff/released_defs.csv`; then the judges, each at `SIGNOFF_THREADS` (8) cores, largest first and side by side (at most `SIGNOFF_JOBS`, 2) only while their measured peaks in `signoff/judge_memory.csv` fit the memory less `SIGNOFF_RESERVE_GB` (6). Each runs the sign-off command (`SIGNOFF_ARGS=--release` for the release bars, `--record` to write `runs/signoff.csv`) and on the final layout the scan shift, four-state, equivalence and targets scripts and the picture, and for the derivatives the power table, unit rooms and spare stock (and the macro gate check for `dba_compact_lp`). Each judge's log goes to `build/signoff-CONFIG.log` and its peak memory to `build/signoff-memory.csv` |
+| `make signoff` | eight configurations, `dba`, `dba_1200`, `dba_compact`, `dba_compact_lp` and their ECO 3 revisions (`SIGNOFF_CONFIGS` picks others): first every layout, two chains side by side (`LAYOUT_JOBS`, 2), and each released layout compared with its digest in `signoff/released_defs.csv`; then the judges, each at `SIGNOFF_THREADS` (8) cores, largest first and side by side (at most `SIGNOFF_JOBS`, 2) only while their measured peaks in `signoff/judge_memory.csv` fit the memory less `SIGNOFF_RESERVE_GB` (6). Each runs the sign-off command (`SIGNOFF_ARGS=--release` for the release bars, `--record` to write `runs/signoff.csv`) and on the final layout the scan shift, four-state, equivalence and targets scripts and the picture, and for the derivatives the power table, unit rooms and spare stock (and the macro gate check for `dba_compact_lp`). Each judge's log goes to `build/signoff-CONFIG.log` and its peak memory to `build/signoff-memory.csv` |
 | `make signoff-config` | the same for `CONFIG` alone |
-| `make handoff` | the views of the four ECO revisions, `dba_compact` and `dba_compact_lp` (`HANDOFF_CONFIGS` picks others), two at a time: GDS, LEF, netlist, SPEF, Liberty at SS and FF, SDCs per mode and corner, pin order and a figures file, with their checks; every ECO revision's pin order must equal release 1.1's, an ECO 2 revision's LEF its ECO 1 revision's, and `dba_compact_lp`'s pin order and LEF (size, pins, layers) `dba_compact`'s |
+| `make handoff` | the views of `dba_compact`, `dba_compact_lp` and the four ECO 3 revisions (`HANDOFF_CONFIGS` picks others), two at a time, after the views that they are compared with: GDS, LEF, netlist, SPEF, Liberty at SS and FF, SDCs per mode and corner, pin order and a figures file, with their checks; a grade's ECO 3 revision's pin order and LEF (size, pins, layers) must equal release 1.1's, and the pin order and LEF of `dba_compact_lp` and of the derivatives' ECO 3 revisions `dba_compact`'s |
 | `make handoff-config` | the same for `CONFIG` alone |
-| `make eco1-src`, `make eco2-src`, `make lp-src` | the patched copies of the RTL, bench, model and tests in `build/eco1/src/` (ECO 1's patches), `build/eco2/src/` (ECO 1's, then ECO 2's) and `build/lp/src/` (those, then `eco/lp_rtl.patch`), each written under a lock, so makes side by side are safe |
+| `make eco1-src`, `make eco2-src`, `make lp-src`, `make eco3-src`, `make lp3-src` | the patched copies of the RTL, bench, model and tests in `build/eco1/src/` (ECO 1's patches), `build/eco2/src/` (ECO 1's, then ECO 2's), `build/lp/src/` (those, then `eco/lp_rtl.patch`), `build/eco3/src/` (ECO 2's copy, then `eco/eco3_*.patch`) and `build/lp3/src/` (the low-power copy, then ECO 3's), each written under a lock, so makes side by side are safe |
 | `make lp-equiv`, `make lp-gate-check` | the low-power RTL's synthesis proved against ECO 2's RTL (macro clock pins tied) and its own, and each macro's gate checked (`LP_NETLIST=...` for another netlist) |
 | `make CONFIG=... activity`, `make CONFIG=... activity-mutant` | every run of the configuration's bench with a check of our own that each book and synthetic-ladder macro is selected only when its unit asks (`tb/activity/`); the second runs it on two bad copies of the RTL, the book memory's survivor of the mutant draw and a synthetic macro selected on every read, and passes only when both are caught. `make signoff-config` runs the first for each configuration |
 | `make CONFIG=... power-table` | power of the final layout by unit and kind, each macro's selected and clock-running share, and the clock trees by level, from the sign-off's report |
-| `make CONFIG=... unit-rooms`, `make CONFIG=... spare-stock` | where each unit's cells ended up against its room; a derivative's spares against `dba_eco1`'s |
-| `make CONFIG=dba_eco1 frozen` | writes `signoff/dba_eco1_frozen.toml` from the ECO step's record, after the ECO changes |
-| `make CONFIG=dba_eco1 spare-mix` | the spare mix against the synthesis onto the spare kinds of ECO 1's cones and the ECO step's trial of ECO 2 |
+| `make CONFIG=... unit-rooms`, `make CONFIG=... spare-stock` | where each unit's cells ended up against its room; a derivative's spares against `dba_compact`'s, and `dba_compact`'s final DEF against its release 1.4 digest, which fixes its stock (held to `dba_eco1`'s in R28 and R34) |
+| `make CONFIG=dba_eco1 frozen` | writes `signoff/dba_eco1_frozen.toml` from the ECO step's record, after the ECO changes (outside the build, as above) |
+| `make CONFIG=dba_eco1 spare-mix` | the spare mix against the synthesis onto the spare kinds of ECO 1's cones and the ECO step's trial of ECO 2 (outside the build) |
 | `python3 scripts/spare_stock.py build/CONFIG/final/dba.def` | the spare stock by region and kind, free and placed |
 | `python3 scripts/spare_stock.py build/dba_compact/final/dba.def --same-as build/dba_eco1/final/dba.def` | the same, failing unless the stock equals `dba_eco1`'s by name and kind |
 | `make CONFIG=... digest-check` | a released configuration's final DEF against its digest |
@@ -381,7 +392,7 @@ builds the database that it starts from first and then runs its ECO step.
 | `make xcheck` | four-state reset check of the RTL (or `NETLIST=...`) |
 | `make targets` | the targets that the sign-off command does not measure |
 | `make equivalence-final` | equivalence of the final netlist with the RTL |
-| `python3 -m pytest -q tests` | the model and script tests |
+| `python3 -m pytest -q tests` | the model and script tests (`make test` leaves out the ECO step scripts' two) |
 | `python3 scripts/path_classes.py build/signoff/CONFIG/timing/func/SS/sta.tsv` | worst setup slack by path class, as the plan budgets them |
 
 `build/` may be a link to a folder elsewhere; every stage reruns only when
