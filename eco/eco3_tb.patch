@@ -1,7 +1,9 @@
 ECO 3 bench patch: cross_busy_legs updates one leg of cross 0 every 64 cycles,
-then both legs in turn, and fails unless every leg book is reflected by a
-cross message within 384 cycles of its header. The README describes the test.
-Apply with patch -p1 to a copy of the ECO 2 sources.
+then both legs in turn, and cross_busy_sides updates one leg of each of the 16
+cross-sides in turn. Both fail unless every leg book is reflected by a cross
+message within 384 cycles of its header, and cross_busy_sides also fails when a
+leg rebuild due within 64 cycles of the cross-side's mark is held. The README
+describes the tests. Apply with patch -p1 to a copy of the ECO 2 sources.
 
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
@@ -15,7 +17,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  ECO 1 adds ``CONTROL.EXCLUDE`` in bits [15:8] and leaves the base runs
  otherwise unchanged. The model leaves the levels of every provider whose bit is
  set out of each book and reads ``CONTROL`` through the mask 0xFF03. Sign-off
-@@ -338,6 +338,37 @@
+@@ -338,6 +338,53 @@
         ends, clear it
       -
  
@@ -27,8 +29,10 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +``pub_ready`` high and no other cross-side dirty, a message of the cross-side
 +that reflects the rewritten book, or a later book of the same leg, must have
 +its header move no later than 384 cycles after the header of that book's own
-+message, and it may come first. ``cross_busy_legs`` starts each of its
-+scenarios with a compute reset, so it can run alone or after any other test.
++message, and it may come first. A cross-side is held only after it has
++waited 64 cycles, so a leg rebuild that is due within 64 cycles of the mark
++keeps the 64-cycle cadence. Both tests start each of their scenarios with a
++compute reset, so they can run alone or after any other test.
 +
 +.. list-table::
 +   :header-rows: 1
@@ -49,27 +53,44 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +       one message for every four leg books, and the run ends with the settle
 +       checks. It prints the leg books, the messages, the longest delay and
 +       the violations of each scenario
++   * - ``cross_busy_sides``
++     - sixteen scenarios, one per cross-side, each after a compute reset and
++       an APPLY that enables that cross alone with the workload's legs (leg A
++       equal to leg B in cross 7). The other leg gets the sixteen levels
++       above and the block settles. Then for 2,000 cycles leg A (where cross
++       plus side is even) or leg B gets a beat with a new best price every 64
++       cycles, and the checks of ``cross_busy_legs`` apply. A walk is taken to
++       have read the newest book r of the moving leg that its message equals
++       and whose header came first. Book r + 1 marks the cross-side dirty, and rebuild
++       r + 3 is due 53 - ``DEPTH`` cycles later. So where books r + 1 and
++       r + 2 are under 64 + ``DEPTH`` + 11 cycles apart, the header of book
++       r + 3 must follow r + 2's within 64 + (``DEPTH`` + 11) / 2 cycles (75
++       at ``DEPTH`` 12). A held rebuild comes at least 64 + ``DEPTH`` + 11
++       cycles after the one before it
 +
  Building
  --------
  
-@@ -348,6 +379,8 @@
+@@ -348,6 +395,9 @@
  simulator copies a task's body into every place that calls it. For the same
  reason each exclusion test is a process of its own, and their APPLY, register
  and reset steps go through one more. The ECO 2 tests share one process.
-+``cross_busy_legs`` has its own, declared last, because a process declared
-+earlier would change the random seeds of the processes after it.
++``cross_busy_legs`` and ``cross_busy_sides`` share one, declared last,
++because a process declared earlier would change the random seeds of the
++processes after it.
  
  Known gaps
  ----------
-@@ -389,6 +422,10 @@
+@@ -389,6 +439,12 @@
    ``BUS_ERROR`` on the same edge, so a clear that is not qualified by the
    accept changes nothing at the ports while the set takes priority. The
    flag-kept checks of ``status_clear`` catch it only where the clear wins.
-+- ``cross_busy_legs`` drives the bid side of one cross with two different
-+  legs. The ask side, leg A equal to leg B and other cross-sides dirty at
-+  the same time are not driven. The 256-cycle bound on the start of the walk
-+  cannot be seen at the ports, so only the bound on the message is checked.
++- ``cross_busy_sides`` drives every cross-side alone, with one leg rebuilt
++  back to back. Other cross-sides dirty at the same time are not driven.
++  The 256-cycle bound on the start of the walk cannot be seen at the ports,
++  so only the bound on the message is checked. A hold that comes early is
++  seen only as the late third rebuild after a walk, and one that comes late
++  only through the 384-cycle bound.
  - Three mutants of the sign-off's review draws have no effect at the ports
    that the specification defines, and no run catches them:
  
@@ -113,7 +134,7 @@ diff -ruN a/tb/dba_tb.sv b/tb/dba_tb.sv
          end
      endfunction
  
-@@ -3037,6 +3053,141 @@
+@@ -3037,6 +3053,296 @@
          eco2_run = -1;
      end
  
@@ -250,16 +271,172 @@ diff -ruN a/tb/dba_tb.sv b/tb/dba_tb.sv
 +        end
 +    endtask
 +
++    // Every cross-side in turn, with one leg rebuilt back to back
++
++    localparam int SWEEP_TRAFFIC_CYCLES = 2_000;
++
++    // The walk that read leg book r leaves the cross-side clean until the
++    // book_done of book r + 1, the first whose rebuild started after the walk
++    // (about 6 cycles after that book's header). Rebuild r + 2 started 64
++    // cycles after r + 1, before that mark, and rebuild r + 3 is due 64 cycles
++    // after r + 2, which is 53 - DEPTH cycles after the mark (41 at DEPTH 12).
++    // A cross-side is held only once it has waited 64 cycles, so r + 3 must
++    // keep the cadence. A held r + 3 could start only after r + 2's book_done,
++    // 64 + DEPTH + 11 cycles after r + 2's start, so the limit on the header
++    // gap lies halfway between.
++    localparam int EARLY_GAP_LIMIT = 64 + (DEPTH + 11) / 2;
++
++    // Header edge of a watched leg book, or -1 for a book from before the watch
++    function automatic longint watched_header(int pair_side, int index);
++        foreach (watched_books[k])
++            if (int'(watched_books[k].pair_side) == pair_side && int'(watched_books[k].index) == index)
++                return watched_books[k].header_at;
++        return -1;
++    endfunction
++
++    // Newest book of the moving leg that a message's walk can have read. Two
++    // books in a row can be equal, since a rebuild may read the beat that
++    // marked its pair-side again, and a walk reads a book only after that
++    // book's header has moved.
++    function automatic int walked_book(cross_seen_t p, int moving);
++        int low [2];
++        int high [2];
++        int count;
++        int size;
++        int index;
++        int found;
++
++        foreach (watched_legs[leg]) begin
++            count = int'(p.seen[watched_legs[leg] % 16]);
++            size = book_hist[watched_legs[leg]].size();
++            low[leg] = count - 16 < 0 ? 0 : count - 16;
++            high[leg] = count + 4 < size ? count + 4 : size - 1;
++        end
++        found = -1;
++        for (int ia = low[0]; ia <= high[0]; ia++)
++            for (int ib = low[1]; ib <= high[1]; ib++)
++                if (cross_walk(book_hist[watched_legs[0]][ia], book_hist[watched_legs[1]][ib]) == p.levels) begin
++                    index = moving == watched_legs[0] ? ia : ib;
++                    if (index > found && watched_header(moving, index) < p.header_at) found = index;
++                end
++        return found;
++    endfunction
++
++    function automatic void check_early_holds(string where, int moving, int last_walked);
++        longint header_at [int];
++        bit     done [int];
++        int     walked [$];
++        int     r;
++        int     checked;
++        int     early;
++        longint gap;
++        longint longest;
++        string  first;
++
++        foreach (watched_books[k])
++            if (int'(watched_books[k].pair_side) == moving)
++                header_at[int'(watched_books[k].index)] = watched_books[k].header_at;
++        walked.push_back(last_walked);
++        foreach (watched_crosses[m]) walked.push_back(walked_book(watched_crosses[m], moving));
++
++        checked = 0;
++        early = 0;
++        longest = 0;
++        foreach (walked[w]) begin
++            r = walked[w];
++            if (r < 0 || done.exists(r)) continue;
++            done[r] = 1;
++            if (!header_at.exists(r + 1) || !header_at.exists(r + 2) || !header_at.exists(r + 3)) continue;
++
++            // Rebuild r + 2 must have started before r + 1's book_done
++            if (header_at[r + 2] - header_at[r + 1] >= 64 + DEPTH + 11) continue;
++            checked++;
++            gap = header_at[r + 3] - header_at[r + 2];
++            if (gap > longest) longest = gap;
++            if (gap > EARLY_GAP_LIMIT) begin
++                if (early == 0)
++                    first = $sformatf("book %0d of pair %0d side %0d, the third after the walk of book %0d, has its header %0d cycles after the one before (edge %0d)",
++                                      r + 3, moving % 16, moving / 16, r, gap, header_at[r + 3]);
++                early++;
++            end
++        end
++
++        $display("%s: %0d walks followed by three leg books, longest gap to the third %0d cycles, %0d early holds",
++                 where, checked, longest, early);
++        if (checked == 0)
++            fail($sformatf("%s: no walk was followed by three leg books back to back", where));
++        if (early != 0)
++            fail($sformatf("%s: %0d of %0d rebuilds due within 64 cycles of the cross-side's mark were held, first: %s",
++                           where, early, checked, first));
++    endfunction
++
++    // Each cross takes the legs of the workload's set, leg A equal to leg B in
++    // cross 7, and the moving leg alternates between A and B
++    task automatic run_cross_busy_sides();
++        config_t legs;
++        config_t c;
++        string name;
++        int x;
++        int side;
++        int leg_a;
++        int leg_b;
++        int moving;
++        int still;
++        int last_walked;
++
++        legs = workload_config();
++        for (int cs = 0; cs < 16; cs++) begin
++            x = cs % 8;
++            side = cs / 8;
++            leg_a = cross_leg_a(legs, x);
++            leg_b = cross_leg_b(legs, x);
++            moving = (x + side) % 2 == 0 ? leg_a : leg_b;
++            still = (x + side) % 2 == 0 ? leg_b : leg_a;
++            name = $sformatf("cross_busy_sides: cross %0d side %0d", x, side);
++            c = with_cross(reset_config(), x, leg_a, leg_b, 1);
++            watched_cross = cs;
++            watched_legs = '{side * 16 + leg_a, side * 16 + leg_b};
++            ready_mode = READY_HIGH;
++            step(STEP_COMPUTE_RESET);
++            wait_clear_done();
++            step(STEP_APPLY, c);
++
++            // Still leg
++            if (still != moving)
++                for (int beat = 0; beat < 16; beat++)
++                    update_queue.push_back(update_beat(still, side, beat % 8, beat / 8, 32'(150_000_000 + 1000 * beat), 32'(5 + beat)));
++            settle({name, ", still leg filled"});
++
++            // Moving leg, a new best price every 64 cycles
++            watched_books.delete();
++            watched_crosses.delete();
++            last_walked = book_hist[side * 16 + moving].size() - 1;
++            legs_watched = 1;
++            for (int k = 0; k * 64 < SWEEP_TRAFFIC_CYCLES; k++) begin
++                update_queue.push_back(update_beat(moving, side, k % 8, (k / 8) % 8,
++                                                   side == 0 ? 32'(10_000_000 + 10 * k) : 32'(20_000_000 - 10 * k),
++                                                   32'($urandom_range(1, 100))));
++                wait_clk(64);
++            end
++            settle(name);
++            legs_watched = 0;
++            check_busy_legs(name);
++            check_early_holds(name, side * 16 + moving, last_walked);
++        end
++    endtask
++
++    string busy_test;
 +    bit cross_busy_pending = 0;
 +
      // A run is one test or several, named with commas between them
      function automatic void split_tests(string text, ref string names [$]);
          int from;
-@@ -3116,9 +3267,20 @@
+@@ -3116,9 +3422,24 @@
                                run_exclusion(tests[t]);
              "readonly_writes", "readonly_busy", "status_errors", "status_clear", "status_reset":
                                run_eco2(tests[t]);
-+            "cross_busy_legs": begin
++            "cross_busy_legs", "cross_busy_sides": begin
++                busy_test = tests[t];
 +                cross_busy_pending = 1;
 +                wait (!cross_busy_pending);
 +            end
@@ -271,7 +448,10 @@ diff -ruN a/tb/dba_tb.sv b/tb/dba_tb.sv
 +    // This process comes last, so that every other process keeps its random seed
 +    initial forever begin
 +        wait (cross_busy_pending);
-+        run_cross_busy_legs();
++        if (busy_test == "cross_busy_sides")
++            run_cross_busy_sides();
++        else
++            run_cross_busy_legs();
 +        cross_busy_pending = 0;
 +    end
 +
