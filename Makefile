@@ -328,10 +328,14 @@ handoff_alone  = $(call handoff_session,handoff_timing,HANDOFF_CORNER=$(2) HANDO
 handoff_model  = $(call handoff_session,handoff,HANDOFF_VIEW=model HANDOFF_CORNER=$(1),model_$(1))
 # dba_compact_lp's model asked 1.0 to 1.1 ps less hold at four scan inputs
 # than its layout (R32), where the limit is 1 ps: its hold constraints carry
-# a margin, which the check then measures with the rest.
-HANDOFF_HOLD_MARGIN_PS := $(if $(filter dba_compact_lp,$(FAMILY)),1.0)
-handoff_margin = $(if $(HANDOFF_HOLD_MARGIN_PS),$(PYTHON) scripts/handoff_timing.py margin $(HANDOFF)/dba_$(1).lib \
-    --hold-ps $(HANDOFF_HOLD_MARGIN_PS),true)
+# a margin, which the check then measures with the rest. The FF models of
+# the grades' ECO 3 revisions asked up to 1.1 ps less setup and gave outputs
+# up to 1.1 ps later than their layouts (516 and 8 port checks over 1 ps,
+# R36), so their setup constraints and clock-to-output delays carry one.
+HANDOFF_MARGIN := $(strip $(if $(filter dba_compact_lp,$(FAMILY)),--hold-ps 1.0) \
+                    $(if $(filter $(GRADE_ECO3),$(CONFIG)),--setup-ps 1.0 --output-ps 1.0))
+handoff_margin = $(if $(HANDOFF_MARGIN),$(PYTHON) scripts/handoff_timing.py margin $(HANDOFF)/dba_$(1).lib \
+    $(HANDOFF_MARGIN),true)
 handoff_chip   = $(call handoff_session,handoff_chip,HANDOFF_CORNER=$(1),chip_$(1))
 
 # An ECO revision keeps release 1.1's pin order, which the grade's final

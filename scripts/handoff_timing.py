@@ -438,52 +438,79 @@ def command_figures(args):
     print(f"handoff_timing: wrote {args.out}, {len(rows)} figures")
 
 
-def add_hold_margin(text, margin):
-    """The Liberty text with every hold constraint of its timing groups raised by margin ps."""
+def add_margin(text, kinds, margin):
+    """The Liberty text with the values of every timing group of the given
+    timing types shifted by margin ps, in the tables named by the kind."""
     if not re.search(r'time_unit\s*:\s*"1ps"', text):
         sys.exit("handoff_timing: the model's time unit is not 1ps")
+    types, tables = kinds
     lines = text.split("\n")
     out = []
     depth = 0
     timing_depth = None
-    hold = False
+    chosen = False
+    table_depth = None
     in_values = False
-    raised = 0
+    shifted = 0
     number = re.compile(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?")
     for line in lines:
         stripped = line.strip()
         if timing_depth is None and re.match(r"timing\s*\(\s*\)\s*\{", stripped):
             timing_depth = depth
-            hold = False
-        elif timing_depth is not None and re.match(r"timing_type\s*:\s*hold_(rising|falling)\s*;", stripped):
-            hold = True
-        if hold and (in_values or stripped.startswith("values(")):
+            chosen = False
+        elif timing_depth is not None and re.match(rf"timing_type\s*:\s*({'|'.join(types)})\s*;", stripped):
+            chosen = True
+        elif chosen and table_depth is None and re.match(rf"({'|'.join(tables)})\s*\(", stripped):
+            table_depth = depth
+        if chosen and table_depth is not None and (in_values or stripped.startswith("values(")):
             head, _, body = line.partition("values(") if not in_values else ("", "", line)
             prefix = head + "values(" if not in_values else ""
             body = re.sub(r'"[^"]*"', lambda quoted: number.sub(
                 lambda value: f"{float(value.group()) + margin:g}", quoted.group()), body)
             line = prefix + body
             in_values = not stripped.endswith(");")
-            raised += 1
+            shifted += 1
         depth += line.count("{") - line.count("}")
+        if table_depth is not None and depth <= table_depth:
+            table_depth = None
         if timing_depth is not None and depth <= timing_depth:
             timing_depth = None
-            hold = False
+            chosen = False
         out.append(line)
-    if not raised:
-        sys.exit("handoff_timing: the model has no hold constraint to raise")
-    return "\n".join(out), raised
+    if not shifted:
+        sys.exit(f"handoff_timing: the model has no {' or '.join(types)} table to shift")
+    return "\n".join(out), shifted
+
+
+HOLD = (["hold_rising", "hold_falling"], ["rise_constraint", "fall_constraint"])
+SETUP = (["setup_rising", "setup_falling"], ["rise_constraint", "fall_constraint"])
+OUTPUT = (["rising_edge", "falling_edge"], ["cell_rise", "cell_fall"])
+
+
+def add_hold_margin(text, margin):
+    """The Liberty text with every hold constraint of its timing groups raised by margin ps."""
+    return add_margin(text, HOLD, margin)
 
 
 def command_margin(args):
     with open(args.lib) as handle:
         text = handle.read()
-    text, raised = add_hold_margin(text, args.hold_ps)
+    notes = []
+    # Each margin makes the model ask more of the chip: more hold or setup at
+    # the inputs, an earlier clock-to-output
+    for kind, value, what, sign in ((HOLD, args.hold_ps, "hold constraint", 1), (SETUP, args.setup_ps, "setup constraint", 1),
+                                    (OUTPUT, args.output_ps, "clock-to-output delay", -1)):
+        if not value:
+            continue
+        text, shifted = add_margin(text, kind, sign * value)
+        notes.append(f"every {what} carries {value:g} ps of margin over the layout's")
+        print(f"handoff_timing: {args.lib}: {what}s {'raised' if sign > 0 else 'lowered'} by {value:g} ps ({shifted} lines of values)")
+    if not notes:
+        sys.exit("handoff_timing: margin needs --hold-ps, --setup-ps or --output-ps")
     text = re.sub(r"(library\s*\([^)]*\)\s*\{)", lambda found: found.group(1) +
-                  f"\n  /* every hold constraint carries {args.hold_ps:g} ps of margin over the layout's */", text, count=1)
+                  "".join(f"\n  /* {note} */" for note in notes), text, count=1)
     with open(args.lib, "w") as handle:
         handle.write(text)
-    print(f"handoff_timing: {args.lib}: hold constraints raised by {args.hold_ps:g} ps ({raised} lines of values)")
 
 
 def main(argv):
@@ -521,9 +548,11 @@ def main(argv):
     figures.add_argument("--shift-period", type=float, default=10.0, help="ns")
     figures.add_argument("--out", required=True)
 
-    margin = commands.add_parser("margin", help="raise every hold constraint of a timing model")
+    margin = commands.add_parser("margin", help="add margin to a timing model's hold, setup and clock-to-output tables")
     margin.add_argument("lib")
-    margin.add_argument("--hold-ps", type=float, required=True)
+    margin.add_argument("--hold-ps", type=float, default=0.0, help="raise every hold constraint")
+    margin.add_argument("--setup-ps", type=float, default=0.0, help="raise every setup constraint")
+    margin.add_argument("--output-ps", type=float, default=0.0, help="lower every clock-to-output delay")
 
     args = parser.parse_args(argv)
     {"sdc": command_sdc, "wrapper": command_wrapper, "check": command_check, "figures": command_figures,

@@ -123,6 +123,40 @@ def test_hold_margin_raises_hold_only():
     assert '"10,20"' in text
 
 
+OUTPUT_PIN = """    pin(q) {
+      timing() {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise(template_2) {
+ values("30,40");
+        }
+        rise_transition(template_3) {
+ values("5,6");
+        }
+      }
+    }
+"""
+
+
+def test_margin_shifts_setup_and_output_tables_only(tmp_path):
+    lib = tmp_path / "dba_FF.lib"
+    lib.write_text(LIBERTY.replace("  }\n}\n", "  " + OUTPUT_PIN.strip() + "\n  }\n}\n"))
+    handoff_timing.main(["margin", str(lib), "--setup-ps", "1", "--output-ps", "1"])
+    text = lib.read_text()
+    assert '"11,21"' in text and '"29,39"' in text
+    assert '"1.5,2"' in text and '"5,6"' in text
+    assert "every setup constraint carries 1 ps" in text and "every clock-to-output delay carries 1 ps" in text
+
+
+def test_margin_needs_a_kind(tmp_path):
+    lib = tmp_path / "dba_FF.lib"
+    lib.write_text(LIBERTY)
+    with pytest.raises(SystemExit):
+        handoff_timing.main(["margin", str(lib)])
+    with pytest.raises(SystemExit):
+        handoff_timing.main(["margin", str(lib), "--output-ps", "1"])
+
+
 def test_hold_margin_refuses_a_model_without_hold_or_in_ns():
     with pytest.raises(SystemExit):
         handoff_timing.add_hold_margin(LIBERTY.replace("hold_rising", "setup_falling"), 1.0)
