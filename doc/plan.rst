@@ -1901,8 +1901,18 @@ tests. They stay in the tree; release 1.5's commit ``abfff3e`` is where they
 last ran whole (R34). ECO 1's and ECO 2's RTL, model and bench patches stay
 in the build, since ECO 3's copies start from them. ``dba_compact``'s spares
 were held to ``dba_eco1``'s in R28 and R34; its final DEF is now held to its
-release 1.4 digest, and the other derivatives' spares to ``dba_compact``'s. ``dba_compact_eco3`` takes the low-power revision's
-cures of ``dba_compact``'s skew (the channel east of stage 1 and the evened
-leaves, `Clock skew`_), since its first build left ``clk`` 40.7 ps wide at SS
-(R36). The derivatives' ECO 3 revisions keep their designed-in spares, which
-``make spare-stock`` holds to ``dba_eco1``'s.
+release 1.4 digest, and the other derivatives' spares to ``dba_compact``'s. ``dba_compact_eco3`` is built with ``dba_compact``'s settings
+and leaves ``clk`` 40.7 ps wide at SS, over the 40 ps target, as
+``dba_compact``'s release did (44.6 ps); the miss is listed in
+``signoff/target_misses.csv``. Three builds with the low-power revision's
+cures of that skew (the channel east of stage 1 and the evened leaves,
+`Clock skew`_) met it, at 27.8 to 32.3 ps, but missed the SRAM clock lead:
+the evened leaves took the registers' mean 17 to 42 ps later than the
+estimate at which the tree step chooses the SRAM taps, by more the more
+SRAM buffers hang high in the tree, while the taps, one tree level (35 to
+40 ps) apart, kept their arrival. Aimed at 50 and 30 ps the leads came out
+56.1 to 87.5 ps, aimed at 8 ps 19.7 to 36.0 ps, against 20 to 70 ps (R36).
+In ``dba_compact_lp_eco3``, whose gated macros hang on early taps, aimed at
+the low-power revision's 20 ps the leads came out 45.4 to 72.3 ps, and aimed
+at 8 ps 32.6 to 59.2 ps, which it ships. The derivatives' ECO 3 revisions keep their
+designed-in spares, which ``make spare-stock`` holds to ``dba_compact``'s.
