@@ -923,6 +923,69 @@ from the interpolation of their tables, where the hand-off allows 1 ps. With
 it they are at most 0.2 ps optimistic and 1.3 ps pessimistic against flat
 timing (R32).
 
+The ECO 3 revisions
+-------------------
+
+The layouts that ship carry ECO 3, which keeps a cross walked while its legs
+are rebuilt back to back (interface specification, *ECO 3 revision*).
+``dba_eco3`` and ``dba_1200_eco3`` take the place of the grades' ECO 2
+revisions, and ``dba_compact_eco3`` and ``dba_compact_lp_eco3`` that of
+``dba_compact`` and ``dba_compact_lp``. Each was built again from synthesis
+with the flow and settings of the layout that it replaces, so its netlist,
+placement and routing are new, but its outline, pins, pin order and layers
+are those of the layout it replaces. ``make handoff`` checks this by
+comparing each pin order file and LEF (size, pins and layers) with release
+1.1's for the grades and with ``dba_compact``'s for the derivatives. The
+register map, ``ID`` (0x0DBA0003), clocks, resets, port budgets and cycle
+timing at the ports are unchanged. Each revision's views are its own, in
+``build/CONFIG/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``dba_eco3``
+     - ``dba_1200_eco3``
+     - ``dba_compact_eco3``
+     - ``dba_compact_lp_eco3``
+   * - worst setup slack inside the block, ``func``, SS / FF
+     - +80.7 / +245.8 ps
+     - +48.5 / +171.7 ps
+     - +83.7 / +266.6 ps
+     - +55.5 / +240.3 ps
+   * - worst hold slack inside the block, ``func``, SS / FF
+     - +21.7 / +7.5 ps
+     - +24.6 / +8.3 ps
+     - +23.8 / +8.1 ps
+     - +19.1 / +8.9 ps
+   * - largest optimism of the Liberty models, SS / FF
+     - 0.7 / 0.9 ps
+     - 0.8 / 0.9 ps
+     - 0.8 / 0.8 ps
+     - 0.2 / 0.2 ps
+   * - power on the workload at SS
+     - 73.4 mW
+     - 79.9 mW
+     - 73.9 mW
+     - 55.7 mW
+   * - rail current at SS (0.63 V)
+     - 116.5 mA
+     - 126.8 mA
+     - 117.3 mA
+     - 88.5 mA
+   * - static drop, worse rail
+     - 1.36% (8.5 mV)
+     - 1.49% (9.4 mV)
+     - 1.36% (8.5 mV)
+     - 1.10% (6.9 mV)
+
+The grades' ECO 3 models carry 1 ps of margin on every setup constraint and
+clock-to-output delay, and ``dba_compact_lp_eco3``'s 1 ps on every hold
+constraint, which each model's header says. Without it the grades' FF models
+asked up to 1.1 ps less setup, and gave their earliest outputs up to 1.1 ps
+later, than flat timing (R36). The grades' ECO 3 layouts have no spare
+cells. The derivatives' ECO 3 layouts keep ``dba_compact``'s spares.
+
 Figures of the release
 ----------------------
 
@@ -955,5 +1018,6 @@ handoff`` writes them again into ``dba_figures.csv`` and
      -
 
 Apart from the compact derivative's skew of ``clk`` (R28), which its
-low-power revision meets (R32), nothing in these notes is open. The block's known weaknesses
+low-power revision meets (R32), and ``dba_compact_eco3``'s (40.7 ps against
+40 ps, R36), nothing in these notes is open. The block's known weaknesses
 are listed in the README of the repository.

@@ -1916,3 +1916,14 @@ In ``dba_compact_lp_eco3``, whose gated macros hang on early taps, aimed at
 the low-power revision's 20 ps the leads came out 45.4 to 72.3 ps, and aimed
 at 8 ps 32.6 to 59.2 ps, which it ships. The derivatives' ECO 3 revisions keep their
 designed-in spares, which ``make spare-stock`` holds to ``dba_compact``'s.
+
+The bench checks the bound with ``cross_busy_legs`` (one leg of cross 0 bid
+every 64 cycles, then both legs in turn every 150 cycles) and
+``cross_busy_sides`` (every cross-side in turn, one leg rebuilt back to
+back), which also fails when a rebuild that is due within 64 cycles of the
+cross-side turning dirty is held. The longest delay from a leg book's header
+to the cross message's was 232 cycles at ``DEPTH`` 12 (R36), inside the 315
+derived above. The grades' ECO 3 timing models carry 1 ps of margin on setup
+and clock-to-output, since their FF models were up to 1.1 ps optimistic
+without it. Each ECO 3 configuration was signed off alone (R36); the README
+gives the figures.

@@ -40,3 +40,7 @@ r32,dbe851e,12,dba_compact_lp: synthesis to GDS; whole signoff with --record; sc
 r33,000b6c5,12,sign-off peak memory on release 1.4's layouts (clean clone): four judges alone at 8 cores; two pairs at 4 cores,,,,,,,,"alone at -j 8: dba_1200_eco2 26.9, dba_compact 23.8, dba_1200 22.2, dba 20.4 GB, 29 to 33 min; pairs at -j 4: dba_1200_eco2 + dba_compact 36.7 GB, dba_1200 + dba 34.6 GB, 42 to 49 min, all SIGNOFF PASS; the release run judges one at a time at 8 cores until the other four are measured at 4"
 r35,53f6e78,12,dba_compact_lp: macro activity check of our own for the surviving mutant (walk grant stuck at 1 in a book macro select); bench runs and two bad copies (working copy),,,,,,,,"activity pass 12/12 runs on dba_compact_lp and dba RTL; the survivor copy caught in 12/12 runs, a synthetic-select copy in 9/12; the sign-off mutant count stays 29/30"
 r34,abfff3e,12,"release 1.5: clean clone; make signoff SIGNOFF_ARGS=--release over eight configurations and make handoff (8 threads, judges one at a time)",50.8,0,8.0,0,0,73786,11256,"exit 0; all eight SIGNOFF PASS, record 17/17 each; seven DEFs equal their digests, dba_compact_lp equal to R32; scan, four-state, equivalence 1436/1436 on all; targets pass, dba_compact a listed miss (clk skew 44.6 ps); judge peaks 20.5 to 26.1 GB; handoff of six pass; 226.3 + 5.1 minutes"
+r36,912eabc,12,"dba_eco3: ECO 3 built from synthesis with dba's flow; whole signoff with --record on the bench of f82fcf1; scan shift; four-state; equivalence; targets; activity; handoff (working copy)",80.7,0,7.5,0,0,72214,11160,"SIGNOFF PASS 28 checks; mutants 30/30 and 20/20; clk skew 38.2 ps SS; SRAM lead 46.5 to 60.7 ps; power 73.4 mW; LEF and pin order equal to release 1.1's; models 0.9 ps with 1 ps setup and clock-to-output margin"
+r36,912eabc,12,"dba_1200_eco3: ECO 3 built from synthesis with dba_1200's flow; whole signoff with --record; project scripts; handoff (working copy)",48.5,0,8.3,0,0,73643,11323,"SIGNOFF PASS 28 checks; mutants 30/30 and 20/20; clk skew 34.6 ps SS; SRAM lead 22.7 to 48.5 ps; power 79.9 mW; LEF and pin order equal to release 1.1's; models 0.9 ps with margins"
+r36,912eabc,12,"dba_compact_eco3: ECO 3 built from synthesis with dba_compact's settings (the first of four builds); whole signoff with --record; project scripts; handoff (working copy)",83.7,0,8.1,0,0,73404,11244,"SIGNOFF PASS 28 checks; mutants 30/30 and 20/20; clk skew 40.7 ps SS listed miss (builds 2 to 4 with the skew cures met it but missed the SRAM lead); power 73.9 mW; spares equal to dba_compact's; LEF and pin order equal to dba_compact's"
+r36,912eabc,12,"dba_compact_lp_eco3: ECO 3 built from synthesis with dba_compact_lp's flow, SRAM taps aimed at 8 ps; whole signoff with --record; project scripts; handoff (working copy)",55.5,0,8.9,0,0,73432,11286,"SIGNOFF PASS 28 checks; power 55.7 mW (limit 66.6); mutants 29/30 (walk_grant power-only) and 20/20; clk skew 28.4 ps SS; SRAM lead 32.6 to 59.2 ps; macro gates 8/8; spares equal to dba_compact's; LEF and pin order equal to dba_compact's"

@@ -59,6 +59,21 @@ dba_1200_eco2,setup_slack_ns,0.023388
 dba_1200_eco2,synth_cells,65218
 dba_1200_eco2,timed_endpoints,70752
 dba_1200_eco2,wire_length_um,632469
+dba_1200_eco3,bench_side_rebuild_cycles,64
+dba_1200_eco3,bench_update_latency_cycles,90
+dba_1200_eco3,cell_area_um2,11323.4
+dba_1200_eco3,core_area_um2,43726.5
+dba_1200_eco3,die_area_um2,46063.1
+dba_1200_eco3,excepted_endpoints,2012
+dba_1200_eco3,exceptions,29
+dba_1200_eco3,hold_slack_ns,0.008255
+dba_1200_eco3,max_delays_ns,10.75
+dba_1200_eco3,period_ns,0.833
+dba_1200_eco3,power_mw,79.8626
+dba_1200_eco3,setup_slack_ns,0.048488
+dba_1200_eco3,synth_cells,65567
+dba_1200_eco3,timed_endpoints,70951
+dba_1200_eco3,wire_length_um,618591
 dba_compact,bench_side_rebuild_cycles,64
 dba_compact,bench_update_latency_cycles,90
 dba_compact,cell_area_um2,11212.4
@@ -74,6 +89,21 @@ dba_compact,setup_slack_ns,0.08615
 dba_compact,synth_cells,63419
 dba_compact,timed_endpoints,70737
 dba_compact,wire_length_um,631622
+dba_compact_eco3,bench_side_rebuild_cycles,64
+dba_compact_eco3,bench_update_latency_cycles,90
+dba_compact_eco3,cell_area_um2,11243.8
+dba_compact_eco3,core_area_um2,36627.9
+dba_compact_eco3,die_area_um2,38737.6
+dba_compact_eco3,excepted_endpoints,2012
+dba_compact_eco3,exceptions,29
+dba_compact_eco3,hold_slack_ns,0.008076
+dba_compact_eco3,max_delays_ns,10.75
+dba_compact_eco3,period_ns,0.943
+dba_compact_eco3,power_mw,73.9193
+dba_compact_eco3,setup_slack_ns,0.083718
+dba_compact_eco3,synth_cells,63959
+dba_compact_eco3,timed_endpoints,71167
+dba_compact_eco3,wire_length_um,630299
 dba_compact_lp,bench_side_rebuild_cycles,64
 dba_compact_lp,bench_update_latency_cycles,90
 dba_compact_lp,cell_area_um2,11255.9
@@ -89,6 +119,21 @@ dba_compact_lp,setup_slack_ns,0.050811
 dba_compact_lp,synth_cells,63947
 dba_compact_lp,timed_endpoints,70753
 dba_compact_lp,wire_length_um,620726
+dba_compact_lp_eco3,bench_side_rebuild_cycles,64
+dba_compact_lp_eco3,bench_update_latency_cycles,90
+dba_compact_lp_eco3,cell_area_um2,11285.6
+dba_compact_lp_eco3,core_area_um2,36627.9
+dba_compact_lp_eco3,die_area_um2,38737.6
+dba_compact_lp_eco3,excepted_endpoints,2012
+dba_compact_lp_eco3,exceptions,29
+dba_compact_lp_eco3,hold_slack_ns,0.008886
+dba_compact_lp_eco3,max_delays_ns,10.75
+dba_compact_lp_eco3,period_ns,0.943
+dba_compact_lp_eco3,power_mw,55.7362
+dba_compact_lp_eco3,setup_slack_ns,0.055519
+dba_compact_lp_eco3,synth_cells,63894
+dba_compact_lp_eco3,timed_endpoints,71183
+dba_compact_lp_eco3,wire_length_um,629733
 dba_eco1,bench_side_rebuild_cycles,64
 dba_eco1,bench_update_latency_cycles,90
 dba_eco1,cell_area_um2,11105.5
@@ -119,3 +164,18 @@ dba_eco2,setup_slack_ns,0.088411
 dba_eco2,synth_cells,63419
 dba_eco2,timed_endpoints,70734
 dba_eco2,wire_length_um,633982
+dba_eco3,bench_side_rebuild_cycles,64
+dba_eco3,bench_update_latency_cycles,90
+dba_eco3,cell_area_um2,11159.8
+dba_eco3,core_area_um2,43726.5
+dba_eco3,die_area_um2,46063.1
+dba_eco3,excepted_endpoints,2012
+dba_eco3,exceptions,29
+dba_eco3,hold_slack_ns,0.007453
+dba_eco3,max_delays_ns,10.75
+dba_eco3,period_ns,0.943
+dba_eco3,power_mw,73.3768
+dba_eco3,setup_slack_ns,0.080679
+dba_eco3,synth_cells,63959
+dba_eco3,timed_endpoints,70951
+dba_eco3,wire_length_um,625849

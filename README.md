@@ -18,11 +18,20 @@ revision's function built again from synthesis for a second chip, in a
 `dba_compact_lp` is its low-power revision for that chip: the same function,
 outline, pins and spare stock, with each SRAM macro's clock gated by the
 macro's own select, leakage recovered after routing and the clock tree
-evened, at 55.8 mW on the workload against 74.0 mW.
+evened, at 55.8 mW on the workload against 74.0 mW. ECO 3 keeps a cross
+walked while its legs are rebuilt back to back (`ID` still 0x0DBA0003). It
+goes into every layout that ships, each built again from synthesis with the
+flow, settings, outline and pins of the layout that it replaces:
+`dba_eco3` and `dba_1200_eco3` for the grades' ECO 2 revisions,
+`dba_compact_eco3` and `dba_compact_lp_eco3` for the derivatives.
 
 | `dba_compact_lp`, 220.050 x 176.040 um | `dba_compact`, the same outline |
 |---|---|
 | ![routed layout of dba_compact_lp, cells coloured by unit (R32)](runs/r32-lp-final.png) | ![routed layout of dba_compact (R28)](runs/r28-compact-final.png) |
+
+| `dba_eco3`, 262.872 x 175.230 um, ECO 3 | `dba_compact_lp_eco3`, 220.050 x 176.040 um, ECO 3 |
+|---|---|
+| ![routed layout of dba_eco3 (R36)](runs/r36-eco3-final.png) | ![routed layout of dba_compact_lp_eco3 (R36)](runs/r36-lp-eco3-final.png) |
 
 **Release 1.5 is commit `abfff3e`** (release 1.4 was `000b6c5`). From a
 clean checkout with an empty `build/`, `make signoff SIGNOFF_ARGS=--release`
@@ -37,6 +46,35 @@ the workload against its 66.6 mW limit, meets the 40 ps `clk` skew at SS
 (23.8 ps), and its LEF equals `dba_compact`'s in size, pins and layers.
 Release 1.5 keeps one listed miss: `dba_compact`'s released `clk` skew of
 44.6 ps at SS (see *Known weaknesses*).
+
+**ECO 3 is signed off configuration by configuration, not yet by a
+release run.** Each of `dba_eco3`, `dba_1200_eco3`, `dba_compact_eco3` and
+`dba_compact_lp_eco3` was built from an empty `build/` and judged alone by a
+whole `make CONFIG=... signoff-config SIGNOFF_ARGS=--record` on the bench of
+`f82fcf1`, with SIGNOFF PASS, and `make CONFIG=... handoff-config` passed for
+each (R36). The sign-off figures are in `runs/signoff.csv`. Release 1.5's
+eight configurations were not judged again. `dba_compact_eco3` keeps its
+`clk` skew of 40.7 ps at SS as a listed miss, as `dba_compact` does.
+
+Since release 1.5 (`abfff3e`):
+
+- ECO 3: a dirty cross-side that could not be walked for 64 to 128 cycles
+  holds its legs' next rebuilds until its walk starts
+  (`eco/eco3_rtl.patch`). With `pub_ready` high and no other cross-side
+  dirty, a cross is walked within 256 cycles of a leg's rewrite and its
+  message follows the leg book's within 384 cycles, however often the leg
+  is rebuilt. The interface specification states the bounds, and the
+  bench's `cross_busy_legs` and `cross_busy_sides` (`eco/eco3_tb.patch`)
+  check the message bound on every cross-side.
+- The four ECO 3 layouts, each with its configuration (`signoff/*_eco3.toml`
+  with the locked limits of the layout that it replaces) and build folder;
+  `make eco3-src` and `make lp3-src` write their sources.
+- `make signoff`, `make handoff` and `make ci` leave out the ECO 1 and ECO 2
+  revisions and their steps, which stay in the tree (see *Using the
+  repository*); a grade's ECO 3 hand-off is held to release 1.1's pin order
+  and LEF, and the derivatives' spares to `dba_compact`'s.
+- The grades' ECO 3 timing models carry 1 ps of margin on setup and
+  clock-to-output (`scripts/handoff_timing.py margin`).
 
 Since release 1.4 (`000b6c5`):
 
@@ -84,6 +122,35 @@ Since release 1.4 (`000b6c5`):
   eight configurations.
 
 ## Targets and results
+
+The ECO 3 revisions' figures come from their own `--record` runs (R36).
+Each is held to the limits of the layout that it replaces.
+
+| target | limit | `dba_eco3` | `dba_1200_eco3` | `dba_compact_eco3` | `dba_compact_lp_eco3` | status |
+|---|---|---|---|---|---|---|
+| compute clock `clk`, setup at SS with 5% OCV and 28 ps uncertainty | 0.943 ns (0.833 ns for `dba_1200_eco3`), slack >= 0 | +80.7 ps | +48.5 ps | +83.7 ps | +55.5 ps | met |
+| hold at FF (SS, TT), 8 ps uncertainty | slack >= 0 | +7.5 ps (+21.7, +14.4) | +8.3 ps (+24.6, +16.3) | +8.1 ps (+23.8, +13.9) | +8.9 ps (+19.1, +12.5) | met |
+| fabric clock `hclk` | 2.5 ns | no failing path | no failing path | no failing path | no failing path | met |
+| scan shift, both clocks | 10 ns | +5,677 ps setup, +7.5 ps hold | +5,694 ps, +8.3 ps | +5,327 ps, +8.1 ps | +5,152 ps, +8.9 ps | met |
+| throughput, `side_rebuild_cycles` / latency, `update_latency_cycles` | at most 64 / at most 96 | 64 / 90 | 64 / 90 | 64 / 90 | 64 / 90 | met |
+| cross message after a leg book, legs rebuilt back to back (ECO 3) | at most 384 cycles | `cross_busy_legs` and `cross_busy_sides` pass: longest 232 cycles over the 16 cross-sides, no early hold | the same | the same | the same | met |
+| outline and pins | the replaced layout's | 262.872 x 175.230 um, 46.1%; pin order and LEF (size, pins, layers) equal to release 1.1's | the same, 46.6% | 220.050 x 176.040 um, 55.1%; pin order and LEF equal to `dba_compact`'s | the same, 55.1% | met |
+| power on the workload at SS | `dba_compact_lp_eco3`: at most 66.6 mW | 73.4 mW | 79.9 mW | 73.9 mW | 55.7 mW | met |
+| SLVT share | at most 32% | 16.4% | 24.2% | 16.6% | 2.3% | met |
+| static IR drop per rail | at most 3% | 1.36% (8.5 mV) | 1.49% (9.4 mV) | 1.36% (8.5 mV) | 1.10% (6.9 mV) | met |
+| clock slew at register pins (TT) | at most 60 ps | 31.6 ps | 34.5 ps | 31.0 ps | 34.9 ps | met |
+| routing, DRC, LVS | clean | 0 router markers, 0 DRC markers beyond stock, LVS pass | the same | the same | the same | met |
+| global-route overflow over the arrays and the pass bus | 0 before detailed routing | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | met |
+| clock skew at the registers, SS / FF (project target) | 40 ps | `clk` 38.2 / 28.5, `hclk` 3.5 / 4.6 ps | `clk` 34.6 / 27.6, `hclk` 4.8 / 4.1 ps | `clk` 40.7 / 31.8, `hclk` 9.9 / 7.7 ps | `clk` 28.4 / 22.4, `hclk` 6.9 / 4.4 ps | listed miss in `dba_compact_eco3` at SS, see below |
+| clock insertion at SS (project target) | a third of the period: 314 ps (278 ps) | `clk` 228.6, `hclk` 204.5 ps | 234.3, 215.4 ps | 229.6, 208.5 ps | 247.5, 205.8 ps | met |
+| SRAM clock lead on the registers at SS (project target) | 20 to 70 ps | 46.5 to 60.7 ps | 22.7 to 48.5 ps | 51.1 to 69.2 ps | 32.6 to 59.2 ps, at the gated macro pins | met |
+| equivalence of the final netlist with its RTL (project target) | proved | 452 outputs and 984 SRAM pins, 0 undecided | the same | the same | the same, against the low-power RTL with ECO 3 | met |
+| macro clock gates (revision target) | each macro's own gate | no gates | no gates | no gates | 8 of 8 | met |
+| spare stock (derivative target) | `dba_compact`'s | no spares | no spares | 762 cells equal by name and kind; all free | the same | met |
+| timing models against flat timing (project target) | optimistic by at most 1 ps | 0.9 ps, with 1 ps of margin on setup and clock-to-output | 0.9 ps, the same margins | 0.8 ps | 0.2 ps, with 1 ps of margin on hold | met |
+| placed cells | ceiling 100,000 | 72,214 (63,959 synthesized) | 73,643 (65,567) | 73,404 (63,959) | 73,432 (63,894) | met |
+| coverage | 90% lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | met |
+| mutants caught, default draw | 85% of 30, 70% of 20 in control | 100% and 100% | 100% and 100% | 100% and 100% | 96.7% (29 of 30, the power-only `walk_grant` survivor of `dba_compact_lp`) and 100% | met |
 
 `dba_compact_lp`'s figures come from R32 (its own `--record` run in the
 working copy at `dbe851e`, whose figures are in `runs/signoff.csv`),
@@ -184,10 +251,46 @@ the whole die and reported no marker.
 
 ## Known weaknesses
 
+- Open: in `dba_compact_eco3` the skew of `clk` at the registers is 40.7 ps
+  at SS, over the 40 ps target (31.8 ps at FF). Built with
+  `dba_compact_lp`'s skew cures it met the skew (27.8 to 32.3 ps) in three
+  further builds, but then missed the SRAM clock lead (56.1 to 87.5 ps, or
+  19.7 to 36.0 ps, against 20 to 70 ps): the ungated SRAM buffers choose
+  among taps a tree level apart on the tree step's estimate, and the evened
+  leaves move the registers' mean 17 to 42 ps later, by more the higher the
+  buffers hang (R36). What is left to try is choosing the SRAM taps again
+  after the leaves are evened. The miss is listed in
+  `signoff/target_misses.csv`, so `make targets` prints it as MISS.
+- ECO 3's bounds (walk within 256 cycles, message within 384 cycles) are
+  derived and stated for a cross-side with no other cross-side dirty. With
+  several dirty, each walk taken first adds its own walk and message, and
+  no total bound is stated or tested. The bench checks the 384-cycle bound
+  and the hold's earliest start at the ports; the 256-cycle bound on the
+  walk's start is internal and no test or assertion checks it.
+- A held leg loses up to one rebuild (about 90 cycles) once in every 64 to
+  128 cycles that its cross waits, and the bench measures the rebuild rate
+  only on the workload, where it stays 64.
+- `ID` still reads 0x0DBA0003, so software cannot tell an ECO 3 layout from
+  an ECO 2 one.
+- The grades' ECO 3 layouts have no spare cells (the grades' spares came
+  with the ECO 1 step on a routed layout), so a later metal-only change on
+  them needs spares first.
+- `make lp-equiv` proves the low-power RTL against ECO 2's; the low-power
+  RTL with ECO 3 is not proved against ECO 3's RTL. Each ECO 3 final netlist
+  is proved against its own RTL, and both benches pass.
+- CI runs the ECO 3 configurations' lock, design and bench checks (with the
+  mutants in `dba_eco3`); their flows through placement are those of `dba`,
+  `dba_1200`, `dba_compact` and `dba_compact_lp` on the ECO 2 RTL. The ECO 3
+  layouts, sign-offs and hand-offs run only in `make signoff` and `make
+  handoff`, and no release run of the eight configurations has been made
+  since release 1.5.
+- The grades' ECO 3 timing models carry 1 ps of margin on setup and
+  clock-to-output: without it their FF models were up to 1.1 ps optimistic
+  (R36).
 - The release run judges one configuration at a time at 8 cores: each
-  judge peaks at 20.5 to 26.2 GB (R33, R34; `signoff/judge_memory.csv`), so
-  no two fit the machine's 47 GB less 6 together, and the judging takes
-  about 3.4 hours. Two judges at 4 cores each fitted in 34.6 and 36.7 GB
+  judge peaks at 20.5 to 26.2 GB (R33, R34, R36; `signoff/judge_memory.csv`),
+  so no two fit the machine's 47 GB less 6 together, and the judging of the
+  eight takes about 3.4 hours. Two judges at 4 cores each fitted in 34.6 and 36.7 GB
   (R33) but were not measured for every pair, so the schedule does not use
   them.
 - Open: in `dba_compact` the skew of `clk` at the registers is 44.6 ps at
@@ -252,9 +355,9 @@ the whole die and reported no marker.
 - The ECOs' patches come from signatures of simulation, which are
   evidence, not proof; the equivalence proof of the final netlist against
   the patched RTL and sign-off's equiv and rtl checks decide, and passed.
-  CI does not build the ECO layouts, since they start from the grades'
-  routed databases, which CI does not build either; only `make signoff`
-  exercises the ECO steps.
+  CI does not build the ECO 1 and ECO 2 layouts, since they start from the
+  grades' routed databases, and from the ECO 3 commits on `make signoff`
+  leaves them out too; they ran last in release 1.5's run (R34).
 - On the routed start the global router rebuilds its routes from the wires,
   and an incremental route alone read 158 tracks of overflow that the
   detailed routes do not have, so the ECO step holds a fresh global route of
