@@ -20,7 +20,7 @@ CONFIG=dba_compact_lp activity`` runs all twelve runs of the configuration's
 bench with it; ``make CONFIG=dba_compact_lp activity-mutant`` runs them on two
 bad copies of the low-power RTL.
 
-Run in the working copy at ``53f6e78``, with Poppy, about 10 s each:
+Run in the working copy at ``53f6e78``, with the simulator, about 10 s each:
 
 .. code-block:: text
 

@@ -66,8 +66,8 @@ leg book's header; the interface specification states 256 and 384.
 A first form aged every dirty cross-side on every tick. It held the legs of
 cross-sides that were candidates and only waited for the round robin, which
 changed the workload's rebuild order, and the bench's
-``side_rebuild_cycles`` read 64.43 in Verilator and 64.15 to 64.26 in Poppy
-over eight seeds, against a limit of at most 64, although a probe of the
+``side_rebuild_cycles`` read 64.43 in Verilator and 64.15 to 64.26 in the
+simulator over eight seeds, against a limit of at most 64, although a probe of the
 arrays saw a rebuild start exactly every 64.00 cycles: a book header now
 and then left behind a cross message at the end of the run. Aging only the
 cross-sides that were not candidates since the tick before brings the figure
