@@ -230,8 +230,9 @@ grades and set its hold false. ``hresetn`` is used directly, so it meets the inp
 budget below like any other ``hclk`` input.
 
 While ``rst_n`` is low and for the 256 cycles of the memory clear,
-``upd_ready`` and ``pub_valid`` stay low. During ``hresetn``, ``ahb_hreadyout``
-is high and ``ahb_hresp`` OKAY. The two resets are independent, and the pass
+``upd_ready`` and ``pub_valid`` stay low. From the first ``hclk`` edge at
+which ``hresetn`` is low until it rises, ``ahb_hreadyout`` is high and
+``ahb_hresp`` OKAY. The two resets are independent, and the pass
 bus runs through both. The interface specification gives what each reset does
 alone and together.
 
