@@ -92,6 +92,7 @@ comma    := ,
 include tools/tools.mk
 include tools/eco.mk
 include tools/lp.mk
+include eco/eco3_walk_bound.mk
 
 .PHONY: synth floorplan place cts route finish gds equivalence early picture picture-final check flow-ci clean
 
@@ -632,7 +633,7 @@ SIGNOFF_CI_CHECKS_COMPACT ?= lock,design,bench
 SIGNOFF_CI_CHECKS_COMPACT_LP ?= lock,design,bench
 CI_JOBS ?= 3
 .PHONY: ci-lane-dba ci-lane-1200 ci-lane-lp
-ci: test eco1-src eco2-src lp-src eco3-src lp3-src
+ci: test eco1-src eco2-src lp-src eco3-src lp3-src eco3-walk-bound
 	$(MAKE) --no-print-directory -j$(CI_JOBS) ci-lane-dba ci-lane-1200 ci-lane-lp
 ci-lane-dba:
 	$(MAKE) --no-print-directory -j1 CONFIG=dba signoff-ci flow-ci

@@ -370,9 +370,14 @@ further rebuild follows. So:
   message of that cross-side that reflects the rewritten book, or a later
   book of the same leg, then has its header move at most 384 cycles after
   the header of that book's own message (with ``PUBLISH_BOOKS`` and
-  ``PUBLISH_CROSSES`` set). When other cross-sides are dirty too, they are
-  walked round-robin, and each walk taken first adds its own walk and
-  message.
+  ``PUBLISH_CROSSES`` set).
+- With ``m`` other cross-sides enabled (1 to 15), whatever they and the legs
+  do, the walk starts within 128 + (``m`` + 1) x ``W`` cycles of the rewrite,
+  and such a message has its header move at most 144 + (``m`` + 2) x ``W``
+  cycles after the header of that book's own message, where ``W`` is
+  8 x ``DEPTH`` + 144 (240 cycles at ``DEPTH`` 12, 272 at 16). With one other
+  cross-side enabled, at ``DEPTH`` 12, that is 608 and 864 cycles. Both
+  bounds hold with ``pub_ready`` high, for leg A equal to leg B too.
 - When an APPLY completes, every pair-side is marked dirty, so every book is
   republished with the new VWAP settings, and the crosses follow.
 
@@ -711,9 +716,12 @@ Where requests meet on one resource, this is the outcome.
      - sweep writes and cross walk reads
      - the sweep never waits; a walk reads in the other cycles, and starts
        only when neither leg's pair-side has a rebuild or sweep in flight, so
-       it never reads a half-written book. A cross-side that could not be
-       walked for 64 to 128 cycles, because a leg stayed busy or its side
-       was not free, holds the next rebuild of each leg until the walk starts
+       it never reads a half-written book. A cross-side that has waited 64
+       to 128 cycles for its walk is overdue, and overdue cross-sides are
+       served one at a time, round-robin. Until its walk starts, the one
+       served holds the next rebuild of each leg, no other cross-side of its
+       side is walked, and the other side is walked only while it cannot
+       start
    * - one synthetic memory (bid or ask)
      - a cross walk and the publisher
      - no walk starts on a side while a cross message of that side waits or
@@ -889,13 +897,15 @@ ECO 3 revision: cross walks under back-to-back rebuilds
 -------------------------------------------------------
 
 The ECO 3 revision is what ships: the ECO 2 revision's function with the
-walk bound and the leg hold of *What a message reflects* and of the book
-memory row in *Shared resources*, built for both grades, for ``dba_compact``
+walk bounds of *What a message reflects* and the serving of overdue
+cross-sides of the book memory row in *Shared resources*, built for both
+grades, for ``dba_compact``
 and for ``dba_compact_lp``. The ports, registers, message formats, the
 rebuild rate and the idle latency are those of the layout that it replaces,
 and ``ID`` still reads 0x0DBA0003.
 
-The revisions before it lack the hold. On them a cross-side is walked only
-while neither leg has a rebuild in flight, so a leg whose pair-side is marked
-dirty again within about 64 + ``DEPTH`` + 9 cycles of its last rebuild start
-keeps the cross from being walked until its updates stop.
+The revisions before it neither serve overdue cross-sides nor hold legs. On
+them a cross-side is walked only while neither leg has a rebuild in flight, so
+a leg whose pair-side is marked dirty again within about 64 + ``DEPTH`` + 9
+cycles of its last rebuild start keeps the cross from being walked until its
+updates stop.

@@ -473,59 +473,110 @@ clears when the walk starts, and the walk takes leg A, leg B, the enable and
 ``PUBLISH_CROSSES`` at that moment. A disabled cross has its bit cleared and
 gets no walk and no message, and its count stays as it was.
 
-With two result banks, the next rebuild of a pair-side starts 64 cycles after
-the last one, about ``DEPTH`` + 11 cycles before that one's ``book_done``. A
+With two result banks, the next rebuild of a pair-side starts 64 cycles
+after the last one, about ``DEPTH`` + 11 cycles before that one's ``book_done``. A
 leg that is marked dirty again within about 64 + ``DEPTH`` + 9 cycles of its
-last rebuild start therefore never drops ``side_busy``. So each cross-side has
-an age: a free-running counter ticks once every 64 cycles, and each tick that
-finds the cross-side dirty, and finds that it has not been a candidate since
-the tick before, adds one, up to 2. The age returns to 0 when the walk starts
-or the bit clears. A cross-side that was a candidate and was not taken waits
-for the round robin, which a hold would not speed up, so it does not age. At
-age 2 the cross-side is overdue, and the unit raises ``leg_hold`` (a register)
-for both legs' pair-sides, so the scheduler starts no new rebuild of them. The rebuilds in flight end, the legs
-drop ``side_busy``, the walk starts, and the hold falls. The walk's start rule
-is unchanged, so a rebuild that starts after the hold falls still writes its
-first book word at least 66 cycles after the leg check.
+last rebuild start therefore never drops ``side_busy``. Other cross-sides can
+shut a cross-side out as well: a pick is made only while no walk runs, and a
+cross-side whose legs are free for a few cycles between rebuilds loses those
+cycles whenever another walk covers them. So each cross-side has an age: a
+free-running counter ticks once every 64 cycles, and each tick that finds the
+cross-side dirty adds one, up to 2. The age returns to 0 when the walk starts
+or the bit clears. At age 2 the cross-side is overdue.
 
-The bound, counted from the cycle ``t`` in which the dirty bit is set, with
-``pub_ready`` high and no other cross-side dirty:
+Overdue cross-sides are served one at a time. ``serve_index`` takes the first
+overdue cross-side after the last one served, in index order, and keeps it
+until its walk starts. The unit raises ``leg_hold`` (a register) for both of
+its legs' pair-sides, so the scheduler starts no new rebuild of them. While it
+is served, it is picked as soon as it is a candidate, no other cross-side of
+its side is picked, and a cross-side of the other side is picked only in a
+cycle in which the served one is no candidate. The rebuilds in flight end, the
+legs drop ``side_busy``, the side's waiting message leaves, the walk starts,
+and the next overdue cross-side is served. In the cycle in which a cross-side
+becomes overdue and none is served, no pick is made, so no other walk slips in
+ahead of the serve. The walk's start rule is unchanged, so a rebuild that
+starts after the hold falls still writes its first book word at least 66
+cycles after the leg check.
+
+Walks of the other side keep the walker busy while the served cross-side
+waits for its legs. A trial without them left the walker idle for up to a
+rebuild's length, and in the workload run the longest wait from a rewrite to
+the walk grew from 464 cycles, before serving, to about 770. With them it is
+387 cycles (``make eco3-walk-bound``, R37).
+
+The bound for a lone cross-side, counted from the cycle ``t`` in which the
+dirty bit is set, with ``pub_ready`` high and no other cross-side dirty:
 
 .. list-table::
    :header-rows: 1
 
    * - step
      - cycles after ``t``
-   * - second tick that finds the bit set and no candidate cycle, age 2
+   * - second tick that finds the bit set, age 2
      - at most 128
-   * - ``leg_hold`` registered; a leg rebuild may start up to this cycle
+   * - ``serve_index`` taken
      - 129
+   * - ``leg_hold`` registered; a leg rebuild may start up to this cycle
+     - 130
    * - that rebuild's ``book_done`` (start + 64 + ``DEPTH`` + 11) and
        ``side_busy`` low
-     - 205 + ``DEPTH``
+     - 206 + ``DEPTH``
    * - ``leg_busy_q``, the pick and the walk start
-     - 207 + ``DEPTH``, 219 at ``DEPTH`` 12 and 223 at 16
+     - 208 + ``DEPTH``, 220 at ``DEPTH`` 12 and 224 at 16
 
-The interface specification gives 256 cycles. With no other cross-side
-dirty, a cycle in which the cross-side is a candidate starts its walk at
-once, so every tick period after ``t`` ages it. Its side is free by the walk,
-because the cross-side's own earlier message left within about 120 cycles
-of its walk, and the bit is set at least 76 + ``DEPTH`` cycles after that
-walk started. The walk then reads for at most 3 x ``DEPTH`` + 2 cycles, its
+The interface specification gives 256 cycles. Its side is free by the walk,
+because the cross-side's own earlier message left within about 120 cycles of
+its walk, and the bit is set at least 76 + ``DEPTH`` cycles after that walk
+started. The walk then reads for at most 3 x ``DEPTH`` + 2 cycles, its
 pipeline ends within 8 more, and the message waits behind the message in
 progress and at most two books (`Publisher`_), so its header moves within
 6 x ``DEPTH`` + 19 cycles of the walk start. A book's header moves about 6
-cycles before its ``book_done``, which gives at most 315 cycles from the leg
-book's header to the cross message's header at ``DEPTH`` 12 and 345 at 16,
-inside the 384 of the specification. With other cross-sides dirty, each walk
-that the round robin takes first adds its own walk and the wait for its side.
+cycles before its ``book_done``, which gives at most 316 cycles from the leg
+book's header to the cross message's header at ``DEPTH`` 12 and 346 at 16,
+inside the 384 of the specification.
 
-The hold costs a held leg at most one rebuild's length, about 90 cycles, once
-in every 64 to 128 cycles of the cross's wait. The array meanwhile rebuilds
-the other dirty pair-sides of its side, so its rate holds unless every dirty
-pair-side of the side is a held leg. In the workload run, with every
-pair-side dirty, the arrays started a rebuild every 64 cycles with and
-without the hold, and the book headers left 64.00 cycles apart.
+With ``m`` other cross-sides enabled, a cross-side ``k`` becomes overdue at
+``T`` <= ``t`` + 128 and stays overdue until it is served. Each serve takes
+the first overdue cross-side after the last, so every one that is served
+before ``k`` lies between the last one served and ``k`` in index order, and
+none is served twice before ``k``. A served cross-side's walk starts at most
+``W`` cycles after the walk before it. Two waits run side by side, and one
+walk of the other side may come on top:
+
+- Its legs. The serve is taken in the cycle after the walk before it starts,
+  the hold is registered a cycle later, and a rebuild in flight ends
+  76 + ``DEPTH`` cycles after that (the table above), so the walk can start
+  80 + ``DEPTH`` cycles after the walk before.
+- Its side. A message of its side that still waits comes from the walk before
+  it or an earlier one, because no walk of its side starts while it is
+  served. That walk's pipeline ends within 3 x ``DEPTH`` + 10 cycles. Its
+  message then waits behind the message in progress (a book of
+  ``DEPTH`` / 2 + 3 beats, or a cross message of the other side of at most
+  34), at most two books and at most one cross message of the other side,
+  since the publisher alternates sides, and it has at most 34 beats itself.
+  With a few cycles between messages and three for the pick, the side is
+  free within 3 x ``DEPTH`` + 10 + 3 x (``DEPTH`` / 2 + 3) + 68 + 16 + 3
+  cycles, 160 at ``DEPTH`` 12 and 178 at 16.
+- A walk of the other side, picked in a cycle in which the served one was no
+  candidate, may still run when it becomes one, for at most
+  3 x ``DEPTH`` + 10 cycles and two more for the pick. There is only one,
+  because from then on the served one is the only cross-side picked.
+
+That is at most 208 cycles at ``DEPTH`` 12 and 238 at 16. The specification's
+``W`` = 8 x ``DEPTH`` + 144 (240 and 272) covers it with a margin for the
+gaps between messages. A walk may be running at ``T``, and the first serve
+comes at most ``W`` after that walk's start, so ``k``'s walk starts within
+``T`` + (``m`` + 1) x ``W``, which is ``t`` + 128 + (``m`` + 1) x ``W``. Its
+message's header moves within ``W`` of its walk, and ``t`` is at most 16
+cycles after the leg book's header, which gives the specification's
+144 + (``m`` + 2) x ``W``.
+
+Only the served cross-side holds, so at most two pair-sides are held at a
+time, each for at most ``W`` cycles. The array meanwhile rebuilds the other
+dirty pair-sides of its side, so its rate holds unless every dirty pair-side
+of the side is a held leg. In the workload run, with every pair-side dirty,
+the arrays started a rebuild every 64 cycles and the book headers left 64.00
+cycles apart (R37).
 
 A walk reads both legs' words from the side's book memory with two words of
 read-ahead per leg, so the merge never waits on the memory. It merges the legs
@@ -697,8 +748,9 @@ waits. Back-pressure delays rebuilds and loses nothing, because updates keep
 landing in the ladders and setting dirty bits. The cross unit shares the book
 memory ports and one unit serves both sides, so under full load cross refresh
 slows while the rebuild rate holds. A cross never stops while its legs are
-rebuilt back to back, because an overdue walk holds its legs' next rebuilds
-(see `Cross unit`_).
+rebuilt back to back or other walks take its free cycles, because overdue
+cross-sides are served in turn and the one served holds its legs' next
+rebuilds (see `Cross unit`_).
 
 Clock crossings
 ---------------
@@ -1869,10 +1921,11 @@ ECO 3: cross walks under back-to-back rebuilds
 ECO 3 goes into every layout that ships. Its RTL and bench are patches
 (``eco/eco3_rtl.patch``, ``eco/eco3_tb.patch``) that ``make eco3-src`` applies
 after ECO 2's to a copy in ``build/eco3/src/``, and ``make lp3-src`` after the
-low-power patch in ``build/lp3/src/``. The logic is the age and the leg hold
-of `Cross unit`_ and the scheduler's pass-over of held pair-sides
-(`Scheduler`_): 86 registers (the 6-bit tick, 16 candidate flags, 16 two-bit
-ages and 32 hold bits) and their cones, about 1% of the cells.
+low-power patch in ``build/lp3/src/``. The logic is the age, the serve and
+the leg hold of `Cross unit`_ and the scheduler's pass-over of held
+pair-sides (`Scheduler`_): 75 registers (the 6-bit tick, 16 two-bit ages, the
+serve's valid bit and 4-bit index, and 32 hold bits) and their cones, about
+1% of the cells.
 
 Each layout is built again from synthesis, with the flow and settings of the
 layout that it replaces: ``dba_eco3`` as ``dba``, ``dba_1200_eco3`` as

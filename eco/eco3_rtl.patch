@@ -1,7 +1,9 @@
 ECO 3, cross walks while their legs are rebuilt back to back, against ECO 2's rtl/.
-A dirty cross-side that could not be walked across two age ticks (64 cycles
-apart) holds the rebuild starts of its legs' pair-sides (leg_hold) until its
-walk starts.
+A dirty cross-side left unwalked across two age ticks (64 cycles apart) is
+overdue. Overdue cross-sides are served one at a time, round-robin. Until the
+one served is walked, it holds the rebuild starts of its legs' pair-sides
+(leg_hold), no other cross-side of its side is walked, and the other side is
+walked only while it can't be.
 make eco3-src and lp3-src apply this with patch -p1 after the earlier patches.
 --- a/rtl/dba.sv
 +++ b/rtl/dba.sv
@@ -31,17 +33,18 @@ make eco3-src and lp3-src apply this with patch -p1 after the earlier patches.
          .walk_addr         (walk_addr),
 --- a/rtl/dba_cross.sv
 +++ b/rtl/dba_cross.sv
-@@ -5,6 +5,9 @@
+@@ -5,6 +5,10 @@
  // merge, a fixed pipeline forms each segment's price and size, skips empty
  // segments and writes the synthetic memory, then the level count, and then
  // marks the ladder for the publisher.
-+// ECO 3: a dirty cross-side whose legs stay busy across two age ticks holds
-+// the rebuilds of its legs' pair-sides until its walk starts, so that legs
-+// rebuilt back to back can't keep it waiting for ever.
++// ECO 3: a cross-side left dirty across two age ticks is overdue. Overdue
++// cross-sides are served one at a time, round-robin: the one served holds the
++// rebuilds of its legs' pair-sides and goes ahead of every other walk, so
++// neither busy legs nor other walks can keep it waiting for ever.
  
  module dba_cross #(
      parameter int DEPTH = 16
-@@ -22,6 +25,7 @@
+@@ -22,6 +26,7 @@
      input  logic                 book_done_side,
      input  logic [3:0]           book_done_pair,
      input  logic [31:0]          side_busy,
@@ -49,22 +52,71 @@ make eco3-src and lp3-src apply this with patch -p1 after the earlier patches.
  
      output logic                 walk_read,
      output logic                 walk_side,
-@@ -168,6 +172,76 @@
+@@ -70,6 +75,7 @@
+     logic [15:0] leg_busy;
+     logic [15:0] leg_busy_q;
+     logic [15:0] candidate;
++    logic [15:0] eligible;
+     logic [1:0]  side_free;
+     logic [15:0] after_pointer;
+     logic [3:0]  first_any;
+@@ -114,17 +120,17 @@
+         end
+     end
+ 
+-    // Round-robin: the lowest candidate at or above the pointer, else the
++    // Round-robin: the lowest eligible one at or above the pointer, else the
+     // lowest of all
+     always_comb begin
+         first_any   = '0;
+         first_after = '0;
+         found_after = 1'b0;
+         for (int i = 15; i >= 0; i--) begin
+-            if (candidate[i]) begin
++            if (eligible[i]) begin
+                 first_any = 4'(i);
+             end
+-            if (candidate[i] && after_pointer[i]) begin
++            if (eligible[i] && after_pointer[i]) begin
+                 first_after = 4'(i);
+                 found_after = 1'b1;
+             end
+@@ -138,7 +144,7 @@
+         if (!rst_n) begin
+             pick_valid <= 1'b0;
+         end else begin
+-            pick_valid <= !walking && !pick_valid && !cfg_applied && candidate != '0;
++            pick_valid <= !walking && !pick_valid && !cfg_applied && eligible != '0;
+         end
+     end
+ 
+@@ -168,6 +174,121 @@
          end
      end
  
 +    // Overdue cross-sides
 +    // A cross-side's age counts the ticks, one each 64 cycles, that find it
-+    // dirty without its having been a candidate since the tick before, and
-+    // falls to zero when its walk starts. A cross-side that was a candidate
-+    // waits only for the round robin or its side, which the hold would not
-+    // help. At two it holds the rebuild starts of both legs' pair-sides, so
-+    // their rebuilds in flight end and the walk can start.
++    // dirty, up to two, and falls to zero when its walk starts. At two it is
++    // overdue and waits to be served. The one served holds the rebuild
++    // starts of both legs' pair-sides, so the rebuilds in flight end. Until
++    // its walk starts, no other cross-side of its side is walked, so its side
++    // comes free, and the other side is walked only while it can't be. The
++    // next overdue cross-side after it is then served, so each waits for
++    // every other one at most once. Picks also wait in the cycle before a
++    // serve begins.
 +    logic [5:0]       tick_count;
 +    logic             tick;
-+    logic [15:0]      was_candidate;
 +    logic [15:0][1:0] age;
 +    logic [15:0]      overdue;
++    logic [15:0]      overdue_left;
++    logic             serve_valid;
++    logic [3:0]       serve_index;
++    logic             serving;
++    logic             serve_end;
++    logic [15:0]      serve_after;
++    logic [3:0]       next_any;
++    logic [3:0]       next_after;
++    logic             next_found_after;
 +    logic [31:0]      hold;
 +
 +    always_ff @(posedge clk) begin
@@ -79,22 +131,12 @@ make eco3-src and lp3-src apply this with patch -p1 after the earlier patches.
 +
 +    always_ff @(posedge clk) begin
 +        if (!rst_n) begin
-+            was_candidate <= '0;
-+        end else if (tick) begin
-+            was_candidate <= '0;
-+        end else begin
-+            was_candidate <= was_candidate | candidate;
-+        end
-+    end
-+
-+    always_ff @(posedge clk) begin
-+        if (!rst_n) begin
 +            age <= '0;
 +        end else begin
 +            for (int k = 0; k < 16; k++) begin
 +                if (!dirty[k] || dirty_clear[k]) begin
 +                    age[k] <= 2'd0;
-+                end else if (tick && !was_candidate[k] && !candidate[k] && !age[k][1]) begin
++                end else if (tick && !age[k][1]) begin
 +                    age[k] <= age[k] + 2'd1;
 +                end
 +            end
@@ -102,16 +144,60 @@ make eco3-src and lp3-src apply this with patch -p1 after the earlier patches.
 +    end
 +
 +    always_comb begin
-+        hold = '0;
 +        for (int k = 0; k < 16; k++) begin
-+            logic side;
-+
-+            side       = k >= 8;
 +            overdue[k] = dirty[k] && age[k][1];
-+            if (overdue[k]) begin
-+                hold[{cfg_cross[k % 8][3:0], side}] = 1'b1;
-+                hold[{cfg_cross[k % 8][7:4], side}] = 1'b1;
++        end
++    end
++
++    assign serving      = serve_valid && dirty[serve_index];
++    assign serve_end    = !serving || dirty_clear[serve_index];
++    assign overdue_left = overdue & ~dirty_clear;
++    assign serve_after  = 16'hfffe << serve_index;
++
++    always_comb begin
++        next_any         = '0;
++        next_after       = '0;
++        next_found_after = 1'b0;
++        for (int i = 15; i >= 0; i--) begin
++            if (overdue_left[i]) begin
++                next_any = 4'(i);
 +            end
++            if (overdue_left[i] && serve_after[i]) begin
++                next_after       = 4'(i);
++                next_found_after = 1'b1;
++            end
++        end
++    end
++
++    always_ff @(posedge clk) begin
++        if (!rst_n) begin
++            serve_valid <= 1'b0;
++            serve_index <= '0;
++        end else if (serve_end) begin
++            serve_valid <= overdue_left != '0;
++            if (overdue_left != '0) begin
++                serve_index <= next_found_after ? next_after : next_any;
++            end
++        end
++    end
++
++    always_comb begin
++        for (int k = 0; k < 16; k++) begin
++            if (serving && candidate[serve_index]) begin
++                eligible[k] = 4'(k) == serve_index;
++            end else if (serving) begin
++                eligible[k] = candidate[k] && (k >= 8) != serve_index[3];
++            end else begin
++                eligible[k] = candidate[k] && overdue == '0;
++            end
++        end
++    end
++
++    always_comb begin
++        hold = '0;
++        if (serving) begin
++            hold[{cfg_cross[serve_index[2:0]][3:0], serve_index[3]}] = 1'b1;
++            hold[{cfg_cross[serve_index[2:0]][7:4], serve_index[3]}] = 1'b1;
 +        end
 +    end
 +

@@ -2,8 +2,13 @@ ECO 3 bench patch: cross_busy_legs updates one leg of cross 0 every 64 cycles,
 then both legs in turn, and cross_busy_sides updates one leg of each of the 16
 cross-sides in turn. Both fail unless every leg book is reflected by a cross
 message within 384 cycles of its header, and cross_busy_sides also fails when a
-leg rebuild due within 64 cycles of the cross-side's mark is held. The README
-describes the tests. Apply with patch -p1 to a copy of the ECO 2 sources.
+leg rebuild due within 64 cycles of the cross-side's mark is held.
+cross_busy_pair keeps cross 0 bid and cross 1 ask dirty together, at each of
+the 64 phases after a compute reset, and allows each leg book
+144 + 3 x W cycles, W = 8 x DEPTH + 144, as the bound for one other enabled
+cross-side. Defining DBA_TB_DEPTH builds the bench and the design at that
+DEPTH instead of 12. The README describes the tests. Apply with patch -p1 to a
+copy of the ECO 2 sources.
 
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
@@ -17,7 +22,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  ECO 1 adds ``CONTROL.EXCLUDE`` in bits [15:8] and leaves the base runs
  otherwise unchanged. The model leaves the levels of every provider whose bit is
  set out of each book and reads ``CONTROL`` through the mask 0xFF03. Sign-off
-@@ -338,6 +338,53 @@
+@@ -338,6 +338,70 @@
         ends, clear it
       -
  
@@ -31,8 +36,10 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +its header move no later than 384 cycles after the header of that book's own
 +message, and it may come first. A cross-side is held only after it has
 +waited 64 cycles, so a leg rebuild that is due within 64 cycles of the mark
-+keeps the 64-cycle cadence. Both tests start each of their scenarios with a
-+compute reset, so they can run alone or after any other test.
++keeps the 64-cycle cadence. With ``m`` other cross-sides enabled, the header
++must move within 144 + (``m`` + 2) x W cycles, where W = 8 x ``DEPTH`` + 144
++(240 at ``DEPTH`` 12, 272 at 16). Every test starts each of its scenarios
++with a compute reset, so it can run alone or after any other test.
 +
 +.. list-table::
 +   :header-rows: 1
@@ -67,26 +74,48 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +       r + 3 must follow r + 2's within 64 + (``DEPTH`` + 11) / 2 cycles (75
 +       at ``DEPTH`` 12). A held rebuild comes at least 64 + ``DEPTH`` + 11
 +       cycles after the one before it
++   * - ``cross_busy_pair``
++     - 64 scenarios, one for each start edge s from 0 to 63, each after a
++       compute reset and an APPLY that enables cross 0 (pairs 0 and 1) and
++       cross 1 (pairs 2 and 3). Pair 1 bid and pair 3 ask get the sixteen
++       levels above and the block settles. Then for 2,400 cycles pair 0 bid
++       gets a beat with a new best price every 96 cycles, the first on edge
++       1 + 64m + s, counting the first edge that samples ``rst_n`` high as
++       edge 1 and taking the first m that falls after the fill. Pair 2 ask
++       gets one 80 cycles after each (71 at ``DEPTH`` 16), so cross 0 bid
++       and cross 1 ask are dirty together. Every leg book of either
++       cross-side needs a message of that cross-side within 144 + 3 x W
++       cycles of its header (864 at ``DEPTH`` 12, 960 at 16), and the other
++       checks of ``cross_busy_legs`` apply. It prints the leg books, messages and
++       longest delay of each cross-side in each scenario, then the worst
++       delay and the violations over all 64
 +
  Building
  --------
  
-@@ -348,6 +395,9 @@
+@@ -348,6 +412,14 @@
  simulator copies a task's body into every place that calls it. For the same
  reason each exclusion test is a process of its own, and their APPLY, register
  and reset steps go through one more. The ECO 2 tests share one process.
-+``cross_busy_legs`` and ``cross_busy_sides`` share one, declared last,
-+because a process declared earlier would change the random seeds of the
-+processes after it.
++``cross_busy_legs``, ``cross_busy_sides`` and ``cross_busy_pair`` share one,
++declared last, because a process declared earlier would change the random
++seeds of the processes after it.
++
++The package sets ``DEPTH`` to 12, the design's default. With the macro
++``DBA_TB_DEPTH`` defined (``-DDBA_TB_DEPTH=16``), the package and the design
++both take its value. At 16 every run still applies except ``vectors``, whose
++expected messages in ``tests/cases`` are the Python model's at ``DEPTH`` 12.
  
  Known gaps
  ----------
-@@ -389,6 +439,12 @@
+@@ -389,6 +461,14 @@
    ``BUS_ERROR`` on the same edge, so a clear that is not qualified by the
    accept changes nothing at the ports while the set takes priority. The
    flag-kept checks of ``status_clear`` catch it only where the clear wins.
 +- ``cross_busy_sides`` drives every cross-side alone, with one leg rebuilt
-+  back to back. Other cross-sides dirty at the same time are not driven.
++  back to back. Other cross-sides dirty at the same time are driven only in
++  ``cross_busy_pair``, two of them, so the bound for three or more is not
++  checked.
 +  The 256-cycle bound on the start of the walk cannot be seen at the ports,
 +  so only the bound on the message is checked. A hold that comes early is
 +  seen only as the late third rebuild after a walk, and one that comes late
@@ -97,7 +126,19 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 diff -ruN a/tb/dba_tb.sv b/tb/dba_tb.sv
 --- a/tb/dba_tb.sv
 +++ b/tb/dba_tb.sv
-@@ -162,6 +162,19 @@
+@@ -63,7 +63,11 @@
+     bit hready_low = 1'b0;
+     assign ahb_hready = hready_low ? 1'b0 : ahb_hreadyout;
+ 
++`ifdef DBA_TB_DEPTH
++    dba #(.DEPTH (DEPTH)) dut (
++`else
+     dba dut (
++`endif
+         .clk           (clk),
+         .rst_n         (rst_n),
+         .hclk          (hclk),
+@@ -162,6 +166,26 @@
  
      cross_seen_t pending_cross [$];
  
@@ -114,27 +155,41 @@ diff -ruN a/tb/dba_tb.sv b/tb/dba_tb.sv
 +    leg_book_t   watched_books [$];
 +    cross_seen_t watched_crosses [$];
 +
++    // Both cross-sides of cross_busy_pair, cross 0 bid and cross 1 ask, with their legs
++    bit          pair_watched = 0;
++    int          pair_crosses [2] = '{0, 9};
++    int          pair_legs [2][2] = '{'{0, 1}, '{18, 19}};
++    leg_book_t   pair_books [2][$];
++    cross_seen_t pair_messages [2][$];
++
      // Provider exclusion checks. While the ladders are still, each book's
      // levels are matched to one whole mask, and the counts are kept per side.
      bit       ladders_still = 0;
-@@ -520,6 +533,8 @@
+@@ -520,6 +544,12 @@
  
          cnt_books++;
          book_hist[ps].push_back(b);
 +        if (legs_watched && (ps == watched_legs[0] || ps == watched_legs[1]))
 +            watched_books.push_back('{5'(ps), 16'(book_hist[ps].size() - 1), header_edge});
++        if (pair_watched)
++            for (int j = 0; j < 2; j++)
++                if (ps == pair_legs[j][0] || ps == pair_legs[j][1])
++                    pair_books[j].push_back('{5'(ps), 16'(book_hist[ps].size() - 1), header_edge});
          last_book[ps] = b;
          have_book[ps] = 1;
          if (probe_armed && ps == probe_pair_side && probe_move_edge >= 0) begin
-@@ -615,6 +630,7 @@
+@@ -615,6 +645,10 @@
              seen.header_at = header_edge;
              for (int pair = 0; pair < 16; pair++) seen.seen[pair] = 16'(book_hist[side * 16 + pair].size());
              pending_cross.push_back(seen);
 +            if (legs_watched && cs == watched_cross) watched_crosses.push_back(seen);
++            if (pair_watched)
++                for (int j = 0; j < 2; j++)
++                    if (cs == pair_crosses[j]) pair_messages[j].push_back(seen);
          end
      endfunction
  
-@@ -3037,6 +3053,296 @@
+@@ -3037,6 +3071,448 @@
          eco2_run = -1;
      end
  
@@ -425,17 +480,169 @@ diff -ruN a/tb/dba_tb.sv b/tb/dba_tb.sv
 +        end
 +    endtask
 +
++    // Two cross-sides dirty at once, cross 0 bid and cross 1 ask
++
++    localparam int PAIR_TRAFFIC_CYCLES = 2_400;
++    localparam int PAIR_BEAT_CYCLES = 96;
++    localparam int PAIR_OTHER_SIDES = 1;
++    localparam int PAIR_WALK_CYCLES = 8 * DEPTH + 144;
++    localparam int PAIR_CROSS_LIMIT = 144 + (PAIR_OTHER_SIDES + 2) * PAIR_WALK_CYCLES;
++
++    // The ask beat's lag puts each walk of cross 1 ask in the few cycles in
++    // which the bid leg is not being rebuilt, so cross 0 bid has to wait for
++    // it. Which lag does that depends on DEPTH.
++    localparam int PAIR_ASK_LAG = DEPTH == 16 ? 71 : 80;
++
++    // A beat queued between edges at - 2 and at - 1 is driven after edge
++    // at - 1 and moves on edge at, since upd_ready stays high between beats
++    task automatic push_update_on(longint at, logic [127:0] beat);
++        while (edges < at - 2) @(negedge clk);
++        update_queue.push_back(beat);
++    endtask
++
++    // The checks of cross_busy_legs for one cross-side of the pair, with the
++    // limit of two dirty cross-sides
++    function automatic void check_pair_side(string where, int j, output longint longest, output int violations);
++        leg_book_t   books [$];
++        cross_seen_t messages [$];
++        int          reach [2][$];
++        int          reach_a;
++        int          reach_b;
++        int          leg;
++        int          found;
++        int          reached;
++        longint      delay;
++        string       side_name;
++        string       first;
++
++        books = pair_books[j];
++        messages = pair_messages[j];
++        watched_cross = pair_crosses[j];
++        watched_legs = pair_legs[j];
++        side_name = $sformatf("cross %0d %s", watched_cross % 8, watched_cross / 8 ? "ask" : "bid");
++        foreach (messages[m]) begin
++            cross_reach(messages[m], reach_a, reach_b);
++            reach[0].push_back(reach_a);
++            reach[1].push_back(reach_b);
++        end
++
++        violations = 0;
++        reached = 0;
++        longest = 0;
++        foreach (books[k]) begin
++            leg = int'(books[k].pair_side) == watched_legs[0] ? 0 : 1;
++            found = -1;
++            foreach (messages[m])
++                if (reach[leg][m] >= int'(books[k].index)) begin
++                    found = m;
++                    break;
++                end
++            delay = found < 0 ? 0 : messages[found].header_at - books[k].header_at;
++            if (found >= 0 && (reached == 0 || delay > longest)) longest = delay;
++            if (found >= 0) reached++;
++            if (found < 0 || delay > PAIR_CROSS_LIMIT) begin
++                if (violations == 0)
++                    first = found < 0
++                        ? $sformatf("no message reflects the book of pair %0d side %0d with its header at edge %0d",
++                                    books[k].pair_side % 16, books[k].pair_side / 16, books[k].header_at)
++                        : $sformatf("the book of pair %0d side %0d with its header at edge %0d is first reflected %0d cycles later",
++                                    books[k].pair_side % 16, books[k].pair_side / 16, books[k].header_at, delay);
++                violations++;
++            end
++        end
++
++        $display("%s: %s: %0d leg books, %0d messages, longest delay %s, %0d violations",
++                 where, side_name, books.size(), messages.size(),
++                 reached == 0 ? "none" : $sformatf("%0d cycles", longest), violations);
++        if (violations != 0)
++            fail($sformatf("%s: %s: %0d of %0d leg books have no message within %0d cycles, first: %s",
++                           where, side_name, violations, books.size(), PAIR_CROSS_LIMIT, first));
++        if (messages.size() * 4 < books.size())
++            fail($sformatf("%s: %s: %0d messages for %0d leg books, fewer than one in four",
++                           where, side_name, messages.size(), books.size()));
++    endfunction
++
++    // Leg A of each cross gets a new best price every 96 cycles, the bid leg
++    // first, at each of the 64 phases of the first beat after the reset
++    task automatic run_cross_busy_pair();
++        config_t c;
++        string   name;
++        longint  first_move;
++        longint  bid_at;
++        int      late;
++        longint  longest;
++        int      violations;
++        longint  worst;
++        int      total;
++        int      thin;
++        int      bid_leg;
++        int      ask_leg;
++
++        bid_leg = pair_legs[0][0];
++        ask_leg = pair_legs[1][0];
++        c = with_cross(with_cross(reset_config(), 0, 0, 1, 1), 1, 2, 3, 1);
++        worst = 0;
++        total = 0;
++        thin = 0;
++        for (int start = 0; start < 64; start++) begin
++            name = $sformatf("cross_busy_pair: start edge %0d", start);
++            ready_mode = READY_HIGH;
++            step(STEP_COMPUTE_RESET);
++            wait_clear_done();
++            step(STEP_APPLY, c);
++
++            // Legs B
++            for (int beat = 0; beat < 16; beat++)
++                update_queue.push_back(update_beat(1, 0, beat % 8, beat / 8, 32'(150_000_000 + 1000 * beat), 32'(5 + beat)));
++            for (int beat = 0; beat < 16; beat++)
++                update_queue.push_back(update_beat(3, 1, beat % 8, beat / 8, 32'(150_000_000 + 1000 * beat), 32'(5 + beat)));
++            settle({name, ", legs B filled"});
++
++            // Legs A. The first edge that samples rst_n high is rise_edge + 1.
++            first_move = rise_edge + 1 + start;
++            while (first_move < edges + 3) first_move += 64;
++            for (int j = 0; j < 2; j++) begin
++                pair_books[j].delete();
++                pair_messages[j].delete();
++            end
++            pair_watched = 1;
++            late = 0;
++            for (int k = 0; k * PAIR_BEAT_CYCLES < PAIR_TRAFFIC_CYCLES; k++) begin
++                bid_at = first_move + k * PAIR_BEAT_CYCLES;
++                push_update_on(bid_at, update_beat(0, 0, k % 8, (k / 8) % 8, 32'(10_000_000 + 10 * k),
++                                                   32'($urandom_range(1, 100))));
++                if (k > 0 && update_move_at[ask_leg] != bid_at - PAIR_BEAT_CYCLES + PAIR_ASK_LAG) late++;
++                push_update_on(bid_at + PAIR_ASK_LAG, update_beat(2, 1, k % 8, (k / 8) % 8, 32'(10_000_000 - 10 * k),
++                                                                  32'($urandom_range(1, 100))));
++                if (update_move_at[bid_leg] != bid_at) late++;
++            end
++            settle(name);
++            pair_watched = 0;
++            if (update_move_at[ask_leg] != bid_at + PAIR_ASK_LAG) late++;
++            if (late != 0) fail($sformatf("%s: %0d beats did not move on their edge", name, late));
++
++            for (int j = 0; j < 2; j++) begin
++                check_pair_side(name, j, longest, violations);
++                if (longest > worst) worst = longest;
++                total += violations;
++                if (pair_messages[j].size() * 4 < pair_books[j].size()) thin++;
++            end
++        end
++        $display("cross_busy_pair: worst delay %0d cycles over 64 start edges, limit %0d, %0d violations, %0d cross-sides with too few messages",
++                 worst, PAIR_CROSS_LIMIT, total, thin);
++    endtask
++
 +    string busy_test;
 +    bit cross_busy_pending = 0;
 +
      // A run is one test or several, named with commas between them
      function automatic void split_tests(string text, ref string names [$]);
          int from;
-@@ -3116,9 +3422,24 @@
+@@ -3116,9 +3592,26 @@
                                run_exclusion(tests[t]);
              "readonly_writes", "readonly_busy", "status_errors", "status_clear", "status_reset":
                                run_eco2(tests[t]);
-+            "cross_busy_legs", "cross_busy_sides": begin
++            "cross_busy_legs", "cross_busy_sides", "cross_busy_pair": begin
 +                busy_test = tests[t];
 +                cross_busy_pending = 1;
 +                wait (!cross_busy_pending);
@@ -450,9 +657,26 @@ diff -ruN a/tb/dba_tb.sv b/tb/dba_tb.sv
 +        wait (cross_busy_pending);
 +        if (busy_test == "cross_busy_sides")
 +            run_cross_busy_sides();
++        else if (busy_test == "cross_busy_pair")
++            run_cross_busy_pair();
 +        else
 +            run_cross_busy_legs();
 +        cross_busy_pending = 0;
 +    end
 +
  endmodule
+diff -ruN a/tb/dba_tb_pkg.sv b/tb/dba_tb_pkg.sv
+--- a/tb/dba_tb_pkg.sv
++++ b/tb/dba_tb_pkg.sv
+@@ -2,7 +2,11 @@
+ 
+ package dba_tb_pkg;
+ 
++`ifdef DBA_TB_DEPTH
++    localparam int DEPTH = `DBA_TB_DEPTH;
++`else
+     localparam int DEPTH = 12;
++`endif
+     localparam int BOOK_FOLLOW = DEPTH / 2 + 2;
+     localparam int CROSS_LEVELS = 32;
+     localparam longint unsigned MAX32 = 64'h0000_0000_FFFF_FFFF;
