@@ -404,6 +404,7 @@ proc best_sram_tap {name buffer tap_input taps gate buffer_x pin_y target} {
 set register_mean [mean_clock_arrival clk ss]
 set sram_target [expr {$register_mean - $sram_clock_offset}]
 set gate_taps {}
+set sram_entries {}
 set index 0
 foreach sram $srams {
     lassign $sram inst root gate
@@ -466,6 +467,7 @@ foreach sram $srams {
     if {$gate ne ""} {
         lappend gate_taps [list $name $buffer $tap_input $taps $gate $buffer_x $pin_y]
     }
+    lappend sram_entries [list $name $buffer $tap_input $taps $gate $buffer_x $pin_y]
     puts [format "cts: %s on %s through %s, %.1f ps from the target" $name [$best getName] [$buffer getName] $best_error]
     incr index
 }
@@ -489,6 +491,21 @@ if {[llength $gate_taps]} {
 # The leaves evened, once the SRAM buffers load the tree
 if {[info exists clock_leaf_window]} {
     even_clock_leaves clk $clock_leaf_window $clock_even_rounds {estimate_parasitics -placement}
+}
+
+# The SRAM taps chosen again where the evening moved the registers' mean.
+# The evened leaves come 17 to 42 ps later than the taps' first target, a
+# tree level apart (R36).
+if {[info exists sram_retap_after_even] && $sram_retap_after_even} {
+    set register_mean [mean_clock_arrival clk ss]
+    set sram_target [expr {$register_mean - $sram_clock_offset}]
+    foreach entry $sram_entries {
+        lassign $entry name buffer tap_input taps gate buffer_x pin_y
+        lassign [best_sram_tap $name $buffer $tap_input $taps $gate $buffer_x $pin_y $sram_target] best best_error
+        puts [format "cts: %s on %s through %s, %.1f ps from the target" $name [$best getName] [$buffer getName] $best_error]
+    }
+    estimate_parasitics -placement
+    puts [format "cts: register mean %.1f ps, SRAM target %.1f ps" [mean_clock_arrival clk ss] $sram_target]
 }
 
 # Timing behind the tree
