@@ -333,7 +333,9 @@ handoff_model  = $(call handoff_session,handoff,HANDOFF_VIEW=model HANDOFF_CORNE
 # the grades' ECO 3 revisions asked up to 1.1 ps less setup and gave outputs
 # up to 1.1 ps later than their layouts (516 and 8 port checks over 1 ps,
 # R36), so their setup constraints and clock-to-output delays carry one.
-HANDOFF_MARGIN := $(strip $(if $(filter dba_compact_lp,$(FAMILY)),--hold-ps 1.0) \
+# dba_compact_eco3's models asked 1.3 (SS) and 1.4 ps (FF) less hold at
+# scan_in[15] than its layout (R37), so its hold constraints carry one too.
+HANDOFF_MARGIN := $(strip $(if $(filter dba_compact_lp,$(FAMILY))$(filter dba_compact_eco3,$(CONFIG)),--hold-ps 1.0) \
                     $(if $(filter $(GRADE_ECO3),$(CONFIG)),--setup-ps 1.0 --output-ps 1.0))
 handoff_margin = $(if $(HANDOFF_MARGIN),$(PYTHON) scripts/handoff_timing.py margin $(HANDOFF)/dba_$(1).lib \
     $(HANDOFF_MARGIN),true)
