@@ -927,8 +927,10 @@ timing (R32).
 The ECO 3 revisions
 -------------------
 
-The layouts that ship carry ECO 3, which keeps a cross walked while its legs
-are rebuilt back to back (interface specification, *ECO 3 revision*).
+The layouts that ship carry ECO 3, which walks every enabled cross within a
+stated bound, however often its legs are rebuilt and whatever the other
+crosses do (interface specification, *What a message reflects* and *ECO 3
+revision*).
 ``dba_eco3`` and ``dba_1200_eco3`` take the place of the grades' ECO 2
 revisions, and ``dba_compact_eco3`` and ``dba_compact_lp_eco3`` that of
 ``dba_compact`` and ``dba_compact_lp``. Each was built again from synthesis
@@ -950,41 +952,46 @@ timing at the ports are unchanged. Each revision's views are its own, in
      - ``dba_compact_eco3``
      - ``dba_compact_lp_eco3``
    * - worst setup slack inside the block, ``func``, SS / FF
-     - +80.7 / +245.8 ps
-     - +48.5 / +171.7 ps
-     - +83.7 / +266.6 ps
-     - +55.5 / +240.3 ps
+     - +93.4 / +266.2 ps
+     - +38.7 / +179.3 ps
+     - +81.4 / +243.4 ps
+     - +57.3 / +237.2 ps
    * - worst hold slack inside the block, ``func``, SS / FF
-     - +21.7 / +7.5 ps
-     - +24.6 / +8.3 ps
-     - +23.8 / +8.1 ps
-     - +19.1 / +8.9 ps
+     - +26.7 / +9.9 ps
+     - +24.4 / +9.3 ps
+     - +25.0 / +7.4 ps
+     - +21.3 / +8.7 ps
    * - largest optimism of the Liberty models, SS / FF
-     - 0.7 / 0.9 ps
-     - 0.8 / 0.9 ps
-     - 0.8 / 0.8 ps
-     - 0.2 / 0.2 ps
+     - 0.9 / 0.9 ps
+     - 0.9 / 0.9 ps
+     - 0.5 / 0.6 ps
+     - 0.3 / 0.3 ps
    * - power on the workload at SS
-     - 73.4 mW
-     - 79.9 mW
-     - 73.9 mW
-     - 55.7 mW
+     - 74.2 mW
+     - 80.4 mW
+     - 73.7 mW
+     - 56.0 mW
    * - rail current at SS (0.63 V)
-     - 116.5 mA
-     - 126.8 mA
-     - 117.3 mA
-     - 88.5 mA
+     - 117.8 mA
+     - 127.7 mA
+     - 117.0 mA
+     - 88.9 mA
    * - static drop, worse rail
      - 1.36% (8.5 mV)
-     - 1.49% (9.4 mV)
-     - 1.36% (8.5 mV)
-     - 1.10% (6.9 mV)
+     - 1.45% (9.1 mV)
+     - 1.34% (8.5 mV)
+     - 1.21% (7.6 mV)
+
+``dba_1200_eco3`` is not signed off yet: its bench reads the book headers'
+spacing on the workload at 64.15 cycles against the goal of 64 (R37). Its
+views are built and checked like the others'.
 
 The grades' ECO 3 models carry 1 ps of margin on every setup constraint and
-clock-to-output delay, and ``dba_compact_lp_eco3``'s 1 ps on every hold
+clock-to-output delay, and the derivatives' ECO 3 models 1 ps on every hold
 constraint, which each model's header says. Without it the grades' FF models
 asked up to 1.1 ps less setup, and gave their earliest outputs up to 1.1 ps
-later, than flat timing (R36). The grades' ECO 3 layouts have no spare
+later, than flat timing (R36), and ``dba_compact_eco3``'s asked 1.4 ps less
+hold (R37). The grades' ECO 3 layouts have no spare
 cells. The derivatives' ECO 3 layouts keep ``dba_compact``'s spares.
 
 Figures of the release

@@ -1935,7 +1935,9 @@ configuration with the limits of the layout that it replaces. A functional
 ECO on the released databases does not fit: it has to rebuild the
 scheduler's start and pick logic downstream of the masked dirty bits, about
 1,200 cells round a few anchors by the scheduler, and the ECO step's global
-route of them kept overflow on every layout (R36).
+route of them kept overflow on every layout (R36). The serve replaced the
+first ECO 3 revision's age logic before any of its layouts was released, so
+the four layouts were built again from synthesis (R37).
 
 The grades' ECO 3 revisions are built in release 1.1's outline with its pin
 placement, so the hand-off checks their pin order and their LEF (size, pins
@@ -1954,29 +1956,45 @@ tests. They stay in the tree; release 1.5's commit ``abfff3e`` is where they
 last ran whole (R34). ECO 1's and ECO 2's RTL, model and bench patches stay
 in the build, since ECO 3's copies start from them. ``dba_compact``'s spares
 were held to ``dba_eco1``'s in R28 and R34; its final DEF is now held to its
-release 1.4 digest, and the other derivatives' spares to ``dba_compact``'s. ``dba_compact_eco3`` is built with ``dba_compact``'s settings
-and leaves ``clk`` 40.7 ps wide at SS, over the 40 ps target, as
-``dba_compact``'s release did (44.6 ps); the miss is listed in
-``signoff/target_misses.csv``. Three builds with the low-power revision's
-cures of that skew (the channel east of stage 1 and the evened leaves,
-`Clock skew`_) met it, at 27.8 to 32.3 ps, but missed the SRAM clock lead:
-the evened leaves took the registers' mean 17 to 42 ps later than the
-estimate at which the tree step chooses the SRAM taps, by more the more
-SRAM buffers hang high in the tree, while the taps, one tree level (35 to
-40 ps) apart, kept their arrival. Aimed at 50 and 30 ps the leads came out
-56.1 to 87.5 ps, aimed at 8 ps 19.7 to 36.0 ps, against 20 to 70 ps (R36).
+release 1.4 digest, and the other derivatives' spares to ``dba_compact``'s.
+
+``dba_compact_eco3`` starts from ``dba_compact``'s settings. With the served
+walks, that netlist's global route overflowed by one track at stage 1's east
+edge, where the pass bus turns, and the low-power revision's cell-free
+channel there removed it. The channel left ``clk`` 56.6 ps wide at SS, so
+the leaves are evened after the tree as in the low-power revision, and the
+SRAM taps are chosen again after the evening (``sram_retap_after_even`` in
+``flow/cts.tcl``, off everywhere else). The first ECO 3 revision's builds
+had shown why: the evened leaves took the registers' mean 17 to 42 ps later
+than the estimate at which the taps were chosen, with the taps one tree level
+(35 to 40 ps) apart, and the leads came out 56.1 to 87.5 ps or 19.7 to
+36.0 ps against 20 to 70 ps (R36). Chosen again and aimed at 40 ps, the
+leads came out 47.8 to 81.4 ps, each 15 to 22 ps over the tree step's
+estimate, because routing brought the SRAM taps about 13 ps earlier and the
+registers 7 ps later. Aimed at 25 ps, the middle of the window less that
+drift, they are 28.3 to 61.2 ps, with ``clk`` 35.1 ps wide at SS (R37). The
+leaves are not evened again on the global routes, which would move the
+registers once more after the taps are set.
 In ``dba_compact_lp_eco3``, whose gated macros hang on early taps, aimed at
 the low-power revision's 20 ps the leads came out 45.4 to 72.3 ps, and aimed
-at 8 ps 32.6 to 59.2 ps, which it ships. The derivatives' ECO 3 revisions keep their
-designed-in spares, which ``make spare-stock`` holds to ``dba_compact``'s.
+at 8 ps 32.6 to 59.2 ps (R36). It keeps the aim of 8 ps, and the layout that
+ships has leads of 21.4 to 58.4 ps (R37). The derivatives' ECO 3 revisions
+keep their designed-in spares, which ``make spare-stock`` holds to
+``dba_compact``'s.
 
-The bench checks the bound with ``cross_busy_legs`` (one leg of cross 0 bid
-every 64 cycles, then both legs in turn every 150 cycles) and
+The bench checks the message bounds with ``cross_busy_legs`` (one leg of
+cross 0 bid every 64 cycles, then both legs in turn every 150 cycles),
 ``cross_busy_sides`` (every cross-side in turn, one leg rebuilt back to
 back), which also fails when a rebuild that is due within 64 cycles of the
-cross-side turning dirty is held. The longest delay from a leg book's header
-to the cross message's was 232 cycles at ``DEPTH`` 12 (R36), inside the 315
-derived above. The grades' ECO 3 timing models carry 1 ps of margin on setup
+cross-side turning dirty is held, and ``cross_busy_pair`` (cross 0 bid and
+cross 1 ask dirty together, at each of the 64 start edges). The longest
+delay from a leg book's header to the cross message's was 238 cycles at
+``DEPTH`` 12, inside the 316 derived above for a lone cross-side and the 864
+for two. ``make eco3-walk-bound`` binds a monitor of both walk-start bounds
+into the RTL over every bench run at ``DEPTH`` 12 and the cross runs and the
+workload at ``DEPTH`` 16. The longest lone wait was 197 cycles at 12 and 211
+at 16, against 256, and the longest with others enabled 583 cycles against
+3,968 (R37). The grades' ECO 3 timing models carry 1 ps of margin on setup
 and clock-to-output, since their FF models were up to 1.1 ps optimistic
-without it. Each ECO 3 configuration was signed off alone (R36); the README
+without it. Each ECO 3 configuration was signed off alone (R37); the README
 gives the figures.

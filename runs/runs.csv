@@ -44,3 +44,7 @@ r36,912eabc,12,"dba_eco3: ECO 3 built from synthesis with dba's flow; whole sign
 r36,912eabc,12,"dba_1200_eco3: ECO 3 built from synthesis with dba_1200's flow; whole signoff with --record; project scripts; handoff (working copy)",48.5,0,8.3,0,0,73643,11323,"SIGNOFF PASS 28 checks; mutants 30/30 and 20/20; clk skew 34.6 ps SS; SRAM lead 22.7 to 48.5 ps; power 79.9 mW; LEF and pin order equal to release 1.1's; models 0.9 ps with margins"
 r36,912eabc,12,"dba_compact_eco3: ECO 3 built from synthesis with dba_compact's settings (the first of four builds); whole signoff with --record; project scripts; handoff (working copy)",83.7,0,8.1,0,0,73404,11244,"SIGNOFF PASS 28 checks; mutants 30/30 and 20/20; clk skew 40.7 ps SS listed miss (builds 2 to 4 with the skew cures met it but missed the SRAM lead); power 73.9 mW; spares equal to dba_compact's; LEF and pin order equal to dba_compact's"
 r36,912eabc,12,"dba_compact_lp_eco3: ECO 3 built from synthesis with dba_compact_lp's flow, SRAM taps aimed at 8 ps; whole signoff with --record; project scripts; handoff (working copy)",55.5,0,8.9,0,0,73432,11286,"SIGNOFF PASS 28 checks; power 55.7 mW (limit 66.6); mutants 29/30 (walk_grant power-only) and 20/20; clk skew 28.4 ps SS; SRAM lead 32.6 to 59.2 ps; macro gates 8/8; spares equal to dba_compact's; LEF and pin order equal to dba_compact's"
+r37,f43819f,12,"dba_eco3: ECO 3 with served overdue cross-sides, built from synthesis with dba's flow; whole signoff with --record; scan shift; four-state; equivalence; targets; activity; handoff (working copy)",93.4,0,9.9,0,0,71855,11178,"SIGNOFF PASS 28 checks; mutants 30/30 and 20/20; clk skew 32.8 ps SS; SRAM lead 36.7 to 47.2 ps; power 74.2 mW; LEF and pin order equal to release 1.1's; models 0.9 ps with 1 ps setup and clock-to-output margin"
+r37,f43819f,12,"dba_1200_eco3: ECO 3 with served overdue cross-sides, built from synthesis with dba_1200's flow; whole signoff with --record; project scripts; handoff (working copy)",38.7,0,9.3,0,0,73281,11307,"SIGNOFF FAIL on the goal bench_side_rebuild_cycles 64.15 (at most 64), 27 other checks pass; mutants 30/30 and 20/20; clk skew 39.8 ps SS; SRAM lead 34.4 to 51.9 ps; power 80.4 mW; LEF and pin order equal to release 1.1's; models 0.9 ps with margins"
+r37,f43819f,12,"dba_compact_eco3: ECO 3 with served overdue cross-sides, built from synthesis with dba_compact's settings plus the stage 1 channel, evened leaves and SRAM taps chosen after the evening, aimed at 25 ps (the fourth build); whole signoff with --record; project scripts; handoff (working copy)",81.4,0,7.4,0,0,74188,11322,"SIGNOFF PASS 28 checks; mutants 30/30 and 20/20; clk skew 35.1 ps SS (listed miss cured); SRAM lead 28.3 to 61.2 ps; power 73.7 mW; spares equal to dba_compact's; LEF and pin order equal to dba_compact's; models 0.6 ps with 1 ps hold margin"
+r37,f43819f,12,"dba_compact_lp_eco3: ECO 3 with served overdue cross-sides, built from synthesis with dba_compact_lp's flow, SRAM taps aimed at 8 ps; whole signoff with --record; project scripts; handoff (working copy)",57.3,0,8.7,0,0,73287,11283,"SIGNOFF PASS 28 checks; power 56.0 mW (limit 66.6); mutants 29/30 (walk_grant power-only) and 20/20; clk skew 26.4 ps SS; SRAM lead 21.4 to 58.4 ps; macro gates 8/8; spares equal to dba_compact's; LEF and pin order equal to dba_compact's"

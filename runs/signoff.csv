@@ -59,21 +59,6 @@ dba_1200_eco2,setup_slack_ns,0.023388
 dba_1200_eco2,synth_cells,65218
 dba_1200_eco2,timed_endpoints,70752
 dba_1200_eco2,wire_length_um,632469
-dba_1200_eco3,bench_side_rebuild_cycles,64
-dba_1200_eco3,bench_update_latency_cycles,90
-dba_1200_eco3,cell_area_um2,11323.4
-dba_1200_eco3,core_area_um2,43726.5
-dba_1200_eco3,die_area_um2,46063.1
-dba_1200_eco3,excepted_endpoints,2012
-dba_1200_eco3,exceptions,29
-dba_1200_eco3,hold_slack_ns,0.008255
-dba_1200_eco3,max_delays_ns,10.75
-dba_1200_eco3,period_ns,0.833
-dba_1200_eco3,power_mw,79.8626
-dba_1200_eco3,setup_slack_ns,0.048488
-dba_1200_eco3,synth_cells,65567
-dba_1200_eco3,timed_endpoints,70951
-dba_1200_eco3,wire_length_um,618591
 dba_compact,bench_side_rebuild_cycles,64
 dba_compact,bench_update_latency_cycles,90
 dba_compact,cell_area_um2,11212.4
@@ -91,19 +76,19 @@ dba_compact,timed_endpoints,70737
 dba_compact,wire_length_um,631622
 dba_compact_eco3,bench_side_rebuild_cycles,64
 dba_compact_eco3,bench_update_latency_cycles,90
-dba_compact_eco3,cell_area_um2,11243.8
+dba_compact_eco3,cell_area_um2,11321.5
 dba_compact_eco3,core_area_um2,36627.9
 dba_compact_eco3,die_area_um2,38737.6
 dba_compact_eco3,excepted_endpoints,2012
 dba_compact_eco3,exceptions,29
-dba_compact_eco3,hold_slack_ns,0.008076
+dba_compact_eco3,hold_slack_ns,0.007447
 dba_compact_eco3,max_delays_ns,10.75
 dba_compact_eco3,period_ns,0.943
-dba_compact_eco3,power_mw,73.9193
-dba_compact_eco3,setup_slack_ns,0.083718
-dba_compact_eco3,synth_cells,63959
-dba_compact_eco3,timed_endpoints,71167
-dba_compact_eco3,wire_length_um,630299
+dba_compact_eco3,power_mw,73.7403
+dba_compact_eco3,setup_slack_ns,0.081398
+dba_compact_eco3,synth_cells,64257
+dba_compact_eco3,timed_endpoints,71112
+dba_compact_eco3,wire_length_um,643350
 dba_compact_lp,bench_side_rebuild_cycles,64
 dba_compact_lp,bench_update_latency_cycles,90
 dba_compact_lp,cell_area_um2,11255.9
@@ -121,19 +106,19 @@ dba_compact_lp,timed_endpoints,70753
 dba_compact_lp,wire_length_um,620726
 dba_compact_lp_eco3,bench_side_rebuild_cycles,64
 dba_compact_lp_eco3,bench_update_latency_cycles,90
-dba_compact_lp_eco3,cell_area_um2,11285.6
+dba_compact_lp_eco3,cell_area_um2,11283
 dba_compact_lp_eco3,core_area_um2,36627.9
 dba_compact_lp_eco3,die_area_um2,38737.6
 dba_compact_lp_eco3,excepted_endpoints,2012
 dba_compact_lp_eco3,exceptions,29
-dba_compact_lp_eco3,hold_slack_ns,0.008886
+dba_compact_lp_eco3,hold_slack_ns,0.008728
 dba_compact_lp_eco3,max_delays_ns,10.75
 dba_compact_lp_eco3,period_ns,0.943
-dba_compact_lp_eco3,power_mw,55.7362
-dba_compact_lp_eco3,setup_slack_ns,0.055519
-dba_compact_lp_eco3,synth_cells,63894
-dba_compact_lp_eco3,timed_endpoints,71183
-dba_compact_lp_eco3,wire_length_um,629733
+dba_compact_lp_eco3,power_mw,56.0362
+dba_compact_lp_eco3,setup_slack_ns,0.057304
+dba_compact_lp_eco3,synth_cells,63925
+dba_compact_lp_eco3,timed_endpoints,71128
+dba_compact_lp_eco3,wire_length_um,623057
 dba_eco1,bench_side_rebuild_cycles,64
 dba_eco1,bench_update_latency_cycles,90
 dba_eco1,cell_area_um2,11105.5
@@ -166,16 +151,16 @@ dba_eco2,timed_endpoints,70734
 dba_eco2,wire_length_um,633982
 dba_eco3,bench_side_rebuild_cycles,64
 dba_eco3,bench_update_latency_cycles,90
-dba_eco3,cell_area_um2,11159.8
+dba_eco3,cell_area_um2,11178.2
 dba_eco3,core_area_um2,43726.5
 dba_eco3,die_area_um2,46063.1
 dba_eco3,excepted_endpoints,2012
 dba_eco3,exceptions,29
-dba_eco3,hold_slack_ns,0.007453
+dba_eco3,hold_slack_ns,0.009913
 dba_eco3,max_delays_ns,10.75
 dba_eco3,period_ns,0.943
-dba_eco3,power_mw,73.3768
-dba_eco3,setup_slack_ns,0.080679
-dba_eco3,synth_cells,63959
-dba_eco3,timed_endpoints,70951
-dba_eco3,wire_length_um,625849
+dba_eco3,power_mw,74.203
+dba_eco3,setup_slack_ns,0.093388
+dba_eco3,synth_cells,64257
+dba_eco3,timed_endpoints,70896
+dba_eco3,wire_length_um,616556

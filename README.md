@@ -18,8 +18,9 @@ revision's function built again from synthesis for a second chip, in a
 `dba_compact_lp` is its low-power revision for that chip: the same function,
 outline, pins and spare stock, with each SRAM macro's clock gated by the
 macro's own select, leakage recovered after routing and the clock tree
-evened, at 55.8 mW on the workload against 74.0 mW. ECO 3 keeps a cross
-walked while its legs are rebuilt back to back (`ID` still 0x0DBA0003). It
+evened, at 55.8 mW on the workload against 74.0 mW. ECO 3 walks every
+enabled cross within a stated bound, however often its legs are rebuilt and
+whatever the other crosses do (`ID` still 0x0DBA0003). It
 goes into every layout that ships, each built again from synthesis with the
 flow, settings, outline and pins of the layout that it replaces:
 `dba_eco3` and `dba_1200_eco3` for the grades' ECO 2 revisions,
@@ -31,7 +32,7 @@ flow, settings, outline and pins of the layout that it replaces:
 
 | `dba_eco3`, 262.872 x 175.230 um, ECO 3 | `dba_compact_lp_eco3`, 220.050 x 176.040 um, ECO 3 |
 |---|---|
-| ![routed layout of dba_eco3 (R36)](runs/r36-eco3-final.png) | ![routed layout of dba_compact_lp_eco3 (R36)](runs/r36-lp-eco3-final.png) |
+| ![routed layout of dba_eco3 (R37)](runs/r37-eco3-final.png) | ![routed layout of dba_compact_lp_eco3 (R37)](runs/r37-lp-eco3-final.png) |
 
 **Release 1.5 is commit `abfff3e`** (release 1.4 was `000b6c5`). From a
 clean checkout with an empty `build/`, `make signoff SIGNOFF_ARGS=--release`
@@ -48,24 +49,35 @@ Release 1.5 keeps one listed miss: `dba_compact`'s released `clk` skew of
 44.6 ps at SS (see *Known weaknesses*).
 
 **ECO 3 is signed off configuration by configuration, not yet by a
-release run.** Each of `dba_eco3`, `dba_1200_eco3`, `dba_compact_eco3` and
-`dba_compact_lp_eco3` was built from an empty `build/` and judged alone by a
-whole `make CONFIG=... signoff-config SIGNOFF_ARGS=--record` on the bench of
-`f82fcf1`, with SIGNOFF PASS, and `make CONFIG=... handoff-config` passed for
-each (R36). The sign-off figures are in `runs/signoff.csv`. Release 1.5's
-eight configurations were not judged again. `dba_compact_eco3` keeps its
-`clk` skew of 40.7 ps at SS as a listed miss, as `dba_compact` does.
+release run, and `dba_1200_eco3` is not signed off.** Each of `dba_eco3`,
+`dba_1200_eco3`, `dba_compact_eco3` and `dba_compact_lp_eco3` was built
+again from synthesis with the served walks and judged alone by a whole
+`make CONFIG=... signoff-config SIGNOFF_ARGS=--record` at `f43819f`.
+`dba_eco3`, `dba_compact_eco3` and `dba_compact_lp_eco3` ended SIGNOFF PASS.
+`dba_1200_eco3` ended SIGNOFF FAIL on the goal `bench_side_rebuild_cycles`,
+64.15 against at most 64, with its 27 other checks passed (see *Known
+weaknesses*). `make CONFIG=... handoff-config` passed for all four (R37). The sign-off figures are
+in `runs/signoff.csv`. Release 1.5's eight configurations were not judged
+again; `dba`, `dba_1200`, `dba_compact` and `dba_compact_lp` were built
+again with the changed tree step and equal their digests. `dba_compact_eco3`
+now meets the 40 ps `clk` skew (35.1 ps at SS).
 
 Since release 1.5 (`abfff3e`):
 
-- ECO 3: a dirty cross-side that could not be walked for 64 to 128 cycles
-  holds its legs' next rebuilds until its walk starts
+- ECO 3: a cross-side left dirty for 64 to 128 cycles is overdue, and
+  overdue cross-sides are served one at a time, round-robin. The one served
+  holds its legs' next rebuilds, goes ahead of every other walk of its side,
+  and lets the other side walk only while it cannot start
   (`eco/eco3_rtl.patch`). With `pub_ready` high and no other cross-side
   dirty, a cross is walked within 256 cycles of a leg's rewrite and its
   message follows the leg book's within 384 cycles, however often the leg
-  is rebuilt. The interface specification states the bounds, and the
-  bench's `cross_busy_legs` and `cross_busy_sides` (`eco/eco3_tb.patch`)
-  check the message bound on every cross-side.
+  is rebuilt; with `m` other cross-sides enabled, within
+  128 + (`m` + 1) x `W` and 144 + (`m` + 2) x `W` cycles, `W` =
+  8 x `DEPTH` + 144. The interface specification states the bounds. The
+  bench's `cross_busy_legs`, `cross_busy_sides` and `cross_busy_pair`
+  (`eco/eco3_tb.patch`) check the message bounds, and `make
+  eco3-walk-bound` checks both walk-start bounds on every bench run at
+  `DEPTH` 12 and on the cross runs and the workload at `DEPTH` 16.
 - The four ECO 3 layouts, each with its configuration (`signoff/*_eco3.toml`
   with the locked limits of the layout that it replaces) and build folder;
   `make eco3-src` and `make lp3-src` write their sources.
@@ -74,7 +86,12 @@ Since release 1.5 (`abfff3e`):
   repository*); a grade's ECO 3 hand-off is held to release 1.1's pin order
   and LEF, and the derivatives' spares to `dba_compact`'s.
 - The grades' ECO 3 timing models carry 1 ps of margin on setup and
-  clock-to-output (`scripts/handoff_timing.py margin`).
+  clock-to-output, and `dba_compact_eco3`'s on hold
+  (`scripts/handoff_timing.py margin`).
+- `dba_compact_eco3` has the low-power revision's channel at stage 1's turn
+  and evened leaves, and its SRAM taps are chosen again after the evening
+  (`flow/settings_dba_compact_eco3.tcl`, `sram_retap_after_even` in
+  `flow/cts.tcl`); its `clk` skew is no longer a listed miss.
 
 Since release 1.4 (`000b6c5`):
 
@@ -123,32 +140,36 @@ Since release 1.4 (`000b6c5`):
 
 ## Targets and results
 
-The ECO 3 revisions' figures come from their own `--record` runs (R36).
-Each is held to the limits of the layout that it replaces.
+The ECO 3 revisions' figures come from their own `--record` judges (R37).
+Each is held to the limits of the layout that it replaces. `dba_1200_eco3`'s
+judge ended SIGNOFF FAIL on one goal, the bench's `side_rebuild_cycles`
+(see *Known weaknesses*); its other 27 checks passed, and its figures are in
+the run record, not in `runs/signoff.csv`.
 
 | target | limit | `dba_eco3` | `dba_1200_eco3` | `dba_compact_eco3` | `dba_compact_lp_eco3` | status |
 |---|---|---|---|---|---|---|
-| compute clock `clk`, setup at SS with 5% OCV and 28 ps uncertainty | 0.943 ns (0.833 ns for `dba_1200_eco3`), slack >= 0 | +80.7 ps | +48.5 ps | +83.7 ps | +55.5 ps | met |
-| hold at FF (SS, TT), 8 ps uncertainty | slack >= 0 | +7.5 ps (+21.7, +14.4) | +8.3 ps (+24.6, +16.3) | +8.1 ps (+23.8, +13.9) | +8.9 ps (+19.1, +12.5) | met |
+| compute clock `clk`, setup at SS with 5% OCV and 28 ps uncertainty | 0.943 ns (0.833 ns for `dba_1200_eco3`), slack >= 0 | +93.4 ps | +38.7 ps | +81.4 ps | +57.3 ps | met |
+| hold at FF (SS, TT), 8 ps uncertainty | slack >= 0 | +9.9 ps (+26.7, +16.3) | +9.3 ps (+24.4, +15.8) | +7.4 ps (+25.0, +16.5) | +8.7 ps (+21.3, +15.3) | met |
 | fabric clock `hclk` | 2.5 ns | no failing path | no failing path | no failing path | no failing path | met |
-| scan shift, both clocks | 10 ns | +5,677 ps setup, +7.5 ps hold | +5,694 ps, +8.3 ps | +5,327 ps, +8.1 ps | +5,152 ps, +8.9 ps | met |
-| throughput, `side_rebuild_cycles` / latency, `update_latency_cycles` | at most 64 / at most 96 | 64 / 90 | 64 / 90 | 64 / 90 | 64 / 90 | met |
-| cross message after a leg book, legs rebuilt back to back (ECO 3) | at most 384 cycles | `cross_busy_legs` and `cross_busy_sides` pass: longest 232 cycles over the 16 cross-sides, no early hold | the same | the same | the same | met |
-| outline and pins | the replaced layout's | 262.872 x 175.230 um, 46.1%; pin order and LEF (size, pins, layers) equal to release 1.1's | the same, 46.6% | 220.050 x 176.040 um, 55.1%; pin order and LEF equal to `dba_compact`'s | the same, 55.1% | met |
-| power on the workload at SS | `dba_compact_lp_eco3`: at most 66.6 mW | 73.4 mW | 79.9 mW | 73.9 mW | 55.7 mW | met |
-| SLVT share | at most 32% | 16.4% | 24.2% | 16.6% | 2.3% | met |
-| static IR drop per rail | at most 3% | 1.36% (8.5 mV) | 1.49% (9.4 mV) | 1.36% (8.5 mV) | 1.10% (6.9 mV) | met |
-| clock slew at register pins (TT) | at most 60 ps | 31.6 ps | 34.5 ps | 31.0 ps | 34.9 ps | met |
+| scan shift, both clocks | 10 ns | +5,311 ps setup, +9.9 ps hold | +5,295 ps, +9.3 ps | +5,333 ps, +7.4 ps | +5,366 ps, +8.7 ps | met |
+| throughput, `side_rebuild_cycles` / latency, `update_latency_cycles` | at most 64 / at most 96 | 64.00 / 90 | **64.15** / 90 | 64.00 / 90 | 64.00 / 90 | missed in `dba_1200_eco3`, open |
+| cross message after a leg book (ECO 3) | 384 cycles alone, 144 + (`m` + 2) x `W` with others | `cross_busy_legs`, `cross_busy_sides` and `cross_busy_pair` pass: longest 241 cycles (limit 864 in `cross_busy_pair`) | the same | the same | the same | met |
+| walk start after a rewrite (ECO 3, `make eco3-walk-bound`, RTL) | 256 cycles alone, 128 + (`m` + 1) x `W` with others | longest 197 alone, 583 with 15 others (limit 3,968) at `DEPTH` 12; 211 and 330 at 16 | the same RTL | the same RTL | the same RTL | met |
+| outline and pins | the replaced layout's | 262.872 x 175.230 um, 46.1%; pin order and LEF (size, pins, layers) equal to release 1.1's | the same, 46.5% | 220.050 x 176.040 um, 55.2%; pin order and LEF equal to `dba_compact`'s | the same, 55.1% | met |
+| power on the workload at SS | `dba_compact_lp_eco3`: at most 66.6 mW | 74.2 mW | 80.4 mW | 73.7 mW | 56.0 mW | met |
+| SLVT share | at most 32% | 20.9% | 25.6% | 16.1% | 2.5% | met |
+| static IR drop per rail | at most 3% | 1.36% (8.5 mV) | 1.45% (9.1 mV) | 1.34% (8.5 mV) | 1.21% (7.6 mV) | met |
+| clock slew at register pins (TT) | at most 60 ps | 31.6 ps | 30.0 ps | 35.8 ps | 34.7 ps | met |
 | routing, DRC, LVS | clean | 0 router markers, 0 DRC markers beyond stock, LVS pass | the same | the same | the same | met |
 | global-route overflow over the arrays and the pass bus | 0 before detailed routing | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | met |
-| clock skew at the registers, SS / FF (project target) | 40 ps | `clk` 38.2 / 28.5, `hclk` 3.5 / 4.6 ps | `clk` 34.6 / 27.6, `hclk` 4.8 / 4.1 ps | `clk` 40.7 / 31.8, `hclk` 9.9 / 7.7 ps | `clk` 28.4 / 22.4, `hclk` 6.9 / 4.4 ps | listed miss in `dba_compact_eco3` at SS, see below |
-| clock insertion at SS (project target) | a third of the period: 314 ps (278 ps) | `clk` 228.6, `hclk` 204.5 ps | 234.3, 215.4 ps | 229.6, 208.5 ps | 247.5, 205.8 ps | met |
-| SRAM clock lead on the registers at SS (project target) | 20 to 70 ps | 46.5 to 60.7 ps | 22.7 to 48.5 ps | 51.1 to 69.2 ps | 32.6 to 59.2 ps, at the gated macro pins | met |
+| clock skew at the registers, SS / FF (project target) | 40 ps | `clk` 32.8 / 22.3, `hclk` 4.5 / 5.7 ps | `clk` 39.8 / 27.7, `hclk` 4.8 / 5.4 ps | `clk` 35.1 / 25.4, `hclk` 5.1 / 4.0 ps | `clk` 26.4 / 26.4, `hclk` 5.8 / 5.9 ps | met |
+| clock insertion at SS (project target) | a third of the period: 314 ps (278 ps) | `clk` 242.5, `hclk` 214.4 ps | 231.2, 214.9 ps | 239.5, 210.3 ps | 246.0, 212.4 ps | met |
+| SRAM clock lead on the registers at SS (project target) | 20 to 70 ps | 36.7 to 47.2 ps | 34.4 to 51.9 ps | 28.3 to 61.2 ps | 21.4 to 58.4 ps, at the gated macro pins | met |
 | equivalence of the final netlist with its RTL (project target) | proved | 452 outputs and 984 SRAM pins, 0 undecided | the same | the same | the same, against the low-power RTL with ECO 3 | met |
 | macro clock gates (revision target) | each macro's own gate | no gates | no gates | no gates | 8 of 8 | met |
 | spare stock (derivative target) | `dba_compact`'s | no spares | no spares | 762 cells equal by name and kind; all free | the same | met |
-| timing models against flat timing (project target) | optimistic by at most 1 ps | 0.9 ps, with 1 ps of margin on setup and clock-to-output | 0.9 ps, the same margins | 0.8 ps | 0.2 ps, with 1 ps of margin on hold | met |
-| placed cells | ceiling 100,000 | 72,214 (63,959 synthesized) | 73,643 (65,567) | 73,404 (63,959) | 73,432 (63,894) | met |
+| timing models against flat timing (project target) | optimistic by at most 1 ps | 0.9 ps, with 1 ps of margin on setup and clock-to-output | 0.9 ps, the same margins | 0.6 ps, with 1 ps of margin on hold | 0.3 ps, with 1 ps of margin on hold | met |
+| placed cells | ceiling 100,000 | 71,855 (64,257 synthesized) | 73,281 (65,314) | 74,188 (64,257) | 73,287 (63,925) | met |
 | coverage | 90% lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | met |
 | mutants caught, default draw | 85% of 30, 70% of 20 in control | 100% and 100% | 100% and 100% | 100% and 100% | 96.7% (29 of 30, the power-only `walk_grant` survivor of `dba_compact_lp`) and 100% | met |
 
@@ -251,25 +272,38 @@ the whole die and reported no marker.
 
 ## Known weaknesses
 
-- Open: in `dba_compact_eco3` the skew of `clk` at the registers is 40.7 ps
-  at SS, over the 40 ps target (31.8 ps at FF). Built with
-  `dba_compact_lp`'s skew cures it met the skew (27.8 to 32.3 ps) in three
-  further builds, but then missed the SRAM clock lead (56.1 to 87.5 ps, or
-  19.7 to 36.0 ps, against 20 to 70 ps): the ungated SRAM buffers choose
-  among taps a tree level apart on the tree step's estimate, and the evened
-  leaves move the registers' mean 17 to 42 ps later, by more the higher the
-  buffers hang (R36). What is left to try is choosing the SRAM taps again
-  after the leaves are evened. The miss is listed in
-  `signoff/target_misses.csv`, so `make targets` prints it as MISS.
-- ECO 3's bounds (walk within 256 cycles, message within 384 cycles) are
-  derived and stated for a cross-side with no other cross-side dirty. With
-  several dirty, each walk taken first adds its own walk and message, and
-  no total bound is stated or tested. The bench checks the 384-cycle bound
-  and the hold's earliest start at the ports; the 256-cycle bound on the
-  walk's start is internal and no test or assertion checks it.
-- A held leg loses up to one rebuild (about 90 cycles) once in every 64 to
-  128 cycles that its cross waits, and the bench measures the rebuild rate
-  only on the workload, where it stays 64.
+- Open: `dba_1200_eco3` is not signed off. Its bench's workload run reads
+  `side_rebuild_cycles` 64.15 (the ask side's 49 book headers in the
+  measuring window span 7 cycles more than 48 x 64), against the goal of at
+  most 64; the other three ECO 3 layouts read 64.00, as every R36 layout did.
+  A monitor of the publisher and the scheduler (R37) showed that the ask
+  array started its rebuilds exactly 64 cycles apart in that window: book
+  headers wait behind cross messages by varying amounts, and the window's
+  last ask header waited 7 cycles more than its first. The same run also
+  showed one bid rebuild start 66 cycles after the one before, because that
+  bid book's message waited behind a side-1 book and a cross message, so its
+  result bank was released late. So a cross message can delay a rebuild
+  start, which the interface specification's 64-cycle rule does not allow
+  for. Not yet done: a publisher rule that keeps book messages, or the
+  release of their banks, from waiting behind cross messages in steady
+  state, and then the four layouts and judges again.
+- ECO 3's bounds for several dirty cross-sides are derived in the plan with
+  a margin, not reached: the longest wait that any run saw for a walk with
+  others enabled was 583 cycles against 3,968 (15 others, `DEPTH` 12), and
+  `cross_busy_pair` is the only test that drives two cross-sides dirty
+  together on purpose. The message bounds are checked at the ports only in
+  `cross_busy_legs`, `cross_busy_sides` and `cross_busy_pair`; the walk-start
+  bounds are checked by a monitor bound into the RTL, so only in RTL runs.
+- `cross_busy_pair` exposes the fault of the earlier ECO 3 revision only
+  with the ask beat 80 cycles after the bid beat at `DEPTH` 12 and 71 at
+  16; other lags tried showed no fault there, so a later change of the
+  design's timing may need new lags.
+- Serving holds a leg's rebuilds until its cross walks, at most two
+  pair-sides of a side at a time, each for at most `W` cycles; the bench
+  measures the rebuild rate only on the workload, where it stays 64. While
+  a cross-side is served, no other cross-side of its side is walked, so
+  under full load cross messages come in index order rather than as soon as
+  possible.
 - `ID` still reads 0x0DBA0003, so software cannot tell an ECO 3 layout from
   an ECO 2 one.
 - The grades' ECO 3 layouts have no spare cells (the grades' spares came
@@ -279,14 +313,17 @@ the whole die and reported no marker.
   RTL with ECO 3 is not proved against ECO 3's RTL. Each ECO 3 final netlist
   is proved against its own RTL, and both benches pass.
 - CI runs the ECO 3 configurations' lock, design and bench checks (with the
-  mutants in `dba_eco3`); their flows through placement are those of `dba`,
+  mutants in `dba_eco3`) and `make eco3-walk-bound`; their flows through
+  placement are those of `dba`,
   `dba_1200`, `dba_compact` and `dba_compact_lp` on the ECO 2 RTL. The ECO 3
   layouts, sign-offs and hand-offs run only in `make signoff` and `make
   handoff`, and no release run of the eight configurations has been made
   since release 1.5.
 - The grades' ECO 3 timing models carry 1 ps of margin on setup and
   clock-to-output: without it their FF models were up to 1.1 ps optimistic
-  (R36).
+  (R36). `dba_compact_eco3`'s carry 1 ps on hold, as `dba_compact_lp`'s do,
+  since without it they were 1.3 and 1.4 ps optimistic at `scan_in[15]`
+  (R37).
 - The release run judges one configuration at a time at 8 cores: each
   judge peaks at 20.5 to 26.2 GB (R33, R34, R36; `signoff/judge_memory.csv`),
   so no two fit the machine's 47 GB less 6 together, and the judging of the
@@ -472,13 +509,14 @@ them off; from the ECO 3 commits on they are not run.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model and script tests (the patched models' too), then three lanes side by side. One: the sign-off's lock, design, bench, coverage and mutant checks of `dba` and its flow through placement with its equivalence proof, early sign-off, floorplan check, scan shift simulation and four-state reset check, then lock, design and bench of `dba_1200_eco3`. Two: the same for `dba_1200` and `dba_compact` without coverage and mutants, then `dba_eco3`'s bench with its mutants. Three: the same for `dba_compact_lp`, then `make lp-equiv lp-gate-check`, its macro activity check with the bad copies (`make activity activity-mutant`), and lock, design and bench of `dba_compact_eco3` and `dba_compact_lp_eco3`. CI leaves out every routed layout: the grades' and the derivatives' routing, the recovery step, the whole sign-off, the hand-off and the review draws of mutants, which only `make signoff` and `make handoff` run |
+| `make ci` | the test command: model and script tests (the patched models' too), `make eco3-walk-bound`, then three lanes side by side. One: the sign-off's lock, design, bench, coverage and mutant checks of `dba` and its flow through placement with its equivalence proof, early sign-off, floorplan check, scan shift simulation and four-state reset check, then lock, design and bench of `dba_1200_eco3`. Two: the same for `dba_1200` and `dba_compact` without coverage and mutants, then `dba_eco3`'s bench with its mutants. Three: the same for `dba_compact_lp`, then `make lp-equiv lp-gate-check`, its macro activity check with the bad copies (`make activity activity-mutant`), and lock, design and bench of `dba_compact_eco3` and `dba_compact_lp_eco3`. CI leaves out every routed layout: the grades' and the derivatives' routing, the recovery step, the whole sign-off, the hand-off and the review draws of mutants, which only `make signoff` and `make handoff` run |
 | `make place` | synthesis, floorplan, power grid, scan swap, placement and chain stitching into `build/dba/` |
 | `make cts route finish gds` | clock trees, routing, fill and the GDS |
 | `make signoff` | eight configurations, `dba`, `dba_1200`, `dba_compact`, `dba_compact_lp` and their ECO 3 revisions (`SIGNOFF_CONFIGS` picks others): first every layout, two chains side by side (`LAYOUT_JOBS`, 2), and each released layout compared with its digest in `signoff/released_defs.csv`; then the judges, each at `SIGNOFF_THREADS` (8) cores, largest first and side by side (at most `SIGNOFF_JOBS`, 2) only while their measured peaks in `signoff/judge_memory.csv` fit the memory less `SIGNOFF_RESERVE_GB` (6). Each runs the sign-off command (`SIGNOFF_ARGS=--release` for the release bars, `--record` to write `runs/signoff.csv`) and on the final layout the scan shift, four-state, equivalence and targets scripts and the picture, and for the derivatives the power table, unit rooms and spare stock (and the macro gate check for `dba_compact_lp`). Each judge's log goes to `build/signoff-CONFIG.log` and its peak memory to `build/signoff-memory.csv` |
 | `make signoff-config` | the same for `CONFIG` alone |
 | `make handoff` | the views of `dba_compact`, `dba_compact_lp` and the four ECO 3 revisions (`HANDOFF_CONFIGS` picks others), two at a time, after the views that they are compared with: GDS, LEF, netlist, SPEF, Liberty at SS and FF, SDCs per mode and corner, pin order and a figures file, with their checks; a grade's ECO 3 revision's pin order and LEF (size, pins, layers) must equal release 1.1's, and the pin order and LEF of `dba_compact_lp` and of the derivatives' ECO 3 revisions `dba_compact`'s |
 | `make handoff-config` | the same for `CONFIG` alone |
+| `make eco3-walk-bound` | ECO 3's walk-start bounds: every run of the ECO 3 bench at `DEPTH` 12, and `cross_busy_pair`, the cross runs and the workload at `DEPTH` 16 (`-DDBA_TB_DEPTH=16`), in the simulator with the monitor `eco/eco3_walk_bound.sv` bound into the RTL; it fails on a violation, a failing run or a missing summary (`scripts/walk_bound_check.py`, logs in `build/eco3-walk-bound/`) |
 | `make eco1-src`, `make eco2-src`, `make lp-src`, `make eco3-src`, `make lp3-src` | the patched copies of the RTL, bench, model and tests in `build/eco1/src/` (ECO 1's patches), `build/eco2/src/` (ECO 1's, then ECO 2's), `build/lp/src/` (those, then `eco/lp_rtl.patch`), `build/eco3/src/` (ECO 2's copy, then `eco/eco3_*.patch`) and `build/lp3/src/` (the low-power copy, then ECO 3's), each written under a lock, so makes side by side are safe |
 | `make lp-equiv`, `make lp-gate-check` | the low-power RTL's synthesis proved against ECO 2's RTL (macro clock pins tied) and its own, and each macro's gate checked (`LP_NETLIST=...` for another netlist) |
 | `make CONFIG=... activity`, `make CONFIG=... activity-mutant` | every run of the configuration's bench with a check of our own that each book and synthetic-ladder macro is selected only when its unit asks (`tb/activity/`); the second runs it on two bad copies of the RTL, the book memory's survivor of the mutant draw and a synthetic macro selected on every read, and passes only when both are caught. `make signoff-config` runs the first for each configuration |
