@@ -525,15 +525,29 @@ dirty bit is set, with ``pub_ready`` high and no other cross-side dirty:
      - 208 + ``DEPTH``, 220 at ``DEPTH`` 12 and 224 at 16
 
 The interface specification gives 256 cycles. Its side is free by the walk,
-because the cross-side's own earlier message left within about 120 cycles of
-its walk, and the bit is set at least 76 + ``DEPTH`` cycles after that walk
-started. The walk then reads for at most 3 x ``DEPTH`` + 2 cycles, its
-pipeline ends within 8 more, and the message waits behind the message in
-progress and at most two books (`Publisher`_), so its header moves within
-6 x ``DEPTH`` + 19 cycles of the walk start. A book's header moves about 6
-cycles before its ``book_done``, which gives at most 316 cycles from the leg
-book's header to the cross message's header at ``DEPTH`` 12 and 346 at 16,
-inside the 384 of the specification.
+because the cross-side's own earlier message left within 180 cycles of its
+walk (the waits below), and the bit is set at least 76 + ``DEPTH`` cycles
+after that walk started. The walk then reads for at most 3 x ``DEPTH`` + 2
+cycles and its pipeline ends within 8 more. At ``DEPTH`` 13 to 16 the
+message waits behind the message in progress and at most two books
+(`Publisher`_), so its header moves within 6 x ``DEPTH`` + 19 cycles of the
+walk start. A book's header moves about 6 cycles before its ``book_done``,
+which gives at most 346 cycles from the leg book's header to the cross
+message's header at ``DEPTH`` 16, inside the 384 of the specification.
+
+At ``DEPTH`` 12 the publisher's look-ahead can keep the message waiting with
+the stream idle, but only until a book that it would delay has gone, and
+once two books have gone it goes next. With ``m`` at most 23 levels (26
+cycles of the publisher), the wait from the message turning pending to its
+header is at most: the book in progress (9 cycles), an idle wait of at most
+``m`` + 1 = 24 cycles for the header that stopped it, that book (10), a
+second idle wait (24), the second book (10), one cross message of the other
+side that waited as long and goes first at equal counts (26), and 2 cycles
+from the take to the header: 105 cycles, against 45 without the look-ahead.
+A cross message of the other side in progress at the start (26) takes the
+place of the first book and of that last message, which gives 96. So the
+header moves within 6 x ``DEPTH`` + 79 = 151 cycles of the walk start, and
+at most 376 cycles after the leg book's header, inside the 384.
 
 With ``m`` other cross-sides enabled, a cross-side ``k`` becomes overdue at
 ``T`` <= ``t`` + 128 and stays overdue until it is served. Each serve takes
@@ -553,16 +567,19 @@ walk of the other side may come on top:
   message then waits behind the message in progress (a book of
   ``DEPTH`` / 2 + 3 beats, or a cross message of the other side of at most
   34), at most two books and at most one cross message of the other side,
-  since the publisher alternates sides, and it has at most 34 beats itself.
-  With a few cycles between messages and three for the pick, the side is
-  free within 3 x ``DEPTH`` + 10 + 3 x (``DEPTH`` / 2 + 3) + 68 + 16 + 3
-  cycles, 160 at ``DEPTH`` 12 and 178 at 16.
+  since the publisher alternates sides at equal book counts, and it has at
+  most 34 beats itself. With a few cycles between messages and three for the
+  pick, the side is free within 3 x ``DEPTH`` + 10 + 3 x (``DEPTH`` / 2 + 3)
+  + 68 + 16 + 3 cycles, 178 at ``DEPTH`` 16. At ``DEPTH`` 12, with the
+  look-ahead's idle waits, the message is taken within 103 cycles of its
+  pipeline's end (above) and takes at most 26 cycles itself, so the side is
+  free within 46 + 103 + 26 + 3 = 178 cycles.
 - A walk of the other side, picked in a cycle in which the served one was no
   candidate, may still run when it becomes one, for at most
   3 x ``DEPTH`` + 10 cycles and two more for the pick. There is only one,
   because from then on the served one is the only cross-side picked.
 
-That is at most 208 cycles at ``DEPTH`` 12 and 238 at 16. The specification's
+That is at most 226 cycles at ``DEPTH`` 12 and 238 at 16. The specification's
 ``W`` = 8 x ``DEPTH`` + 144 (240 and 272) covers it with a margin for the
 gaps between messages. A walk may be running at ``T``, and the first serve
 comes at most ``W`` after that walk's start, so ``k``'s walk starts within
@@ -574,9 +591,9 @@ cycles after the leg book's header, which gives the specification's
 Only the served cross-side holds, so at most two pair-sides are held at a
 time, each for at most ``W`` cycles. The array meanwhile rebuilds the other
 dirty pair-sides of its side, so its rate holds unless every dirty pair-side
-of the side is a held leg. In the workload run, with every pair-side dirty,
-the arrays started a rebuild every 64 cycles and the book headers left 64.00
-cycles apart (R37).
+of the side is a held leg. In the workload run at ``DEPTH`` 12, with every
+pair-side dirty, the arrays started a rebuild every 64 cycles and the book
+headers left 64.00 cycles apart at both clock periods (R38).
 
 A walk reads both legs' words from the side's book memory with two words of
 read-ahead per leg, so the merge never waits on the memory. It merges the legs
@@ -641,6 +658,31 @@ most four, one per bank. Book messages go first, but a cross message that
 waits at a message boundary goes after at most two books (DR-14). Once a
 header has moved, ``pub_valid`` stays high until the message's last beat has
 moved.
+
+A book message frees its result bank when its second trailer beat is loaded,
+and the next rebuild into that bank starts 128 cycles after the last one. At
+``DEPTH`` 12 the book swept second has about 16 cycles to spare, so a cross
+message in progress when its header comes (up to 26 cycles) could hold it
+back long enough to delay the next rebuild, and any such wait moves that
+book's header, which the bench's spacing figure reads.
+So at ``DEPTH`` 12 a cross message is taken, with no book queued, only if it
+ends before the next header comes: ``header_eta`` counts the cycles to the
+next ``header_valid`` from the sweep's step and pending fills and from each
+array's count-down to its fill (``fill_eta``: 62 + 4 - ``count`` while it
+reads, then the four-stage ladder pipeline), and a message of ``m`` levels
+fits if ``header_eta`` is at least ``m`` + 2. The count-down is exact while
+the arrays run and never above the truth, which three assertions check in
+every simulation (``fill_eta_exact``, ``header_eta_late`` and
+``header_eta_step``). A cross message that has waited behind two books goes
+next whatever the look-ahead says, and of two sides due the one that has
+waited behind more books goes first, alternating at equal counts. In the
+steady state the two books of each 64-cycle frame come ``DEPTH`` + 9 cycles
+apart, and the cross messages go in the 34 cycles after the second; a
+message that lost that space to the other side's and then waited behind the
+first book of the next frame delays the second by up to 14 cycles, which
+the bank's spare cycles absorb. At ``DEPTH`` 13 to 16 the look-ahead is left
+out, because a cross of up to 31 levels could then wait idle long enough to
+break the 384-cycle bound of `Cross unit`_.
 
 A book message is read from its result bank (body) and from the sweep
 (trailer). A cross message is read from the synthetic memory with read-ahead,
@@ -1925,7 +1967,9 @@ low-power patch in ``build/lp3/src/``. The logic is the age, the serve and
 the leg hold of `Cross unit`_ and the scheduler's pass-over of held
 pair-sides (`Scheduler`_): 75 registers (the 6-bit tick, 16 two-bit ages, the
 serve's valid bit and 4-bit index, and 32 hold bits) and their cones, about
-1% of the cells.
+1% of the cells. The publisher's look-ahead (`Publisher`_) adds 26 registers
+(two four-stage fill tails, two fit bits and the two 8-bit pending sets) and
+the count-down adders.
 
 Each layout is built again from synthesis, with the flow and settings of the
 layout that it replaces: ``dba_eco3`` as ``dba``, ``dba_1200_eco3`` as
@@ -1988,13 +2032,14 @@ cross 0 bid every 64 cycles, then both legs in turn every 150 cycles),
 back), which also fails when a rebuild that is due within 64 cycles of the
 cross-side turning dirty is held, and ``cross_busy_pair`` (cross 0 bid and
 cross 1 ask dirty together, at each of the 64 start edges). The longest
-delay from a leg book's header to the cross message's was 238 cycles at
-``DEPTH`` 12, inside the 316 derived above for a lone cross-side and the 864
-for two. ``make eco3-walk-bound`` binds a monitor of both walk-start bounds
-into the RTL over every bench run at ``DEPTH`` 12 and the cross runs and the
-workload at ``DEPTH`` 16. The longest lone wait was 197 cycles at 12 and 211
-at 16, against 256, and the longest with others enabled 583 cycles against
-3,968 (R37). The grades' ECO 3 timing models carry 1 ps of margin on setup
+delay from a leg book's header to the cross message's was 239 cycles at
+``DEPTH`` 12 (``cross_busy_pair``; 233 in the lone runs), inside the 376
+derived above for a lone cross-side and the 864 for two, and 257 (lone) and
+247 (two) at ``DEPTH`` 16. ``make eco3-walk-bound`` binds a monitor of both
+walk-start bounds into the RTL over every bench run at ``DEPTH`` 12 and the
+cross runs and the workload at ``DEPTH`` 16. The longest lone wait was 197
+cycles at 12 and 211 at 16, against 256, and the longest with others enabled
+735 cycles against 3,968 (R38). The grades' ECO 3 timing models carry 1 ps of margin on setup
 and clock-to-output, since their FF models were up to 1.1 ps optimistic
 without it. Each ECO 3 configuration was signed off alone (R37); the README
 gives the figures.
