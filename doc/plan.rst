@@ -467,8 +467,9 @@ The cross unit keeps 16 dirty bits, one per cross-side (``s * 8 + c``). On
 B is the book's pair. On ``cfg_applied`` it sets both sides of each cross whose
 legs or enable changed (DR-5).
 
-It takes a dirty cross-side round-robin, when neither leg is ``side_busy`` and
-its side is free of the publisher (see `Synthetic memory`_). The dirty bit
+It takes a dirty cross-side round-robin, when neither leg is ``side_busy``,
+no cross message of either side waits for the publisher, and no message of
+its side is being sent (see `Synthetic memory`_ and `Publisher`_). The dirty bit
 clears when the walk starts, and the walk takes leg A, leg B, the enable and
 ``PUBLISH_CROSSES`` at that moment. A disabled cross has its bit cleared and
 gets no walk and no message, and its count stays as it was.
@@ -524,10 +525,10 @@ dirty bit is set, with ``pub_ready`` high and no other cross-side dirty:
    * - ``leg_busy_q``, the pick and the walk start
      - 208 + ``DEPTH``, 220 at ``DEPTH`` 12 and 224 at 16
 
-The interface specification gives 256 cycles. Its side is free by the walk,
-because the cross-side's own earlier message left within 180 cycles of its
-walk (the waits below), and the bit is set at least 76 + ``DEPTH`` cycles
-after that walk started. The walk then reads for at most 3 x ``DEPTH`` + 2
+The interface specification gives 256 cycles. No cross message waits by
+then, because each leaves within 160 cycles of its walk's start (the waits
+below), every other walk started before ``t``, and the cross-side's own
+earlier walk at least 76 + ``DEPTH`` cycles before ``t``. The walk then reads for at most 3 x ``DEPTH`` + 2
 cycles and its pipeline ends within 8 more. At ``DEPTH`` 13 to 16 the
 message waits behind the message in progress and at most two books
 (`Publisher`_), so its header moves within 6 x ``DEPTH`` + 19 cycles of the
@@ -537,17 +538,15 @@ message's header at ``DEPTH`` 16, inside the 384 of the specification.
 
 At ``DEPTH`` 12 the publisher's look-ahead can keep the message waiting with
 the stream idle, but only until a book that it would delay has gone, and
-once two books have gone it goes next. With ``m`` at most 23 levels (26
-cycles of the publisher), the wait from the message turning pending to its
+once two books have gone it goes next. It is the only cross message waiting,
+and none is in progress, since its walk took longer than any message. With
+``m`` at most 23 levels, the wait from the message turning pending to its
 header is at most: the book in progress (9 cycles), an idle wait of at most
 ``m`` + 1 = 24 cycles for the header that stopped it, that book (10), a
-second idle wait (24), the second book (10), one cross message of the other
-side that waited as long and goes first at equal counts (26), and 2 cycles
-from the take to the header: 105 cycles, against 45 without the look-ahead.
-A cross message of the other side in progress at the start (26) takes the
-place of the first book and of that last message, which gives 96. So the
-header moves within 6 x ``DEPTH`` + 79 = 151 cycles of the walk start, and
-at most 376 cycles after the leg book's header, inside the 384.
+second idle wait (24), the second book (10), and 2 cycles from the take to
+the header: 79 cycles, against 45 without the look-ahead. So the header
+moves within 46 + 79 = 125 cycles of the walk start, and at most 350 cycles
+after the leg book's header, inside the 384.
 
 With ``m`` other cross-sides enabled, a cross-side ``k`` becomes overdue at
 ``T`` <= ``t`` + 128 and stays overdue until it is served. Each serve takes
@@ -561,25 +560,22 @@ walk of the other side may come on top:
   the hold is registered a cycle later, and a rebuild in flight ends
   76 + ``DEPTH`` cycles after that (the table above), so the walk can start
   80 + ``DEPTH`` cycles after the walk before.
-- Its side. A message of its side that still waits comes from the walk before
-  it or an earlier one, because no walk of its side starts while it is
-  served. That walk's pipeline ends within 3 x ``DEPTH`` + 10 cycles. Its
-  message then waits behind the message in progress (a book of
-  ``DEPTH`` / 2 + 3 beats, or a cross message of the other side of at most
-  34), at most two books and at most one cross message of the other side,
-  since the publisher alternates sides at equal book counts, and it has at
-  most 34 beats itself. With a few cycles between messages and three for the
-  pick, the side is free within 3 x ``DEPTH`` + 10 + 3 x (``DEPTH`` / 2 + 3)
-  + 68 + 16 + 3 cycles, 178 at ``DEPTH`` 16. At ``DEPTH`` 12, with the
-  look-ahead's idle waits, the message is taken within 103 cycles of its
-  pipeline's end (above) and takes at most 26 cycles itself, so the side is
-  free within 46 + 103 + 26 + 3 = 178 cycles.
+- The publisher. A cross message that still waits comes from the walk
+  before it, since no walk starts while one waits. That walk's pipeline ends
+  within 3 x ``DEPTH`` + 10 cycles. Its message then waits behind the book
+  in progress and at most two books, and it has at most 34 beats itself.
+  With a few cycles between messages and three for the pick, the walk can
+  start within 3 x ``DEPTH`` + 10 + 3 x (``DEPTH`` / 2 + 3) + 34 + 16 + 3
+  cycles, 144 at ``DEPTH`` 16. At ``DEPTH`` 12, with the look-ahead's idle
+  waits, the message is taken within 77 cycles of its pipeline's end (above)
+  and takes at most 26 cycles itself, so the walk can start within
+  46 + 77 + 26 + 3 = 152 cycles.
 - A walk of the other side, picked in a cycle in which the served one was no
   candidate, may still run when it becomes one, for at most
   3 x ``DEPTH`` + 10 cycles and two more for the pick. There is only one,
   because from then on the served one is the only cross-side picked.
 
-That is at most 226 cycles at ``DEPTH`` 12 and 238 at 16. The specification's
+That is at most 200 cycles at ``DEPTH`` 12 and 204 at 16. The specification's
 ``W`` = 8 x ``DEPTH`` + 144 (240 and 272) covers it with a margin for the
 gaps between messages. A walk may be running at ``T``, and the first serve
 comes at most ``W`` after that walk's start, so ``k``'s walk starts within
@@ -645,7 +641,9 @@ side. So the exclusion between walk and publisher holds for the whole side
 - No cross message of a side is taken while a walk of that side runs.
 
 The second rule holds by construction, because a walk sets its pending bit
-only after its last write. The earlier rule excluded only the same
+only after its last write. In ECO 3 no walk starts while a message of the
+other side is pending either, so at most one cross message waits at a time
+(`Publisher`_). The earlier rule excluded only the same
 cross-side, which let the publisher read cross 1 bid while a walk of cross 2
 bid wrote the same macro. The wider rule costs cross refresh time under load,
 and the rebuild rate is not affected.
@@ -675,14 +673,20 @@ the arrays run and never above the truth, which three assertions check in
 every simulation (``fill_eta_exact``, ``header_eta_late`` and
 ``header_eta_step``). A cross message that has waited behind two books goes
 next whatever the look-ahead says, and of two sides due the one that has
-waited behind more books goes first, alternating at equal counts. In the
-steady state the two books of each 64-cycle frame come ``DEPTH`` + 9 cycles
-apart, and the cross messages go in the 34 cycles after the second; a
-message that lost that space to the other side's and then waited behind the
-first book of the next frame delays the second by up to 14 cycles, which
-the bank's spare cycles absorb. At ``DEPTH`` 13 to 16 the look-ahead is left
-out, because a cross of up to 31 levels could then wait idle long enough to
-break the 384-cycle bound of `Cross unit`_.
+waited behind more books goes first, alternating at equal counts.
+
+In the steady state the two books of each 64-cycle frame come ``DEPTH`` + 9
+= 21 cycles apart, so the stream is free for 11 cycles between them and for
+34 after the second. Since no walk starts while a cross message waits, at
+most one waits. A message of up to 8 levels fits between the books, and any
+message of up to 23 levels (26 cycles) fits in the 34. One that turns
+pending too late for a space waits behind at most the two books before the
+next 34-cycle space, where it fits, so no book waits for it. Two waiting
+messages often would not both fit there, and the second would go after the
+next frame's first book and hold its second book back by up to 14 cycles,
+which is why no walk starts while one waits. At ``DEPTH`` 13 to 16 the
+look-ahead is left out, because a cross of up to 31 levels could then wait
+idle long enough to break the 384-cycle bound of `Cross unit`_.
 
 A book message is read from its result bank (body) and from the sweep
 (trailer). A cross message is read from the synthetic memory with read-ahead,

@@ -3,11 +3,13 @@ A dirty cross-side left unwalked across two age ticks (64 cycles apart) is
 overdue. Overdue cross-sides are served one at a time, round-robin. Until the
 one served is walked, it holds the rebuild starts of its legs' pair-sides
 (leg_hold), no other cross-side of its side is walked, and the other side is
-walked only while it can't be. At DEPTH 12 the publisher takes a cross message
-with no book queued only if, with pub_ready high, it ends before the next book
-header comes (header_eta, from the sweep and the scheduler's fill count-downs),
-so a cross message delays a book only once two books have gone ahead of it. Of
-two sides due, the one that has waited behind more books goes first.
+walked only while it can't be. No walk starts while a cross message waits for
+the publisher. At DEPTH 12 the publisher takes that message, with no book
+queued, only if with pub_ready high it ends before the next book header comes
+(header_eta, from the sweep and the scheduler's fill count-downs), and after
+two books it goes next. So books and rebuilds do not wait for cross messages
+in the steady state. Of two sides due, the one that has waited behind more
+books goes first.
 make eco3-src and lp3-src apply this with patch -p1 after the earlier patches.
 --- a/rtl/dba.sv
 +++ b/rtl/dba.sv
@@ -100,7 +102,20 @@ make eco3-src and lp3-src apply this with patch -p1 after the earlier patches.
      logic [1:0]  side_free;
      logic [15:0] after_pointer;
      logic [3:0]  first_any;
-@@ -114,17 +120,17 @@
+@@ -105,8 +111,10 @@
+         leg_busy_q <= leg_busy;
+     end
+ 
+-    assign side_free[0] = pending[7:0] == '0 && !cross_busy_side[0];
+-    assign side_free[1] = pending[15:8] == '0 && !cross_busy_side[1];
++    // No walk starts while a cross message of either side waits, so the
++    // publisher holds at most one and can always place it between books
++    assign side_free[0] = pending == '0 && !cross_busy_side[0];
++    assign side_free[1] = pending == '0 && !cross_busy_side[1];
+ 
+     always_comb begin
+         for (int k = 0; k < 16; k++) begin
+@@ -114,17 +122,17 @@
          end
      end
  
@@ -121,7 +136,7 @@ make eco3-src and lp3-src apply this with patch -p1 after the earlier patches.
                  first_after = 4'(i);
                  found_after = 1'b1;
              end
-@@ -138,7 +144,7 @@
+@@ -138,7 +146,7 @@
          if (!rst_n) begin
              pick_valid <= 1'b0;
          end else begin
@@ -130,7 +145,7 @@ make eco3-src and lp3-src apply this with patch -p1 after the earlier patches.
          end
      end
  
-@@ -168,6 +174,121 @@
+@@ -168,6 +176,121 @@
          end
      end
  
