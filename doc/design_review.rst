@@ -21,7 +21,12 @@ written it. LP-1 to LP-3 come from a review of the first plan of its
 low-power revision ``dba_compact_lp`` by a reviewer who read the
 requirements, the whole plan, ``dba_compact``'s limits, the kit's SRAM model
 and view, the sign-off's power rules and the released SRAM wrappers, memory
-units and clock gate.
+units and clock gate. E3-1 comes from a review of ECO 3 (the serving of
+overdue cross-sides and the publisher's look-ahead) by a reviewer who had not
+written it and read the README, the interface specification, the plan's
+sections on the scheduler, cross unit, publisher and ECO 3, and ECO 3's RTL,
+bench and monitor. The reviewer's scratch runs found no rebuild started late
+and no book held back by a cross message, and no broken message rule.
 
 The testbench runs named below are those of the top-level testbench. In every
 run an assertion checks on every cycle that the pass-through bus takes exactly
@@ -615,3 +620,32 @@ Derivative dba_compact
        skew was 43.0 ps, not the builder's 30.9 ps.
      - R31, R32: placed tree 19.8 ps, ``clk`` skew at SS 23.8 ps on the
        final layout.
+
+ECO 3
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - E3-1
+     - The plan's bound for a lone cross-side left out the sweep's wait for
+       the other side's book. A leg rebuild that starts just before the hold
+       can reach ``book_done`` up to ``DEPTH`` + 8 cycles later than the table
+       said, so the walk can start 234 cycles after the dirty bit at
+       ``DEPTH`` 12 (a scratch run with the legs of cross 0 bid updated every
+       56 to 90 cycles reached 233), not 220. The 256-cycle walk bound held,
+       but the plan's sum for the header bound no longer showed 384 with the
+       look-ahead's waits then allowed.
+     - medium
+     - The table and the serve's legs term count the sweep's wait (walk
+       start within 216 + 2 x ``DEPTH``, 240 and 248). No walk starts while a
+       cross message waits, so the publisher's wait is at most 79 cycles at
+       ``DEPTH`` 12 and the header bound comes to 365 and 343 cycles.
+     - R38: ``make eco3-walk-bound`` (lone walk starts at most 197 and 211
+       cycles in the bench runs) and the derivation in the plan.

@@ -500,10 +500,12 @@ starts after the hold falls still writes its first book word at least 66
 cycles after the leg check.
 
 Walks of the other side keep the walker busy while the served cross-side
-waits for its legs. A trial without them left the walker idle for up to a
-rebuild's length, and in the workload run the longest wait from a rewrite to
-the walk grew from 464 cycles, before serving, to about 770. With them it is
-387 cycles (``make eco3-walk-bound``, R37).
+waits for its legs. Without them the walker stood idle for up to a rebuild's
+length (R37). Since no walk starts while a cross message waits, walks also
+wait for the publisher, which places one cross message in each 64-cycle
+frame under full load, so in the workload run the longest wait from a
+rewrite to the walk is 1,100 cycles, against the 3,968 allowed with 15 other
+cross-sides enabled (``make eco3-walk-bound``, R38).
 
 The bound for a lone cross-side, counted from the cycle ``t`` in which the
 dirty bit is set, with ``pub_ready`` high and no other cross-side dirty:
@@ -519,11 +521,12 @@ dirty bit is set, with ``pub_ready`` high and no other cross-side dirty:
      - 129
    * - ``leg_hold`` registered; a leg rebuild may start up to this cycle
      - 130
-   * - that rebuild's ``book_done`` (start + 64 + ``DEPTH`` + 11) and
+   * - that rebuild's ``book_done`` (start + 64 + ``DEPTH`` + 11, and up to
+       ``DEPTH`` + 8 more while its sweep waits for the other side's) and
        ``side_busy`` low
-     - 206 + ``DEPTH``
+     - 214 + 2 x ``DEPTH``
    * - ``leg_busy_q``, the pick and the walk start
-     - 208 + ``DEPTH``, 220 at ``DEPTH`` 12 and 224 at 16
+     - 216 + 2 x ``DEPTH``, 240 at ``DEPTH`` 12 and 248 at 16
 
 The interface specification gives 256 cycles. No cross message waits by
 then, because each leaves within 160 cycles of its walk's start (the waits
@@ -531,10 +534,11 @@ below), every other walk started before ``t``, and the cross-side's own
 earlier walk at least 76 + ``DEPTH`` cycles before ``t``. The walk then reads for at most 3 x ``DEPTH`` + 2
 cycles and its pipeline ends within 8 more. At ``DEPTH`` 13 to 16 the
 message waits behind the message in progress and at most two books
-(`Publisher`_), so its header moves within 6 x ``DEPTH`` + 19 cycles of the
-walk start. A book's header moves about 6 cycles before its ``book_done``,
-which gives at most 346 cycles from the leg book's header to the cross
-message's header at ``DEPTH`` 16, inside the 384 of the specification.
+(`Publisher`_), so its header moves within 3 x ``DEPTH`` + 10 + 37 = 95
+cycles of the walk start at ``DEPTH`` 16. The leg book's header moves in the
+cycle ``t`` or later, which gives at most 343 cycles from the leg book's
+header to the cross message's header at ``DEPTH`` 16, inside the 384 of the
+specification.
 
 At ``DEPTH`` 12 the publisher's look-ahead can keep the message waiting with
 the stream idle, but only until a book that it would delay has gone, and
@@ -544,8 +548,8 @@ and none is in progress, since its walk took longer than any message. With
 header is at most: the book in progress (9 cycles), an idle wait of at most
 ``m`` + 1 = 24 cycles for the header that stopped it, that book (10), a
 second idle wait (24), the second book (10), and 2 cycles from the take to
-the header: 79 cycles, against 45 without the look-ahead. So the header
-moves within 46 + 79 = 125 cycles of the walk start, and at most 350 cycles
+the header: 79 cycles, against 31 without the look-ahead. So the header
+moves within 46 + 79 = 125 cycles of the walk start, and at most 365 cycles
 after the leg book's header, inside the 384.
 
 With ``m`` other cross-sides enabled, a cross-side ``k`` becomes overdue at
@@ -558,8 +562,9 @@ walk of the other side may come on top:
 
 - Its legs. The serve is taken in the cycle after the walk before it starts,
   the hold is registered a cycle later, and a rebuild in flight ends
-  76 + ``DEPTH`` cycles after that (the table above), so the walk can start
-  80 + ``DEPTH`` cycles after the walk before.
+  84 + 2 x ``DEPTH`` cycles after that (the table above), so the walk can
+  start 88 + 2 x ``DEPTH`` cycles after the walk before, 112 at ``DEPTH`` 12
+  and 120 at 16.
 - The publisher. A cross message that still waits comes from the walk
   before it, since no walk starts while one waits. That walk's pipeline ends
   within 3 x ``DEPTH`` + 10 cycles. Its message then waits behind the book
@@ -1973,7 +1978,8 @@ pair-sides (`Scheduler`_): 75 registers (the 6-bit tick, 16 two-bit ages, the
 serve's valid bit and 4-bit index, and 32 hold bits) and their cones, about
 1% of the cells. The publisher's look-ahead (`Publisher`_) adds 26 registers
 (two four-stage fill tails, two fit bits and the two 8-bit pending sets) and
-the count-down adders.
+the count-down adders, and the cross unit starts no walk while a cross
+message waits.
 
 Each layout is built again from synthesis, with the flow and settings of the
 layout that it replaces: ``dba_eco3`` as ``dba``, ``dba_1200_eco3`` as
