@@ -6,9 +6,12 @@ leg rebuild due within 64 cycles of the cross-side's mark is held.
 cross_busy_pair keeps cross 0 bid and cross 1 ask dirty together, at each of
 the 64 phases after a compute reset, and allows each leg book
 144 + 3 x W cycles, W = 8 x DEPTH + 144, as the bound for one other enabled
-cross-side. Defining DBA_TB_DEPTH builds the bench and the design at that
-DEPTH instead of 12. The README describes the tests. Apply with patch -p1 to a
-copy of the ECO 2 sources.
+cross-side. cross_busy_many enables crosses 1 to 5 and keeps their five ask
+cross-sides, then all ten, dirty together on legs rebuilt back to back, and
+allows each leg book 144 + 11 x W cycles, the bound for nine others. Defining
+DBA_TB_DEPTH builds the bench and the design at that DEPTH instead of 12. The
+README describes the tests. Apply with patch -p1 to a copy of the ECO 2
+sources.
 
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
@@ -22,7 +25,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  ECO 1 adds ``CONTROL.EXCLUDE`` in bits [15:8] and leaves the base runs
  otherwise unchanged. The model leaves the levels of every provider whose bit is
  set out of each book and reads ``CONTROL`` through the mask 0xFF03. Sign-off
-@@ -338,6 +338,70 @@
+@@ -338,6 +338,90 @@
         ends, clear it
       -
  
@@ -89,17 +92,36 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +       checks of ``cross_busy_legs`` apply. It prints the leg books, messages and
 +       longest delay of each cross-side in each scenario, then the worst
 +       delay and the violations over all 64
++   * - ``cross_busy_many``
++     - three scenarios, each after a compute reset and an APPLY that enables
++       crosses 1 to 5 with legs (9, 2), (9, 6), (2, 2), (2, 9) and (1, 2), so
++       ``m`` is 9 for each of the ten cross-sides. On each driven side,
++       pairs 1 and 6 get the sixteen levels above, pairs 2 and 9 get sixteen
++       levels just behind their first beats, and the block settles. Then
++       pairs 2 and 9 of each driven side get beats with a new best price in
++       turn, every pair-side one each 48 cycles, with the size taken from the
++       beat's count. Scenario 0 drives the ask side for 6,000 cycles, and
++       scenarios 1 and 2 drive both sides for 10,000 cycles. The first beat
++       moves on edge 1 + 64j, or 53 + 64j in scenario 2, for the first j
++       that falls after the fill, with edges counted as in
++       ``cross_busy_pair``. Every leg book of a driven cross-side needs a
++       message within 144 + 11 x W cycles of its header (2,784 at ``DEPTH``
++       12, 3,136 at 16), and the other checks of ``cross_busy_legs`` apply,
++       except that a cross-side whose leg books span S cycles needs at least
++       1 + S / (144 + 12 x W) messages, rounded down, since a message leads
++       a book that it reflects by less than W. It prints the leg books,
++       messages and longest delay of each cross-side, then the worst delay
++       of each scenario
 +
  Building
  --------
  
-@@ -348,6 +412,14 @@
+@@ -348,6 +432,13 @@
  simulator copies a task's body into every place that calls it. For the same
  reason each exclusion test is a process of its own, and their APPLY, register
  and reset steps go through one more. The ECO 2 tests share one process.
-+``cross_busy_legs``, ``cross_busy_sides`` and ``cross_busy_pair`` share one,
-+declared last, because a process declared earlier would change the random
-+seeds of the processes after it.
++The four ``cross_busy`` tests share one, declared last, because a process
++declared earlier would change the random seeds of the processes after it.
 +
 +The package sets ``DEPTH`` to 12, the design's default. With the macro
 +``DBA_TB_DEPTH`` defined (``-DDBA_TB_DEPTH=16``), the package and the design
@@ -108,14 +130,21 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  Known gaps
  ----------
-@@ -389,6 +461,14 @@
+@@ -389,6 +480,21 @@
    ``BUS_ERROR`` on the same edge, so a clear that is not qualified by the
    accept changes nothing at the ports while the set takes priority. The
    flag-kept checks of ``status_clear`` catch it only where the clear wins.
 +- ``cross_busy_sides`` drives every cross-side alone, with one leg rebuilt
-+  back to back. Other cross-sides dirty at the same time are driven only in
-+  ``cross_busy_pair``, two of them, so the bound for three or more is not
-+  checked.
++  back to back. Other cross-sides dirty at the same time are driven in
++  ``cross_busy_pair`` (two, ``m`` = 1) and ``cross_busy_many`` (five on one
++  side or ten on both, ``m`` = 9), so the bound is checked for those two
++  values of ``m`` only. With ``pub_ready`` high the walks of
++  ``cross_busy_many`` fall into a fixed order, and a cross-side is kept
++  waiting long enough to break the bound only at some phases of the beats.
++  An age that wraps from 3 to 0, which drops a waiting cross-side from the
++  overdue ones, was caught in scenario 1 or 2 at both depths, whether the
++  age of cross 4 ask alone or of every cross-side wraps, but in scenario 0
++  at neither.
 +  The 256-cycle bound on the start of the walk cannot be seen at the ports,
 +  so only the bound on the message is checked. A hold that comes early is
 +  seen only as the late third rebuild after a walk, and one that comes late
@@ -138,7 +167,7 @@ diff -ruN a/tb/dba_tb.sv b/tb/dba_tb.sv
          .clk           (clk),
          .rst_n         (rst_n),
          .hclk          (hclk),
-@@ -162,6 +166,26 @@
+@@ -162,6 +166,33 @@
  
      cross_seen_t pending_cross [$];
  
@@ -162,10 +191,17 @@ diff -ruN a/tb/dba_tb.sv b/tb/dba_tb.sv
 +    leg_book_t   pair_books [2][$];
 +    cross_seen_t pair_messages [2][$];
 +
++    // Cross-sides of cross_busy_many, with their legs
++    bit          many_watched = 0;
++    bit [15:0]   many_driven = '0;
++    int          many_legs [16][2];
++    leg_book_t   many_books [16][$];
++    cross_seen_t many_messages [16][$];
++
      // Provider exclusion checks. While the ladders are still, each book's
      // levels are matched to one whole mask, and the counts are kept per side.
      bit       ladders_still = 0;
-@@ -520,6 +544,12 @@
+@@ -520,6 +551,16 @@
  
          cnt_books++;
          book_hist[ps].push_back(b);
@@ -175,10 +211,14 @@ diff -ruN a/tb/dba_tb.sv b/tb/dba_tb.sv
 +            for (int j = 0; j < 2; j++)
 +                if (ps == pair_legs[j][0] || ps == pair_legs[j][1])
 +                    pair_books[j].push_back('{5'(ps), 16'(book_hist[ps].size() - 1), header_edge});
++        if (many_watched)
++            for (int cs = 0; cs < 16; cs++)
++                if (many_driven[cs] && (ps == many_legs[cs][0] || ps == many_legs[cs][1]))
++                    many_books[cs].push_back('{5'(ps), 16'(book_hist[ps].size() - 1), header_edge});
          last_book[ps] = b;
          have_book[ps] = 1;
          if (probe_armed && ps == probe_pair_side && probe_move_edge >= 0) begin
-@@ -615,6 +645,10 @@
+@@ -615,6 +656,11 @@
              seen.header_at = header_edge;
              for (int pair = 0; pair < 16; pair++) seen.seen[pair] = 16'(book_hist[side * 16 + pair].size());
              pending_cross.push_back(seen);
@@ -186,10 +226,11 @@ diff -ruN a/tb/dba_tb.sv b/tb/dba_tb.sv
 +            if (pair_watched)
 +                for (int j = 0; j < 2; j++)
 +                    if (cs == pair_crosses[j]) pair_messages[j].push_back(seen);
++            if (many_watched && many_driven[cs]) many_messages[cs].push_back(seen);
          end
      endfunction
  
-@@ -3037,6 +3071,448 @@
+@@ -3037,6 +3083,587 @@
          eco2_run = -1;
      end
  
@@ -500,11 +541,14 @@ diff -ruN a/tb/dba_tb.sv b/tb/dba_tb.sv
 +        update_queue.push_back(beat);
 +    endtask
 +
-+    // The checks of cross_busy_legs for one cross-side of the pair, with the
-+    // limit of two dirty cross-sides
-+    function automatic void check_pair_side(string where, int j, output longint longest, output int violations);
-+        leg_book_t   books [$];
-+        cross_seen_t messages [$];
++    function automatic string cross_side_name(int cs);
++        return $sformatf("cross %0d %s", cs % 8, cs / 8 ? "ask" : "bid");
++    endfunction
++
++    // The checks of cross_busy_legs for one cross-side, with a given limit
++    function automatic void check_side_limit(string where, int cs, int legs [2], leg_book_t books [$],
++                                             cross_seen_t messages [$], int limit,
++                                             output longint longest, output int violations);
 +        int          reach [2][$];
 +        int          reach_a;
 +        int          reach_b;
@@ -515,11 +559,9 @@ diff -ruN a/tb/dba_tb.sv b/tb/dba_tb.sv
 +        string       side_name;
 +        string       first;
 +
-+        books = pair_books[j];
-+        messages = pair_messages[j];
-+        watched_cross = pair_crosses[j];
-+        watched_legs = pair_legs[j];
-+        side_name = $sformatf("cross %0d %s", watched_cross % 8, watched_cross / 8 ? "ask" : "bid");
++        watched_cross = cs;
++        watched_legs = legs;
++        side_name = cross_side_name(cs);
 +        foreach (messages[m]) begin
 +            cross_reach(messages[m], reach_a, reach_b);
 +            reach[0].push_back(reach_a);
@@ -540,7 +582,7 @@ diff -ruN a/tb/dba_tb.sv b/tb/dba_tb.sv
 +            delay = found < 0 ? 0 : messages[found].header_at - books[k].header_at;
 +            if (found >= 0 && (reached == 0 || delay > longest)) longest = delay;
 +            if (found >= 0) reached++;
-+            if (found < 0 || delay > PAIR_CROSS_LIMIT) begin
++            if (found < 0 || delay > limit) begin
 +                if (violations == 0)
 +                    first = found < 0
 +                        ? $sformatf("no message reflects the book of pair %0d side %0d with its header at edge %0d",
@@ -556,10 +598,16 @@ diff -ruN a/tb/dba_tb.sv b/tb/dba_tb.sv
 +                 reached == 0 ? "none" : $sformatf("%0d cycles", longest), violations);
 +        if (violations != 0)
 +            fail($sformatf("%s: %s: %0d of %0d leg books have no message within %0d cycles, first: %s",
-+                           where, side_name, violations, books.size(), PAIR_CROSS_LIMIT, first));
-+        if (messages.size() * 4 < books.size())
++                           where, side_name, violations, books.size(), limit, first));
++    endfunction
++
++    // One cross-side of the pair, with the limit of two dirty cross-sides
++    function automatic void check_pair_side(string where, int j, output longint longest, output int violations);
++        check_side_limit(where, pair_crosses[j], pair_legs[j], pair_books[j], pair_messages[j], PAIR_CROSS_LIMIT,
++                         longest, violations);
++        if (pair_messages[j].size() * 4 < pair_books[j].size())
 +            fail($sformatf("%s: %s: %0d messages for %0d leg books, fewer than one in four",
-+                           where, side_name, messages.size(), books.size()));
++                           where, cross_side_name(pair_crosses[j]), pair_messages[j].size(), pair_books[j].size()));
 +    endfunction
 +
 +    // Leg A of each cross gets a new best price every 96 cycles, the bid leg
@@ -632,17 +680,149 @@ diff -ruN a/tb/dba_tb.sv b/tb/dba_tb.sv
 +                 worst, PAIR_CROSS_LIMIT, total, thin);
 +    endtask
 +
++    // Many cross-sides dirty at once
++
++    localparam int MANY_SCENARIOS = 3;
++    localparam int MANY_BEAT_CYCLES = 48;
++    localparam int MANY_WALK_CYCLES = 8 * DEPTH + 144;
++
++    // Crosses 1 to 5, each with pair 2 or pair 9 or both as legs, leg A
++    // equal to leg B in cross 3. Pairs 2 and 9 move and pairs 1 and 6 stay.
++    localparam int MANY_LEGS [8][2] = '{'{0, 0}, '{9, 2}, '{9, 6}, '{2, 2}, '{2, 9}, '{1, 2}, '{0, 0}, '{0, 0}};
++    localparam bit [7:0]  MANY_CROSSES = 8'b0011_1110;
++    localparam bit [15:0] MANY_MOVING = 16'h0204;
++
++    // Scenario 0 drives the ask side alone, 1 and 2 both sides. The order
++    // of the walks settles into a pattern set by the phase of the beats to
++    // the compute reset, so scenarios 1 and 2 start at different phases.
++    localparam int MANY_SIDES [MANY_SCENARIOS] = '{2, 3, 3};
++    localparam int MANY_PHASE [MANY_SCENARIOS] = '{0, 0, 52};
++    localparam int MANY_TRAFFIC_CYCLES [MANY_SCENARIOS] = '{6_000, 10_000, 10_000};
++
++    // Every beat sets a new best price of its pair, in turn over the moving
++    // pair-sides, so each leg book gives a cross book of its own. Sizes
++    // follow from the beat's count so that the timing does not depend on the
++    // random state left by earlier tests.
++    task automatic run_cross_busy_many();
++        config_t   c;
++        string     name;
++        int        sides [$];
++        int        moving [$];
++        int        enabled;
++        int        limit;
++        int        side;
++        int        ps;
++        int        k;
++        int        gap;
++        int        sent [32];
++        bit [15:0] used;
++        longint    first_move;
++        longint    longest;
++        int        violations;
++        longint    span;
++        int        least;
++        longint    worst;
++        int        total;
++
++        c = reset_config();
++        for (int x = 0; x < 8; x++)
++            if (MANY_CROSSES[x]) c = with_cross(c, x, MANY_LEGS[x][0], MANY_LEGS[x][1], 1);
++        enabled = 2 * $countones(MANY_CROSSES);
++        limit = 144 + (enabled - 1 + 2) * MANY_WALK_CYCLES;
++        total = 0;
++        for (int scenario = 0; scenario < MANY_SCENARIOS; scenario++) begin
++            name = $sformatf("cross_busy_many: scenario %0d", scenario);
++            sides.delete();
++            for (int s = 0; s < 2; s++) if (MANY_SIDES[scenario] & (1 << s)) sides.push_back(s);
++            moving.delete();
++            foreach (sides[i])
++                for (int pair = 0; pair < 16; pair++)
++                    if (MANY_MOVING[pair]) moving.push_back(sides[i] * 16 + pair);
++            gap = MANY_BEAT_CYCLES / moving.size();
++
++            ready_mode = READY_HIGH;
++            step(STEP_COMPUTE_RESET);
++            wait_clear_done();
++            step(STEP_APPLY, c);
++
++            // Still legs at 15.0000000 and up, moving legs just behind their first beats
++            many_driven = '0;
++            foreach (sides[i]) begin
++                side = sides[i];
++                used = '0;
++                for (int x = 0; x < 8; x++) begin
++                    if (!MANY_CROSSES[x]) continue;
++                    many_driven[side * 8 + x] = 1;
++                    many_legs[side * 8 + x] = '{side * 16 + MANY_LEGS[x][0], side * 16 + MANY_LEGS[x][1]};
++                    used[MANY_LEGS[x][0]] = 1;
++                    used[MANY_LEGS[x][1]] = 1;
++                end
++                for (int pair = 0; pair < 16; pair++) begin
++                    if (!used[pair]) continue;
++                    for (int beat = 0; beat < 16; beat++)
++                        update_queue.push_back(update_beat(pair, side, beat % 8, beat / 8,
++                                                           !MANY_MOVING[pair] ? 32'(150_000_000 + 1000 * beat)
++                                                           : side == 0 ? 32'(9_900_000 - 1000 * beat) : 32'(10_100_000 + 1000 * beat),
++                                                           32'(5 + beat)));
++                end
++            end
++            settle({name, ", legs filled"});
++
++            // Moving legs in turn, each every MANY_BEAT_CYCLES
++            for (int cs = 0; cs < 16; cs++) begin
++                many_books[cs].delete();
++                many_messages[cs].delete();
++            end
++            many_watched = 1;
++            sent = '{default: 0};
++            first_move = rise_edge + 1 + MANY_PHASE[scenario];
++            while (first_move < edges + 3) first_move += 64;
++            for (int i = 0; i * gap < MANY_TRAFFIC_CYCLES[scenario]; i++) begin
++                ps = moving[i % moving.size()];
++                k = sent[ps];
++                sent[ps]++;
++                push_update_on(first_move + i * gap,
++                               update_beat(ps % 16, ps / 16, k % 8, (k / 8) % 8,
++                                           ps / 16 == 0 ? 32'(10_000_000 + 10 * k) : 32'(10_000_000 - 10 * k),
++                                           32'(1 + (37 * k + 11 * ps) % 100)));
++            end
++            settle(name);
++            many_watched = 0;
++
++            // Every driven cross-side against the bound for the others enabled
++            worst = 0;
++            for (int cs = 0; cs < 16; cs++) begin
++                if (!many_driven[cs]) continue;
++                check_side_limit(name, cs, many_legs[cs], many_books[cs], many_messages[cs], limit, longest, violations);
++                if (longest > worst) worst = longest;
++                total += violations;
++
++                // A message leads a leg book that it reflects by less than W, so
++                // leg books further apart than the limit and W need two messages
++                span = many_books[cs].size() < 2 ? 0
++                     : many_books[cs][many_books[cs].size() - 1].header_at - many_books[cs][0].header_at;
++                least = int'(span / (limit + MANY_WALK_CYCLES)) + 1;
++                if (many_messages[cs].size() < least)
++                    fail($sformatf("%s: %s: %0d messages over %0d cycles of leg books, fewer than %0d",
++                                   name, cross_side_name(cs), many_messages[cs].size(), span, least));
++            end
++            $display("%s: %0d cross-sides driven, %0d enabled, worst delay %0d cycles, limit %0d",
++                     name, $countones(many_driven), enabled, worst, limit);
++        end
++        $display("cross_busy_many: %0d violations over %0d scenarios", total, MANY_SCENARIOS);
++    endtask
++
 +    string busy_test;
 +    bit cross_busy_pending = 0;
 +
      // A run is one test or several, named with commas between them
      function automatic void split_tests(string text, ref string names [$]);
          int from;
-@@ -3116,9 +3592,26 @@
+@@ -3116,9 +3743,28 @@
                                run_exclusion(tests[t]);
              "readonly_writes", "readonly_busy", "status_errors", "status_clear", "status_reset":
                                run_eco2(tests[t]);
-+            "cross_busy_legs", "cross_busy_sides", "cross_busy_pair": begin
++            "cross_busy_legs", "cross_busy_sides", "cross_busy_pair", "cross_busy_many": begin
 +                busy_test = tests[t];
 +                cross_busy_pending = 1;
 +                wait (!cross_busy_pending);
@@ -659,6 +839,8 @@ diff -ruN a/tb/dba_tb.sv b/tb/dba_tb.sv
 +            run_cross_busy_sides();
 +        else if (busy_test == "cross_busy_pair")
 +            run_cross_busy_pair();
++        else if (busy_test == "cross_busy_many")
++            run_cross_busy_many();
 +        else
 +            run_cross_busy_legs();
 +        cross_busy_pending = 0;

@@ -4,7 +4,7 @@
 WALK_BOUND_DIR   := build/eco3-walk-bound
 WALK_BOUND_JOBS  ?= 4
 WALK_BOUND_DEPTH := 16
-WALK_BOUND_TESTS := cross_busy_pair crosses,exclude_crosses,cross_busy_legs,cross_busy_sides \
+WALK_BOUND_TESTS := cross_busy_pair crosses,exclude_crosses,cross_busy_legs,cross_busy_sides,cross_busy_many \
                     workload,exclude_provider
 WALK_BOUND_TB    := build/eco3/src/tb
 
