@@ -952,39 +952,41 @@ timing at the ports are unchanged. Each revision's views are its own, in
      - ``dba_compact_eco3``
      - ``dba_compact_lp_eco3``
    * - worst setup slack inside the block, ``func``, SS / FF
-     - +93.4 / +266.2 ps
-     - +38.7 / +179.3 ps
-     - +81.4 / +243.4 ps
-     - +57.3 / +237.2 ps
+     - +75.2 / +247.0 ps
+     - +46.9 / +170.6 ps
+     - +74.5 / +248.6 ps
+     - +56.7 / +240.1 ps
    * - worst hold slack inside the block, ``func``, SS / FF
-     - +26.7 / +9.9 ps
-     - +24.4 / +9.3 ps
-     - +25.0 / +7.4 ps
-     - +21.3 / +8.7 ps
+     - +23.5 / +6.6 ps
+     - +24.9 / +8.3 ps
+     - +24.8 / +7.6 ps
+     - +18.4 / +9.1 ps
    * - largest optimism of the Liberty models, SS / FF
      - 0.9 / 0.9 ps
      - 0.9 / 0.9 ps
-     - 0.5 / 0.6 ps
-     - 0.3 / 0.3 ps
+     - 0.4 / 0.5 ps
+     - 0.2 / 0.2 ps
    * - power on the workload at SS
-     - 74.2 mW
-     - 80.4 mW
-     - 73.7 mW
-     - 56.0 mW
+     - 72.2 mW
+     - 79.3 mW
+     - 72.7 mW
+     - 54.4 mW
    * - rail current at SS (0.63 V)
-     - 117.8 mA
-     - 127.7 mA
-     - 117.0 mA
-     - 88.9 mA
+     - 114.6 mA
+     - 125.8 mA
+     - 115.4 mA
+     - 86.3 mA
    * - static drop, worse rail
-     - 1.36% (8.5 mV)
+     - 1.35% (8.5 mV)
      - 1.45% (9.1 mV)
      - 1.34% (8.5 mV)
-     - 1.21% (7.6 mV)
+     - 1.10% (6.9 mV)
 
-``dba_1200_eco3`` is not signed off yet: its bench reads the book headers'
-spacing on the workload at 64.15 cycles against the goal of 64 (R37). Its
-views are built and checked like the others'.
+The figures come from each revision's own sign-off and views (R38). In the
+ECO 3 revisions, with ``pub_ready`` high and every pair-side dirty, cross
+messages do not hold books back, so book messages leave at a fixed distance
+from their rebuilds. Cross messages come less often than before
+under full load, within the bounds of the interface specification.
 
 The grades' ECO 3 models carry 1 ps of margin on every setup constraint and
 clock-to-output delay, and the derivatives' ECO 3 models 1 ps on every hold

@@ -1991,7 +1991,8 @@ scheduler's start and pick logic downstream of the masked dirty bits, about
 1,200 cells round a few anchors by the scheduler, and the ECO step's global
 route of them kept overflow on every layout (R36). The serve replaced the
 first ECO 3 revision's age logic before any of its layouts was released, so
-the four layouts were built again from synthesis (R37).
+the four layouts were built again from synthesis (R37), and again for the
+publisher's look-ahead and the one-message walk start (R38).
 
 The grades' ECO 3 revisions are built in release 1.1's outline with its pin
 placement, so the hand-off checks their pin order and their LEF (size, pins
@@ -2026,13 +2027,14 @@ than the estimate at which the taps were chosen, with the taps one tree level
 leads came out 47.8 to 81.4 ps, each 15 to 22 ps over the tree step's
 estimate, because routing brought the SRAM taps about 13 ps earlier and the
 registers 7 ps later. Aimed at 25 ps, the middle of the window less that
-drift, they are 28.3 to 61.2 ps, with ``clk`` 35.1 ps wide at SS (R37). The
+drift, they came out 28.3 to 61.2 ps, with ``clk`` 35.1 ps wide at SS (R37),
+and on the layout that ships 32.4 to 57.4 ps with ``clk`` 36.3 ps wide (R38). The
 leaves are not evened again on the global routes, which would move the
 registers once more after the taps are set.
 In ``dba_compact_lp_eco3``, whose gated macros hang on early taps, aimed at
 the low-power revision's 20 ps the leads came out 45.4 to 72.3 ps, and aimed
 at 8 ps 32.6 to 59.2 ps (R36). It keeps the aim of 8 ps, and the layout that
-ships has leads of 21.4 to 58.4 ps (R37). The derivatives' ECO 3 revisions
+ships has leads of 24.1 to 42.9 ps (R38). The derivatives' ECO 3 revisions
 keep their designed-in spares, which ``make spare-stock`` holds to
 ``dba_compact``'s.
 
@@ -2040,16 +2042,19 @@ The bench checks the message bounds with ``cross_busy_legs`` (one leg of
 cross 0 bid every 64 cycles, then both legs in turn every 150 cycles),
 ``cross_busy_sides`` (every cross-side in turn, one leg rebuilt back to
 back), which also fails when a rebuild that is due within 64 cycles of the
-cross-side turning dirty is held, and ``cross_busy_pair`` (cross 0 bid and
-cross 1 ask dirty together, at each of the 64 start edges). The longest
-delay from a leg book's header to the cross message's was 239 cycles at
-``DEPTH`` 12 (``cross_busy_pair``; 233 in the lone runs), inside the 376
-derived above for a lone cross-side and the 864 for two, and 257 (lone) and
-247 (two) at ``DEPTH`` 16. ``make eco3-walk-bound`` binds a monitor of both
-walk-start bounds into the RTL over every bench run at ``DEPTH`` 12 and the
-cross runs and the workload at ``DEPTH`` 16. The longest lone wait was 197
-cycles at 12 and 211 at 16, against 256, and the longest with others enabled
-735 cycles against 3,968 (R38). The grades' ECO 3 timing models carry 1 ps of margin on setup
-and clock-to-output, since their FF models were up to 1.1 ps optimistic
-without it. Each ECO 3 configuration was signed off alone (R37); the README
-gives the figures.
+cross-side turning dirty is held, ``cross_busy_pair`` (cross 0 bid and
+cross 1 ask dirty together, at each of the 64 start edges) and
+``cross_busy_many`` (crosses 1 to 5, ten cross-sides dirty together on legs
+rebuilt back to back, allowed 144 + 11 x ``W``). The longest delay from a
+leg book's header to the cross message's was 241 cycles at ``DEPTH`` 12
+(``cross_busy_pair``; 233 in the lone runs), inside the 365 derived above
+for a lone cross-side and the 864 for two, 1,172 in ``cross_busy_many``
+(2,784 allowed), and 257, 249 and 1,176 at ``DEPTH`` 16. ``make
+eco3-walk-bound`` binds a monitor of both walk-start bounds into the RTL
+over every bench run at ``DEPTH`` 12 and the cross runs and the workload at
+``DEPTH`` 16. The longest lone wait was 197 cycles at 12 and 211 at 16,
+against 256, and the longest with others enabled 1,100 cycles against 3,968
+(R38). The grades' ECO 3 timing models carry 1 ps of margin on setup and
+clock-to-output, since their FF models were up to 1.1 ps optimistic without
+it. Each ECO 3 configuration was signed off alone (R38); the README gives
+the figures.

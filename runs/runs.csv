@@ -48,3 +48,7 @@ r37,f43819f,12,"dba_eco3: ECO 3 with served overdue cross-sides, built from synt
 r37,f43819f,12,"dba_1200_eco3: ECO 3 with served overdue cross-sides, built from synthesis with dba_1200's flow; whole signoff with --record; project scripts; handoff (working copy)",38.7,0,9.3,0,0,73281,11307,"SIGNOFF FAIL on the goal bench_side_rebuild_cycles 64.15 (at most 64), 27 other checks pass; mutants 30/30 and 20/20; clk skew 39.8 ps SS; SRAM lead 34.4 to 51.9 ps; power 80.4 mW; LEF and pin order equal to release 1.1's; models 0.9 ps with margins"
 r37,f43819f,12,"dba_compact_eco3: ECO 3 with served overdue cross-sides, built from synthesis with dba_compact's settings plus the stage 1 channel, evened leaves and SRAM taps chosen after the evening, aimed at 25 ps (the fourth build); whole signoff with --record; project scripts; handoff (working copy)",81.4,0,7.4,0,0,74188,11322,"SIGNOFF PASS 28 checks; mutants 30/30 and 20/20; clk skew 35.1 ps SS (listed miss cured); SRAM lead 28.3 to 61.2 ps; power 73.7 mW; spares equal to dba_compact's; LEF and pin order equal to dba_compact's; models 0.6 ps with 1 ps hold margin"
 r37,f43819f,12,"dba_compact_lp_eco3: ECO 3 with served overdue cross-sides, built from synthesis with dba_compact_lp's flow, SRAM taps aimed at 8 ps; whole signoff with --record; project scripts; handoff (working copy)",57.3,0,8.7,0,0,73287,11283,"SIGNOFF PASS 28 checks; power 56.0 mW (limit 66.6); mutants 29/30 (walk_grant power-only) and 20/20; clk skew 26.4 ps SS; SRAM lead 21.4 to 58.4 ps; macro gates 8/8; spares equal to dba_compact's; LEF and pin order equal to dba_compact's"
+r38,56f9b0a,12,"dba_eco3: ECO 3 with the publisher's look-ahead and one cross message at a time, built from synthesis with dba's flow; whole signoff with --record; scan shift; four-state; equivalence; targets; activity; handoff (working copy)",75.2,0,6.6,0,0,71246,11060,"SIGNOFF PASS 28 checks; side_rebuild_cycles 64.00; mutants 30/30 and 20/20; clk skew 35.7 ps SS; SRAM lead 37.6 to 53.0 ps; power 72.2 mW; LEF and pin order equal to release 1.1's; models 0.9 ps with 1 ps setup and clock-to-output margin"
+r38,56f9b0a,12,"dba_1200_eco3: ECO 3 with the publisher's look-ahead and one cross message at a time, built from synthesis with dba_1200's flow; whole signoff with --record; project scripts; handoff (working copy)",46.9,0,8.3,0,0,73038,11296,"SIGNOFF PASS 28 checks; side_rebuild_cycles 64.00 (R37: 64.15); mutants 30/30 and 20/20; clk skew 31.3 ps SS; SRAM lead 25.3 to 48.4 ps; power 79.3 mW; LEF and pin order equal to release 1.1's; models 0.9 ps with margins"
+r38,56f9b0a,12,"dba_compact_eco3: ECO 3 with the publisher's look-ahead and one cross message at a time, built from synthesis with R37's settings; whole signoff with --record; project scripts; handoff (working copy)",74.5,0,7.6,0,0,72955,11219,"SIGNOFF PASS 28 checks; side_rebuild_cycles 64.00; mutants 30/30 and 20/20; clk skew 36.3 ps SS; SRAM lead 32.4 to 57.4 ps; power 72.7 mW; spares equal to dba_compact's; LEF and pin order equal to dba_compact's; models 0.5 ps with 1 ps hold margin"
+r38,56f9b0a,12,"dba_compact_lp_eco3: ECO 3 with the publisher's look-ahead and one cross message at a time, built from synthesis with dba_compact_lp's flow; whole signoff with --record; project scripts; handoff (working copy)",56.7,0,9.1,0,0,72792,11230,"SIGNOFF PASS 28 checks; side_rebuild_cycles 64.00; power 54.4 mW (limit 66.6); mutants 29/30 (walk_grant power-only) and 20/20; clk skew 22.7 ps SS; SRAM lead 24.1 to 42.9 ps; macro gates 8/8; spares equal to dba_compact's; LEF and pin order equal to dba_compact's; models 0.2 ps with 1 ps hold margin"

@@ -59,6 +59,21 @@ dba_1200_eco2,setup_slack_ns,0.023388
 dba_1200_eco2,synth_cells,65218
 dba_1200_eco2,timed_endpoints,70752
 dba_1200_eco2,wire_length_um,632469
+dba_1200_eco3,bench_side_rebuild_cycles,64
+dba_1200_eco3,bench_update_latency_cycles,90
+dba_1200_eco3,cell_area_um2,11296.5
+dba_1200_eco3,core_area_um2,43726.5
+dba_1200_eco3,die_area_um2,46063.1
+dba_1200_eco3,excepted_endpoints,2012
+dba_1200_eco3,exceptions,29
+dba_1200_eco3,hold_slack_ns,0.008347
+dba_1200_eco3,max_delays_ns,10.75
+dba_1200_eco3,period_ns,0.833
+dba_1200_eco3,power_mw,79.2515
+dba_1200_eco3,setup_slack_ns,0.046896
+dba_1200_eco3,synth_cells,65593
+dba_1200_eco3,timed_endpoints,71026
+dba_1200_eco3,wire_length_um,629537
 dba_compact,bench_side_rebuild_cycles,64
 dba_compact,bench_update_latency_cycles,90
 dba_compact,cell_area_um2,11212.4
@@ -76,19 +91,19 @@ dba_compact,timed_endpoints,70737
 dba_compact,wire_length_um,631622
 dba_compact_eco3,bench_side_rebuild_cycles,64
 dba_compact_eco3,bench_update_latency_cycles,90
-dba_compact_eco3,cell_area_um2,11321.5
+dba_compact_eco3,cell_area_um2,11218.7
 dba_compact_eco3,core_area_um2,36627.9
 dba_compact_eco3,die_area_um2,38737.6
 dba_compact_eco3,excepted_endpoints,2012
 dba_compact_eco3,exceptions,29
-dba_compact_eco3,hold_slack_ns,0.007447
+dba_compact_eco3,hold_slack_ns,0.007606
 dba_compact_eco3,max_delays_ns,10.75
 dba_compact_eco3,period_ns,0.943
-dba_compact_eco3,power_mw,73.7403
-dba_compact_eco3,setup_slack_ns,0.081398
-dba_compact_eco3,synth_cells,64257
-dba_compact_eco3,timed_endpoints,71112
-dba_compact_eco3,wire_length_um,643350
+dba_compact_eco3,power_mw,72.7049
+dba_compact_eco3,setup_slack_ns,0.074465
+dba_compact_eco3,synth_cells,63527
+dba_compact_eco3,timed_endpoints,71242
+dba_compact_eco3,wire_length_um,622976
 dba_compact_lp,bench_side_rebuild_cycles,64
 dba_compact_lp,bench_update_latency_cycles,90
 dba_compact_lp,cell_area_um2,11255.9
@@ -106,19 +121,19 @@ dba_compact_lp,timed_endpoints,70753
 dba_compact_lp,wire_length_um,620726
 dba_compact_lp_eco3,bench_side_rebuild_cycles,64
 dba_compact_lp_eco3,bench_update_latency_cycles,90
-dba_compact_lp_eco3,cell_area_um2,11283
+dba_compact_lp_eco3,cell_area_um2,11229.6
 dba_compact_lp_eco3,core_area_um2,36627.9
 dba_compact_lp_eco3,die_area_um2,38737.6
 dba_compact_lp_eco3,excepted_endpoints,2012
 dba_compact_lp_eco3,exceptions,29
-dba_compact_lp_eco3,hold_slack_ns,0.008728
+dba_compact_lp_eco3,hold_slack_ns,0.009147
 dba_compact_lp_eco3,max_delays_ns,10.75
 dba_compact_lp_eco3,period_ns,0.943
-dba_compact_lp_eco3,power_mw,56.0362
-dba_compact_lp_eco3,setup_slack_ns,0.057304
-dba_compact_lp_eco3,synth_cells,63925
-dba_compact_lp_eco3,timed_endpoints,71128
-dba_compact_lp_eco3,wire_length_um,623057
+dba_compact_lp_eco3,power_mw,54.3679
+dba_compact_lp_eco3,setup_slack_ns,0.056706
+dba_compact_lp_eco3,synth_cells,63744
+dba_compact_lp_eco3,timed_endpoints,71258
+dba_compact_lp_eco3,wire_length_um,622628
 dba_eco1,bench_side_rebuild_cycles,64
 dba_eco1,bench_update_latency_cycles,90
 dba_eco1,cell_area_um2,11105.5
@@ -151,16 +166,16 @@ dba_eco2,timed_endpoints,70734
 dba_eco2,wire_length_um,633982
 dba_eco3,bench_side_rebuild_cycles,64
 dba_eco3,bench_update_latency_cycles,90
-dba_eco3,cell_area_um2,11178.2
+dba_eco3,cell_area_um2,11059.6
 dba_eco3,core_area_um2,43726.5
 dba_eco3,die_area_um2,46063.1
 dba_eco3,excepted_endpoints,2012
 dba_eco3,exceptions,29
-dba_eco3,hold_slack_ns,0.009913
+dba_eco3,hold_slack_ns,0.006578
 dba_eco3,max_delays_ns,10.75
 dba_eco3,period_ns,0.943
-dba_eco3,power_mw,74.203
-dba_eco3,setup_slack_ns,0.093388
-dba_eco3,synth_cells,64257
-dba_eco3,timed_endpoints,70896
-dba_eco3,wire_length_um,616556
+dba_eco3,power_mw,72.169
+dba_eco3,setup_slack_ns,0.07516
+dba_eco3,synth_cells,63527
+dba_eco3,timed_endpoints,71026
+dba_eco3,wire_length_um,617023

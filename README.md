@@ -20,7 +20,8 @@ outline, pins and spare stock, with each SRAM macro's clock gated by the
 macro's own select, leakage recovered after routing and the clock tree
 evened, at 55.8 mW on the workload against 74.0 mW. ECO 3 walks every
 enabled cross within a stated bound, however often its legs are rebuilt and
-whatever the other crosses do (`ID` still 0x0DBA0003). It
+whatever the other crosses do, and keeps books and rebuilds from waiting
+for cross messages (`ID` still 0x0DBA0003). It
 goes into every layout that ships, each built again from synthesis with the
 flow, settings, outline and pins of the layout that it replaces:
 `dba_eco3` and `dba_1200_eco3` for the grades' ECO 2 revisions,
@@ -32,7 +33,7 @@ flow, settings, outline and pins of the layout that it replaces:
 
 | `dba_eco3`, 262.872 x 175.230 um, ECO 3 | `dba_compact_lp_eco3`, 220.050 x 176.040 um, ECO 3 |
 |---|---|
-| ![routed layout of dba_eco3 (R37)](runs/r37-eco3-final.png) | ![routed layout of dba_compact_lp_eco3 (R37)](runs/r37-lp-eco3-final.png) |
+| ![routed layout of dba_eco3 (R38)](runs/r38-eco3-final.png) | ![routed layout of dba_compact_lp_eco3 (R38)](runs/r38-lp-eco3-final.png) |
 
 **Release 1.5 is commit `abfff3e`** (release 1.4 was `000b6c5`). From a
 clean checkout with an empty `build/`, `make signoff SIGNOFF_ARGS=--release`
@@ -49,21 +50,31 @@ Release 1.5 keeps one listed miss: `dba_compact`'s released `clk` skew of
 44.6 ps at SS (see *Known weaknesses*).
 
 **ECO 3 is signed off configuration by configuration, not yet by a
-release run, and `dba_1200_eco3` is not signed off.** Each of `dba_eco3`,
-`dba_1200_eco3`, `dba_compact_eco3` and `dba_compact_lp_eco3` was built
-again from synthesis with the served walks and judged alone by a whole
-`make CONFIG=... signoff-config SIGNOFF_ARGS=--record` at `f43819f`.
-`dba_eco3`, `dba_compact_eco3` and `dba_compact_lp_eco3` ended SIGNOFF PASS.
-`dba_1200_eco3` ended SIGNOFF FAIL on the goal `bench_side_rebuild_cycles`,
-64.15 against at most 64, with its 27 other checks passed (see *Known
-weaknesses*). `make CONFIG=... handoff-config` passed for all four (R37). The sign-off figures are
-in `runs/signoff.csv`. Release 1.5's eight configurations were not judged
-again; `dba`, `dba_1200`, `dba_compact` and `dba_compact_lp` were built
-again with the changed tree step and equal their digests. `dba_compact_eco3`
-now meets the 40 ps `clk` skew (35.1 ps at SS).
+release run.** Each of `dba_eco3`, `dba_1200_eco3`, `dba_compact_eco3` and
+`dba_compact_lp_eco3` was built again from synthesis with `715b460`'s RTL
+(served walks, the publisher's look-ahead and one cross message at a time)
+and judged alone by a whole `make CONFIG=... signoff-config
+SIGNOFF_ARGS=--record` at `56f9b0a`. All four ended SIGNOFF PASS, 28
+checks, exit 0, with `side_rebuild_cycles` 64.00, and `make CONFIG=...
+handoff-config` passed for all four (R38). The sign-off figures are in
+`runs/signoff.csv`. The bench's `cross_busy_many` came after those judges
+(`6c2d9db`): CI runs it in the bench and design checks of the ECO 3
+configurations and in `make eco3-walk-bound`, and the sign-off's netlist
+simulations of `dba_eco3` passed with it (24 of 24), but no whole judge has
+run it. Release 1.5's eight configurations were not judged again.
 
 Since release 1.5 (`abfff3e`):
 
+- ECO 3 bench: `cross_busy_many` keeps ten cross-sides dirty together on
+  legs rebuilt back to back and checks the bound for nine others
+  (`eco/eco3_tb.patch`, in the crosses run).
+- ECO 3's publisher and walk start: at `DEPTH` 12 a cross message is
+  taken, with no book queued, only if it ends before the next book header
+  comes (a look-ahead from the sweep and the scheduler's fill count-downs,
+  checked by three assertions), and after two books it goes next as
+  before; no cross walk starts while a cross message waits. So at most one
+  waits, it fits between the books of a frame, and in the workload run no
+  book waits for it and every rebuild starts 64 cycles after the last (R38).
 - ECO 3: a cross-side left dirty for 64 to 128 cycles is overdue, and
   overdue cross-sides are served one at a time, round-robin. The one served
   holds its legs' next rebuilds, goes ahead of every other walk of its side,
@@ -140,37 +151,35 @@ Since release 1.4 (`000b6c5`):
 
 ## Targets and results
 
-The ECO 3 revisions' figures come from their own `--record` judges (R37).
-Each is held to the limits of the layout that it replaces. `dba_1200_eco3`'s
-judge ended SIGNOFF FAIL on one goal, the bench's `side_rebuild_cycles`
-(see *Known weaknesses*); its other 27 checks passed, and its figures are in
-the run record, not in `runs/signoff.csv`.
+The ECO 3 revisions' figures come from their own `--record` judges (R38),
+each on its layout built from `715b460`'s RTL and judged at `56f9b0a`. Each
+is held to the limits of the layout that it replaces.
 
 | target | limit | `dba_eco3` | `dba_1200_eco3` | `dba_compact_eco3` | `dba_compact_lp_eco3` | status |
 |---|---|---|---|---|---|---|
-| compute clock `clk`, setup at SS with 5% OCV and 28 ps uncertainty | 0.943 ns (0.833 ns for `dba_1200_eco3`), slack >= 0 | +93.4 ps | +38.7 ps | +81.4 ps | +57.3 ps | met |
-| hold at FF (SS, TT), 8 ps uncertainty | slack >= 0 | +9.9 ps (+26.7, +16.3) | +9.3 ps (+24.4, +15.8) | +7.4 ps (+25.0, +16.5) | +8.7 ps (+21.3, +15.3) | met |
+| compute clock `clk`, setup at SS with 5% OCV and 28 ps uncertainty | 0.943 ns (0.833 ns for `dba_1200_eco3`), slack >= 0 | +75.2 ps | +46.9 ps | +74.5 ps | +56.7 ps | met |
+| hold at FF (SS, TT), 8 ps uncertainty | slack >= 0 | +6.6 ps (+23.5, +14.7) | +8.3 ps (+24.9, +15.4) | +7.6 ps (+24.8, +15.9) | +9.1 ps (+18.4, +16.3) | met |
 | fabric clock `hclk` | 2.5 ns | no failing path | no failing path | no failing path | no failing path | met |
-| scan shift, both clocks | 10 ns | +5,311 ps setup, +9.9 ps hold | +5,295 ps, +9.3 ps | +5,333 ps, +7.4 ps | +5,366 ps, +8.7 ps | met |
-| throughput, `side_rebuild_cycles` / latency, `update_latency_cycles` | at most 64 / at most 96 | 64.00 / 90 | **64.15** / 90 | 64.00 / 90 | 64.00 / 90 | missed in `dba_1200_eco3`, open |
-| cross message after a leg book (ECO 3) | 384 cycles alone, 144 + (`m` + 2) x `W` with others | `cross_busy_legs`, `cross_busy_sides` and `cross_busy_pair` pass: longest 241 cycles (limit 864 in `cross_busy_pair`) | the same | the same | the same | met |
-| walk start after a rewrite (ECO 3, `make eco3-walk-bound`, RTL) | 256 cycles alone, 128 + (`m` + 1) x `W` with others | longest 197 alone, 583 with 15 others (limit 3,968) at `DEPTH` 12; 211 and 330 at 16 | the same RTL | the same RTL | the same RTL | met |
-| outline and pins | the replaced layout's | 262.872 x 175.230 um, 46.1%; pin order and LEF (size, pins, layers) equal to release 1.1's | the same, 46.5% | 220.050 x 176.040 um, 55.2%; pin order and LEF equal to `dba_compact`'s | the same, 55.1% | met |
-| power on the workload at SS | `dba_compact_lp_eco3`: at most 66.6 mW | 74.2 mW | 80.4 mW | 73.7 mW | 56.0 mW | met |
-| SLVT share | at most 32% | 20.9% | 25.6% | 16.1% | 2.5% | met |
-| static IR drop per rail | at most 3% | 1.36% (8.5 mV) | 1.45% (9.1 mV) | 1.34% (8.5 mV) | 1.21% (7.6 mV) | met |
-| clock slew at register pins (TT) | at most 60 ps | 31.6 ps | 30.0 ps | 35.8 ps | 34.7 ps | met |
+| scan shift, both clocks | 10 ns | +5,030 ps setup, +6.6 ps hold | +5,568 ps, +8.3 ps | +5,459 ps, +7.6 ps | +5,247 ps, +9.1 ps | met |
+| throughput, `side_rebuild_cycles` / latency, `update_latency_cycles` | at most 64 / at most 96 | 64.00 / 90 | 64.00 / 90 | 64.00 / 90 | 64.00 / 90 | met |
+| cross message after a leg book (ECO 3) | 384 cycles alone, 144 + (`m` + 2) x `W` with others | `cross_busy_legs` and `cross_busy_sides` 233 cycles, `cross_busy_pair` 241 (limit 864); `cross_busy_many` 1,172 (limit 2,784), after the judges | the same RTL | the same RTL | the same RTL | met |
+| walk start after a rewrite (ECO 3, `make eco3-walk-bound`, RTL) | 256 cycles alone, 128 + (`m` + 1) x `W` with others | longest 197 alone, 1,100 with 15 others (limit 3,968) at `DEPTH` 12; 211 and 1,129 with 9 others (limit 2,848) at 16 | the same RTL | the same RTL | the same RTL | met |
+| outline and pins | the replaced layout's | 262.872 x 175.230 um, 46.1%; pin order and LEF (size, pins, layers) equal to release 1.1's | the same, 46.6% | 220.050 x 176.040 um, 55.0%; pin order and LEF equal to `dba_compact`'s | the same, 55.1% | met |
+| power on the workload at SS | `dba_compact_lp_eco3`: at most 66.6 mW | 72.2 mW | 79.3 mW | 72.7 mW | 54.4 mW | met |
+| SLVT share | at most 32% | 14.7% | 24.1% | 15.7% | 2.3% | met |
+| static IR drop per rail | at most 3% | 1.35% (8.5 mV) | 1.45% (9.1 mV) | 1.34% (8.5 mV) | 1.10% (6.9 mV) | met |
+| clock slew at register pins (TT) | at most 60 ps | 30.4 ps | 31.2 ps | 31.5 ps | 31.3 ps | met |
 | routing, DRC, LVS | clean | 0 router markers, 0 DRC markers beyond stock, LVS pass | the same | the same | the same | met |
 | global-route overflow over the arrays and the pass bus | 0 before detailed routing | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | met |
-| clock skew at the registers, SS / FF (project target) | 40 ps | `clk` 32.8 / 22.3, `hclk` 4.5 / 5.7 ps | `clk` 39.8 / 27.7, `hclk` 4.8 / 5.4 ps | `clk` 35.1 / 25.4, `hclk` 5.1 / 4.0 ps | `clk` 26.4 / 26.4, `hclk` 5.8 / 5.9 ps | met |
-| clock insertion at SS (project target) | a third of the period: 314 ps (278 ps) | `clk` 242.5, `hclk` 214.4 ps | 231.2, 214.9 ps | 239.5, 210.3 ps | 246.0, 212.4 ps | met |
-| SRAM clock lead on the registers at SS (project target) | 20 to 70 ps | 36.7 to 47.2 ps | 34.4 to 51.9 ps | 28.3 to 61.2 ps | 21.4 to 58.4 ps, at the gated macro pins | met |
+| clock skew at the registers, SS / FF (project target) | 40 ps | `clk` 35.7 / 22.5, `hclk` 3.0 / 3.4 ps | `clk` 31.3 / 29.8, `hclk` 4.0 / 3.7 ps | `clk` 36.3 / 24.1, `hclk` 5.8 / 6.0 ps | `clk` 22.7 / 22.8, `hclk` 7.7 / 6.0 ps | met |
+| clock insertion at SS (project target) | a third of the period: 314 ps (278 ps) | `clk` 229.2, `hclk` 206.9 ps | 236.8, 213.6 ps | 238.5, 207.5 ps | 250.7, 226.7 ps | met |
+| SRAM clock lead on the registers at SS (project target) | 20 to 70 ps | 37.6 to 53.0 ps | 25.3 to 48.4 ps | 32.4 to 57.4 ps | 24.1 to 42.9 ps, at the gated macro pins | met |
 | equivalence of the final netlist with its RTL (project target) | proved | 452 outputs and 984 SRAM pins, 0 undecided | the same | the same | the same, against the low-power RTL with ECO 3 | met |
 | macro clock gates (revision target) | each macro's own gate | no gates | no gates | no gates | 8 of 8 | met |
 | spare stock (derivative target) | `dba_compact`'s | no spares | no spares | 762 cells equal by name and kind; all free | the same | met |
-| timing models against flat timing (project target) | optimistic by at most 1 ps | 0.9 ps, with 1 ps of margin on setup and clock-to-output | 0.9 ps, the same margins | 0.6 ps, with 1 ps of margin on hold | 0.3 ps, with 1 ps of margin on hold | met |
-| placed cells | ceiling 100,000 | 71,855 (64,257 synthesized) | 73,281 (65,314) | 74,188 (64,257) | 73,287 (63,925) | met |
-| coverage | 90% lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | met |
+| timing models against flat timing (project target) | optimistic by at most 1 ps | 0.9 ps, with 1 ps of margin on setup and clock-to-output | 0.9 ps, the same margins | 0.5 ps, with 1 ps of margin on hold | 0.2 ps, with 1 ps of margin on hold | met |
+| placed cells | ceiling 100,000 | 71,246 (63,527 synthesized) | 73,038 (65,593) | 72,955 (63,527) | 72,792 (63,744) | met |
+| coverage | 90% lines and branches | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% | met |
 | mutants caught, default draw | 85% of 30, 70% of 20 in control | 100% and 100% | 100% and 100% | 100% and 100% | 96.7% (29 of 30, the power-only `walk_grant` survivor of `dba_compact_lp`) and 100% | met |
 
 `dba_compact_lp`'s figures come from R32 (its own `--record` run in the
@@ -272,28 +281,53 @@ the whole die and reported no marker.
 
 ## Known weaknesses
 
-- Open: `dba_1200_eco3` is not signed off. Its bench's workload run reads
-  `side_rebuild_cycles` 64.15 (the ask side's 49 book headers in the
-  measuring window span 7 cycles more than 48 x 64), against the goal of at
-  most 64; the other three ECO 3 layouts read 64.00, as every R36 layout did.
-  A monitor of the publisher and the scheduler (R37) showed that the ask
-  array started its rebuilds exactly 64 cycles apart in that window: book
-  headers wait behind cross messages by varying amounts, and the window's
-  last ask header waited 7 cycles more than its first. The same run also
-  showed one bid rebuild start 66 cycles after the one before, because that
-  bid book's message waited behind a side-1 book and a cross message, so its
-  result bank was released late. So a cross message can delay a rebuild
-  start, which the interface specification's 64-cycle rule does not allow
-  for. Not yet done: a publisher rule that keeps book messages, or the
-  release of their banks, from waiting behind cross messages in steady
-  state, and then the four layouts and judges again.
+- Since no cross walk starts while a cross message waits, cross messages
+  come about a sixth less often under full load (108 against 128 in the
+  workload run) and the longest wait from a rewrite to the walk with 15
+  other cross-sides enabled is 1,100 cycles, against 387 in R37 and 3,968
+  allowed. The interface specification's bounds hold, but crosses follow
+  their legs more slowly when every cross-side is dirty.
+- The publisher's look-ahead is built at `DEPTH` 12 only, the value that
+  ships. At 13 to 16 a cross message that finds no book queued goes at once
+  and can still hold a book, and so a rebuild, back, since a cross of up to
+  31 levels waiting for a fit could break the 384-cycle bound of a lone
+  cross-side. The workload run read 64.00 at `DEPTH` 16 (R38), but no
+  layout is built there.
+- The releases before ECO 3 (`dba`, `dba_1200`, the ECO 1 and ECO 2
+  revisions, `dba_compact`, `dba_compact_lp`) have neither the look-ahead
+  nor the one-message walk start, so their books can wait behind cross
+  messages as R37's ECO 3 RTL did (61 of 160 books, by up to 22 cycles, in
+  the workload run; not measured on their own RTL). Their
+  `side_rebuild_cycles` of 64 then depends on which headers fall at the
+  ends of the bench's window, as R37's `dba_1200_eco3` showed with 64.15.
+- The look-ahead's idle waits are bounded in the plan by the sum of the
+  worst cases: the lone cross-side's header comes within 365 cycles of its
+  leg book's at `DEPTH` 12 against 384, a margin of 19 cycles. The review
+  of ECO 3 found the plan's earlier table 14 cycles short (E3-1).
 - ECO 3's bounds for several dirty cross-sides are derived in the plan with
   a margin, not reached: the longest wait that any run saw for a walk with
-  others enabled was 583 cycles against 3,968 (15 others, `DEPTH` 12), and
-  `cross_busy_pair` is the only test that drives two cross-sides dirty
-  together on purpose. The message bounds are checked at the ports only in
-  `cross_busy_legs`, `cross_busy_sides` and `cross_busy_pair`; the walk-start
-  bounds are checked by a monitor bound into the RTL, so only in RTL runs.
+  others enabled was 1,100 cycles against 3,968 (15 others, `DEPTH` 12).
+  `cross_busy_pair` and `cross_busy_many` drive two and ten cross-sides
+  dirty together on purpose. The message bounds are checked at the ports
+  only in `cross_busy_legs`, `cross_busy_sides`, `cross_busy_pair` and
+  `cross_busy_many`; the walk-start bounds are checked by a monitor bound
+  into the RTL, so only in RTL runs.
+- `cross_busy_many` came after R38's judges. CI runs it on the RTL in the
+  bench and design checks and in `make eco3-walk-bound`, and the sign-off's
+  netlist simulations of `dba_eco3` passed with it (R38), but no whole judge
+  has run it. It catches the age mutant below only at some beat phases (9
+  of 16 tried at `DEPTH` 12), so a change of the design's timing may need
+  new phases.
+- Review draws of mutants on ECO 3 (`dba_eco3`, R38): seed 2 caught 29 of 30
+  and 19 of 20 in control, seed 3 27 of 30 and 19 of 20. Of the survivors,
+  leg B's end guard, the price divider's bit and `CNT_BOOKS` bit 22 are
+  release 1.0.1's (below). Three are ECO 3's. The age tick counter's bit 4
+  inverted (seed 2) moves the tick's phase, which the specification leaves
+  free within its 64 to 128 cycles, and the fill tail's reset stuck off
+  (seed 3) is flushed by the 256-cycle memory clear that follows every
+  compute reset, so no port test can tell either from the design. A
+  cross-side age that wraps from 3 to 0 (seed 3, control) survived until
+  `cross_busy_many`; with it, seed 3 catches 27 of 30 and 20 of 20.
 - `cross_busy_pair` exposes the fault of the earlier ECO 3 revision only
   with the ask beat 80 cycles after the bid beat at `DEPTH` 12 and 71 at
   16; other lags tried showed no fault there, so a later change of the
